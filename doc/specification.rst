@@ -1,0 +1,536 @@
+Bauru-AQE specification
+=======================
+
+Bauru-AQE is the adaptive quantization engine of a cloud transcoding ASIC.
+It compares each source frame with the same frame after the encoder's
+temporal prefilter, scores the structural similarity (SSIM) of every 8x8
+window, averages the scores of each 32x32 block, and at the end of the frame
+streams one QP offset and one Lagrange multiplier scale per block to rate
+control. The ASIC carries two instances, one per encoder cluster, built from
+one GDS.
+
+The block is one flat macro, ``aqe``, on ASAP7. The core clock ``clk`` runs
+at 1.41 GHz (709 ps at SS, 0.63 V, 100 C). A register ring on its own clock
+``ring_clk`` (250 MHz, asynchronous to ``clk``) configures it. The design
+holds ten SRAMs and about 80,000 cells.
+
+This document is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. The behaviour at the ports
+and registers, including every case in which two requests meet, is given in
+:doc:`interface`.
+
+Normal operation
+----------------
+
+You set the frame size and the SSIM, strength and reciprocal registers over
+the ring and commit them. The DMA then sends each frame on the two pixel
+ports, one 4x4 group of source pixels and the matching group of prefiltered
+pixels per beat. A group is taken when both ports hold a beat. Groups arrive
+in four-row stripes, left to right across each stripe, stripe after stripe
+down the frame.
+
+For each group the statistics array forms five exact sums. The line buffer
+keeps the sums of the previous stripe, so that every group except those of
+the first stripe and the first group of each stripe closes an 8x8 window of
+four groups. The window unit turns the window's sums into a 12-bit score,
+the block stage averages the scores of each 32x32 block into a 13-bit weight
+and writes it to a double-buffered weight map, and at the end of the frame
+the readout streams one 32-bit word per block, in raster order, one per
+cycle while ``qp_tready`` is high.
+
+The pipeline never stalls inside. Empty cycles travel down it as invalid
+slots. The next frame can stream in while the last one is read out.
+
+Ports
+-----
+
+=====================  =====  ==========  ==========================================================
+Port                   Dir    Clock       Use
+=====================  =====  ==========  ==========================================================
+``clk``                in                 Core clock, 709 ps
+``rst_n``              in     async       Core reset, active low
+``ring_clk``           in                 Ring clock, 4.0 ns
+``ring_rst_n``         in     async       Ring reset, active low
+``pix_src_tdata``      in     ``clk``     160 bits, one group of source pixels
+``pix_src_tvalid``     in     ``clk``
+``pix_src_tready``     out    ``clk``     Registered
+``pix_src_tlast``      in     ``clk``     Last group of a stripe
+``pix_src_tuser``      in     ``clk``     First group of a frame
+``pix_flt_*``          ...    ``clk``     Same five signals for the prefiltered pixels
+``qp_tdata``           out    ``clk``     32 bits, one block
+``qp_tvalid``          out    ``clk``     Registered
+``qp_tready``          in     ``clk``
+``qp_tlast``           out    ``clk``     Last block of a frame
+``ring_in_data``       in     ``ring_clk``  8 bits
+``ring_in_frame``      in     ``ring_clk``  High for each byte of a packet
+``ring_out_data``      out    ``ring_clk``  8 bits, registered
+``ring_out_frame``     out    ``ring_clk``  Registered
+``scan_en``            in                 Scan shift enable; also the clock gates' test enable
+``scan_in[15:0]``      in                 Scan chain inputs
+``scan_out[15:0]``     out                Scan chain outputs, tied low in the RTL until insertion
+=====================  =====  ==========  ==========================================================
+
+The top-level parameter ``C`` (1, 2 or 4, default 4) sets the columns of a
+group that the statistics array takes per cycle. Below 4 a group takes 4/C
+cycles, and the pixel ports accept at most one group every 4/C cycles.
+
+Pixel format
+~~~~~~~~~~~~
+
+Pixels are unsigned 10-bit values. A beat carries the group in column order:
+the pixel in row ``r`` and column ``c`` of the group (both 0 to 3, row 0 at
+the top, column 0 on the left) sits in bits ``[40c+10r+9 : 40c+10r]``. Column
+``c`` of a group therefore occupies bits ``[40c+39 : 40c]``, which lets the
+array take whole columns when ``C`` is below 4.
+
+Offset word
+~~~~~~~~~~~
+
+============  ======  ========================================================
+Bits          Field   Meaning
+============  ======  ========================================================
+``[15:0]``    scale   Lagrange multiplier scale, unsigned U5.11
+``[20:16]``   offset  QP offset, two's complement, -12 to +12
+``[31:21]``   frame   Frame number modulo 2048 (see `Frames`_)
+============  ======  ========================================================
+
+``qp_tlast`` is high with the last block of each frame.
+
+Frames
+------
+
+The frame size comes from the ``FRAME_SIZE`` register as a width ``W`` in
+groups and a height ``H`` in stripes. The core uses the values clamped to
+the legal range, and the width with its lowest bit cleared:
+
+* ``W = min(max(FRAME_SIZE.width & ~1, 16), 1024)`` (64 to 4096 pixels, a multiple of 8)
+* ``H = min(max(FRAME_SIZE.height, 2), 576)`` (8 to 2304 pixels, a multiple of 4)
+
+A frame holds ``W x H`` groups. The group in stripe ``s`` (0 to ``H-1``) and
+column ``g`` (0 to ``W-1``) arrives as group number ``s*W + g``.
+
+A frame starts only on a beat that carries ``tuser`` on both ports. Every
+frame then takes exactly ``W x H`` groups, counted by the core, whatever
+``tuser`` and ``tlast`` say later. The core expects ``tuser`` on group 0 only
+and ``tlast`` on every group with ``g = W-1``. These rules apply:
+
+1. While the core waits for a frame start and the hold-off below allows a
+   start, each port accepts beats. A beat without ``tuser`` is dropped and
+   counted as one error. A beat with ``tuser`` waits in its port until the
+   other port also presents a beat with ``tuser``. The two form group 0.
+2. Inside a frame a group is a pair of beats, one from each port. A pair in
+   which any of the four flags (``tuser`` and ``tlast`` of each port) differs
+   from its expected value counts as one error. The pair is used as data.
+3. After group ``W x H - 1`` the core waits for the next frame start.
+
+A beat lost on one port therefore costs the rest of that frame, and the
+next frame is exact again.
+
+The frame number starts at 0 after a core reset and counts frame starts
+modulo 2048. The frame's registers are taken from the core's shadow set at
+the frame start (see `Register transfer`_) and hold for the whole frame,
+through its readout.
+
+Hold-off
+~~~~~~~~
+
+The weight map holds two frames. A frame's first group is held off (both
+``tready`` low) until both of these hold:
+
+* at most one earlier frame is not yet completely read out, so that the
+  weight-map buffer that the new frame will write is free, and
+* the blocks of earlier frames not yet read out are no more than the new
+  frame's group count ``W x H``.
+
+The first rule keeps a stalled offset port from losing weights. The second
+keeps the turnaround: the new frame's last group comes at least ``W x H``
+cycles later, by which time the earlier frame has been read out at one block
+a cycle. Back-to-back frames of one size never wait. The core also holds the
+ports off until it holds a register set (after a core reset).
+
+Arithmetic
+----------
+
+Every value is an exact integer. Division is written as a floor
+(``floor``, or ``>>`` on a two's complement value) and rounding as an
+explicit half added before the floor.
+
+Group sums
+~~~~~~~~~~
+
+For the 16 pixel pairs ``(x, y)`` of a group (``x`` source, ``y``
+prefiltered):
+
+==========  =====  ==================
+Sum         Bits   Largest value
+==========  =====  ==================
+``Sx``      14     16 x 1023 = 16,368
+``Sy``      14
+``Sxx``     24     16 x 1023² = 16,744,464
+``Syy``     24
+``Sxy``     24
+==========  =====  ==================
+
+The five sums form a 100-bit word, ``{Sxy, Syy, Sxx, Sy, Sx}`` with ``Sx``
+in bits ``[13:0]``. The line buffer stores this word.
+
+Windows
+~~~~~~~
+
+The group at ``(s, g)`` with ``s >= 1`` and ``g >= 1`` closes the window made
+of groups ``(s-1, g-1)``, ``(s-1, g)``, ``(s, g-1)`` and ``(s, g)``, an 8x8
+pixel window at a stride of 4. Groups of stripe 0 and of column 0 close no
+window. A frame has ``(W-1) x (H-1)`` windows. The window sums are the sums
+of the four groups' sums: ``Sx`` and ``Sy`` up to 65,472 (16 bits), ``Sxx``,
+``Syy`` and ``Sxy`` up to 66,977,856 (26 bits).
+
+SSIM terms
+~~~~~~~~~~
+
+With ``N = 64`` pixels, SSIM is the product of two ratios. Multiplied through
+by ``N²`` they become four exact terms, with ``C1`` and ``C2`` from their
+registers already scaled by ``N²``:
+
+* ``A = 2·Sx·Sy + C1`` (luminance numerator)
+* ``B = 2·(64·Sxy - Sx·Sy) + C2`` (structure numerator)
+* ``Cd = Sx² + Sy² + C1`` (luminance denominator)
+* ``D = 64·(Sxx + Syy) - Sx² - Sy² + C2`` (contrast denominator)
+
+``A``, ``Cd`` and ``D`` lie between 0 and 2^34 - 1. ``B`` lies between
+-8,573,165,568 and 2^34 - 1, so it needs 35 bits signed. ``B`` is negative
+when the two windows are anti-correlated, and any term can be 0 when ``C1``
+or ``C2`` is 0. **A term below 1 is replaced by 1 before its logarithm**, so
+its logarithm is 0.
+
+The typical constants, ``(0.01·1023)²·4096`` and ``(0.03·1023)²·4096``,
+are ``C1 = 428,658`` and ``C2 = 3,857,925``. Both registers are 26 bits.
+
+Logarithm
+~~~~~~~~~
+
+For a term ``v`` (1 to 2^34 - 1):
+
+* ``e`` is the position of the leading one (0 to 33).
+* ``m`` is the eight bits below the leading one, zero-filled when ``e < 8``:
+  ``m = floor(v · 2^8 / 2^e) - 256``.
+* ``T[m] = floor(256 · log2(1 + m/256))``, a 256-entry table (0 to 255,
+  truncated).
+* ``L = 256·e + T[m]``, unsigned Q6.8 in 14 bits.
+
+The table is generated by ``model/aqe_model.py``, which the RTL's table is
+checked against by the testbench's vectors.
+
+Score
+~~~~~
+
+The coefficient register holds four signed Q2.6 bytes, ``kA``, ``kB``,
+``kC`` and ``kD``. The default, ``+1, +1, -1, -1`` (64, 64, -64, -64), gives
+``log2 SSIM``. With ``Σ = kA·LA + kB·LB + kC·LC + kD·LD`` in units of 2^-14,
+the score is rounded half up to units of 2^-4 and saturated to 12 bits:
+
+``score = clamp(floor((Σ + 2^9) / 2^10), -2048, 2047)``
+
+Blocks
+------
+
+Block ``(br, bc)`` holds stripes ``8br`` to ``8br+7`` and columns ``8bc`` to
+``8bc+7`` of the frame, cut at the frame's edges. A frame has ``BW =
+ceil(W/8)`` block columns, ``BH = ceil(H/8)`` block rows and ``NB = BW·BH``
+blocks, at most 128 x 72 = 9,216. Block ``b = br·BW + bc`` is the raster
+index.
+
+**A window belongs to the block that holds its closing group** ``(s, g)``.
+Block ``(br, bc)`` therefore holds ``n = rows·cols`` windows, where ``rows``
+counts the stripes ``s`` of the block with ``s >= 1`` and ``cols`` the columns
+``g`` with ``g >= 1``. Every block holds 1 to 64 windows (the top-left block
+49), and the frame's last block completes with its last group.
+
+The block sum is the sum of its windows' scores (18 bits signed). Its weight
+is the mean score in units of 2^-5, by a 64-entry reciprocal table:
+
+* ``R[n] = floor(2^17 / n + 1/2)`` (``R[1] = 131,072``, ``R[64] = 2,048``)
+* ``weight = clamp(floor((sum · R[n] + 2^15) / 2^16), -4096, 4095)``, 13 bits signed
+
+The frame's weight sum ``wsum`` is the sum of all its blocks' weights (27
+bits signed).
+
+Readout
+-------
+
+The readout uses the frame's ``STRENGTH`` (unsigned U4.8, 12 bits) and
+``RECIP`` (unsigned U0.24, 24 bits, set by software to about ``2^24 / NB``).
+With ``mean = wsum · RECIP / 2^24``, the offset is ``strength · (weight -
+mean)`` rounded half up, in exact form:
+
+* ``SR = STRENGTH · RECIP`` (36 bits, formed once a frame)
+* ``P = floor(wsum · SR / 2^24)`` (signed)
+* for each block, ``Dv = STRENGTH · weight - P``
+* ``offset = clamp(floor((Dv + 2^12) / 2^13), -12, +12)``
+* ``scale = SCALE[offset + 12]``, where ``SCALE[i] = floor(2048 · 2^(-(i-12)/3) + 1/2)``
+
+The scale table, from offset -12 to +12:
+
+``32768 26008 20643 16384 13004 10321 8192 6502 5161 4096 3251 2580 2048 1625
+1290 1024 813 645 512 406 323 256 203 161 128``
+
+For 3840x2160, ``W = 960``, ``H = 540``, ``BW = 120``, ``BH = 68``, ``NB =
+8,160`` and ``RECIP = floor(2^24 / 8160 + 1/2) = 2,056``.
+
+Register ring
+-------------
+
+The register ring is an 8-bit daisy chain on ``ring_clk``. Each node
+forwards every byte one cycle later. Packets are addressed by hop count, so
+the two instances of the ASIC, which share one GDS, need no strap.
+
+Packet
+~~~~~~
+
+A packet is seven bytes with ``ring_in_frame`` high on each, in one run:
+
+=====  ==========  ===============================================================
+Byte   Field       Meaning
+=====  ==========  ===============================================================
+0      hop         Bit 7 is the done flag. Bits 6:0 count the nodes still to pass.
+1      command     1 write, 2 read, 3 commit; any other value does nothing
+2      address     Register address
+3..6   data        32-bit value, least significant byte first
+=====  ==========  ===============================================================
+
+A node that receives a hop byte with the done flag set forwards it unchanged.
+With the flag clear, a node forwards a nonzero count decremented by one,
+and with a count of zero it is the target: it forwards the hop byte with
+the done flag set (``0x80``) and carries out the command.
+
+* Write: the target writes the staging register at ``address`` with the data
+  when byte 6 arrives, and forwards the bytes unchanged.
+* Read: the target replaces bytes 3 to 6 with the staging register's value
+  (the status register's, for ``STATUS``).
+* Commit: the target publishes the staging set when byte 6 arrives (see
+  `Register transfer`_). Bytes 2 to 6 are forwarded unchanged.
+
+A packet starts where ``ring_in_frame`` rises, that is, on a byte with the
+frame high after a cycle with it low. A packet whose frame falls before
+byte 6 has no effect at the target. Bytes after byte 6 in the same run are
+forwarded unchanged. While the frame is low the node forwards the data bits
+as they come.
+
+Registers
+~~~~~~~~~
+
+===========  =======  ==========  ==========================  =============
+Address      Name     Bits        Field                       Reset
+===========  =======  ==========  ==========================  =============
+0x00         ID       [31:0]      read only                   0x4151_4501
+0x01         FRAME    [10:0]      width in groups             960
+                      [25:16]     height in stripes           540
+0x02         C1       [25:0]      luminance constant          428,658
+0x03         C2       [25:0]      structure constant          3,857,925
+0x04         COEF     [7:0]       ``kA``, signed Q2.6         0x40
+                      [15:8]      ``kB``                      0x40
+                      [23:16]     ``kC``                      0xC0
+                      [31:24]     ``kD``                      0xC0
+0x05         STRENGTH [11:0]      unsigned U4.8               256 (1.0)
+0x06         RECIP    [23:0]      unsigned U0.24              2,056
+0x08         STATUS   [15:0]      frames read out             0
+                      [31:16]     pixel port errors           0
+===========  =======  ==========  ==========================  =============
+
+Bits outside the fields read as 0 and are ignored on write. Reads of an
+address that isn't listed return 0, and writes to it, to ``ID`` or to
+``STATUS`` do nothing. The reset values describe a 3840x2160 frame.
+
+Register transfer
+~~~~~~~~~~~~~~~~~
+
+The ring domain holds a staging set, written by packets, and a published
+set. The core holds a shadow set, which it copies into a frame's registers
+at each frame start.
+
+A commit copies the staging set into the published set and starts a
+transfer: ``cfg_sync`` toggles a request into the core, the core copies the
+published set into its shadow set and toggles an acknowledge back. The
+published set does not change from the request to the acknowledge. A commit
+that arrives during a transfer is held, and is carried out when the
+acknowledge arrives, from the staging set as it is then. The last commit
+therefore wins, as a whole set, and a frame never sees a mix of two sets.
+
+The core asks for a transfer by itself while it holds no set. That is the
+case after every core reset. The request is a level, so a transfer cut off
+by a reset of either domain is simply started again once both halves of the
+crossing are out of reset.
+
+Status (frames read out and pixel port errors) returns the same way: the
+core sends a copy whenever a count changes and whenever the crossing leaves
+reset. ``STATUS`` shows the last copy that arrived, and reads 0 after a ring
+reset until the next one.
+
+Resets
+------
+
+Each reset input is synchronized into each clock domain that it clears by two
+flip-flops, on both edges of the reset: assertion as well as release. A
+reset therefore acts at a clock edge, and the ports change only after a
+clock edge. For ``rst_n`` falling before rising edge E1 of ``clk``:
+
+* transfers on the pixel and offset ports can still complete at E1 and E2,
+* from E3 on none completes, and the logic behind the ports is in reset.
+
+Release is the same, two edges after the rise. ``ring_rst_n`` acts on the
+ring ports in the same way with ``ring_clk``.
+
+Each reset must be held low for at least **6 rising edges of** ``clk``
+**and 6 rising edges of** ``ring_clk``. That covers the two-flip-flop
+synchronizer in each domain and one cycle of synchronous reset.
+
+===================  ===========================================================  ==========================================
+Reset                 Clears                                                       Keeps
+===================  ===========================================================  ==========================================
+``rst_n`` alone       Every core register: pixel ports, pipeline, block stage,      The ring, staging and published sets.
+                      readout (frames in flight and unread offsets are lost),      After the reset the core fetches the
+                      shadow set, frame number, counts; the crossing's flip-flops   published set; the pixel ports stay off
+                      on both sides.                                                until it arrives.
+``ring_rst_n`` alone  The ring node, the staging and published sets (to their      The core's shadow and frame registers,
+                      reset values), ``STATUS``; the crossing's flip-flops on      its pipeline and its readout.
+                      both sides.
+both                  Both of the above.
+===================  ===========================================================  ==========================================
+
+After a reset the ring node takes a packet start only where ``ring_in_frame``
+was low in the cycle before, so a reset released in mid-packet skips the
+rest of that packet. A packet may start in the first cycle after the
+reset ends. A ring reset drops any commit that the crossing had not yet
+acknowledged.
+
+Throughput and latency
+----------------------
+
+At ``C = 4`` the core takes one group (16 pixel pairs) per cycle. A
+3840x2160 frame takes 518,400 cycles, 368 us at 1.41 GHz, which serves 8
+streams of 4Kp60 within 2.7 ms of a 16.7 ms frame time.
+
+The turnaround is counted from the rising edge that accepts a frame's last
+group to the first cycle in which ``qp_tvalid`` is high with the frame's
+first block, with ``qp_tready`` high. It is at most 25 cycles. The budget:
+
+=============================================  ======
+Step                                           Cycles
+=============================================  ======
+Skid buffer and join                           1
+Statistics array (three stages at C = 4)       3
+Register between regions                       1
+Window sums                                    1
+SSIM terms                                     3
+Logarithm                                      2
+Weighted sum and rounding                      2
+Register between regions                       1
+Last block's weight                            3
+Weight sum times the strength-reciprocal       2
+First offset                                   1
+Scale table                                    1
+Output register                                1
+**Total**                                      **22**
+=============================================  ======
+
+The line-buffer read for a group is issued when the group enters, and the
+frame's first weight-map word is read before the mean is known, so neither
+adds to the total. Below ``C = 4`` the input adds ``4/C - 1`` cycles.
+
+Memories
+--------
+
+========  ================  =====  =========  ==========================================
+Instance  Macro             Words  Bits used  Use
+========  ================  =====  =========  ==========================================
+LB0..LB3  fakeram_256x128   256    100        Previous stripe's group sums. LB0 holds even
+                                              columns 0 to 510, LB1 even columns 512 to 1022,
+                                              LB2 and LB3 the odd columns alike.
+CA0, CA1  fakeram7_64x28    64     18         Column sums of the current block row, by
+                                              block-column parity
+WM0..WM3  fakeram7_2048x39  2048   39         Weight map. Buffer 0 is WM0 and WM1, buffer 1
+                                              WM2 and WM3; a buffer holds 4,096 words.
+========  ================  =====  =========  ==========================================
+
+Each line-buffer bank (even or odd columns) is read once per group of its
+parity, when the group enters, and written with the group's sums a few
+cycles later. The read always wins. A write waits in a queue of at most two
+entries until a cycle in which its bank is not read, so single-port macros
+serve both. With ``W`` even, a bank's reads and writes alternate across the
+end of a stripe. The read of ``(s, g)`` returns the sums of ``(s-1, g)``,
+written a whole stripe (at least 16 groups) earlier. The RTL asserts the
+queue bound and this read-after-write order.
+
+Weights are packed three to a word: block ``b`` is lane ``b mod 3`` (bits
+``[13·lane+12 : 13·lane]``) of word ``b div 3``. Frame number ``k`` writes
+buffer ``k mod 2``. A word is written once its three lanes are filled, or
+at the frame's last block. The readout reads a word every three blocks. When
+a frame's first word is still in the packing register at readout, the
+readout takes it from there.
+
+The column accumulators are read once per block column per stripe and
+written once, as the row sum of the block column in that stripe is added.
+The first stripe of a block row writes the row sum instead of adding it.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters on the south edge near the centre of the L and drives one
+balanced tree. ``ring_clk`` has its own small tree. Clock gates
+(``clock_gate``, an ICG cell with its test enable on ``scan_en``) sit on
+every pipeline stage group, keyed by the stage's valid bit, and on the
+register banks. Each gate's enable includes the domain's reset, so gated
+registers reset too.
+
+Full scan has 16 chains, balanced to within one flip-flop, stitched by
+location after the first global placement. The reset synchronizers are kept
+out of the chains. ``scan_out`` is tied low in the RTL.
+
+Every register that needs a reset uses a synchronous one. The only
+flip-flops that sample an asynchronous input are the first stages of the
+reset synchronizers and of the crossing's synchronizers (``sync_2ff``).
+
+Floorplan
+---------
+
+The die is an L: a square of side ``S`` less its northeast quarter, which
+holds the lookahead motion-search block. ``S`` follows from 63% starting
+utilization of the L-shaped core, counting the synthesized cell area and
+the macro area (19,342 um²). With about 9,000 um² of cells, ``0.75·S²·0.63
+= 28,342`` gives ``S`` of about 245 um. The value used is derived in
+:doc:`floorplan` from the synthesized area and frozen with the RTL.
+
+* The four 166.6 um weight-map macros stand on the south edge of the west
+  leg, in two facing pairs. No other place of the L is tall enough.
+* The pixel pins run along the west edge above them, pixel by pixel, each
+  pixel's ten source bits beside its ten prefiltered bits.
+* The statistics array runs east from the pixel pins in bit-aligned slices,
+  and the window unit's slices turn south at the notch's corner.
+* The line-buffer macros sit in the south-east leg, their tops against the
+  notch edge, pins facing west to the window unit.
+* The block stage, column accumulators, readout and ring sit in the south
+  band. The offset and ring pins are on the south edge near the readout,
+  ``clk`` and ``rst_n`` near the middle of the south edge. No pin goes on a
+  notch edge.
+
+Signals route on M1 to M7. M8 and M9 carry only power.
+
+Internal interfaces
+-------------------
+
+The units are joined as below. Internal resets are active-high synchronous
+signals from ``reset_sync``.
+
+* ``pixel_in`` gives each accepted group to ``stat_array`` and the line
+  buffer with a tag: frame start, ``s``, ``g``, last column (``g = W-1``) and
+  last stripe (``s = H-1``). It also presents the frame's registers (the
+  ``cfg_t`` set with ``W`` and ``H`` clamped, and the frame number), loaded
+  at each frame start and held until the next.
+* Each unit switches to a new frame's registers when the frame-start tag
+  reaches it. A frame lasts at least 32 cycles, longer than the pipeline,
+  so the presented set is still the new frame's when its tag arrives.
+* ``window_unit`` gives ``block_stage`` one slot per group: valid, whether
+  the group closes a window, the score and the group's tag.
+* The readout reports each block handshake and each frame's last to
+  ``pixel_in`` for the hold-off, and counts frames read out.
+* ``cfg_sync`` gives the core the shadow set and a flag that one is held,
+  and takes the two counts back.

@@ -1,0 +1,24 @@
+// Simulation model of fakeram7_64x28
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic         we_in,
+  input  logic [27:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [27:0] mem [0:63];
+
+  // Read the old word, write the new one; read data is unknown after an idle cycle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
