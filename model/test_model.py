@@ -1,0 +1,303 @@
+# Reference model self-test
+
+import math
+import pathlib
+import random
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+import aqe_model as model
+import gen_vectors
+
+MODEL_DIR = pathlib.Path(__file__).resolve().parent
+CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
+CASE_NAMES = [f"v{index:02d}" for index in range(8)]
+
+DEFAULT_REGISTERS = model.decode_registers(
+    model.encode_frame_register(960, 540), 428658, 3857925, 0xC0C04040, 256, 2056
+)
+
+
+def group_of(value):
+    return [[value] * 4 for _ in range(4)]
+
+
+def window_from_pixels(source, prefiltered):
+    sums = []
+    for top in (0, 4):
+        for left in (0, 4):
+            source_group = [row[left:left + 4] for row in source[top:top + 4]]
+            prefiltered_group = [row[left:left + 4] for row in prefiltered[top:top + 4]]
+            sums.append(model.group_sums(source_group, prefiltered_group))
+    return model.window_sums(*sums)
+
+
+# Tables
+
+def test_log_table_ends():
+    assert len(model.LOG_TABLE) == 256
+    assert model.LOG_TABLE[0] == 0
+    assert model.LOG_TABLE[255] == 255
+
+
+def test_log_table_is_monotonic_and_truncated():
+    for m in range(256):
+        assert model.LOG_TABLE[m] <= 256 * math.log2(1 + m / 256) < model.LOG_TABLE[m] + 1
+    assert all(low <= high for low, high in zip(model.LOG_TABLE, model.LOG_TABLE[1:]))
+
+
+def test_window_reciprocal_table():
+    assert len(model.WINDOW_RECIPROCAL) == 64
+    assert model.WINDOW_RECIPROCAL[1] == 131072
+    assert model.WINDOW_RECIPROCAL[64] == 2048
+    assert model.WINDOW_RECIPROCAL[3] == 43691
+
+
+def test_scale_table_matches_specification():
+    listed = [32768, 26008, 20643, 16384, 13004, 10321, 8192, 6502, 5161, 4096, 3251, 2580, 2048,
+              1625, 1290, 1024, 813, 645, 512, 406, 323, 256, 203, 161, 128]
+    assert list(model.SCALE) == listed
+    assert model.SCALE[0] == 32768
+    assert model.SCALE[24] == 128
+
+
+# Registers and geometry
+
+def test_4k_frame_geometry():
+    registers = DEFAULT_REGISTERS
+    assert (registers.width, registers.height) == (960, 540)
+    assert model.block_columns(registers.width) == 120
+    assert model.block_rows(registers.height) == 68
+    assert model.block_count(registers.width, registers.height) == 8160
+    assert model.nominal_recip(8160) == 2056
+    assert registers.coefficients == (64, 64, -64, -64)
+
+
+def test_top_left_block_holds_49_windows():
+    assert model.window_count(0, 0, 960, 540) == 49
+    assert model.window_count(1, 1, 960, 540) == 64
+    assert model.window_count(67, 119, 960, 540) == 4 * 8
+
+
+def test_window_ownership_matches_counts():
+    for width, height in ((16, 2), (18, 9), (26, 17), (34, 12)):
+        counts = {}
+        for stripe in range(1, height):
+            for column in range(1, width):
+                block = model.block_of(stripe, column)
+                counts[block] = counts.get(block, 0) + 1
+        for block_row in range(model.block_rows(height)):
+            for block_column in range(model.block_columns(width)):
+                n = model.window_count(block_row, block_column, width, height)
+                assert 1 <= n <= 64
+                assert counts[(block_row, block_column)] == n
+
+
+def test_illegal_register_values_raise():
+    legal = [model.encode_frame_register(16, 2), 0, 0, 0, 0, 0]
+    for position in range(6):
+        for value in (2 ** 32, -1):
+            words = list(legal)
+            words[position] = value
+            with pytest.raises(ValueError):
+                model.decode_registers(*words)
+    with pytest.raises(ValueError):
+        model.encode_coefficients(128, 0, 0, 0)
+
+
+def test_out_of_range_fields_clamp_instead_of_raising():
+    def size(width, height):
+        registers = model.decode_registers(model.encode_frame_register(width, height), 0, 0, 0, 0, 0)
+        return registers.width, registers.height
+
+    assert size(0, 0) == (16, 2)
+    assert size(17, 1) == (16, 2)
+    assert size(19, 9) == (18, 9)
+    assert size(2047, 1023) == (1024, 576)
+
+    registers = model.decode_registers(0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF)
+    assert registers.c1 == registers.c2 == 2 ** 26 - 1
+    assert registers.strength == 0xFFF
+    assert registers.recip == 0xFFFFFF
+    assert registers.coefficients == (-1, -1, -1, -1)
+
+
+def test_illegal_frame_data_raises():
+    registers = model.decode_registers(model.encode_frame_register(16, 2), 0, 0, 0, 0, 0)
+    with pytest.raises(ValueError):
+        model.run_frame(registers, [0] * 31, [0] * 31)
+    with pytest.raises(ValueError):
+        model.pack_group(group_of(1024))
+    with pytest.raises(ValueError):
+        model.unpack_group(2 ** 160)
+
+
+# Pixels and sums
+
+def test_beat_layout():
+    pixels = [[0] * 4 for _ in range(4)]
+    pixels[2][3] = 0x3A5
+    assert model.pack_group(pixels) == 0x3A5 << 140
+    assert model.unpack_group(0x3FF << 40) == ((0, 1023, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0), (0, 0, 0, 0))
+
+
+def test_largest_group_sums():
+    sums = model.group_sums(group_of(1023), group_of(1023))
+    assert (sums.sx, sums.sxx, sums.sxy) == (16368, 16744464, 16744464)
+    window = model.window_sums(sums, sums, sums, sums)
+    assert (window.sx, window.syy) == (65472, 66977856)
+
+
+# Window arithmetic
+
+def test_log2_examples():
+    assert model.log2_q68(1) == 0
+    assert model.log2_q68(0) == 0
+    assert model.log2_q68(-5) == 0
+    assert model.log2_q68(3) == 256 + 149
+    assert model.log2_q68(256) == 8 * 256
+    assert model.log2_q68(2 ** 34 - 1) == 33 * 256 + 255
+
+
+def test_flat_identical_window_scores_zero():
+    for level in (0, 1, 512, 1023):
+        sums = window_from_pixels([[level] * 8] * 8, [[level] * 8] * 8)
+        assert model.window_score(sums, DEFAULT_REGISTERS) == 0
+
+
+def test_negative_b_window():
+    source = [[1023 * (x % 2) for x in range(8)] for _ in range(8)]
+    prefiltered = [[1023 - value for value in row] for row in source]
+    sums = window_from_pixels(source, prefiltered)
+    assert (sums.sx, sums.sy, sums.sxy) == (32736, 32736, 0)
+
+    a, b, cd, d = model.ssim_terms(sums, DEFAULT_REGISTERS.c1, DEFAULT_REGISTERS.c2)
+    assert b == -2139433467
+    assert model.log2_q68(b) == 0
+    assert model.window_score(sums, DEFAULT_REGISTERS) < 0
+
+
+def test_score_rounding_and_saturation():
+    assert model.round_score(511) == 0
+    assert model.round_score(512) == 1
+    assert model.round_score(-512) == 0
+    assert model.round_score(-513) == -1
+    assert model.round_score(2 ** 22) == 2047
+    assert model.round_score(-2 ** 22) == -2048
+
+
+def test_score_follows_float_ssim():
+    rng = random.Random(64)
+    c1 = (0.01 * 1023) ** 2
+    c2 = (0.03 * 1023) ** 2
+    for _ in range(300):
+        noise = rng.choice((0, 5, 50, 300))
+        source = [[rng.randint(100, 900) for _ in range(8)] for _ in range(8)]
+        prefiltered = [[model.clamp(x + rng.randint(-noise, noise), 0, 1023) for x in row] for row in source]
+        x = [value for row in source for value in row]
+        y = [value for row in prefiltered for value in row]
+
+        mean_x = sum(x) / 64
+        mean_y = sum(y) / 64
+        var_x = sum(v * v for v in x) / 64 - mean_x ** 2
+        var_y = sum(v * v for v in y) / 64 - mean_y ** 2
+        cov = sum(p * q for p, q in zip(x, y)) / 64 - mean_x * mean_y
+        ssim = ((2 * mean_x * mean_y + c1) * (2 * cov + c2)) / ((mean_x ** 2 + mean_y ** 2 + c1) * (var_x + var_y + c2))
+
+        score = model.window_score(window_from_pixels(source, prefiltered), DEFAULT_REGISTERS)
+        assert abs(score - 16 * math.log2(ssim)) < 1.5
+
+
+# Blocks and readout
+
+def test_block_weight():
+    assert model.WINDOW_RECIPROCAL[56] == 2341
+    assert model.block_weight(-2048 * 56, 56) == -4096
+    assert model.block_weight(2047 * 64, 64) == 4094
+    assert model.block_weight(-1, 1) == -2
+    assert model.block_weight(0, 49) == 0
+
+
+def test_block_offset_rounding_and_clamp():
+    assert model.block_offset(16, 256, 0) == 1
+    assert model.block_offset(15, 256, -1) == 0
+    assert model.block_offset(-16, 256, 0) == 0
+    assert model.block_offset(-16, 256, 1) == -1
+    assert model.block_offset(4095, 4095, 0) == 12
+    assert model.block_offset(-4096, 4095, 0) == -12
+
+
+def test_mean_product_floors():
+    assert model.mean_product(-1, 1) == -1
+    assert model.mean_product(1, 2 ** 24 - 1) == 0
+    assert model.mean_product(-8160, 256 * 2056) == -256
+
+
+def test_offset_word_fields():
+    assert model.offset_word(0, 0) == 0x00000800
+    assert model.offset_word(0, -12) == 0x00148000
+    assert model.offset_word(5, 12) == 0x00AC0080
+    assert model.offset_word(2048, 0) == 0x00000800
+
+
+def test_flat_identical_frame_gives_zero_offsets():
+    registers = model.decode_registers(model.encode_frame_register(16, 2), 428658, 3857925, 0xC0C04040, 256, 2 ** 23)
+    beats = [model.pack_group(group_of(300))] * 32
+    assert model.run_frame(registers, beats, beats) == [0x00000800, 0x00000800]
+
+
+# Committed cases
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_committed_case_matches(name):
+    registers, mismatch = model.check_case(CASES_DIR / name)
+    assert mismatch is None
+    assert registers.width * registers.height <= gen_vectors.GROUP_LIMIT
+
+
+def test_generator_reproduces_committed_cases(tmp_path):
+    assert gen_vectors.main(["--output", str(tmp_path)]) == 0
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert written == CASE_NAMES
+    for name in CASE_NAMES:
+        for file_name in ("config.hex", "src.hex", "flt.hex", "expect.hex"):
+            assert (tmp_path / name / file_name).read_bytes() == (CASES_DIR / name / file_name).read_bytes()
+
+
+def run_command_line(case):
+    return subprocess.run(
+        [sys.executable, str(MODEL_DIR / "aqe_model.py"), str(case)],
+        capture_output=True,
+        text=True,
+    )
+
+
+def test_command_line_accepts_a_good_case():
+    result = run_command_line(CASES_DIR / "v00")
+    assert result.returncode == 0
+    assert "2 blocks match" in result.stdout
+
+
+def test_command_line_rejects_a_wrong_expect(tmp_path):
+    case = tmp_path / "v01"
+    shutil.copytree(CASES_DIR / "v01", case)
+    words = model.read_words(case / "expect.hex", 8)
+    words[4] ^= 1 << 16
+    model.write_words(case / "expect.hex", words, 8)
+
+    result = run_command_line(case)
+    assert result.returncode == 1
+    assert "block 4 (row 1, column 1)" in result.stdout
+
+
+def test_command_line_rejects_a_short_expect(tmp_path):
+    case = tmp_path / "v00"
+    shutil.copytree(CASES_DIR / "v00", case)
+    words = model.read_words(case / "expect.hex", 8)
+    model.write_words(case / "expect.hex", words[:-1], 8)
+
+    result = run_command_line(case)
+    assert result.returncode == 1
