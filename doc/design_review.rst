@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked later
+against the plan and the requirements. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. The result column names the run that last showed it (see ``runs/``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-cycle bubble, an even write lag, or an odd width at a stripe
+       wrap puts a read and an earlier write on one single-port line-buffer
+       macro in one cycle, and one access is lost.
+     - serious
+     - Reads win. Each bank's write waits in a queue of at most two entries.
+       Widths are even. The RTL asserts the queue bound and the
+       read-after-write order.
+     - Bench run ``test=linebuf`` (widths 16, 18, 960, 1024 with random
+       bubbles, assertions live)
+   * - R2
+     - A register copy at frame start reaches the previous frame's tail and
+       readout, so 3840x2160 followed by 1920x1080 with new settings is read
+       out with the wrong mean and ``qp_tlast``.
+     - serious
+     - A frame-start tag carries the switch down the pipeline, and the
+       readout's fields are stored with each weight-map buffer.
+     - Bench run ``test=commits``
+   * - R3
+     - A small frame after a large one waits thousands of cycles for its
+       first offset.
+     - serious
+     - A frame's first group is held off until the unread blocks of earlier
+       frames are no more than its group count.
+     - Bench run ``test=sizes`` (a large frame, then 16x2 groups), with
+       ``FIGURE turnaround_cycles``
+   * - R4
+     - The latency count left out the registers between regions and the
+       reciprocal multiply, leaving no reserve.
+     - serious
+     - Strength times reciprocal is formed once a frame. The budget is 22
+       cycles with 3 in reserve.
+     - ``FIGURE turnaround_cycles`` in every run, against the goal of 25
+   * - R5
+     - A port completes a transfer on the edge after its reset is asserted.
+     - serious
+     - Changed by S5 below: the reset acts on a clock edge in every domain,
+       and the port outputs are gated by the synchronized reset, so the
+       ports stop in the same cycle as the logic behind them is reset.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``: no handshake
+       from the third edge after the fall
+   * - R6
+     - A reset of one domain breaks the crossing's toggle handshake.
+     - serious
+     - Both halves of the crossing are cleared by either reset. The core
+       asks for a set by a level while it holds none.
+     - Bench runs ``test=ring_reset`` and ``test=both_resets``, a reset in
+       each cycle of a transfer
+   * - R7
+     - After a ring reset the node reads a payload byte as a hop count.
+     - serious
+     - The node takes a packet start only after a cycle with the frame low.
+     - Bench run ``test=ring_reset`` (release in mid-packet)
+   * - R8
+     - Edge blocks with no windows leave their weight undefined.
+     - moderate
+     - A window belongs to the block of its closing group, so every block
+       holds 1 to 64 windows.
+     - Vectors ``v00`` to ``v07`` and bench run ``test=sizes`` (sizes of
+       1 mod 8)
+   * - R9
+     - A beat lost on one port misaligns every later frame.
+     - moderate
+     - A frame starts only on ``tuser`` at both ports. Earlier beats are
+       dropped and counted.
+     - Bench run ``test=errors``
+   * - R10
+     - Gated registers miss a synchronous reset.
+     - moderate
+     - Every clock gate's enable includes the reset.
+     - Four-state simulation after a mid-traffic reset (``make xcheck``)
+   * - R11
+     - The smallest frame reads a weight-map word still being packed.
+     - minor
+     - The readout takes the frame's first word from the packing register.
+     - Bench run ``test=sizes`` and vector ``v00`` (16x2 groups)
+   * - R12
+     - SRAM clock pins read over 60 ps of slew at SS.
+     - minor
+     - The tree is built and measured for 60 ps at the typical corner, which
+       sign-off judges.
+     - The clock report of the first routed layout
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``qp_tready`` held low, 3840x2160 frames back to back: frame 2
+       passes the unread-block rule and overwrites frame 0's weights before
+       they are read.
+     - serious
+     - A frame's first group also waits until at most one earlier frame is
+       unread, so the buffer it writes is free.
+     - Bench run ``test=stall``
+   * - S2
+     - The core's reset ends before the ring's. The fetch toggled by the core
+       is cleared by the ring reset and never repeated, so ``tready`` stays
+       low.
+     - serious
+     - The core asks by a level (no set held), cleared only by the core
+       reset, so the fetch starts again when the crossing leaves reset.
+     - Bench run ``test=both_resets`` (``rst_n`` released 100 ns before
+       ``ring_rst_n``, and a ring reset during the fetch)
+   * - S3
+     - An anti-correlated window gives a negative structure term, and a flat
+       black window with zero constants a zero term, whose logarithm is
+       undefined.
+     - moderate
+     - A term below 1 is replaced by 1, so its logarithm is 0. Stated in the
+       specification and the model.
+     - Vectors with negative and zero terms, and the model's own tests
+   * - S4
+     - A second commit before the first is taken is lost, or mixes two
+       sets.
+     - serious
+     - The published set is frozen from request to acknowledge. A commit
+       during a transfer is held and published from the staging set when the
+       transfer ends. The acknowledge comes when the core captures the set
+       into its shadow, not at frame start.
+     - Bench run ``test=commits`` (two commits close together)
+   * - S5
+     - An asynchronous reset assertion drops ``tready`` in mid-cycle, inside
+       a neighbour's setup window.
+     - serious
+     - Reset assertion is synchronized too. The ports and the logic behind
+       them change on the same clock edge. The minimum reset length counts
+       the synchronizer.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``; the
+       crossing check of sign-off (reset scheme)

@@ -1,0 +1,185 @@
+Bauru-AQE interface
+===================
+
+This page gives what you see at the ports and registers of ``aqe``, so that
+the block can be verified from it alone. The arithmetic and the formats are
+in :doc:`specification`. Every case in which two requests meet on one
+address or resource is listed with its outcome, or with the statement that
+the order is free.
+
+Pixel ports
+-----------
+
+Both pixel ports are AXI4-Stream receivers. A beat transfers on a rising
+edge of ``clk`` at which ``tvalid`` and ``tready`` are both high. ``tready``
+comes from a register, so it never depends on ``tvalid`` in the same cycle,
+and you may hold ``tvalid`` high without waiting for ``tready``. Each port
+has a two-entry buffer, so a port can accept up to two beats ahead of the
+other.
+
+============================  ==========================================================
+Situation                      What the core does
+============================  ==========================================================
+Both ports hold a beat         The two form a group, taken on the next edge at ``C = 4``
+One port holds a beat          It waits, and the port's buffer fills. At two beats
+                               ``tready`` of that port goes low.
+No register set yet            Both ``tready`` stay low
+Waiting for a frame start      Beats without ``tuser`` are dropped, one error each, per port.
+                               A beat with ``tuser`` waits for one with ``tuser`` on the
+                               other port.
+Hold-off (see below)           Both ``tready`` stay low until the rules allow the start
+============================  ==========================================================
+
+At ``C = 4`` the core takes one group per cycle. At ``C = 2`` or 1 it takes
+one group every 2 or 4 cycles.
+
+Disagreeing ports
+~~~~~~~~~~~~~~~~~
+
+The core checks ``tuser`` and ``tlast`` of each port against its own
+counters. The ports never resynchronize inside a frame.
+
+==================================================  =====================================================
+Case                                                Outcome
+==================================================  =====================================================
+``tuser`` on one port only, while waiting            The beat without ``tuser`` is dropped (one error).
+                                                    The ``tuser`` beat waits for its partner.
+``tuser`` on both, while waiting                    Group 0 of a new frame
+``tuser`` on either port inside a frame              One error for the pair. The pair is data. The frame
+                                                    goes on.
+``tlast`` missing, extra, or on one port only        One error for the pair. The pair is data.
+A beat lost on one port inside a frame               The ports stay one beat apart to the end of the
+                                                    frame (its offsets are wrong, errors count). The
+                                                    next beat pair with ``tuser`` on both starts an exact
+                                                    frame.
+==================================================  =====================================================
+
+A pair with several wrong flags counts one error. Errors count modulo 2^16.
+
+Hold-off
+~~~~~~~~
+
+A frame's first group is taken only when at most one earlier frame is still
+being read out, and when the blocks of earlier frames that are not yet read
+out number no more than the new frame's ``W x H`` groups. Until then both
+``tready`` are low. Two consequences matter to you:
+
+* With ``qp_tready`` low, the pixel ports stop at the second frame after
+  the one being read out. No weight is overwritten before it is read.
+* With ``qp_tready`` high, every frame meets the turnaround of 25 cycles,
+  including a small frame after a large one.
+
+Offset port
+-----------
+
+``qp_*`` is an AXI4-Stream transmitter with a registered ``qp_tvalid``. Once
+``qp_tvalid`` is high, ``qp_tdata`` and ``qp_tlast`` hold until the
+transfer. Words come in frame order, and within a frame in raster block
+order, ``NB`` words per frame, with ``qp_tlast`` on the last. The frame
+field of each word is the frame number.
+
+The turnaround, from the edge that accepts a frame's last group to the first
+cycle with ``qp_tvalid`` high for that frame, is at most 25 cycles when
+``qp_tready`` is high and no earlier frame is still being read out. With
+``qp_tready`` high from then on, the frame's words come one per cycle.
+
+Register ring
+-------------
+
+Each byte that enters on ``ring_in_data`` and ``ring_in_frame`` at a rising
+edge of ``ring_clk`` leaves on ``ring_out_data`` and ``ring_out_frame`` after
+the next edge, changed only as the packet rules say. A host that sends a
+packet to hop ``h`` sees it return with the done flag set after the ring's
+full length, with read data in bytes 3 to 6.
+
+======================================  =============================================================
+Case                                    Outcome
+======================================  =============================================================
+Write, then read of the same register    The read returns the written value. A read in the same
+                                        packet stream returns the staging set, committed or not.
+Commit while no transfer is running      The staging set is published and sent to the core.
+Commit during a transfer                 Held. Published from the staging set as it is when the
+                                        transfer ends, and sent at once.
+Several commits during one transfer      One publish, from the latest staging set. The last wins.
+Commit and a frame start close together  The frame uses either the old or the new set, whole (see
+                                        below).
+Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
+                                        core's counts by one transfer.
+Packet shorter than seven bytes          No effect at the target. Forwarded as it came.
+Unknown command                          No effect. Forwarded unchanged.
+Read of an unlisted address              The data bytes return as 0.
+======================================  =============================================================
+
+Commit against a frame start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core copies its shadow set into a frame's registers when it accepts the
+frame's first group. A commit reaches the shadow set within 4 cycles of
+``ring_clk`` and 8 of ``clk`` after the edge that takes the commit packet's
+byte 6, when no transfer is running, and within twice that when one is.
+
+* A frame whose first group is accepted before that edge uses the old set.
+* A frame whose first group is accepted after that window uses the new set.
+* Inside the window either set is used, whole. The order is free.
+
+Each frame then keeps its set to the end of its readout, including the
+strength and reciprocal used for its offsets.
+
+Resets at the ports
+-------------------
+
+Both resets act on clock edges, through two-stage synchronizers in each
+domain. For a reset that falls before edge E1 of a clock, transfers of that
+domain's ports can complete at E1 and E2, and none completes from E3 until
+the reset has ended and been seen. Hold each reset low for at least 6
+rising edges of ``clk`` and 6 of ``ring_clk``.
+
+====================  =============================================================================
+Reset                 Seen at the ports
+====================  =============================================================================
+``rst_n`` alone       Pixel ``tready`` and ``qp_tvalid`` low from E3. Groups in flight and unread
+                      offsets are lost. After release the core asks the ring domain for the
+                      published set, and ``tready`` rises once it has arrived, within 4 cycles of
+                      ``ring_clk`` and 8 of ``clk`` after the release is seen in both domains.
+                      The frame number restarts at 0. The ring forwards bytes throughout.
+``ring_rst_n`` alone  ``ring_out_frame`` and ``ring_out_data`` low from E3 of ``ring_clk``. The
+                      staging and published sets return to their reset values and ``STATUS``
+                      reads 0 until the core's next copy. The pixel and offset ports go on, with
+                      the core's own set.
+both                  Both of the above. The core then receives the reset values.
+====================  =============================================================================
+
+Packet against a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A packet cut by the reset has no effect, and its remaining bytes are not
+  forwarded while the node is in reset.
+* If ``ring_in_frame`` is still high when the reset ends, the rest of that
+  packet is skipped and not forwarded as a packet. The node takes the next
+  packet whose frame rises after a low cycle.
+* A packet may begin in the first cycle after the reset ends, if the frame
+  was low in the cycle before.
+* A commit that the core had not yet acknowledged is dropped, and the core
+  keeps its set.
+
+Memory conflicts
+----------------
+
+These resources are shared inside the core. None is visible at the ports,
+but each has a fixed outcome that the testbench checks through the offsets.
+
+=====================================  ===================================================================
+Meeting                                 Outcome
+=====================================  ===================================================================
+Line-buffer read and a queued write     The read wins. The write waits, at most two deep per bank, and
+on one bank                             always lands before the same column is read in the next stripe.
+Line-buffer write of ``(s, g)`` and      Always the written value: the read comes at least 16 groups later.
+read of ``(s+1, g)``
+Weight-map write and read               A buffer is written only after the frame it held has been read
+                                        out completely, by the hold-off. Reads and writes of one buffer
+                                        never meet.
+Weight-map read of a word still being   The readout takes it from the packing register.
+packed
+Column accumulator read and write       Reads and writes of one block column fall on different cycles,
+                                        and neighbouring block columns use different macros.
+=====================================  ===================================================================
