@@ -101,6 +101,8 @@ Commit while no transfer is running      The staging set is published and sent t
 Commit during a transfer                 Held. Published from the staging set as it is when the
                                         transfer ends, and sent at once.
 Several commits during one transfer      One publish, from the latest staging set. The last wins.
+Write in the cycle a held commit is       The write is not in that publish. The next commit carries
+published                                it.
 Commit and a frame start close together  The frame uses either the old or the new set, whole (see
                                         below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
@@ -115,8 +117,9 @@ Commit against a frame start
 
 The core copies its shadow set into a frame's registers when it accepts the
 frame's first group. A commit reaches the shadow set within 4 cycles of
-``ring_clk`` and 8 of ``clk`` after the edge that takes the commit packet's
-byte 6, when no transfer is running, and within twice that when one is.
+``ring_clk`` plus 8 of ``clk`` (22 ns at the nominal clocks) after the edge
+that takes the commit packet's byte 6, when no transfer is running, and
+within twice that when one is.
 
 * A frame whose first group is accepted before that edge uses the old set.
 * A frame whose first group is accepted after that window uses the new set.
@@ -155,7 +158,8 @@ Packet against a ring reset
 * A packet cut by the reset has no effect, and its remaining bytes are not
   forwarded while the node is in reset.
 * If ``ring_in_frame`` is still high when the reset ends, the rest of that
-  packet is skipped and not forwarded as a packet. The node takes the next
+  packet is skipped. Its bytes are forwarded with ``ring_out_frame`` low, so
+  the next node does not take them for a packet either. The node takes the next
   packet whose frame rises after a low cycle.
 * A packet may begin in the first cycle after the reset ends, if the frame
   was low in the cycle before.

@@ -398,7 +398,8 @@ both                  Both of the above.
 
 After a reset the ring node takes a packet start only where ``ring_in_frame``
 was low in the cycle before, so a reset released in mid-packet skips the
-rest of that packet. A packet may start in the first cycle after the
+rest of that packet. It forwards those bytes with ``ring_out_frame`` low, so
+that the next node skips them too. A packet may start in the first cycle after the
 reset ends. A ring reset drops any commit that the crossing had not yet
 acknowledged.
 
