@@ -1,0 +1,79 @@
+# Failure cases of the project's own checks
+
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
+CASES = ROOT / "tests" / "cases" / "checks"
+
+
+def run(command, environment=None):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, env=environment)
+    print(result.stdout)
+    print(result.stderr)
+    return result
+
+
+def vt_share(name):
+    return run([sys.executable, "scripts/vt_share.py", str(CASES / "vt_share" / name)])
+
+
+def test_vt_share_passes_placed_def():
+    result = vt_share("placed.def")
+    assert result.returncode == 0
+    assert "SLVT 16.67% of cells" in result.stdout
+    assert "3 physical-only cells left out" in result.stdout
+    assert result.stdout.rstrip().endswith("vt_share: PASS")
+
+
+def test_vt_share_fails_over_limit():
+    result = vt_share("slvt_over_limit.v")
+    assert result.returncode == 1
+    assert "SLVT share 37.50% is over 25.00%" in result.stdout
+    assert "1 macros and 2 physical-only cells left out" in result.stdout
+    assert result.stdout.rstrip().endswith("vt_share: FAIL")
+
+
+def test_vt_share_fails_on_unparsed_line():
+    result = vt_share("unparsed.v")
+    assert result.returncode == 1
+    assert "line 7" in result.stdout
+    assert result.stdout.rstrip().endswith("vt_share: FAIL")
+
+
+def test_vt_share_fails_on_missing_file():
+    result = vt_share("no_such_netlist.v")
+    assert result.returncode == 1
+    assert "file not found" in result.stdout
+
+
+def clock_report(tmp_path, setup):
+    openroad = shutil.which("openroad")
+    assert openroad, "openroad is not on PATH"
+    environment = dict(os.environ)
+    environment["CLOCK_REPORT_FILE"] = str(tmp_path / "clock_report.txt")
+    if setup:
+        environment["CLOCK_REPORT_SETUP"] = str(CASES / "clock_report" / setup)
+    else:
+        environment.pop("CLOCK_REPORT_SETUP", None)
+    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    return run([openroad, "-no_init", "-threads", "2", "-exit", "scripts/clock_report.tcl"], environment)
+
+
+def test_clock_report_fails_on_unbuffered_clock(tmp_path):
+    result = clock_report(tmp_path, "setup.tcl")
+    assert result.returncode == 1
+    assert "24 register and 1 SRAM clock pins" in result.stdout
+    assert "25 clock pins over 60.0 ps at scene typical" in result.stdout
+    report = (tmp_path / "clock_report.txt").read_text()
+    assert "Result: FAIL" in report
+    assert "clk        slow       all             25" in report
+
+
+def test_clock_report_fails_without_design(tmp_path):
+    result = clock_report(tmp_path, None)
+    assert result.returncode == 1
+    assert "clock_report: FAIL" in result.stdout
