@@ -1,0 +1,267 @@
+Floorplan and power grid
+========================
+
+The macro is an L: a square of side ``S`` less its northeast quarter, which
+holds the lookahead motion-search block. The units sit along the data flow
+that the specification (Floorplan) lays out. Pixels enter on the west edge
+above the weight-map SRAMs, the statistics array runs east from them, the
+window unit turns south at the corner of the notch, the line buffer stands in
+the south-east leg, and the block stage and readout share the south band with
+the offset and ring pins.
+
+.. image:: images/placed.png
+   :width: 500
+   :alt: Placed design on the L-shaped outline
+
+Outline
+-------
+
+The die is drawn as a six-vertex polygon, and the core is the same L drawn
+2.16 um inside it (eight rows, forty sites). The database and the router take
+a polygon ``DIEAREA``: rows are cut to the L, the power grid stops at the
+notch, global placement keeps cells in the L, and the pin placer leaves the
+notch edges out. No blockage over the notch is needed. Note that the tools'
+own utilization figures (the floorplan's and the detailed placer's) are taken
+over the bounding square. Every figure in this guide is taken over the L.
+
+``S`` is derived by ``flow/floorplan.py`` from the netlist. It adds the LEF
+footprint of every cell and SRAM in ``build/synth/aqe.v`` and solves for the
+side at which that area fills 63% of the L-shaped core:
+
+.. math::
+
+   0.63 \left( (S - 2m)^2 - (S/2)^2 \right) = A_\mathrm{cells} + A_\mathrm{SRAM}, \qquad m = 2.16\ \mathrm{um}
+
+The result is rounded up to a multiple of 1.08 um, so that ``S/2`` falls on
+the row and site grid. For the current netlist:
+
+============================  ================
+Quantity                      Value
+============================  ================
+Cells (39,000)                5,503.5 um²
+SRAMs (ten)                   19,341.4 um²
+Side ``S``                    235.44 um
+Die area, ``0.75 S²``         41,574.0 um²
+Core area over the L          39,558.5 um²
+Utilization at synthesis      62.8%
+============================  ================
+
+The SRAM area is four weight-map macros of 20.33 x 166.6 um (13,547.9 um²),
+four line-buffer macros of 16.72 x 84 um (5,617.9 um²) and two column
+accumulators of 14.63 x 6 um (175.6 um²). The west leg must be at least
+106 um wide to take the weight map, which holds for any ``S`` above 216.4 um,
+and ``floorplan.py`` stops if it is not. Once the outline is frozen, set
+``FLOORPLAN_SIDE`` in ``flow/flow.mk`` and the side no longer follows the
+netlist.
+
+``floorplan.py`` writes three files: the outline for the flow
+(``build/flow/floorplan.mk``), the SRAM sites, pin spans and mesh figures for
+the Tcl scripts (``build/flow/floorplan.tcl``), and the supply's feed points
+(``signoff/aqe.power.toml``).
+
+SRAMs
+-----
+
+``flow/macro_place.tcl`` finds the SRAMs by master, sorts each group by
+instance name and puts each on its site, fixed. All of their pins are on one
+edge on M4, so the orientation decides which way they face. Rows are cut
+2 um around every SRAM. The two weight-map pairs stand 1 um apart back to
+back, because the M4 obstructions of abutting macros break the M4 spacing
+rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Instances
+     - Site (``S`` = 235.44)
+     - Orientation
+     - Placement
+   * - WM0 to WM3
+     - x 2.16 to 104.52, y 2.16 to 168.76
+     - MY R0 MY R0
+     - Two facing pairs on the south edge of the west leg, each pair with a
+       10 um pin channel between them.
+   * - LB0 to LB3
+     - x 132.68 to 233.26, y 31.54 to 115.54
+     - R0
+     - Tops against the notch edge (y = ``S/2`` - 2.16), spread evenly from
+       ``S/2`` + 15 um, pins facing west.
+   * - CA0, CA1
+     - x 157.68 and 182.30, y 2.16
+     - R0
+     - Flush with the south edge, so that no row under them is left without
+       a tap, 10 um apart for their pins.
+
+Pins
+----
+
+``flow/pins.tcl`` places every port on a track, fixed, and stops if a port of
+the netlist is in none of its lists. No pin goes on a notch edge.
+
+==========  =====  ==============================  ====================================================
+Edge        Layer  Span (``S`` = 235.44)           Order
+==========  =====  ==============================  ====================================================
+West        M4     y 171.79 to 232.78              The handshakes, then pixel 0 to pixel 15 going north,
+                                                   each pixel's ten source bits (``pix_src_tdata[10k+9:10k]``)
+                                                   beside its ten prefiltered bits.
+South       M5     x 102.72 to 157.72              ``clk`` and ``rst_n``, the offset stream (``qp_*``),
+                                                   the ring (``ring_*``), then the scan ports.
+==========  =====  ==============================  ====================================================
+
+The 328 pixel pins share 61 um, so they stand 0.144 or 0.192 um apart (three
+or four M4 tracks). The west span starts 3 um above the weight map and grows
+with ``S``. ``clk`` lands within 5 um of the x of the L's centroid
+(``5S/12``).
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid over the L. The M8 and M9 mesh carries only
+the supply, and signals route on M2 to M7.
+
+=====  =========  ===========  ===========  ==========  ==========  =================================
+Layer  Direction  Width (um)   Space (um)   Pitch (um)  Offset      Use
+=====  =========  ===========  ===========  ==========  ==========  =================================
+M1     across     0.018        \-           0.54        rows        Rails
+M2     across     0.018        \-           0.54        rows        Rails
+M5     up         0.12         0.072        2.7         0.3         Cell straps
+M6     across     0.288        0.096        2.7         0.513       Cell straps
+M7     up         0.544        0.544        10.8        1.0         Straps
+M8     across     1.6          2.4          8.0         2.0         Mesh
+M9     up         1.6          2.4          8.0         2.0         Mesh, fed at the bumps
+=====  =========  ===========  ===========  ==========  ==========  =================================
+
+The cell straps stand at half the platform's pitch. With a 5.4 um pitch, the
+flow's drop estimate on the routed design was twice as large, most of it in
+the rails and cell straps of the south band between the SRAMs.
+
+Each SRAM gets a grid of its own with M5 straps over its M4 supply pins,
+joined to the M6 straps of the core grid. The vias between M6 and M7 are
+given a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um,
+because the default via arrays break the deck's cut spacing there. The
+platform gives M8 and M9 no resistance, which stops the grid's drop analysis,
+so ``flow/set_rc.tcl`` sets 8.4e-3 and 8.9e-3 for them at every stage. After
+the grid is built, both nets must pass ``check_power_grid``.
+
+The grid is fed from the package bumps. VDD bumps sit at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, each grid on
+a 50 um pitch and the two offset by 25 um. A bump counts when its 16 um pad
+lies inside the L core. Its feed points are where the M9 straps of its net
+cross the M8 straps of its net under the pad, four to a pad, because the mesh
+pitch is half the pad. ``signoff/aqe.power.toml`` lists them (64 points for
+VDD, 48 for VSS at ``S`` = 235.44). The flow's own drop analysis in the final
+report cannot read these points, so ``flow/pre_final.tcl`` gives it bumps on
+the same 50 um pitch with 16 um pads, which makes its figure an estimate.
+
+Taps
+----
+
+``flow/tapcell.tcl`` places a tap every 25 um along each row and a tap as the
+end cap at both ends of every row piece, including the short rows beside the
+SRAMs and in their pin channels. Every cell is then within the kit's 30 um of
+a tap along both wells.
+
+Running the flow
+----------------
+
+The layout stages are in ``flow/flow.mk``, which the top Makefile includes.
+The tool settings for the place-and-route step are in ``tools/`` (see its
+README). Each stage keeps its databases under ``build/flow/results`` and
+reruns only when the content of its inputs changes, because a digest of its
+inputs is compared before each run.
+
+====================  =============================================================================
+Target                Does
+====================  =============================================================================
+``floorplan``         Sizes the outline, reads the netlist, places pins and SRAMs, adds taps and the
+                      grid, and calls the slice placement.
+``place``             Global placement with the scan stitch after it, design repair, detailed
+                      placement, then setup timing at the slow corner
+                      (``build/flow/reports/asap7/aqe/base/3_place_timing.rpt``) and a DEF.
+``floorplan-check``   Holds the placed DEF and the settings to the floorplan (below).
+``picture``           Draws ``doc/images/placed.png`` from the placed DEF.
+``cts``               Clock tree, then setup and hold repair against the built tree.
+``route``, ``final``  Routing, the final reports and the GDS, copied to ``build/flow/aqe_final.def``
+                      and ``build/flow/aqe_final.gds`` for sign-off.
+====================  =============================================================================
+
+The hooks are called in this order:
+
+============================  ==========================  =====================================================
+Flow variable                 Script                      Work
+============================  ==========================  =====================================================
+``POST_FLOORPLAN_TCL``        ``post_floorplan.tcl``      Pins, then the scan flip-flop swap (``scan_swap.tcl``).
+``MACRO_PLACEMENT_TCL``       ``macro_place.tcl``         SRAM sites.
+``TAPCELL_TCL``               ``tapcell.tcl``             Taps and end caps.
+``PDN_TCL``                   ``pdn.tcl``                 Power grid.
+``POST_PDN_TCL``              ``post_pdn.tcl``            Grid check, then the slice placement (``slice_place.tcl``).
+``POST_GLOBAL_PLACE_TCL``     ``post_global_place.tcl``   Scan stitch (``scan_stitch.tcl``), then supply connections.
+``POST_CTS_TCL``              ``post_cts.tcl``            Timing repair against the propagated clocks.
+``PRE_FINAL_REPORT_TCL``      ``pre_final.tcl``           Bump model for the final drop analysis.
+============================  ==========================  =====================================================
+
+A hook that finds no script of its own prints so and goes on. The pins are
+placed during the floorplan, so that the slices can be placed from them, and
+the flow then skips its placement without pins. The scan stitch therefore
+follows the first global placement with pins.
+
+Placement settings
+------------------
+
+After the SRAMs, 20,217 um² of the L core is left for cells. The placed
+netlist, with scan flip-flops and taps, fills about 6,400 um² of it, and the
+clock tree, hold buffers and repair are expected to add a quarter again.
+``PLACE_DENSITY`` is 0.55, so that the data path packs into about half of
+the free area near its pins and SRAMs instead of spreading over the whole L,
+and local density stays near 0.7 after that growth. The flow runs on six
+threads (``NUM_CORES``) so that runs repeat. It times a slow corner (SS,
+0.63 V, 100 C) and a fast corner (FF, 0.77 V, 25 C) with the LVT, RVT and
+SLVT libraries, the SRAMs' one view being read in both. LVT comes first, so
+flip-flops and clock buffers are LVT. ``DFFHQx4`` is kept out of the flow
+because it has no scan twin.
+
+Checking the floorplan
+----------------------
+
+``make floorplan-check`` runs ``flow/check_floorplan.py`` on the placed DEF,
+and fails if any of these rules is broken:
+
+=====================================  ===============================================================
+Check                                  Rule
+=====================================  ===============================================================
+Outline                                The die is the L of the side in ``build/flow/floorplan.tcl``.
+Utilization                            Cells, taps and SRAMs fill 60% to 72% of the L core.
+Notch                                  No cell, pin or supply wire reaches into the notch.
+Keep-outs                              No cell lies in the 2 um halo of an SRAM, and no SRAMs overlap.
+SRAM sites                             Each SRAM is fixed on its site and orientation.
+Weight map                             MY R0 MY R0 from west to east on the south edge of the west
+                                       leg, with at least 10 um between the macros of a pair.
+Line buffer                            R0, tops against the notch edge, 10 um free west of each.
+Column accumulators                    R0, flush with the south edge, below the line buffer.
+Pin edges                              Pixel ports on the west edge, all others on the south edge,
+                                       none on a notch edge or on M8 or M9.
+Pixel order                            Pixel by pixel along the edge, above the weight map, each
+                                       pixel's source and prefiltered bits in two adjacent runs.
+South order                            ``clk`` and ``rst_n`` within ``0.05 S`` of ``5S/12``, scan
+                                       pins east of the offset port.
+Layers                                 ``MAX_ROUTING_LAYER`` is M7, no signal wire on M8 or M9, and
+                                       only VDD and VSS on them.
+Feed points                            Every point of ``signoff/aqe.power.toml`` lies on an M9 strap
+                                       of its net.
+=====================================  ===============================================================
+
+On a copy of the placed DEF with WM0 turned to R0 and ``qp_tdata[0]`` moved
+to the notch, the check reports:
+
+.. code-block:: text
+
+   FAIL nothing in the notch
+        pin qp_tdata[0] lies in the notch
+   FAIL SRAMs on their floorplan sites
+        u_readout.g_wm[0].u_wm.u_macro is N, site MY
+   FAIL weight map stands as two facing pairs
+        orientations west to east ['N', 'N', 'FN', 'N'], want MY R0 MY R0
+   FAIL pins on their edges, none on the notch
+        qp_tdata[0] at 117.720 180.000 is off the die edge
+   floorplan check: FAIL, 4 checks failed

@@ -1,0 +1,54 @@
+# Bauru-AQE layout settings
+export DESIGN_NAME = aqe
+export DESIGN_NICKNAME = aqe
+export PLATFORM = asap7
+
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/aqe.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/aqe_func.sdc
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# Cells and SRAMs
+export ASAP7_USE_VT = LVT RVT SLVT
+SRAM_MASTERS = fakeram7_2048x39 fakeram_256x128 fakeram7_64x28
+SRAM_LIBS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(master).lib)
+export ADDITIONAL_LEFS = $(foreach master,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(master).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+
+# Corners, the SRAMs' single view in both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# Floorplan: L-shaped outline written by floorplan.py
+-include $(WORK_HOME)/floorplan.mk
+export AQE_FLOORPLAN = $(WORK_HOME)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
+
+# Routing layers: signals up to M7, M8 and M9 for the supply mesh only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+
+# Clock tree, timing repair after it in the hook
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Final reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

@@ -1,0 +1,128 @@
+# Layout stages
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLOW_PROJECT)/tools/flow_tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/aqe/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/aqe/base
+FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/aqe.v
+FLOW_SDC ?= $(FLOW_PROJECT)/constraints/aqe_func.sdc
+FLOW_POWER_TOML ?= $(FLOW_PROJECT)/signoff/aqe.power.toml
+FLOW_PICTURE ?= $(FLOW_PROJECT)/doc/images/placed.png
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeram_256x128 fakeram7_64x28,$(FLOW_PLATFORM)/lef/$(lef).lef)
+
+# Empty derives the side from the netlist; set it once the outline is frozen
+FLOORPLAN_SIDE ?=
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=',
+# so only make's command line reaches the flow.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_SETTINGS = WORK_HOME=$(FLOW_BUILD) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  NUM_CORES=6 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS)
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk $(FLOW_SETTINGS)
+
+FLOW_SCRIPTS = $(FLOW_PROJECT)/flow
+FLOW_COMMON = $(FLOW_SCRIPTS)/config.mk $(FLOW_PROJECT)/tools/flow_tools.mk \
+  $(FLOW_SCRIPTS)/set_rc.tcl
+FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_BUILD)/floorplan.tcl \
+  $(addprefix $(FLOW_SCRIPTS)/,post_floorplan.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl post_pdn.tcl) \
+  $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl $(FLOW_SCRIPTS)/slice_place.tcl)
+PLACE_INPUTS = $(FLOW_BUILD)/stamps/floorplan $(FLOW_COMMON) \
+  $(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl report_place.tcl) \
+  $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+CTS_INPUTS = $(FLOW_BUILD)/stamps/place $(FLOW_COMMON) $(FLOW_SCRIPTS)/post_cts.tcl
+ROUTE_INPUTS = $(FLOW_BUILD)/stamps/cts $(FLOW_COMMON)
+FINAL_INPUTS = $(FLOW_BUILD)/stamps/route $(FLOW_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
+
+# Rewrite a stage's digest only when the content of its inputs changes,
+# so that make's timestamps follow content. Each digest is taken after the
+# stage before it has run, since that stage's stamp is one of its inputs.
+define flow-digest
+	@mkdir -p $(dir $@)
+	@{ echo '$(FLOW_SETTINGS) $(FLOORPLAN_SIDE)'; for file in $(1); do echo "$$file"; cat "$$file"; done; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+endef
+
+.PHONY: floorplan place cts route final picture floorplan-check flow-clean FORCE
+FORCE:
+
+$(FLOW_BUILD)/stamps/%.digest: FORCE
+	$(call flow-digest,$($(shell echo $* | tr a-z A-Z)_INPUTS))
+$(FLOW_BUILD)/stamps/floorplan.digest: $(FLOW_BUILD)/floorplan.tcl
+$(FLOW_BUILD)/stamps/place.digest: $(FLOW_BUILD)/stamps/floorplan
+$(FLOW_BUILD)/stamps/cts.digest: $(FLOW_BUILD)/stamps/place
+$(FLOW_BUILD)/stamps/route.digest: $(FLOW_BUILD)/stamps/cts
+$(FLOW_BUILD)/stamps/final.digest: $(FLOW_BUILD)/stamps/route
+
+# Outline and SRAM sites from the netlist's cell area
+$(FLOW_BUILD)/floorplan.tcl $(FLOW_BUILD)/floorplan.mk $(FLOW_POWER_TOML) &: \
+    $(FLOW_NETLIST) $(FLOW_SCRIPTS)/floorplan.py
+	@echo "flow: sizing the floorplan from $(FLOW_NETLIST)"
+	python3 $(FLOW_SCRIPTS)/floorplan.py --netlist $(FLOW_NETLIST) $(addprefix --lef ,$(FLOW_LEFS)) \
+	  $(if $(FLOORPLAN_SIDE),--side $(FLOORPLAN_SIDE)) \
+	  --out-tcl $(FLOW_BUILD)/floorplan.tcl --out-mk $(FLOW_BUILD)/floorplan.mk \
+	  --power-toml $(FLOW_POWER_TOML)
+
+# Floorplan: netlist import, outline, pins, SRAMs, taps, grid
+floorplan: $(FLOW_BUILD)/stamps/floorplan
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/stamps/floorplan.digest
+	@echo "flow: floorplan"
+	@mkdir -p $(FLOW_RESULTS)
+	cmp -s $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v || cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cmp -s $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	cp $< $@
+
+# Placement, then timing at the slow corner and a DEF for the checks
+place: $(FLOW_BUILD)/stamps/place
+$(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/stamps/place.digest $(FLOW_BUILD)/stamps/floorplan
+	@echo "flow: placement"
+	$(FLOW_MAKE) do-place
+	$(FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=3_report
+	@sed -n '1,40p' $(FLOW_REPORTS)/3_place_timing.rpt
+	cp $< $@
+
+cts: $(FLOW_BUILD)/stamps/cts
+$(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/stamps/cts.digest $(FLOW_BUILD)/stamps/place
+	@echo "flow: clock tree"
+	$(FLOW_MAKE) do-cts
+	cp $< $@
+
+route: $(FLOW_BUILD)/stamps/route
+$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/stamps/route.digest $(FLOW_BUILD)/stamps/cts
+	@echo "flow: routing"
+	$(FLOW_MAKE) do-route
+	cp $< $@
+
+final: $(FLOW_BUILD)/stamps/final
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/stamps/final.digest $(FLOW_BUILD)/stamps/route
+	@echo "flow: final reports and GDS"
+	$(FLOW_MAKE) do-finish
+	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.gds
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_BUILD)/aqe_final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/aqe_final.gds
+	cp $< $@
+
+# Floorplan targets held against the placed design
+floorplan-check: $(FLOW_BUILD)/stamps/place
+	python3 $(FLOW_SCRIPTS)/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def \
+	  --floorplan $(FLOW_BUILD)/floorplan.tcl --config $(FLOW_SCRIPTS)/config.mk \
+	  --power-toml $(FLOW_POWER_TOML) $(addprefix --lef ,$(FLOW_LEFS))
+
+# Picture of the placed design. Cells under a pixel are not drawn, so the
+# layout is drawn large and scaled down.
+picture: $(FLOW_PICTURE)
+$(FLOW_PICTURE): $(FLOW_BUILD)/stamps/place $(FLOW_SCRIPTS)/picture.tcl
+	@mkdir -p $(dir $@)
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/placed_full.png \
+	  PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+	convert $(FLOW_BUILD)/placed_full.png -resize 700x700 -colors 64 $@
+	@ls -l $@
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
