@@ -45,13 +45,15 @@ Case                                                Outcome
 ``tuser`` on one port only, while waiting            The beat without ``tuser`` is dropped (one error).
                                                     The ``tuser`` beat waits for its partner.
 ``tuser`` on both, while waiting                    Group 0 of a new frame
-``tuser`` on either port inside a frame              One error for the pair. The pair is data. The frame
-                                                    goes on.
+``tuser`` on one port inside a frame                 One error for the pair. The ``tuser`` beat is used
+                                                    as data but stays at the head of its port; only the
+                                                    other port's beat is consumed.
+``tuser`` on both ports inside a frame               One error for the pair. Both are consumed as data.
 ``tlast`` missing, extra, or on one port only        One error for the pair. The pair is data.
 A beat lost on one port inside a frame               The ports stay one beat apart to the end of the
                                                     frame (its offsets are wrong, errors count). The
-                                                    next beat pair with ``tuser`` on both starts an exact
-                                                    frame.
+                                                    port that ran ahead holds the next frame's first
+                                                    beat, so the next frame is exact, also back to back.
 ==================================================  =====================================================
 
 A pair with several wrong flags counts one error. Errors count modulo 2^16.
@@ -61,8 +63,11 @@ Hold-off
 
 A frame's first group is taken only when at most one earlier frame is still
 being read out, and when the blocks of earlier frames that are not yet read
-out number no more than the new frame's ``W x H`` groups. Until then both
-``tready`` are low. Two consequences matter to you:
+out number no more than the new frame's ``W x H`` groups. Until then each
+port takes at most the one beat that follows the previous frame's last
+group into its buffer, on the edge after that group, and then holds
+``tready`` low. The rules are evaluated one cycle ahead, so the start comes
+at the earliest one cycle after they allow it. Two consequences matter to you:
 
 * With ``qp_tready`` low, the pixel ports stop at the second frame after
   the one being read out. No weight is overwritten before it is read.

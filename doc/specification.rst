@@ -121,10 +121,17 @@ and ``tlast`` on every group with ``g = W-1``. These rules apply:
 2. Inside a frame a group is a pair of beats, one from each port. A pair in
    which any of the four flags (``tuser`` and ``tlast`` of each port) differs
    from its expected value counts as one error. The pair is used as data.
-3. After group ``W x H - 1`` the core waits for the next frame start.
+3. Inside a frame, when one port presents a beat with ``tuser`` and the
+   other a beat without, the ``tuser`` beat has run ahead of a lost beat.
+   It is used as that pair's data but stays at the head of its port, and
+   only the other port's beat is consumed. The pair counts one error, as in
+   rule 2. When both present ``tuser``, both are consumed.
+4. After group ``W x H - 1`` the core waits for the next frame start.
 
-A beat lost on one port therefore costs the rest of that frame, and the
-next frame is exact again.
+A beat lost on one port therefore costs the rest of that frame: the frame
+ends on count, the port that ran ahead still holds the next frame's first
+beat, and the next frame is exact again, also when frames come back to back.
+A beat added on one port is dropped at the next frame start by rule 1.
 
 The frame number starts at 0 after a core reset and counts frame starts
 modulo 2048. The frame's registers are taken from the core's shadow set at
@@ -134,8 +141,8 @@ through its readout.
 Hold-off
 ~~~~~~~~
 
-The weight map holds two frames. A frame's first group is held off (both
-``tready`` low) until both of these hold:
+The weight map holds two frames. A frame's first group is held off until
+both of these hold:
 
 * at most one earlier frame is not yet completely read out, so that the
   weight-map buffer that the new frame will write is free, and
@@ -145,7 +152,11 @@ The weight map holds two frames. A frame's first group is held off (both
 The first rule keeps a stalled offset port from losing weights. The second
 keeps the turnaround: the new frame's last group comes at least ``W x H``
 cycles later, by which time the earlier frame has been read out at one block
-a cycle. Back-to-back frames of one size never wait. The core also holds the
+a cycle. Back-to-back frames of one size never wait. While a start is held
+off, each port can still take the beat that follows a frame's last group
+into its buffer, on the edge after that group, and then holds ``tready``
+low. The rules are evaluated one cycle ahead, so a start comes at the
+earliest one cycle after they allow it. The core also holds the
 ports off until it holds a register set (after a core reset).
 
 Arithmetic

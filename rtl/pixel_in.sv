@@ -80,17 +80,25 @@ module pixel_in
       clamped_cfg.height = 10'd576;
   end
 
-  // Group count of the set that the next frame will take
+  // Set and group count that the next frame will take, one cycle old, so
+  // that the hold-off and the frame registers always see the same set
+  cfg_t        prepared_cfg;
   logic        prepared_valid;
   logic [19:0] prepared_groups;
+  logic        size_changed;
+
+  assign size_changed = (clamped_cfg.width != prepared_cfg.width)
+                      | (clamped_cfg.height != prepared_cfg.height);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       prepared_valid <= 1'b0;
       prepared_groups <= '0;
+      prepared_cfg <= '0;
     end else begin
       prepared_valid <= cfg_valid;
       prepared_groups <= clamped_cfg.width * clamped_cfg.height;
+      prepared_cfg <= clamped_cfg;
     end
   end
 
@@ -107,10 +115,12 @@ module pixel_in
   logic       drop [2];
   logic       join_group;
   logic       accept_next;
+  logic       hold [2];
+  logic       start_frame;
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     assign push[port] = valid_in[port] & port_ready[port];
-    assign pop[port] = join_group | drop[port];
+    assign pop[port] = (join_group & ~hold[port]) | drop[port];
     assign head[port] = slot_beat[port][read_slot[port]];
     assign head_valid[port] = count[port] != 2'd0;
     assign count_next[port] = count[port] + {1'b0, push[port]} - {1'b0, pop[port]};
@@ -169,20 +179,34 @@ module pixel_in
   logic [6:0]  block_rows;
   logic [13:0] frame_blocks;
   logic        start_allowed;
+  logic        start_allowed_next;
 
   assign block_columns = 8'((frame_cfg.regs.width + 11'd7) >> 3);
   assign block_rows = 7'((frame_cfg.regs.height + 10'd7) >> 3);
   assign frame_blocks = block_columns * block_rows;
 
-  assign start_allowed = prepared_valid
-                       & (frames_open <= 2'd1)
-                       & ({5'd0, blocks_unread} <= prepared_groups)
-                       & ~blocks_pending;
+  // Register the decision to keep the compare off the tready path. It lags
+  // by a cycle, which only delays a start: a frame that has just started
+  // holds in_frame, and a count that changed in the last cycle blocks it.
+  assign start_allowed_next = prepared_valid
+                            & cfg_valid
+                            & (frames_open <= 2'd1)
+                            & ({5'd0, blocks_unread} <= prepared_groups)
+                            & ~blocks_pending
+                            & ~start_frame
+                            & ~size_changed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      start_allowed <= 1'b0;
+    end else begin
+      start_allowed <= start_allowed_next;
+    end
+  end
 
   // Join and drop
   logic [1:0] pace;
   logic       pace_done;
-  logic       start_frame;
   logic       expected_last;
   logic       flag_error;
 
@@ -194,6 +218,12 @@ module pixel_in
 
   assign join_group = start_frame
                     | (in_frame & pace_done & head_valid[0] & head_valid[1]);
+
+  // Inside a frame, a port that shows tuser while the other does not has
+  // run ahead by a lost beat. Hold its beat and use it as the pair's data,
+  // so the frame ends on count and the next one starts aligned.
+  assign hold[0] = in_frame & head[0].user & ~head[1].user;
+  assign hold[1] = in_frame & head[1].user & ~head[0].user;
 
   assign drop[0] = ~in_frame & start_allowed & head_valid[0] & ~head[0].user;
   assign drop[1] = ~in_frame & start_allowed & head_valid[1] & ~head[1].user;
@@ -287,11 +317,11 @@ module pixel_in
       last_column_index <= '0;
       last_stripe_index <= '0;
     end else begin
-      frame_cfg.regs <= clamped_cfg;
+      frame_cfg.regs <= prepared_cfg;
       frame_cfg.number <= frame_number;
       frame_number <= frame_number + 11'd1;
-      last_column_index <= 10'(clamped_cfg.width - 11'd1);
-      last_stripe_index <= clamped_cfg.height - 10'd1;
+      last_column_index <= 10'(prepared_cfg.width - 11'd1);
+      last_stripe_index <= prepared_cfg.height - 10'd1;
     end
   end
 
