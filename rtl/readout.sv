@@ -51,11 +51,34 @@ module readout
     field_number   <= frm_cfg.number;
   end
 
+  // Form the frame's products over two cycles, since the readout needs them
+  // only after the frame has streamed in
+  logic        field_start;
+  logic        product_clk;
+  logic [23:0] recip_part [2];
+  logic [14:0] field_blocks;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      field_start <= 1'b0;
       field_valid <= 1'b0;
-    else
-      field_valid <= frm_start;
+    end else begin
+      field_start <= frm_start;
+      field_valid <= field_start;
+    end
+  end
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (field_start | reset),
+    .test_enable (scan_en),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    recip_part[0] <= field_strength * field_recip[11:0];
+    recip_part[1] <= field_strength * field_recip[23:12];
+    field_blocks  <= field_columns * field_rows;
   end
 
   // Mean term, first half: three partial products of the weight sum
@@ -119,8 +142,8 @@ module readout
     always_ff @(posedge bank_clk) begin
       if (field_hit) begin
         bank_strength       <= field_strength;
-        bank_strength_recip <= field_strength * field_recip;
-        bank_last_block     <= 14'(field_columns * field_rows - 15'd1);
+        bank_strength_recip <= ({recip_part[1], 12'd0}) + 36'(recip_part[0]);
+        bank_last_block     <= 14'(field_blocks - 15'd1);
         bank_number         <= field_number;
       end
       if (mean_hit)
