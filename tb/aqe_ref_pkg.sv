@@ -167,11 +167,19 @@ package aqe_ref_pkg;
     return int'(clamp((sigma + 512) >>> 10, -2048, 2047));
   endfunction
 
-  // Block weight from its score sum and window count
-  function automatic int block_weight(longint sum, int windows);
+  // Reciprocal R[n] of a window count
+  function automatic longint window_recip(int windows);
     longint recip_n = (longint'(1) << 18) + windows;
-    recip_n = recip_n / (2 * windows);
+    return recip_n / (2 * windows);
+  endfunction
+
+  // Block weight from its score sum, window count and reciprocal
+  function automatic int weight_with(longint sum, longint recip_n);
     return int'(clamp((sum * recip_n + 32768) >>> 16, -4096, 4095));
+  endfunction
+
+  function automatic int block_weight(longint sum, int windows);
+    return weight_with(sum, window_recip(windows));
   endfunction
 
   // Offset word of one block
@@ -190,6 +198,25 @@ package aqe_ref_pkg;
   function automatic longint frame_p(longint wsum, regset_t r);
     longint sr = longint'(r.strength[11:0]) * longint'(r.recip[23:0]);
     return (wsum * sr) >>> 24;
+  endfunction
+
+  // Stripes and columns of a block that close windows
+  function automatic int block_stripes(int height, int block_row);
+    int rows = 0;
+    for (int s = 8 * block_row; s < 8 * block_row + 8 && s < height; s++) begin
+      if (s >= 1)
+        rows++;
+    end
+    return rows;
+  endfunction
+
+  function automatic int block_columns(int width, int block_col);
+    int cols = 0;
+    for (int g = 8 * block_col; g < 8 * block_col + 8 && g < width; g++) begin
+      if (g >= 1)
+        cols++;
+    end
+    return cols;
   endfunction
 
   // Accepted beat, identified by its frame description and index
@@ -232,6 +259,7 @@ package aqe_ref_pkg;
     int          last_cycle;
     bit          measurable;
     bit          vector;
+    bit          exact;
     logic [31:0] words[$];
     logic [31:0] vector_words[$];
   endclass
@@ -246,9 +274,17 @@ package aqe_ref_pkg;
     int       floor_index;
     int       src_start;
     int       flt_start;
+    int       src_holds[$];
+    int       flt_holds[$];
+    int       src_last;
+    int       flt_last;
     int       frame_number;
     int       errors;
     int       frames_read;
+    int       blocks_read;
+    int       older_frames_read;
+    int       older_blocks_read;
+    int       exact_read;
     frame_exp readq[$];
     int       read_index;
     bit       head_seen;
@@ -268,9 +304,15 @@ package aqe_ref_pkg;
       floor_index = 0;
       src_start = 0;
       flt_start = 0;
+      src_last = -1;
+      flt_last = -1;
       frame_number = 0;
       errors = 0;
       frames_read = 0;
+      blocks_read = 0;
+      older_frames_read = 0;
+      older_blocks_read = 0;
+      exact_read = 0;
       read_index = 0;
       head_seen = 0;
       last_join_cycle = -100;
@@ -291,9 +333,17 @@ package aqe_ref_pkg;
       other.floor_index = floor_index;
       other.src_start = src_start;
       other.flt_start = flt_start;
+      other.src_holds = src_holds;
+      other.flt_holds = flt_holds;
+      other.src_last = src_last;
+      other.flt_last = flt_last;
       other.frame_number = frame_number;
       other.errors = errors;
       other.frames_read = frames_read;
+      other.blocks_read = blocks_read;
+      other.older_frames_read = older_frames_read;
+      other.older_blocks_read = older_blocks_read;
+      other.exact_read = exact_read;
       other.readq = readq;
       other.read_index = read_index;
       other.head_seen = head_seen;

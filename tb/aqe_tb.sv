@@ -7,6 +7,8 @@ module aqe_tb;
 
   localparam int KIND_GEN = 0;
   localparam int KIND_VECTOR = 1;
+  localparam int KIND_PROBE = 2;
+  localparam int PROBE_BLOCKS = 48;
   localparam int LAG = 8;
   localparam int TURNAROUND_LIMIT = 25;
   localparam int VECTOR_BEATS = 8192;
@@ -124,6 +126,9 @@ module aqe_tb;
   int           vector_desc = -1;
   int           vector_blocks = 0;
 
+  // Columns of the arithmetic probes, source in bits 9:0 and prefiltered in 19:10
+  int           probe_cols[$];
+
   // Generated pixel of one frame description
   function automatic logic [9:0] gen_pixel(int frame_seed, int frame_style, int row, int col, bit filtered);
     int unsigned region;
@@ -188,6 +193,13 @@ module aqe_tb;
       return filtered ? vector_flt[beat.index] : vector_src[beat.index];
     s = beat.index / d.width;
     g = beat.index % d.width;
+
+    // Probe groups are flat, and every stripe of a probe frame is alike
+    if (d.kind == KIND_PROBE) begin
+      int column = probe_cols[d.seed + g];
+      logic [9:0] value = filtered ? column[19:10] : column[9:0];
+      return {16{value}};
+    end
     for (int c = 0; c < 4; c++) begin
       for (int r = 0; r < 4; r++) begin
         data[40 * c + 10 * r +: 10] = gen_pixel(d.seed, d.style, 4 * s + r, 4 * g + c, filtered);
@@ -277,6 +289,12 @@ module aqe_tb;
     beat_t sb;
     beat_t fb;
     bit vector_frame = 1'b1;
+    int src_at = a.src_start;
+    int flt_at = a.flt_start;
+    int src_hold_index = 0;
+    int flt_hold_index = 0;
+    int group;
+    f.exact = 1'b1;
     f.number = a.frame_number;
     f.nb = bw * bh;
     f.width = w;
@@ -286,10 +304,23 @@ module aqe_tb;
       block_sums[b] = 0;
     for (int s = 0; s < h; s++) begin
       for (int g = 0; g < w; g++) begin
-        sb = src_hist[a.src_start + s * w + g - src_base];
-        fb = flt_hist[a.flt_start + s * w + g - flt_base];
-        if (sb.desc != vector_desc || fb.desc != vector_desc || sb.index != s * w + g || fb.index != s * w + g)
+        group = s * w + g;
+        sb = src_hist[src_at - src_base];
+        fb = flt_hist[flt_at - flt_base];
+
+        // Step each port past its beat unless rule 3 held it
+        if (src_hold_index < a.src_holds.size() && a.src_holds[src_hold_index] == group)
+          src_hold_index++;
+        else
+          src_at++;
+        if (flt_hold_index < a.flt_holds.size() && a.flt_holds[flt_hold_index] == group)
+          flt_hold_index++;
+        else
+          flt_at++;
+        if (sb.desc != vector_desc || fb.desc != vector_desc || sb.index != group || fb.index != group)
           vector_frame = 1'b0;
+        if (sb.desc != fb.desc || sb.index != group || fb.index != group)
+          f.exact = 1'b0;
         group_sums(beat_data(sb, 1'b0), beat_data(fb, 1'b1), sums);
         for (int k = 0; k < 5; k++)
           cur_sums[g][k] = sums[k];
@@ -308,18 +339,8 @@ module aqe_tb;
     // Weights and the frame's weight sum
     for (int br = 0; br < bh; br++) begin
       for (int bc = 0; bc < bw; bc++) begin
-        int rows = 0;
-        int cols = 0;
         int weight;
-        for (int s = 8 * br; s < 8 * br + 8 && s < h; s++) begin
-          if (s >= 1)
-            rows++;
-        end
-        for (int g = 8 * bc; g < 8 * bc + 8 && g < w; g++) begin
-          if (g >= 1)
-            cols++;
-        end
-        weight = block_weight(block_sums[br * bw + bc], rows * cols);
+        weight = block_weight(block_sums[br * bw + bc], block_stripes(h, br) * block_columns(w, bc));
         weights.push_back(weight);
         wsum += weight;
       end
@@ -370,25 +391,32 @@ module aqe_tb;
     a.floor_index = index;
     a.src_start = a.src_pos;
     a.flt_start = a.flt_pos;
+    a.src_holds.delete();
+    a.flt_holds.delete();
     a.starts++;
   endfunction
 
-  // Hold-off rule at a frame start
+  // Hold-off rules, with the readout as it stood one cycle earlier
   function automatic bit holdoff_forbids(alt_state a, longint at_ps);
     int unread = 0;
     int list[$];
     bit any_allowed = 1'b0;
-    if (a.readq.size() >= 2)
+    if (a.readq.size() + a.frames_read - a.older_frames_read >= 2)
       return 1'b1;
     foreach (a.readq[i])
       unread += a.readq[i].nb;
-    unread -= a.read_index;
+    unread += a.blocks_read - a.older_blocks_read - a.read_index;
     candidates(a.floor_index, at_ps, list);
     foreach (list[i]) begin
       if (frame_w(timeline[list[i]].regs) * frame_h(timeline[list[i]].regs) >= unread)
         any_allowed = 1'b1;
     end
     return !any_allowed;
+  endfunction
+
+  // The one beat that may follow a frame's last group on the next edge
+  function automatic bit beat_may_enter(alt_state a, int at_cycle, int position, int last_position);
+    return at_cycle <= a.last_join_cycle + 1 && position == last_position + 1;
   endfunction
 
   // Join the beats of one alternative, forking at each frame start
@@ -441,8 +469,20 @@ module aqe_tb;
                     || (sb.tlast != (g == frame_w(a.regs) - 1)) || (fb.tlast != (g == frame_w(a.regs) - 1));
           if (flag_error)
             a.errors++;
-          a.src_pos++;
-          a.flt_pos++;
+          a.src_last = a.src_pos;
+          a.flt_last = a.flt_pos;
+
+          // A tuser beat on one port only is data but stays at the head of its port
+          if (sb.tuser && !fb.tuser) begin
+            a.src_holds.push_back(a.group);
+            a.flt_pos++;
+          end else if (fb.tuser && !sb.tuser) begin
+            a.flt_holds.push_back(a.group);
+            a.src_pos++;
+          end else begin
+            a.src_pos++;
+            a.flt_pos++;
+          end
           a.group++;
           if (a.group == wh) begin
             frame_exp f = compute_frame(a, ev.cycle);
@@ -485,11 +525,14 @@ module aqe_tb;
       return;
     end
     a.read_index++;
+    a.blocks_read++;
     if (a.read_index == f.nb) begin
       void'(a.readq.pop_front());
       a.read_index = 0;
       a.head_seen = 1'b0;
       a.frames_read++;
+      if (f.exact)
+        a.exact_read++;
     end
   endfunction
 
@@ -547,11 +590,20 @@ module aqe_tb;
     end
 
     // Hold-off while waiting for a frame start
-    if (ev.src_hs || ev.flt_hs) begin
-      foreach (alts[i]) begin
-        if (!alts[i].in_frame && alts[i].last_join_cycle <= ev.cycle - 2 && holdoff_forbids(alts[i], ev.time_ps))
-          kill(alts[i], $sformatf("cycle %0d: a pixel beat was accepted during the hold-off", ev.cycle));
+    foreach (alts[i]) begin
+      a = alts[i];
+      if (!a.in_frame && (ev.src_hs || ev.flt_hs)) begin
+        if (ev.src_hs && !beat_may_enter(a, ev.cycle, src_base + src_hist.size(), a.src_last)
+            && holdoff_forbids(a, ev.time_ps))
+          kill(a, $sformatf("cycle %0d: pix_src took a beat during the hold-off (last group at cycle %0d)",
+                            ev.cycle, a.last_join_cycle));
+        if (ev.flt_hs && !beat_may_enter(a, ev.cycle, flt_base + flt_hist.size(), a.flt_last)
+            && holdoff_forbids(a, ev.time_ps))
+          kill(a, $sformatf("cycle %0d: pix_flt took a beat during the hold-off (last group at cycle %0d)",
+                            ev.cycle, a.last_join_cycle));
       end
+      a.older_frames_read = a.frames_read;
+      a.older_blocks_read = a.blocks_read;
     end
 
     // Join the pixel beats
@@ -1647,23 +1699,38 @@ module aqe_tb;
     check_status("after the commits");
   endtask
 
+  // Frames read out so far that joined the matching beats of one frame
+  function automatic int exact_frames();
+    return (alts.size() > 0) ? alts[0].exact_read : 0;
+  endfunction
+
+  task automatic check_exact(int expected, string when);
+    foreach (alts[i]) begin
+      if (alts[i].exact_read != expected)
+        fail($sformatf("%s: %0d frames were read out exact, expected %0d", when, alts[i].exact_read, expected));
+    end
+    $display("[%0.1f ns] %s: %0d exact frames read out (%s)", $realtime, test_name, expected, when);
+  endtask
+
   // Run: pixel port errors
   task automatic run_errors();
     regset_t r = random_regs(24, 6);
     int index;
     beat_t b;
     int wh;
+    int exact;
     qp_mode = 1;
     set_regs(r);
     wh = frame_w(r) * frame_h(r);
 
-    // tuser inside a frame and tlast missing, extra or on one port only
+    // tlast missing, extra or on one port only, and tuser on both ports inside a frame
     queue_frame(r, index);
-    src_queue[src_queue.size() - wh + 5].tuser = 1'b1;
     flt_queue[flt_queue.size() - wh + 23].tlast = 1'b0;
     src_queue[src_queue.size() - wh + 30].tlast = 1'b1;
-    flt_queue[flt_queue.size() - wh + 31].tuser = 1'b1;
     flt_queue[flt_queue.size() - wh + 31].tlast = 1'b1;
+    src_queue[src_queue.size() - wh + 37].tuser = 1'b1;
+    flt_queue[flt_queue.size() - wh + 37].tuser = 1'b1;
+    flt_queue[flt_queue.size() - wh + 37].tlast = 1'b1;
     wait_idle(r, 20000);
     check_status("after flag errors");
 
@@ -1689,14 +1756,48 @@ module aqe_tb;
     wait_idle(r, 20000);
     check_status("after tuser on one port");
 
-    // A beat lost on one port inside a frame, and the frames that follow
+    // A frame cut short on pix_src, so the next tuser beat runs ahead inside the frame
+    exact = exact_frames();
+    queue_frame(r, index);
+    repeat (wh - 50)
+      void'(src_queue.pop_back());
+    send_frame(r);
+    wait_idle(r, 20000);
+    check_exact(exact + 1, "after a frame cut short on pix_src");
+    check_status("after a frame cut short on pix_src");
+
+    // A beat lost on one port with frames back to back, then exact frames
+    exact = exact_frames();
     queue_frame(r, index);
     src_queue.delete(src_queue.size() - wh + 40);
     send_frame(r);
-    queue_frame(r, index, 1'b1, 1'b0);
     send_frame(r);
     wait_idle(r, 20000);
-    check_status("after a lost beat");
+    check_exact(exact + 2, "after a beat lost on pix_src");
+    check_status("after a beat lost on pix_src");
+
+    // The last beat lost on pix_flt, two beats lost on pix_src, back to back
+    exact = exact_frames();
+    queue_frame(r, index);
+    flt_queue.delete(flt_queue.size() - 1);
+    send_frame(r);
+    queue_frame(r, index);
+    src_queue.delete(src_queue.size() - wh + 10);
+    src_queue.delete(src_queue.size() - wh + 11);
+    send_frame(r);
+    wait_idle(r, 20000);
+    check_exact(exact + 2, "after beats lost on both ports");
+    check_status("after beats lost on both ports");
+
+    // A beat added on pix_flt, dropped at the next frame start
+    exact = exact_frames();
+    queue_frame(r, index);
+    b = flt_queue[flt_queue.size() - wh + 60];
+    flt_queue.insert(flt_queue.size() - wh + 60, b);
+    send_frame(r);
+    wait_idle(r, 20000);
+    check_exact(exact + 1, "after a beat added on pix_flt");
+    check_status("after a beat added on pix_flt");
 
     // The same loss with the port's count made up before the next frame
     queue_frame(r, index);
@@ -1709,6 +1810,409 @@ module aqe_tb;
     send_frame(r);
     wait_idle(r, 20000);
     check_status("after a lost beat made up");
+  endtask
+
+  // Arithmetic probes
+  //
+  // A probe frame has flat groups and alike stripes, so the window closed at
+  // column g depends only on columns g-1 and g. With RECIP at 0, P is 0 and
+  // each block's offset depends on its own weight alone, which lets a block
+  // be chosen by its own arithmetic.
+
+  function automatic int probe_cell(int source, int filtered);
+    return (filtered << 10) | source;
+  endfunction
+
+  function automatic int probe_score(int left, int right, regset_t r);
+    longint x1 = left & 1023;
+    longint y1 = (left >> 10) & 1023;
+    longint x2 = right & 1023;
+    longint y2 = (right >> 10) & 1023;
+    return window_score(32 * (x1 + x2), 32 * (y1 + y2), 32 * (x1 * x1 + x2 * x2), 32 * (y1 * y1 + y2 * y2),
+                        32 * (x1 * y1 + x2 * y2), r);
+  endfunction
+
+  // Score sum of one stripe of windows in a block column
+  function automatic longint probe_column_sum(int cols[$], int block_col, regset_t r);
+    longint sum = 0;
+    for (int g = 8 * block_col; g < 8 * block_col + 8 && g < frame_w(r); g++) begin
+      if (g >= 1)
+        sum += probe_score(cols[g - 1], cols[g], r);
+    end
+    return sum;
+  endfunction
+
+  // Offset fields of the blocks of one block column, with P at 0 and R[n] moved by delta
+  function automatic void probe_offsets(int cols[$], int block_col, regset_t r, int moved_n, int delta,
+                                        ref logic [4:0] offsets[$]);
+    longint column_sum = probe_column_sum(cols, block_col, r);
+    int h = frame_h(r);
+    offsets.delete();
+    for (int br = 0; br < (h + 7) / 8; br++) begin
+      int rows = block_stripes(h, br);
+      int n = rows * block_columns(frame_w(r), block_col);
+      longint recip_n = window_recip(n) + ((n == moved_n) ? delta : 0);
+      logic [31:0] word = offset_word(weight_with(rows * column_sum, recip_n), 0, r, 0);
+      offsets.push_back(word[20:16]);
+    end
+  endfunction
+
+  // Weights of a whole probe frame
+  function automatic void probe_weights(int cols[$], regset_t r, ref int weights[$], ref longint wsum);
+    int w = frame_w(r);
+    int h = frame_h(r);
+    weights.delete();
+    wsum = 0;
+    for (int br = 0; br < (h + 7) / 8; br++) begin
+      for (int bc = 0; bc < (w + 7) / 8; bc++) begin
+        int rows = block_stripes(h, br);
+        int weight = block_weight(rows * probe_column_sum(cols, bc, r), rows * block_columns(w, bc));
+        weights.push_back(weight);
+        wsum += weight;
+      end
+    end
+  endfunction
+
+  // Does moving T[m] by delta change an offset of this block column?
+  function automatic bit table_visible(int cols[$], int block_col, regset_t r, int m, int delta);
+    logic [4:0] plain[$];
+    logic [4:0] moved[$];
+    probe_offsets(cols, block_col, r, 0, 0, plain);
+    log_table[m] += delta;
+    probe_offsets(cols, block_col, r, 0, 0, moved);
+    log_table[m] -= delta;
+    return plain != moved;
+  endfunction
+
+  function automatic bit recip_visible(int cols[$], int block_col, regset_t r, int n, int delta);
+    logic [4:0] plain[$];
+    logic [4:0] moved[$];
+    probe_offsets(cols, block_col, r, 0, 0, plain);
+    probe_offsets(cols, block_col, r, n, delta, moved);
+    return plain != moved;
+  endfunction
+
+  // Play one probe frame on both ports once the core is idle
+  task automatic send_probe(regset_t r, int cols[$]);
+    desc_t d;
+    beat_t b;
+    wait_idle(r, 20000);
+    set_regs(r);
+    d.kind = KIND_PROBE;
+    d.seed = probe_cols.size();
+    d.style = -1;
+    d.width = frame_w(r);
+    d.height = frame_h(r);
+    foreach (cols[g])
+      probe_cols.push_back(cols[g]);
+    descs.push_back(d);
+    for (int j = 0; j < d.width * d.height; j++) begin
+      b.desc = descs.size() - 1;
+      b.index = j;
+      b.tuser = (j == 0);
+      b.tlast = (j % d.width == d.width - 1);
+      src_queue.push_back(b);
+      flt_queue.push_back(b);
+    end
+  endtask
+
+  // One frame of log2 probes. Only kA and kB are set and the prefiltered
+  // pixels are flat, so B is C2 and the score is (LA - L(C2) + 8) / 16. With
+  // T[m2] of C2 at a chosen residue mod 16, a block whose A has mantissa m
+  // sits on a score edge exactly when T[m] has the matching residue.
+  task automatic probe_table_frame(int round, ref bit covered[512]);
+    regset_t r = REGS_RESET;
+    int exponent = 20 + round % 3;
+    int m2 = -1;
+    int cols[$];
+    int blocks = 0;
+    int value;
+    int count = 0;
+
+    // Pick the C2 mantissa by the residue of its table entry
+    for (int m = 100; m < 170 && m2 < 0; m++) begin
+      if (round < 16 && log_table[m] % 16 == round)
+        m2 = m;
+    end
+    if (m2 < 0)
+      m2 = random_range(100, 160);
+    r.frame = {6'd0, 10'd2, 5'd0, 11'(8 * PROBE_BLOCKS)};
+    r.c1 = 1 << exponent;
+    r.c2 = ((256 + m2) << (exponent - 8)) | (random32() & ((1 << (exponent - 8)) - 1));
+    r.coef = 32'h0000_C040;
+    r.strength = 4095;
+    r.recip = 0;
+    for (int g = 0; g < 8 * PROBE_BLOCKS; g++)
+      cols.push_back(probe_cell(0, 1));
+
+    // Give each block the A mantissa of one entry not yet probed
+    for (int t = 0; t < 512 && blocks < PROBE_BLOCKS; t++) begin
+      int m = t / 2;
+      if (covered[t])
+        continue;
+      value = (m << (exponent - 20)) + random_range(0, (1 << (exponent - 20)) - 1);
+      for (int g = 8 * blocks; g < 8 * blocks + 8; g += 2)
+        cols[g] = probe_cell(value, 1);
+      if (table_visible(cols, blocks, r, m, (t % 2 == 1) ? 1 : -1)) begin
+        covered[t] = 1'b1;
+        if (table_visible(cols, blocks, r, m, (t % 2 == 1) ? -1 : 1))
+          covered[t ^ 1] = 1'b1;
+        blocks++;
+        count++;
+      end
+    end
+
+    // Keep a whole number of blocks, at least two
+    if (blocks < 2)
+      blocks = 2;
+    while (cols.size() > 8 * blocks)
+      void'(cols.pop_back());
+    r.frame = {6'd0, 10'd2, 5'd0, 11'(8 * blocks)};
+    $display("[%0.1f ns] %s: log2 probe frame %0d, C1 2^%0d, C2 mantissa %0d (T %0d), %0d entries placed on a score edge",
+             $realtime, test_name, round, exponent, m2, log_table[m2], count);
+    send_probe(r, cols);
+  endtask
+
+  // RECIP that gives exactly the wanted P, with the product's fraction
+  // below 2^24 as high (or as low) as that P allows
+  function automatic longint solve_recip(longint wsum, regset_t r, longint target, bit high,
+                                         output longint fraction);
+    longint product = wsum * longint'(r.strength[11:0]);
+    longint estimate;
+    longint spread;
+    longint best = -1;
+    longint part;
+    regset_t trial = r;
+    fraction = 0;
+    if (product == 0)
+      return -1;
+    estimate = (target << 24) / product;
+    spread = (longint'(1) << 24) / (product < 0 ? -product : product) + 4;
+    for (longint recip = estimate - spread; recip <= estimate + spread; recip++) begin
+      if (recip < 1 || recip >= (longint'(1) << 24))
+        continue;
+      trial.recip = recip;
+      if (frame_p(wsum, trial) != target)
+        continue;
+      part = (product * recip) & ((longint'(1) << 24) - 1);
+      if (best < 0 || (high ? part > fraction : part < fraction)) begin
+        best = recip;
+        fraction = part;
+      end
+    end
+    return best;
+  endfunction
+
+  // P that puts a block's offset exactly on an edge, so that its weight
+  // moving down (or up) by one changes the offset
+  function automatic longint edge_p(int weight, regset_t r, bit moves_up);
+    return longint'(r.strength[11:0]) * weight + 4096 - (moves_up ? 8191 : 0);
+  endfunction
+
+  // One frame for one reciprocal move. A single log term with kA at +127 or
+  // -128 gives window scores near +/-700, large enough for R[n] + delta to
+  // move a weight. The target block's columns are searched for such a sum,
+  // and RECIP then puts that block exactly on an offset edge.
+  task automatic probe_recip_frame(int n, int delta, ref bit placed);
+    regset_t r = REGS_RESET;
+    int rows = 0;
+    int columns = 0;
+    int height;
+    int width;
+    int block_row;
+    int block_col;
+    int col_counts[5] = '{2, 4, 6, 7, 8};
+    int cols[$];
+    int weights[$];
+    longint wsum;
+    longint sum;
+    longint fraction;
+    longint recip;
+    int plain;
+    int moved;
+    bit found = 1'b0;
+
+    // Try each shape that holds a block of n windows
+    for (int k = 1; k <= 8 && !found; k++) begin
+      foreach (col_counts[c]) begin
+        if (found || k * col_counts[c] != n)
+          continue;
+        rows = k;
+        columns = col_counts[c];
+        height = (rows == 8) ? 16 : rows + 1;
+        block_row = (height - 1) / 8;
+        width = (columns <= 6) ? 24 + columns : 32;
+        block_col = (columns == 7) ? 0 : (columns == 8) ? 1 : 3;
+        r.frame = {6'd0, 10'(height), 5'd0, 11'(width)};
+        r.c1 = 1 << 22;
+        r.c2 = 3857925;
+        cols.delete();
+        for (int g = 0; g < width; g++)
+          cols.push_back(probe_cell(random_range(0, 511), 1));
+        for (int attempt = 0; attempt < 1500 && !found; attempt++) begin
+          r.coef = (attempt % 2 == 0) ? 32'h0000_007F : 32'h0000_0080;
+          for (int g = 8 * block_col; g < 8 * block_col + 8 && g < width; g++)
+            cols[g] = probe_cell(random_range(0, 511), 1);
+          sum = rows * probe_column_sum(cols, block_col, r);
+          plain = weight_with(sum, window_recip(n));
+          moved = weight_with(sum, window_recip(n) + delta);
+          found = (plain != moved);
+        end
+      end
+    end
+    if (!found)
+      return;
+
+    // Strength low enough that RECIP reaches every P, then P on the edge
+    probe_weights(cols, r, weights, wsum);
+    r.strength = ((longint'(1) << 24) / (wsum < 0 ? -wsum : wsum)) - 1;
+    if (r.strength > 4095)
+      r.strength = 4095;
+    recip = solve_recip(wsum, r, edge_p(plain, r, moved > plain), 1'b1, fraction);
+    if (recip < 0)
+      return;
+    r.recip = recip;
+    begin
+      logic [31:0] word = offset_word(plain, frame_p(wsum, r), r, 0);
+      logic [31:0] other = offset_word(moved, frame_p(wsum, r), r, 0);
+      if (word[20:16] == other[20:16])
+        return;
+    end
+    placed = 1'b1;
+    $display("[%0.1f ns] %s: R[%0d] %s probe, block (%0d, %0d) of %0dx%0d, sum %0d, weight %0d or %0d, STRENGTH %0d, RECIP %0d",
+             $realtime, test_name, n, (delta > 0) ? "+1" : "-1", block_row, block_col, width, height, sum, plain, moved,
+             r.strength, r.recip);
+    send_probe(r, cols);
+  endtask
+
+  // One frame with P on a rounding edge. RECIP is chosen so that the
+  // product wsum * SR sits just below (high) or just above (low) a multiple
+  // of 2^24, and so that P puts one block exactly on an offset edge, where
+  // P + 1 (high) or P - 1 (low) would change its offset.
+  task automatic probe_mean_frame(int sign, bit high);
+    regset_t r = REGS_RESET;
+    int cols[$];
+    int weights[$];
+    longint wsum;
+    longint product;
+    longint target;
+    longint fraction;
+    longint recip;
+    longint p_value;
+    int probe_block;
+    logic [31:0] word;
+    logic [31:0] moved;
+    bit found = 1'b0;
+    for (int attempt = 0; attempt < 50 && !found; attempt++) begin
+      r.frame = {6'd0, 10'd2, 5'd0, 11'd64};
+      r.c1 = 1 << 22;
+      r.c2 = (256 + ((sign > 0) ? 60 : 200)) << 14;
+      r.coef = 32'h0000_C040;
+      r.strength = random_range(2000, 4095);
+      cols.delete();
+      for (int g = 0; g < 64; g++)
+        cols.push_back((g % 2 == 1) ? probe_cell(0, 1) : probe_cell(random_range(0, 1023), 1));
+      for (int g = 0; g < 64; g += 2)
+        cols[g] = cols[g & ~7];
+      probe_weights(cols, r, weights, wsum);
+      if (sign * wsum < 8)
+        continue;
+
+      // The block nearest a zero weight stays clear of the clamp
+      probe_block = 0;
+      foreach (weights[b]) begin
+        if ((weights[b] < 0 ? -weights[b] : weights[b]) < (weights[probe_block] < 0 ? -weights[probe_block] : weights[probe_block]))
+          probe_block = b;
+      end
+      product = wsum * longint'(r.strength);
+      target = edge_p(weights[probe_block], r, !high) % 8192;
+      if (target < 0)
+        target += 8192;
+      if (product < 0 && target != 0)
+        target -= 8192;
+      recip = solve_recip(wsum, r, target, high, fraction);
+      if (recip < 0)
+        continue;
+      r.recip = recip;
+      p_value = frame_p(wsum, r);
+      word = offset_word(weights[probe_block], p_value, r, 0);
+      moved = offset_word(weights[probe_block], p_value + (high ? 1 : -1), r, 0);
+      found = (word[20:16] != moved[20:16]);
+    end
+    if (!found)
+      fail($sformatf("no RECIP found that puts P on a rounding edge (sign %0d)", sign));
+    $display("[%0.1f ns] %s: P probe, wsum %0d, STRENGTH %0d, RECIP %0d, P %0d, fraction %0d/2^24, block %0d on an edge",
+             $realtime, test_name, wsum, r.strength, r.recip, p_value, fraction, probe_block);
+    send_probe(r, cols);
+  endtask
+
+  // Run: arithmetic probes
+  task automatic run_arith();
+    bit table_covered[512];
+    int col_counts[5] = '{2, 4, 6, 7, 8};
+    int count;
+    int total = 0;
+    regset_t r;
+    qp_mode = 1;
+
+    // Every log2 table entry in both directions
+    for (int t = 0; t < 512; t++)
+      table_covered[t] = 1'b0;
+    for (int round = 0; round < 32; round++) begin
+      count = 0;
+      foreach (table_covered[t])
+        count += table_covered[t];
+      if (count == 512)
+        break;
+      probe_table_frame(round, table_covered);
+    end
+    count = 0;
+    foreach (table_covered[t])
+      count += table_covered[t];
+    $display("[%0.1f ns] %s: %0d of 512 log2 table moves (each entry +1 and -1) placed on a score edge",
+             $realtime, test_name, count);
+    if (count != 512)
+      fail("the log2 probes left table entries unplaced");
+    count = 0;
+
+    // Every reachable window count in both directions
+    for (int n = 3; n <= 64; n++) begin
+      bit reachable = 1'b0;
+      for (int rows = 1; rows <= 8; rows++) begin
+        foreach (col_counts[k]) begin
+          if (rows * col_counts[k] == n)
+            reachable = 1'b1;
+        end
+      end
+      if (!reachable)
+        continue;
+      for (int delta = -1; delta <= 1; delta += 2) begin
+        bit placed = 1'b0;
+        bit expected = 1'b1;
+
+        // These moves need a mean score beyond what one log term gives
+        if (n == 6 || n == 10 || (n == 7 && delta < 0) || (n == 18 && delta < 0) || (n == 20 && delta > 0))
+          expected = 1'b0;
+        probe_recip_frame(n, delta, placed);
+        count += placed;
+        total++;
+        if (!placed)
+          $display("[%0.1f ns] %s: no probe found for R[%0d] %s%s", $realtime, test_name, n, (delta > 0) ? "+1" : "-1",
+                   expected ? "" : " (not expected)");
+        if (expected && !placed)
+          fail($sformatf("no reciprocal probe found for R[%0d] %0d", n, delta));
+      end
+    end
+    $display("[%0.1f ns] %s: %0d of %0d reciprocal moves (R[n] +1 and -1, n reachable, n > 2) placed on an offset edge",
+             $realtime, test_name, count, total);
+
+    // P on both sides of a rounding edge, for either sign of wsum
+    for (int k = 0; k < 8; k++)
+      probe_mean_frame((k % 4 < 2) ? 1 : -1, k % 2 == 0);
+    r = REGS_RESET;
+    r.frame = {6'd0, 10'd2, 5'd0, 11'd64};
+    wait_idle(r, 20000);
+    check_status("after the arithmetic probes");
   endtask
 
   // Run: core reset alone
@@ -1945,8 +2449,8 @@ module aqe_tb;
         @(posedge clk);
       repeat (2000)
         @(posedge clk);
-      // Only the ports' two-entry buffers may hold beats of the third frame
-      if (src_accepted > base + 2 * wh + 2 || flt_accepted > base + 2 * wh + 2)
+      // Each port may take only the beat after the second frame's last group
+      if (src_accepted > base + 2 * wh + 1 || flt_accepted > base + 2 * wh + 1)
         fail($sformatf("pixel ports took %0d/%0d beats of the third frame while the first was unread",
                        src_accepted - base - 2 * wh, flt_accepted - base - 2 * wh));
       if (qp_last_count != seen)
@@ -2006,6 +2510,7 @@ module aqe_tb;
       "sizes":       run_sizes();
       "commits":     run_commits();
       "errors":      run_errors();
+      "arith":       run_arith();
       "core_reset":  run_core_reset();
       "ring_reset":  run_ring_reset();
       "both_resets": run_both_resets();
