@@ -1,0 +1,94 @@
+# Bauru-AQE build
+
+PYTHON ?= python3
+SHELL := /bin/bash
+TOP := aqe
+
+# Design description
+design_field = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))$(1)))')
+RTL_FILES := $(call design_field,["files"])
+MACROS := $(call design_field,["macros"])
+BENCH_TOP := $(call design_field,["bench"]["top"].split())
+BENCH_FILES := $(call design_field,["bench"]["files"])
+MODEL_FILES := $(wildcard sim/*.sv)
+CLOCK_PORTS := clk ring_clk
+RESET_PORTS := rst_n ring_rst_n
+CORE_PERIOD_NS := 0.709
+SCAN_ENABLE := scan_en
+SCAN_OUTPUTS := scan_out
+FUNC_SDC := constraints/aqe_func.sdc
+SEED ?= 1
+
+# Columns per cycle for a trial; empty keeps the RTL's default
+C ?=
+PARAMETERS := $(if $(C),C=$(C))
+SYNTH_DIR := build/synth$(if $(C),-c$(C))
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Final layout, made by the flow
+FINAL_DIR := build/flow/results/asap7/aqe/base
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+
+include tools/tools.mk
+include tools/checks.mk
+include flow/flow.mk
+
+.PHONY: all lint sim synth equiv signoff-front early signoff FORCE
+all: synth
+FORCE:
+
+# Refresh a stamp with the hashes of its inputs, touching it only when they
+# change, so that a stage reruns on new content and never on a new date
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ echo "$(strip $(1))"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+# RTL lint
+lint:
+	$(run_lint)
+
+# Bench, one run for each plusargs entry of the design description
+build/sim/bench.f: design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $@
+
+BENCH_LIST := build/sim/bench.f
+sim: build/sim/bench.f
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/sim/runs.txt
+	@failed=0; while read -r args; do \
+	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=_\n' '_'); \
+	  echo "sim: $(BENCH_TOP) $$args"; \
+	  if $(call run_bench,$$args,build/sim/$$name.log); then echo "sim: pass"; else echo "sim: FAIL"; failed=1; fi; \
+	done < build/sim/runs.txt; exit $$failed
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_BLACKBOXES) $(RTL_FILES) $(SLOW_LIBS) $(CELL_LEFS),$(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@rm -f $@
+	$(call run_synthesis,$(SYNTH_DIR),$(PARAMETERS))
+
+synth: $(SYNTH_NETLIST)
+
+# Equivalence of a netlist with the RTL; NETLIST=$(FINAL_NETLIST) for the layout
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/equiv$(if $(C),-c$(C))
+equiv: $(NETLIST) $(SYNTH_NETLIST)
+	$(call run_equivalence,$(NETLIST),$(PARAMETERS),$(EQUIV_DIR),$(SYNTH_DIR)/stages)
+
+# Sign-off of the sources and the bench, as CI runs it
+signoff-front:
+	signoff run signoff/aqe.toml --only lock,design,bench
+
+# Constraints held to the limits before routing; EARLY_INPUT=DEF once placed
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+early: $(EARLY_INPUT)
+	signoff run signoff/aqe.toml --early $(EARLY_INPUT) --out build/signoff-early
+
+# Full sign-off from the final layout
+signoff: synth final
+	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
+	signoff run signoff/aqe.toml

@@ -1,0 +1,52 @@
+# Bauru-AQE scan shift constraints
+
+# Both clocks shift at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 21 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Shift is on for the whole mode, which opens every clock gate through its
+# test enable and selects the scan input of every scan flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port groups
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set core_inputs [get_ports {pix_src_tdata[*] pix_src_tvalid pix_src_tlast pix_src_tuser pix_flt_tdata[*] pix_flt_tvalid pix_flt_tlast pix_flt_tuser qp_tready scan_en scan_in[*] rst_n ring_rst_n}]
+set core_outputs [get_ports {pix_src_tready pix_flt_tready qp_tdata[*] qp_tvalid qp_tlast scan_out[*]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $core_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $ring_inputs
+set_load 10.0 $core_outputs
+set_load 10.0 $ring_outputs
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only, so they take twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_2048x39}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeram7_2048x39}]
+
+# Every port has 2.0 ns outside, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+set_input_delay {*}$ring_outside -max 2000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 2000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs

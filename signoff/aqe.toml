@@ -1,0 +1,70 @@
+# Bauru-AQE sign-off configuration
+
+include = ["signoff/aqe.limits.toml", "signoff/aqe.power.toml"]
+design = "design.json"
+
+[files]
+synth = "build/synth/aqe.v"
+def = "build/flow/results/asap7/aqe/base/6_final.def"
+gds = "build/flow/results/asap7/aqe/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/aqe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aqe_shift.sdc"]
+
+# SRAMs, with the project's own behavioural models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "Each reset input is sampled by a two-stage reset synchronizer in every domain that it clears, on assertion and release alike. Shift mode keeps both clocks, so the entry holds there too."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.request", "u_cfg_sync.acknowledge", "u_cfg_sync.need_set", "u_cfg_sync.status_request", "u_cfg_sync.status_acknowledge"]
+reason = "Toggle request and acknowledge of the register and status transfers, and the level that asks for a register set, each a single register into a two-stage synchronizer that either domain's reset clears."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.pub_cfg"]
+reason = "The published register set is held from the request toggle until the acknowledge returns, and the core loads it only on the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.status_hold"]
+reason = "The status copy is held from the status request toggle until the acknowledge returns, and the ring loads it only on the synchronized request."
+
+# Scan is inserted in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flip-flops are swapped for scan flip-flops after the floorplan and stitched into 16 chains after the first global placement."
+
+# Until the chains are stitched
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "The scan outputs are tied low in the RTL until the chains are stitched."
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "The scan inputs drive nothing in the RTL until the chains are stitched."
