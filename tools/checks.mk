@@ -9,6 +9,7 @@ XCHECK_NETLIST ?= build/synth/aqe.v
 # The driver fills in the file list, the bench top and the seed
 export XCHECK_SIM = poppy sim --threads 3 -f {files} --top {top} --seed {seed} +seed={seed}
 export XCHECK_NETLIST_SIM = poppy sim --threads 3 -nospecify -f {files} --top {top} --seed {seed} +seed={seed}
+export SCAN_SHIFT_SIM = poppy sim --threads 3 -nospecify -f {files} --top {top} --seed {seed}
 
 .PHONY: xcheck xcheck-netlist xcheck-demo
 

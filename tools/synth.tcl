@@ -38,7 +38,7 @@ read_rtl -top $top -empty_blackboxes {*}$rtl_options $::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Hold SLVT under a quarter of the cells through its leakage price
-set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
+set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE) aim $::env(SYNTH_AIM)]
 
 # Build, keeping the inner stages for equivalence
 puts "synth: building"

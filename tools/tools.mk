@@ -12,7 +12,8 @@ EQUIV_VERSION := $(shell $(EQUIV_EXE) --version 2>/dev/null | head -1)
 FLOW_HOME ?= /opt/orfs/flow
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-SLOW_LIBS := $(foreach vt,LVT RVT SLVT,\
+SYNTH_VTS ?= LVT SLVT
+SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -25,8 +26,9 @@ CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 # Synthesis settings
 SYNTH_THREADS ?= 4
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
-SYNTH_LEAK_PRICE ?= 0.15
+SYNTH_LEAK_PRICE ?= 0.4
 SYNTH_EFFORT ?= medium
+SYNTH_AIM ?= 0.85
 SYNTH_BLACKBOXES ?=
 
 # Synthesis into folder $(1) with parameters $(2)
@@ -36,7 +38,7 @@ define run_synthesis
 	SYNTH_OUT=$(1) SYNTH_TOP=$(TOP) SYNTH_PARAMETERS="$(2)" \
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_RESETS="$(RESET_PORTS)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042\|PROOF-001" $(1)/synth.log
 	@grep -h "^cells\|^registers\|^area\|^worst" $(1)/results.txt
