@@ -80,12 +80,16 @@ module pixel_in
       clamped_cfg.height = 10'd576;
   end
 
-  // Set and group count that the next frame will take, one cycle old, so
-  // that the hold-off and the frame registers always see the same set
+  // Set, group count and block count that the next frame will take. The
+  // set is one cycle old and the counts two, so that the hold-off and the
+  // frame registers always see one set; a size change blocks starts until
+  // the counts have followed it.
   cfg_t        prepared_cfg;
   logic        prepared_valid;
   logic [19:0] prepared_groups;
+  logic [13:0] prepared_blocks;
   logic        size_changed;
+  logic        size_changed_late;
 
   assign size_changed = (clamped_cfg.width != prepared_cfg.width)
                       | (clamped_cfg.height != prepared_cfg.height);
@@ -94,11 +98,15 @@ module pixel_in
     if (reset) begin
       prepared_valid <= 1'b0;
       prepared_groups <= '0;
+      prepared_blocks <= '0;
       prepared_cfg <= '0;
+      size_changed_late <= 1'b1;
     end else begin
       prepared_valid <= cfg_valid;
-      prepared_groups <= clamped_cfg.width * clamped_cfg.height;
       prepared_cfg <= clamped_cfg;
+      prepared_groups <= prepared_cfg.width * prepared_cfg.height;
+      prepared_blocks <= 8'((prepared_cfg.width + 11'd7) >> 3) * 7'((prepared_cfg.height + 10'd7) >> 3);
+      size_changed_late <= size_changed;
     end
   end
 
@@ -175,15 +183,8 @@ module pixel_in
   logic [1:0]  frames_open;
   logic [14:0] blocks_unread;
   logic        blocks_pending;
-  logic [7:0]  block_columns;
-  logic [6:0]  block_rows;
-  logic [13:0] frame_blocks;
   logic        start_allowed;
   logic        start_allowed_next;
-
-  assign block_columns = 8'((frame_cfg.regs.width + 11'd7) >> 3);
-  assign block_rows = 7'((frame_cfg.regs.height + 10'd7) >> 3);
-  assign frame_blocks = block_columns * block_rows;
 
   // Register the decision to keep the compare off the tready path. It lags
   // by a cycle, which only delays a start: a frame that has just started
@@ -194,7 +195,8 @@ module pixel_in
                             & ({5'd0, blocks_unread} <= prepared_groups)
                             & ~blocks_pending
                             & ~start_frame
-                            & ~size_changed;
+                            & ~size_changed
+                            & ~size_changed_late;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -285,7 +287,7 @@ module pixel_in
       frames_open <= frames_open + {1'b0, start_frame} - {1'b0, qp_frame_done};
       blocks_pending <= start_frame;
       blocks_unread <= blocks_unread
-                     + (blocks_pending ? {1'b0, frame_blocks} : 15'd0)
+                     + (blocks_pending ? {1'b0, prepared_blocks} : 15'd0)
                      - {14'd0, qp_block_done};
     end
   end

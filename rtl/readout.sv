@@ -460,7 +460,9 @@ module readout
         out_data <= scale_data;
       end
     end
-    if (take && !out_free) begin
+    // Capture every word taken, so that qp_tready reaches only the output
+    // register; the spare is read only when its valid is set
+    if (take) begin
       spare_data <= scale_data;
     end
   end
@@ -478,7 +480,7 @@ module readout
           out_last <= scale_last;
         end
       end
-      if (take && !out_free) begin
+      if (take) begin
         spare_last <= scale_last;
       end
     end
