@@ -65,7 +65,7 @@ sim: build/sim/bench.f
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(SYNTH_VERSION) $(PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_BLACKBOXES) $(RTL_FILES) $(SLOW_LIBS) $(CELL_LEFS),$(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl)
+	$(call content_stamp,$(SYNTH_VERSION) $(PARAMETERS) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT) $(SYNTH_AIM) $(SYNTH_BLACKBOXES) $(RTL_FILES) $(SLOW_LIBS) $(CELL_LEFS),$(RTL_FILES) $(FUNC_SDC) /opt/signoff/sdc.tcl tools/synth.tcl)
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@rm -f $@
@@ -89,6 +89,43 @@ early: $(EARLY_INPUT)
 	signoff run signoff/aqe.toml --early $(EARLY_INPUT) --out build/signoff-early
 
 # Full sign-off from the final layout
-signoff: synth final
+signoff: synth final own-checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 	signoff run signoff/aqe.toml
+
+# Tests of the model and of the project's own check scripts
+.PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci
+test-scripts:
+	$(PYTHON) -m pytest -q model tests/checks
+
+# The layout flow as far as CI takes it
+flow-ci: route
+
+# Constraints and taps of the placed layout
+early-placed: place
+	signoff run signoff/aqe.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
+
+# Negative slack of the routed layout must stand in the pending list
+slack-check: route
+	$(MAKE) --no-print-directory slack-report SLACK_STAGE=5_route
+	$(PYTHON) scripts/slack_check.py $(FLOW_BUILD)/slack_5_route.txt
+
+# Slice registers within one row of their sites after detailed placement
+slice-check: place
+	$(PYTHON) scripts/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.txt --def $(FLOW_RESULTS)/3_place.def \
+	  --out $(FLOW_BUILD)/slice_report.txt
+
+# Scan shift through every chain of the final netlist
+scan-check: final
+	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
+	  --work build/checks/scan_shift
+
+# SLVT share of the final layout's cells
+vt-check: final
+	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
+
+# The project's own checks on the final layout
+own-checks: scan-check vt-check slice-check floorplan-check xcheck
+
+ci:
+	$(PYTHON) scripts/ci_steps.py

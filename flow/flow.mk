@@ -126,3 +126,12 @@ $(FLOW_PICTURE): $(FLOW_BUILD)/stamps/place $(FLOW_SCRIPTS)/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Slack of the latest stage, for the CI check
+SLACK_STAGE ?= 5_route
+SLACK_SUMMARY = $(FLOW_BUILD)/slack_$(SLACK_STAGE).txt
+.PHONY: slack-report
+slack-report:
+	@rm -f $(SLACK_SUMMARY)
+	SLACK_STAGE=$(SLACK_STAGE) SLACK_SUMMARY=$(SLACK_SUMMARY) \
+	  $(FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_$(SLACK_STAGE)

@@ -1,0 +1,46 @@
+#!/usr/bin/env python3
+# CI step runner
+
+import subprocess
+import sys
+import time
+
+# Each step is a make target; later steps still run after a failure, so one
+# run shows every broken stage
+STEPS = [
+    ("script tests", ["make", "test-scripts"]),
+    ("lint", ["make", "lint"]),
+    ("sign-off of sources, bench and mutants", ["make", "signoff-front"]),
+    ("four-state reset check", ["make", "xcheck"]),
+    ("synthesis", ["make", "synth"]),
+    ("equivalence of the synthesized netlist", ["make", "equiv"]),
+    ("layout flow", ["make", "flow-ci"]),
+    ("floorplan and scan targets", ["make", "floorplan-check"]),
+    ("early sign-off of the placed layout", ["make", "early-placed"]),
+    ("slack against the pending list", ["make", "slack-check"]),
+    ("slice displacement", ["make", "slice-check"]),
+]
+
+
+def main():
+    passed = 0
+    failed = []
+    for name, command in STEPS:
+        print(f"ci: {name}: {' '.join(command)}", flush=True)
+        start = time.time()
+        result = subprocess.run(command)
+        seconds = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"ci: {name}: passed in {seconds:.0f} s", flush=True)
+        else:
+            failed.append(name)
+            print(f"ci: {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
+    for name in failed:
+        print(f"ci: failed step: {name}")
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
