@@ -50,3 +50,11 @@ set_input_delay {*}$ring_outside -max 2000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Functional crossings between the two clocks. With scan_en high every scan
+# flip-flop takes its scan input, so a path that ends on a flip-flop's D pin
+# captures nothing in this mode; the chains' own step from ring_clk to clk
+# ends on a scan input behind its lockup latch and keeps its checks.
+set functional_data_pins [get_pins -hierarchical */D]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $functional_data_pins
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $functional_data_pins

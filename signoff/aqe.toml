@@ -58,13 +58,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops are swapped for scan flip-flops after the floorplan and stitched into 16 chains after the first global placement."
 
-# Until the chains are stitched
+# Scan lockup latches
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "The scan outputs are tied low in the RTL until the chains are stitched."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "The scan inputs drive nothing in the RTL until the chains are stitched."
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "A chain that passes from ring_clk to clk does so through a lockup latch that opens while the launching clock is low, so the capture edge cannot race the launch."
