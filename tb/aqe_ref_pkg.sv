@@ -150,6 +150,17 @@ package aqe_ref_pkg;
     return longint'(k);
   endfunction
 
+  // Score of one window from its four SSIM terms
+  function automatic int terms_score(longint term_a, longint term_b, longint term_c, longint term_d,
+                                     regset_t r);
+    longint sigma;
+    sigma = coef_byte(r.coef, 0) * log2_q68(term_a)
+          + coef_byte(r.coef, 1) * log2_q68(term_b)
+          + coef_byte(r.coef, 2) * log2_q68(term_c)
+          + coef_byte(r.coef, 3) * log2_q68(term_d);
+    return int'(clamp((sigma + 512) >>> 10, -2048, 2047));
+  endfunction
+
   // Score of one window from its five sums
   function automatic int window_score(longint sx, longint sy, longint sxx, longint syy,
                                       longint sxy, regset_t r);
@@ -159,12 +170,7 @@ package aqe_ref_pkg;
     longint term_b = 2 * (64 * sxy - sx * sy) + c2;
     longint term_c = sx * sx + sy * sy + c1;
     longint term_d = 64 * (sxx + syy) - sx * sx - sy * sy + c2;
-    longint sigma;
-    sigma = coef_byte(r.coef, 0) * log2_q68(term_a)
-          + coef_byte(r.coef, 1) * log2_q68(term_b)
-          + coef_byte(r.coef, 2) * log2_q68(term_c)
-          + coef_byte(r.coef, 3) * log2_q68(term_d);
-    return int'(clamp((sigma + 512) >>> 10, -2048, 2047));
+    return terms_score(term_a, term_b, term_c, term_d, r);
   endfunction
 
   // Reciprocal R[n] of a window count

@@ -1099,6 +1099,36 @@ module aqe_tb;
     ring_packet(8'h00, CMD_COMMIT, 8'h00, random32(), 7, unused);
   endtask
 
+  // Raw ring bytes, sent exactly as listed
+  function automatic void raw_idle(int count, ref logic [7:0] data[$], ref bit frame[$]);
+    for (int i = 0; i < count; i++) begin
+      data.push_back(random32() & 8'hFF);
+      frame.push_back(1'b0);
+    end
+  endfunction
+
+  function automatic void raw_packet(logic [7:0] hop, logic [7:0] cmd, int addr, logic [31:0] value,
+                                     ref logic [7:0] data[$], ref bit frame[$]);
+    logic [7:0] bytes[7] = '{hop, cmd, addr[7:0], value[7:0], value[15:8], value[23:16], value[31:24]};
+    foreach (bytes[i]) begin
+      data.push_back(bytes[i]);
+      frame.push_back(1'b1);
+    end
+  endfunction
+
+  task automatic ring_send_raw(logic [7:0] data[$], bit frame[$]);
+    wait (!ring_busy);
+    ring_busy = 1'b1;
+    foreach (data[i]) begin
+      ring_tx_data.push_back(data[i]);
+      ring_tx_frame.push_back(frame[i]);
+    end
+    wait (ring_tx_data.size() == 0);
+    repeat (3)
+      @(posedge ring_clk);
+    ring_busy = 1'b0;
+  endtask
+
   // Read a register and compare it with the staging model
   task automatic check_read(int addr);
     logic [31:0] value;
@@ -1624,6 +1654,14 @@ module aqe_tb;
       wait_idle(r, 20000);
     end
 
+    // A frame of more than 8,192 blocks
+    r = random_regs(1024, 520);
+    set_regs(r);
+    $display("[%0.1f ns] %s: %0dx%0d groups, %0d blocks", $realtime, test_name, frame_w(r), frame_h(r),
+             block_count(r));
+    send_frame(r);
+    wait_idle(r, 20000);
+
     // Large frame, then the smallest at once
     r = random_regs(1024, 16);
     set_regs(r);
@@ -2146,9 +2184,204 @@ module aqe_tb;
     send_probe(r, cols);
   endtask
 
+  // Small-term probes
+  //
+  // In an all-black frame every window has A = Cd = C1 and B = D = C2, so the
+  // two constants set the logarithm inputs directly. COEF gives the probed
+  // term +1 and a term of the other constant -1, and the other constant then
+  // puts the score on an edge.
+
+  localparam int SMALL_EXPONENT_MAX = 21;
+
+  function automatic int leading_one(longint value);
+    int position = -1;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (value[bit_index])
+        position = bit_index;
+    end
+    return position;
+  endfunction
+
+  function automatic int term_bit_key(int term, int exponent, int bit_index);
+    return (term * 32 + exponent) * 32 + bit_index;
+  endfunction
+
+  // Offset fields of an all-black 16x2 frame with the given terms
+  function automatic void flat_offsets(longint terms[4], regset_t r, ref logic [4:0] offsets[$]);
+    int score = terms_score(terms[0], terms[1], terms[2], terms[3], r);
+    offsets.delete();
+    for (int bc = 0; bc < 2; bc++) begin
+      int n = block_columns(16, bc);
+      logic [31:0] word = offset_word(block_weight(n * score, n), 0, r, 0);
+      offsets.push_back(word[20:16]);
+    end
+  endfunction
+
+  // Does inverting one bit of one term change an offset of the frame?
+  function automatic bit term_bit_visible(regset_t r, int term, int bit_index);
+    longint terms[4];
+    logic [4:0] plain[$];
+    logic [4:0] moved[$];
+    terms[0] = longint'(r.c1[25:0]);
+    terms[1] = longint'(r.c2[25:0]);
+    terms[2] = terms[0];
+    terms[3] = terms[1];
+    flat_offsets(terms, r, plain);
+    terms[term] = terms[term] ^ (longint'(1) << bit_index);
+    flat_offsets(terms, r, moved);
+    return plain != moved;
+  endfunction
+
+  // Mark every mantissa bit of every term that this frame shows
+  function automatic int mark_term_bits(regset_t r, ref bit covered[4096]);
+    longint values[4];
+    int count = 0;
+    int exponent;
+    values[0] = longint'(r.c1[25:0]);
+    values[1] = longint'(r.c2[25:0]);
+    values[2] = values[0];
+    values[3] = values[1];
+    for (int term = 0; term < 4; term++) begin
+      exponent = leading_one(values[term]);
+      if (exponent < 1 || exponent > SMALL_EXPONENT_MAX)
+        continue;
+      for (int bit_index = (exponent > 8) ? exponent - 8 : 0; bit_index < exponent; bit_index++) begin
+        if (!covered[term_bit_key(term, exponent, bit_index)] && term_bit_visible(r, term, bit_index)) begin
+          covered[term_bit_key(term, exponent, bit_index)] = 1'b1;
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // One all-black frame in which inverting bit bit_index of a term whose
+  // leading one is at exponent would change an offset
+  task automatic probe_small_frame(int term, int exponent, int bit_index, ref bit covered[4096]);
+    regset_t r = REGS_RESET;
+    int reference = term ^ 1;
+    int cols[$];
+    longint probed;
+    longint other;
+    int other_exponent;
+    bit found = 1'b0;
+    r.frame = {6'd0, 10'd2, 5'd0, 11'd16};
+    r.strength = 4095;
+    r.recip = 0;
+    r.coef = 32'h0;
+    r.coef[8 * term +: 8] = 8'h40;
+    r.coef[8 * reference +: 8] = 8'hC0;
+    for (int attempt = 0; attempt < 4000 && !found; attempt++) begin
+      probed = (longint'(1) << exponent) | (longint'(random32()) & ((longint'(1) << exponent) - 1));
+      other_exponent = int'(clamp(exponent + random_range(-1, 1), 0, 25));
+      other = (longint'(1) << other_exponent) | (longint'(random32()) & ((longint'(1) << other_exponent) - 1));
+      r.c1 = (term % 2 == 0) ? probed : other;
+      r.c2 = (term % 2 == 0) ? other : probed;
+      found = term_bit_visible(r, term, bit_index);
+    end
+    if (!found)
+      fail($sformatf("no constants found that show bit %0d of term %0d at exponent %0d", bit_index, term,
+                     exponent));
+    for (int g = 0; g < 16; g++)
+      cols.push_back(probe_cell(0, 0));
+    void'(mark_term_bits(r, covered));
+    if (!quiet)
+      $display("[%0.1f ns] %s: small-term probe, term %0d, exponent %0d, bit %0d, C1 %0d, C2 %0d", $realtime,
+               test_name, term, exponent, bit_index, r.c1, r.c2);
+    send_probe(r, cols);
+  endtask
+
+  // Frame-term probes
+  //
+  // P depends on every bit of SR. For each bit of SR and each of its values,
+  // STRENGTH and RECIP are searched so that SR with that bit inverted would
+  // move P across the offset edge of one block.
+
+  function automatic bit sr_bit_visible(int weights[$], longint wsum, regset_t r, int bit_index);
+    longint sr = longint'(r.strength[11:0]) * longint'(r.recip[23:0]);
+    longint p_value = (wsum * sr) >>> 24;
+    longint p_moved = (wsum * (sr ^ (longint'(1) << bit_index))) >>> 24;
+    logic [31:0] word;
+    logic [31:0] moved;
+    foreach (weights[b]) begin
+      word = offset_word(weights[b], p_value, r, 0);
+      moved = offset_word(weights[b], p_moved, r, 0);
+      if (word[20:16] != moved[20:16])
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit sr_bit_fits(int weights[$], longint wsum, regset_t r, int bit_index, bit value);
+    longint sr = longint'(r.strength[11:0]) * longint'(r.recip[23:0]);
+    return sr[bit_index] == value && sr_bit_visible(weights, wsum, r, bit_index);
+  endfunction
+
+  task automatic probe_sr_frame(int bit_index, bit value);
+    regset_t r = REGS_RESET;
+    int cols[$];
+    int weights[$];
+    longint wsum;
+    longint strength;
+    longint p_value;
+    longint boundary;
+    longint center;
+    longint span;
+    bit found = 1'b0;
+    for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+      r.frame = {6'd0, 10'd2, 5'd0, 11'd64};
+      r.c1 = 1 << 22;
+      r.c2 = (256 + ((attempt % 2 == 0) ? 60 : 200)) << 14;
+      r.coef = 32'h0000_C040;
+      cols.delete();
+      for (int g = 0; g < 64; g++)
+        cols.push_back((g % 2 == 1) ? probe_cell(0, 1) : probe_cell(random_range(0, 1023), 1));
+      for (int g = 0; g < 64; g += 2)
+        cols[g] = cols[g & ~7];
+      probe_weights(cols, r, weights, wsum);
+      if (wsum == 0)
+        continue;
+      for (int tries = 0; tries < 300 && !found; tries++) begin
+        strength = (tries % 2 == 0) ? random_range(1, 4095) : random_range(1, 300);
+        r.strength = strength;
+
+        // A random RECIP serves the high bits
+        r.recip = random32() & 32'h00FF_FFFF;
+        found = sr_bit_fits(weights, wsum, r, bit_index, value);
+
+        // Otherwise aim P at an edge of one block, from below and from above
+        span = 3 + (((longint'(1) << bit_index) / strength > 8) ? 8 : (longint'(1) << bit_index) / strength);
+        foreach (weights[b]) begin
+          for (int k = -11; k <= 11 && !found; k++) begin
+            for (int side = 0; side < 2 && !found; side++) begin
+              p_value = strength * weights[b] + 4096 - 8192 * k - ((side == 0) ? 0 : 8191);
+              boundary = (side == 0) ? (p_value + 1) << 24 : p_value << 24;
+              center = boundary / wsum / strength;
+              for (longint recip = center - span; recip <= center + span && !found; recip++) begin
+                if (recip < 0 || recip >= (longint'(1) << 24))
+                  continue;
+                r.recip = recip;
+                found = sr_bit_fits(weights, wsum, r, bit_index, value);
+              end
+            end
+          end
+          if (found)
+            break;
+        end
+      end
+    end
+    if (!found)
+      fail($sformatf("no STRENGTH and RECIP found that show bit %0d of SR at %0d", bit_index, value));
+    if (!quiet)
+      $display("[%0.1f ns] %s: SR probe, bit %0d at %0d, wsum %0d, STRENGTH %0d, RECIP %0d", $realtime, test_name,
+               bit_index, value, wsum, r.strength, r.recip);
+    send_probe(r, cols);
+  endtask
+
   // Run: arithmetic probes
   task automatic run_arith();
     bit table_covered[512];
+    bit term_covered[4096];
     int col_counts[5] = '{2, 4, 6, 7, 8};
     int count;
     int total = 0;
@@ -2209,6 +2442,33 @@ module aqe_tb;
     // P on both sides of a rounding edge, for either sign of wsum
     for (int k = 0; k < 8; k++)
       probe_mean_frame((k % 4 < 2) ? 1 : -1, k % 2 == 0);
+
+    // Every bit of SR at both values
+    for (int bit_index = 0; bit_index < 36; bit_index++) begin
+      probe_sr_frame(bit_index, 1'b0);
+      probe_sr_frame(bit_index, 1'b1);
+    end
+    $display("[%0.1f ns] %s: 72 SR bit probes (36 bits at 0 and at 1) placed on an offset edge", $realtime,
+             test_name);
+
+    // Every mantissa bit of each term below 2^22
+    foreach (term_covered[k])
+      term_covered[k] = 1'b0;
+    count = 0;
+    total = 0;
+    for (int term = 0; term < 4; term++) begin
+      for (int exponent = 1; exponent <= SMALL_EXPONENT_MAX; exponent++) begin
+        for (int bit_index = (exponent > 8) ? exponent - 8 : 0; bit_index < exponent; bit_index++) begin
+          total++;
+          if (!term_covered[term_bit_key(term, exponent, bit_index)]) begin
+            probe_small_frame(term, exponent, bit_index, term_covered);
+            count++;
+          end
+        end
+      end
+    end
+    $display("[%0.1f ns] %s: %0d small-term bit inversions (4 terms, exponents 1 to %0d) shown by %0d frames",
+             $realtime, test_name, total, SMALL_EXPONENT_MAX, count);
     r = REGS_RESET;
     r.frame = {6'd0, 10'd2, 5'd0, 11'd64};
     wait_idle(r, 20000);
@@ -2263,11 +2523,49 @@ module aqe_tb;
       r = next;
     end
     check_status("after the transfer sweep");
+
+    // At each cycle from a frame's last group to past its first offset,
+    // with the offset port running or stalled, then frames at once after the
+    // reset with another set, a tiny one every fourth time
+    src_bubble = 0;
+    flt_bubble = 0;
+    for (int k = 0; k < 32; k++) begin
+      regset_t earlier = random_regs(random_range(20, 24) * 2, random_range(16, 24));
+      regset_t later = (k % 4 == 0) ? random_regs(16, 2)
+                                     : random_regs(random_range(8, 24) * 2, random_range(2, 12));
+      int wh = frame_w(earlier) * frame_h(earlier);
+      int src_base;
+      int flt_base;
+      qp_mode = 1;
+      set_regs(earlier);
+      src_base = src_accepted;
+      flt_base = flt_accepted;
+      send_frame(earlier);
+      if (k % 2 == 1)
+        send_frame(earlier);
+      wait (src_accepted > src_base);
+      apply_regs(later);
+      wait (src_accepted >= src_base + wh && flt_accepted >= flt_base + wh);
+      @(negedge clk);
+      if (k >= 16)
+        qp_mode = 0;
+      repeat (k % 16 * 2)
+        @(posedge clk);
+      core_reset_pulse();
+      flush_pixels();
+      qp_mode = 1;
+      send_frame(later);
+      send_frame(later);
+      wait_idle(later, 20000);
+    end
+    check_status("after the resets at a frame's end");
   endtask
 
   // Run: ring reset alone
   task automatic run_ring_reset();
     regset_t r = random_regs(32, 10);
+    logic [7:0] raw_data[$];
+    bit raw_frame[$];
     regset_t next;
     logic [31:0] value;
     logic [31:0] unused;
@@ -2326,6 +2624,49 @@ module aqe_tb;
       if (a != ADDR_STATUS)
         check_read(a);
     end
+
+    // Packets one idle cycle apart
+    raw_data.delete();
+    raw_frame.delete();
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_STRENGTH, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_RECIP, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h02, CMD_WRITE, ADDR_C1, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_C1, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    ring_send_raw(raw_data, raw_frame);
+
+    // A run of 21 bytes holds one packet, and the rest must be passed on
+    raw_data.delete();
+    raw_frame.delete();
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_C2, random32(), raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_STRENGTH, random32(), raw_data, raw_frame);
+    raw_packet(8'h00, CMD_COMMIT, ADDR_RECIP, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_COEF, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    raw_packet(8'h01, CMD_WRITE, ADDR_RECIP, random32(), raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_RECIP, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    ring_send_raw(raw_data, raw_frame);
+
+    // A packet after a long idle
+    raw_data.delete();
+    raw_frame.delete();
+    raw_idle(200, raw_data, raw_frame);
+    raw_packet(8'h00, CMD_WRITE, ADDR_FRAME, random32(), raw_data, raw_frame);
+    raw_idle(1, raw_data, raw_frame);
+    ring_send_raw(raw_data, raw_frame);
+    for (int a = 0; a < 10; a++) begin
+      if (a != ADDR_STATUS)
+        check_read(a);
+    end
+    $display("[%0.1f ns] %s: packets one idle cycle apart, in a long run and after a long idle", $realtime,
+             test_name);
 
     // Across each cycle of a register transfer
     for (int k = 0; k < 12; k++) begin
@@ -2465,6 +2806,48 @@ module aqe_tb;
       end
     end
 
+    // Hold-off rule 2 at its edge. The offset port stalls before the first
+    // frame's first word, so its unread blocks stay fixed while the second
+    // frame, a few groups above or below that count, is offered.
+    for (int k = 0; k < 6; k++) begin
+      int shapes[6][4] = '{'{136, 16, 16, 2}, '{128, 16, 16, 2}, '{152, 16, 18, 2}, '{144, 16, 18, 2},
+                           '{88, 24, 16, 2}, '{136, 16, 18, 2}};
+      regset_t first = random_regs(shapes[k][0], shapes[k][1]);
+      regset_t second = random_regs(shapes[k][2], shapes[k][3]);
+      int unread = block_count(first);
+      int groups = frame_w(second) * frame_h(second);
+      int src_base;
+      int flt_base;
+      qp_mode = 1;
+      wait_idle(r, 20000);
+      set_regs(first);
+      wh = frame_w(first) * frame_h(first);
+      src_base = src_accepted;
+      flt_base = flt_accepted;
+      send_frame(first);
+      wait (src_accepted > src_base);
+      apply_regs(second);
+      wait (src_accepted == src_base + wh && flt_accepted == flt_base + wh);
+      @(negedge clk);
+      qp_mode = 0;
+      send_frame(second);
+      repeat (2000)
+        @(posedge clk);
+      if (groups >= unread) begin
+        if (src_accepted != src_base + wh + groups || flt_accepted != flt_base + wh + groups)
+          fail($sformatf("a %0d-group frame was held off behind %0d unread blocks (%0d/%0d beats taken)", groups,
+                         unread, src_accepted - src_base - wh, flt_accepted - flt_base - wh));
+      end else begin
+        if (src_accepted > src_base + wh + 1 || flt_accepted > flt_base + wh + 1)
+          fail($sformatf("a %0d-group frame started behind %0d unread blocks", groups, unread));
+      end
+      $display("[%0.1f ns] %s: %0d-group frame behind %0d unread blocks %s", $realtime, test_name, groups, unread,
+               (groups >= unread) ? "streamed in" : "was held off");
+      qp_mode = 1;
+      wait_idle(second, 20000);
+      r = second;
+    end
+
     // Random stalls on the offset port with frames queued
     qp_mode = 2;
     qp_stall = 80;
@@ -2478,8 +2861,12 @@ module aqe_tb;
   longint watchdog_ns = 300_000;
 
   initial begin
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #1;
+
+    // The largest frame alone takes about 420 us
+    if (test_name == "sizes")
+      watchdog_ns = 1_000_000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns);
     if (!finished)
       fail("watchdog expired");
