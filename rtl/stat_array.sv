@@ -76,18 +76,22 @@ module stat_array
   logic [19:0] stage1_square_x [PIXELS];
   logic [19:0] stage1_square_y [PIXELS];
   logic [19:0] stage1_product_xy [PIXELS];
-  logic [13:0] stage1_sum_x;
-  logic [13:0] stage1_sum_y;
+  logic [11:0] stage1_sum_x [C];
+  logic [11:0] stage1_sum_y [C];
   grp_tag_t    stage1_tag;
-  logic [13:0] pass_sum_x;
-  logic [13:0] pass_sum_y;
+  logic [11:0] pass_sum_x [C];
+  logic [11:0] pass_sum_y [C];
 
+  // Sum each column's pixels here and the columns in stage 2, as the
+  // products are, so that no stage adds sixteen pixels at once
   always_comb begin
-    pass_sum_x = '0;
-    pass_sum_y = '0;
-    for (int p = 0; p < PIXELS; p++) begin
-      pass_sum_x = pass_sum_x + 14'(pixel_x[p]);
-      pass_sum_y = pass_sum_y + 14'(pixel_y[p]);
+    for (int c = 0; c < C; c++) begin
+      pass_sum_x[c] = '0;
+      pass_sum_y[c] = '0;
+      for (int r = 0; r < 4; r++) begin
+        pass_sum_x[c] = pass_sum_x[c] + 12'(pixel_x[4 * c + r]);
+        pass_sum_y[c] = pass_sum_y[c] + 12'(pixel_y[4 * c + r]);
+      end
     end
   end
 
@@ -104,8 +108,10 @@ module stat_array
       stage1_square_y[p] <= pixel_y[p] * pixel_y[p];
       stage1_product_xy[p] <= pixel_x[p] * pixel_y[p];
     end
-    stage1_sum_x <= pass_sum_x;
-    stage1_sum_y <= pass_sum_y;
+    for (int c = 0; c < C; c++) begin
+      stage1_sum_x[c] <= pass_sum_x[c];
+      stage1_sum_y[c] <= pass_sum_y[c];
+    end
     stage1_first <= pass_index == 2'd0;
     stage1_last <= pass_index == 2'(PASSES - 1);
     if (reset) begin
@@ -125,7 +131,18 @@ module stat_array
   grp_tag_t    stage2_tag;
   logic [21:0] column_xx [C];
   logic [21:0] column_yy [C];
+  logic [13:0] pass_total_x;
+  logic [13:0] pass_total_y;
   logic [21:0] column_xy [C];
+
+  always_comb begin
+    pass_total_x = '0;
+    pass_total_y = '0;
+    for (int c = 0; c < C; c++) begin
+      pass_total_x = pass_total_x + 14'(stage1_sum_x[c]);
+      pass_total_y = pass_total_y + 14'(stage1_sum_y[c]);
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < C; c++) begin
@@ -153,8 +170,8 @@ module stat_array
       stage2_sum_yy[c] <= column_yy[c];
       stage2_sum_xy[c] <= column_xy[c];
     end
-    stage2_sum_x <= stage1_sum_x;
-    stage2_sum_y <= stage1_sum_y;
+    stage2_sum_x <= pass_total_x;
+    stage2_sum_y <= pass_total_y;
     stage2_first <= stage1_first;
     stage2_last <= stage1_last;
     if (reset) begin
