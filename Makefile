@@ -79,9 +79,9 @@ EQUIV_DIR ?= build/equiv$(if $(C),-c$(C))
 equiv: $(NETLIST) $(SYNTH_NETLIST)
 	$(call run_equivalence,$(NETLIST),$(PARAMETERS),$(EQUIV_DIR),$(SYNTH_DIR)/stages)
 
-# Sign-off of the sources and the bench, as CI runs it
+# Sign-off of the sources, the bench, its mutants and coverage, as CI runs it
 signoff-front:
-	signoff run signoff/aqe.toml --only lock,design,bench
+	signoff run signoff/aqe.toml --only lock,design,bench,mutants,coverage --out build/signoff-front
 
 # Constraints held to the limits before routing; EARLY_INPUT=DEF once placed
 EARLY_INPUT ?= $(SYNTH_NETLIST)
