@@ -437,16 +437,22 @@ Logarithm                                      2
 Weighted sum and rounding                      2
 Register between regions                       1
 Last block's weight                            3
-Weight sum times the strength-reciprocal       2
-First offset                                   1
-Scale table                                    1
+Weight sum times the strength-reciprocal       3
+Offset steps                                   1
+Clamp and scale table                          1
 Output register                                1
-**Total**                                      **22**
+**Total**                                      **23**
 =============================================  ======
 
 The line-buffer read for a group is issued when the group enters, and the
 frame's first weight-map word is read before the mean is known, so neither
-adds to the total. Below ``C = 4`` the input adds ``4/C - 1`` cycles.
+adds to the total. The first block's strength times weight takes three
+cycles (lane select, partial products, sum) beside the mean, so it adds
+nothing either. Below ``C = 4`` the input adds ``4/C - 1`` cycles.
+
+The table counts register stages. The turnaround also counts the cycle in
+which ``qp_tvalid`` is first high, so the 23 stages read as 24 cycles, one
+inside the limit.
 
 Memories
 --------

@@ -135,3 +135,13 @@ slack-report:
 	@rm -f $(SLACK_SUMMARY)
 	SLACK_STAGE=$(SLACK_STAGE) SLACK_SUMMARY=$(SLACK_SUMMARY) \
 	  $(FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_$(SLACK_STAGE)
+
+# Picture of the routed design, for the README
+FLOW_ROUTED_PICTURE ?= $(FLOW_PROJECT)/doc/images/routed.png
+.PHONY: picture-routed
+picture-routed: $(FLOW_BUILD)/stamps/final $(FLOW_SCRIPTS)/picture.tcl
+	@mkdir -p $(dir $(FLOW_ROUTED_PICTURE))
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(FLOW_BUILD)/routed_full.png \
+	  PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
+	convert $(FLOW_BUILD)/routed_full.png -resize 600x600 -colors 64 $(FLOW_ROUTED_PICTURE)
+	@ls -l $(FLOW_ROUTED_PICTURE)

@@ -51,42 +51,124 @@ module readout
     field_number   <= frm_cfg.number;
   end
 
-  // Form the frame's products over two cycles, since the readout needs them
-  // only after the frame has streamed in
+  // Form the frame's products over three cycles, since the readout needs
+  // them only after the frame has streamed in
   logic        field_start;
+  logic        pair_start;
+  logic        sum_start;
   logic        product_clk;
-  logic [23:0] recip_part [2];
-  logic [14:0] field_blocks;
+  logic [17:0] recip_part [4];
+  logic [11:0] blocks_part [2];
+  logic [23:0] recip_pair [2];
+  logic [13:0] field_last_block;
+  logic [35:0] field_strength_recip;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       field_start <= 1'b0;
+      pair_start  <= 1'b0;
+      sum_start   <= 1'b0;
       field_valid <= 1'b0;
     end else begin
       field_start <= frm_start;
-      field_valid <= field_start;
+      pair_start  <= field_start;
+      sum_start   <= pair_start;
+      field_valid <= sum_start;
     end
   end
 
+  // The three stages share one gate. A stage that clocks before its input
+  // is ready loads a value that the next cycle replaces.
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (field_start | reset),
+    .enable      (field_start | pair_start | sum_start | reset),
     .test_enable (scan_en),
     .gclk        (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    recip_part[0] <= field_strength * field_recip[11:0];
-    recip_part[1] <= field_strength * field_recip[23:12];
-    field_blocks  <= field_columns * field_rows;
+    for (int i = 0; i < 4; i++)
+      recip_part[i] <= field_strength * field_recip[6*i +: 6];
+    blocks_part[0] <= field_columns * field_rows[3:0];
+    blocks_part[1] <= field_columns * field_rows[6:4];
   end
 
-  // Mean term, first half: three partial products of the weight sum
-  logic               mean_valid;
-  logic               mean_clk;
-  logic               mean_buf;
-  logic signed [38:0] mean_part [3];
-  logic        [35:0] strength_recip [2];
+  always_ff @(posedge product_clk) begin
+    recip_pair[0]    <= {6'd0, recip_part[0]} + {recip_part[1], 6'd0};
+    recip_pair[1]    <= {6'd0, recip_part[2]} + {recip_part[3], 6'd0};
+    field_last_block <= 14'({3'd0, blocks_part[0]} + {blocks_part[1], 4'd0} - 15'd1);
+  end
+
+  always_ff @(posedge product_clk) begin
+    field_strength_recip <= {recip_pair[1], 12'd0} + 36'(recip_pair[0]);
+  end
+
+  // Weight sum times the strength-reciprocal, less 4096 at the scale of P.
+  // Radix-4 Booth digits of the weight sum select each row, and carry-save
+  // adders reduce the fifteen rows to four in this stage and to two in the
+  // next.
+  logic        mean_valid;
+  logic        mean_clk;
+  logic        mean_buf;
+  logic [35:0] strength_recip [2];
+  logic [35:0] mean_factor;
+  logic [27:0] wsum_bits;
+  logic [63:0] rows [15];
+  logic [63:0] tree1 [10];
+  logic [63:0] tree2 [7];
+  logic [63:0] tree3 [5];
+  logic [63:0] product_rows [4];
+
+  function automatic logic [63:0] csa_sum(logic [63:0] a, logic [63:0] b, logic [63:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [63:0] csa_carry(logic [63:0] a, logic [63:0] b, logic [63:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  assign mean_factor = strength_recip[wm_wr_buf];
+  assign wsum_bits   = {frm_wsum[26], frm_wsum};
+
+  always_comb begin
+    logic [63:0] fix;
+
+    fix = 64'hFFFF_FFF0_0000_0000;
+    for (int i = 0; i < 14; i++) begin
+      logic        low;
+      logic        one;
+      logic        two;
+      logic        negative;
+      logic [63:0] magnitude;
+
+      low       = (i == 0) ? 1'b0 : wsum_bits[2*i-1];
+      negative  = wsum_bits[2*i+1];
+      one       = wsum_bits[2*i] ^ low;
+      two       = (negative & ~wsum_bits[2*i] & ~low) | (~negative & wsum_bits[2*i] & low);
+      magnitude = one ? 64'(mean_factor) : (two ? 64'({mean_factor, 1'b0}) : 64'd0);
+      rows[i]   = (negative ? ~magnitude : magnitude) << (2 * i);
+      fix[2*i]  = negative;
+    end
+    rows[14] = fix;
+  end
+
+  // Reduce the rows to four
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      tree1[2*i]   = csa_sum(rows[3*i], rows[3*i+1], rows[3*i+2]);
+      tree1[2*i+1] = csa_carry(rows[3*i], rows[3*i+1], rows[3*i+2]);
+    end
+    for (int i = 0; i < 3; i++) begin
+      tree2[2*i]   = csa_sum(tree1[3*i], tree1[3*i+1], tree1[3*i+2]);
+      tree2[2*i+1] = csa_carry(tree1[3*i], tree1[3*i+1], tree1[3*i+2]);
+    end
+    tree2[6] = tree1[9];
+    for (int i = 0; i < 2; i++) begin
+      tree3[2*i]   = csa_sum(tree2[3*i], tree2[3*i+1], tree2[3*i+2]);
+      tree3[2*i+1] = csa_carry(tree2[3*i], tree2[3*i+1], tree2[3*i+2]);
+    end
+    tree3[4] = tree2[6];
+  end
 
   clock_gate u_mean_gate (
     .clk         (clk),
@@ -95,29 +177,82 @@ module readout
     .gclk        (mean_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      mean_valid <= 1'b0;
-    else
-      mean_valid <= frm_done;
-  end
-
   always_ff @(posedge mean_clk) begin
-    mean_buf <= wm_wr_buf;
-    for (int i = 0; i < 3; i++)
-      mean_part[i] <= signed'(frm_wsum) * signed'({1'b0, strength_recip[wm_wr_buf][12*i +: 12]});
+    mean_buf        <= wm_wr_buf;
+    product_rows[0] <= csa_sum(tree3[0], tree3[1], tree3[2]);
+    product_rows[1] <= csa_carry(tree3[0], tree3[1], tree3[2]);
+    product_rows[2] <= tree3[3];
+    product_rows[3] <= tree3[4];
   end
 
-  // Mean term, second half
-  logic signed [38:0] mean_next;
+  // Reduce to two, then add the lower 36 bits, keeping those at the scale
+  // of P and the carry
+  logic        upper_valid;
+  logic        upper_clk;
+  logic        upper_buf;
+  logic [63:0] tree4 [3];
+  logic [63:0] product_sum;
+  logic [63:0] product_carry;
+  logic [12:0] lower;
+  logic [11:0] lower_bits;
+  logic        lower_carry;
+  logic [27:0] upper_sum;
+  logic [27:0] upper_carry;
 
-  assign mean_next = 39'(((64'(mean_part[2]) <<< 24) + (64'(mean_part[1]) <<< 12) + 64'(mean_part[0])) >>> 24);
+  assign tree4[0]      = csa_sum(product_rows[0], product_rows[1], product_rows[2]);
+  assign tree4[1]      = csa_carry(product_rows[0], product_rows[1], product_rows[2]);
+  assign tree4[2]      = product_rows[3];
+  assign product_sum   = csa_sum(tree4[0], tree4[1], tree4[2]);
+  assign product_carry = csa_carry(tree4[0], tree4[1], tree4[2]);
+  assign lower         = 13'(({1'b0, product_sum[35:0]} + {1'b0, product_carry[35:0]}) >> 24);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mean_valid  <= 1'b0;
+      upper_valid <= 1'b0;
+    end else begin
+      mean_valid  <= frm_done;
+      upper_valid <= mean_valid;
+    end
+  end
+
+  clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (mean_valid | reset),
+    .test_enable (scan_en),
+    .gclk        (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_buf   <= mean_buf;
+    lower_bits  <= lower[11:0];
+    lower_carry <= lower[12];
+    upper_sum   <= product_sum[63:36];
+    upper_carry <= product_carry[63:36];
+  end
+
+  // Add the upper bits and saturate to 27 bits. Beyond that range every
+  // block of the frame clamps to the same offset, so the saturated value
+  // gives the same words.
+  logic        [27:0] upper;
+  logic signed [26:0] mean_next;
+
+  assign upper = upper_sum + upper_carry + 28'(lower_carry);
+
+  always_comb begin
+    if (upper[27:14] == {14{upper[14]}})
+      mean_next = signed'({upper[14:0], lower_bits});
+    else if (upper[27])
+      mean_next = -27'sd67108864;
+    else
+      mean_next = 27'sd67108863;
+  end
 
   // Frame banks, one per weight-map buffer
   logic        [11:0] strength [2];
   logic        [13:0] last_block [2];
   logic        [10:0] number [2];
-  logic signed [38:0] mean_term [2];
+  logic signed [26:0] mean_term [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_bank
     logic               bank_clk;
@@ -127,10 +262,10 @@ module readout
     logic        [35:0] bank_strength_recip;
     logic        [13:0] bank_last_block;
     logic        [10:0] bank_number;
-    logic signed [38:0] bank_mean_term;
+    logic signed [26:0] bank_mean_term;
 
     assign field_hit = field_valid & (field_buf == 1'(i));
-    assign mean_hit  = mean_valid & (mean_buf == 1'(i));
+    assign mean_hit  = upper_valid & (upper_buf == 1'(i));
 
     clock_gate u_bank_gate (
       .clk         (clk),
@@ -142,8 +277,8 @@ module readout
     always_ff @(posedge bank_clk) begin
       if (field_hit) begin
         bank_strength       <= field_strength;
-        bank_strength_recip <= ({recip_part[1], 12'd0}) + 36'(recip_part[0]);
-        bank_last_block     <= 14'(field_blocks - 15'd1);
+        bank_strength_recip <= field_strength_recip;
+        bank_last_block     <= field_last_block;
         bank_number         <= field_number;
       end
       if (mean_hit)
@@ -304,7 +439,28 @@ module readout
     prefetch <= wm_rdata[read_macro];
   end
 
-  // Strength times weight
+  // Strength times weight, as two partial products
+  logic               part_valid;
+  logic               part_clk;
+  logic        [18:0] part_low;
+  logic signed [17:0] part_high;
+  logic               part_buf;
+  logic               part_last;
+
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (emit | reset),
+    .test_enable (scan_en),
+    .gclk        (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_low  <= strength[sel_buf] * weight[6:0];
+    part_high <= signed'({1'b0, strength[sel_buf]}) * signed'(weight[12:7]);
+    part_buf  <= sel_buf;
+    part_last <= sel_last;
+  end
+
   logic               sw_valid;
   logic               sw_clk;
   logic signed [24:0] sw_product;
@@ -313,38 +469,26 @@ module readout
 
   clock_gate u_sw_gate (
     .clk         (clk),
-    .enable      (emit | reset),
+    .enable      ((advance & part_valid) | reset),
     .test_enable (scan_en),
     .gclk        (sw_clk)
   );
 
   always_ff @(posedge sw_clk) begin
-    sw_product <= signed'({1'b0, strength[sel_buf]}) * weight;
-    sw_buf     <= sel_buf;
-    sw_last    <= sel_last;
+    sw_product <= (25'(part_high) <<< 7) + 25'(part_low);
+    sw_buf     <= part_buf;
+    sw_last    <= part_last;
   end
 
-  // Offset, rounded and clamped
+  // Offset steps, before the clamp
   logic               off_valid;
   logic               off_clk;
-  logic signed [39:0] deviation;
-  logic signed [26:0] steps;
-  logic signed [4:0]  offset;
-  logic signed [4:0]  off_offset;
+  logic signed [14:0] steps;
+  logic signed [14:0] off_steps;
   logic        [10:0] off_number;
   logic               off_last;
 
-  assign deviation = 40'(sw_product) - 40'(mean_term[sw_buf]) + 40'sd4096;
-  assign steps     = 27'(deviation >>> 13);
-
-  always_comb begin
-    if (steps > 27'sd12)
-      offset = 5'sd12;
-    else if (steps < -27'sd12)
-      offset = -5'sd12;
-    else
-      offset = steps[4:0];
-  end
+  assign steps = 15'((28'(sw_product) - 28'(mean_term[sw_buf])) >>> 13);
 
   clock_gate u_off_gate (
     .clk         (clk),
@@ -354,20 +498,30 @@ module readout
   );
 
   always_ff @(posedge off_clk) begin
-    off_offset <= offset;
+    off_steps  <= steps;
     off_number <= number[sw_buf];
     off_last   <= sw_last;
   end
 
-  // Scale table, 2^(-offset/3) in U5.11
-  logic        scale_valid;
-  logic        scale_clk;
-  logic [15:0] scale;
-  logic [31:0] scale_data;
-  logic        scale_last;
+  // Clamp, and the scale table, 2^(-offset/3) in U5.11
+  logic              scale_valid;
+  logic              scale_clk;
+  logic signed [4:0] offset;
+  logic       [15:0] scale;
+  logic       [31:0] scale_data;
+  logic              scale_last;
 
   always_comb begin
-    case (5'(off_offset + 5'sd12))
+    if (off_steps > 15'sd12)
+      offset = 5'sd12;
+    else if (off_steps < -15'sd12)
+      offset = -5'sd12;
+    else
+      offset = off_steps[4:0];
+  end
+
+  always_comb begin
+    case (5'(offset + 5'sd12))
       5'd0:    scale = 16'd32768;
       5'd1:    scale = 16'd26008;
       5'd2:    scale = 16'd20643;
@@ -405,18 +559,20 @@ module readout
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_data <= {off_number, off_offset, scale};
+    scale_data <= {off_number, offset, scale};
     scale_last <= off_last;
   end
 
   // Stage valids, held while the output buffer is full
   always_ff @(posedge clk) begin
     if (reset) begin
+      part_valid  <= 1'b0;
       sw_valid    <= 1'b0;
       off_valid   <= 1'b0;
       scale_valid <= 1'b0;
     end else if (advance) begin
-      sw_valid    <= sel_active;
+      part_valid  <= sel_active;
+      sw_valid    <= part_valid;
       off_valid   <= sw_valid;
       scale_valid <= off_valid;
     end
