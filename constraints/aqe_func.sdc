@@ -93,6 +93,11 @@ set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 # budget is in ring cycles, so that path gets one core period beyond it.
 set_max_delay 2709 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
 
+# The core reset enters the ring's reset synchronizer, and scan_in[0] the
+# first flip-flop of a chain that starts in the ring domain. Their outside
+# budgets are in core cycles, so those paths get one ring period beyond them.
+set_max_delay 4355 -ignore_clock_latency -from [get_ports {rst_n scan_in[*]}] -to [get_clocks ring_clk]
+
 # The same crossings have no hold relation, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

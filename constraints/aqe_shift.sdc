@@ -51,10 +51,18 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 2000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Functional crossings between the two clocks. With scan_en high every scan
-# flip-flop takes its scan input, so a path that ends on a flip-flop's D pin
-# captures nothing in this mode; the chains' own step from ring_clk to clk
-# ends on a scan input behind its lockup latch and keeps its checks.
-set functional_data_pins [get_pins -hierarchical */D]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk] -through $functional_data_pins
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk] -through $functional_data_pins
+# Functional crossings of the register set, the status copy and the
+# handshake synchronizers. With scan_en high every scan flip-flop takes its
+# scan input, so these D pins capture nothing in this mode; the chains' own
+# step from ring_clk to clk ends on a scan input behind its lockup latch and
+# keeps its checks.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.cfg_shadow*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_sync.status_word*/D}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.u_*_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_sync.u_*_sync.stage1*/D}]
+
+# Each reset enters the other clock's domain only through that domain's
+# reset synchronizer, to which it is asynchronous, so that first stage has no
+# hold requirement against the port's clock
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins {u_ring_reset_core_sync.stage1*/D}]
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_core_reset_ring_sync.stage1*/D}]

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked later
 against the plan and the requirements. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. The result column names the run that last showed it (see ``runs/``).
+it. Every bench run named below passed in the last sign-off run
+(``runs/signoff-2.rst``), with the figures given there.
 
 First review
 ------------
@@ -49,9 +50,10 @@ First review
      - The latency count left out the registers between regions and the
        reciprocal multiply, leaving no reserve.
      - serious
-     - Strength times reciprocal is formed once a frame. The budget is 22
-       cycles with 3 in reserve.
-     - ``FIGURE turnaround_cycles`` in every run, against the goal of 25
+     - Strength times reciprocal is formed once a frame. The budget was 22
+       stages. Pipelining the readout's multiplies for the slow corner later
+       added one, so the turnaround reads 24 cycles, one in reserve.
+     - ``FIGURE turnaround_cycles`` in every run (24), against the goal of 25
    * - R5
      - A port completes a transfer on the edge after its reset is asserted.
      - serious
@@ -89,7 +91,8 @@ First review
      - Gated registers miss a synchronous reset.
      - moderate
      - Every clock gate's enable includes the reset.
-     - Four-state simulation after a mid-traffic reset (``make xcheck``)
+     - Four-state simulation after a mid-traffic reset (``make xcheck``) and
+       sign-off's gate simulation from random starts
    * - R11
      - The smallest frame reads a weight-map word still being packed.
      - minor
@@ -100,7 +103,8 @@ First review
      - minor
      - The tree is built and measured for 60 ps at the typical corner, which
        sign-off judges.
-     - The clock report of the first routed layout
+     - Sign-off's clock check on the routed layout (clock-pin slew at the
+       typical corner within 60 ps): passed
 
 Second review
 -------------
