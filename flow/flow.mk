@@ -14,12 +14,14 @@ FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
 FLOW_LEFS = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
   asap7sc7p5t_28_SL_1x_220121a fakeram7_2048x39 fakeram_256x128 fakeram7_64x28,$(FLOW_PLATFORM)/lef/$(lef).lef)
 
-# Empty derives the side from the netlist; set it once the outline is frozen
-FLOORPLAN_SIDE ?=
+# The side that 63% starting utilization gave at the RTL freeze; empty
+# derives it from the netlist again
+FLOORPLAN_SIDE ?= 236.52
 
-# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS with '=',
-# so only make's command line reaches the flow.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin. SLVT cells are barred too: only the repair
+# after the clock tree spends them, within the leakage budget. The platform
+# sets DONT_USE_CELLS with '=', so only make's command line reaches the flow.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 FLOW_SETTINGS = WORK_HOME=$(FLOW_BUILD) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
   NUM_CORES=6 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS)
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -34,7 +36,7 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_BUILD)/floo
 PLACE_INPUTS = $(FLOW_BUILD)/stamps/floorplan $(FLOW_COMMON) \
   $(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl report_place.tcl) \
   $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
-CTS_INPUTS = $(FLOW_BUILD)/stamps/place $(FLOW_COMMON) $(FLOW_SCRIPTS)/post_cts.tcl
+CTS_INPUTS = $(FLOW_BUILD)/stamps/place $(FLOW_COMMON) $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/slvt_budget.tcl
 ROUTE_INPUTS = $(FLOW_BUILD)/stamps/cts $(FLOW_COMMON)
 FINAL_INPUTS = $(FLOW_BUILD)/stamps/route $(FLOW_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 
@@ -145,3 +147,25 @@ picture-routed: $(FLOW_BUILD)/stamps/final $(FLOW_SCRIPTS)/picture.tcl
 	  PICTURE_WIDTH=2400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl
 	convert $(FLOW_BUILD)/routed_full.png -resize 600x600 -colors 64 $(FLOW_ROUTED_PICTURE)
 	@ls -l $(FLOW_ROUTED_PICTURE)
+
+# Hand-off views. Each corner's timing view is written in a session of its
+# own, since with both corners loaded the fast view takes the slow corner's
+# clock-to-output, and from constraints without set_driving_cell, which
+# would count the port's driver into every arc.
+HANDOFF_DIR ?= $(FLOW_PROJECT)/build/handoff
+.PHONY: handoff
+handoff: $(FLOW_BUILD)/stamps/final
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_abstract.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_abstract.spef
+	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_abstract.sdc
+	$(FLOW_MAKE) CORNERS=slow ABSTRACT_SOURCE=6_abstract do-generate_abstract
+	cp $(FLOW_RESULTS)/aqe_slow.lib $(HANDOFF_DIR)/aqe_ss.lib
+	$(FLOW_MAKE) CORNERS=fast ABSTRACT_SOURCE=6_abstract do-generate_abstract
+	cp $(FLOW_RESULTS)/aqe_fast.lib $(HANDOFF_DIR)/aqe_ff.lib
+	cp $(FLOW_RESULTS)/aqe.lef $(HANDOFF_DIR)/aqe.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/aqe.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/aqe.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/aqe.spef
+	cp $(FLOW_PROJECT)/constraints/aqe_func.sdc $(FLOW_PROJECT)/constraints/aqe_shift.sdc $(HANDOFF_DIR)/
+	@ls -l $(HANDOFF_DIR)

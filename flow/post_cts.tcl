@@ -4,14 +4,28 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup by sizing, buffering and rebuilding logic first, and only
-# then with changes of threshold voltage, so that SLVT (at most a quarter of
-# the cells) goes only to the paths that the first pass cannot mend
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_vt_swap
+# The flow bars SLVT cells (DONT_USE_CELLS), so the repair first mends setup
+# by sizing, buffering, rebuilding logic and LVT and RVT swaps. Only the paths
+# that still miss then get SLVT, by threshold swaps alone.
+set slvt_cells {}
+foreach lib_cell [get_lib_cells *_ASAP7_75t_SL] {
+  if {![string match "*xp*" [get_name $lib_cell]] && ![string match "*x1p*" [get_name $lib_cell]]} {
+    lappend slvt_cells $lib_cell
+  }
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use $slvt_cells
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+set_dont_use $slvt_cells
 
-# Give back the slack left over, mostly as SLVT cells returned to LVT and RVT
-repair_timing -recover_power 100 -setup_margin 5
+# Hold the SLVT cells to the leakage budget's quarter, with a little margin,
+# by returning those with the most slack to LVT, then mend what that broke
+# without SLVT
+source $::env(FLOW_DIR)/slvt_budget.tcl
+slvt_budget 0.245
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+report_worst_slack -max -digits 1
 
 # Repair hold against the propagated clocks, keeping setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
