@@ -33,26 +33,27 @@ side at which that area fills 63% of the L-shaped core:
    0.63 \left( (S - 2m)^2 - (S/2)^2 \right) = A_\mathrm{cells} + A_\mathrm{SRAM}, \qquad m = 2.16\ \mathrm{um}
 
 The result is rounded up to a multiple of 1.08 um, so that ``S/2`` falls on
-the row and site grid. For the current netlist:
+the row and site grid. At the RTL freeze the netlist gave the figures below,
+and ``FLOORPLAN_SIDE`` in ``flow/flow.mk`` now holds the side, so the outline
+no longer follows the netlist. The bounding square of the die is 236.52 x
+236.52 um, 55,941.7 um².
 
 ============================  ================
 Quantity                      Value
 ============================  ================
-Cells (39,000)                5,503.5 um²
+Cells (40,207)                5,777.5 um²
 SRAMs (ten)                   19,341.4 um²
-Side ``S``                    235.44 um
-Die area, ``0.75 S²``         41,574.0 um²
-Core area over the L          39,558.5 um²
-Utilization at synthesis      62.8%
+Side ``S``                    236.52 um
+Die area, ``0.75 S²``         41,956.3 um²
+Core area over the L          39,931.4 um²
+Utilization at synthesis      62.9%
 ============================  ================
 
 The SRAM area is four weight-map macros of 20.33 x 166.6 um (13,547.9 um²),
 four line-buffer macros of 16.72 x 84 um (5,617.9 um²) and two column
 accumulators of 14.63 x 6 um (175.6 um²). The west leg must be at least
 106 um wide to take the weight map, which holds for any ``S`` above 216.4 um,
-and ``floorplan.py`` stops if it is not. Once the outline is frozen, set
-``FLOORPLAN_SIDE`` in ``flow/flow.mk`` and the side no longer follows the
-netlist.
+and ``floorplan.py`` stops if it is not.
 
 ``floorplan.py`` writes three files: the outline for the flow
 (``build/flow/floorplan.mk``), the SRAM sites, pin spans and mesh figures for
@@ -74,7 +75,7 @@ rule.
    :widths: 12 22 12 54
 
    * - Instances
-     - Site (``S`` = 235.44)
+     - Site (``S`` = 236.52)
      - Orientation
      - Placement
    * - WM0 to WM3
@@ -83,12 +84,12 @@ rule.
      - Two facing pairs on the south edge of the west leg, each pair with a
        10 um pin channel between them.
    * - LB0 to LB3
-     - x 132.68 to 233.26, y 31.54 to 115.54
+     - x 133.22 to 234.34, y 32.06 to 116.06
      - R0
      - Tops against the notch edge (y = ``S/2`` - 2.16), spread evenly from
        ``S/2`` + 15 um, pins facing west.
    * - CA0, CA1
-     - x 157.68 and 182.30, y 2.16
+     - x 158.22 and 182.84, y 2.16
      - R0
      - Flush with the south edge, so that no row under them is left without
        a tap, 10 um apart for their pins.
@@ -100,12 +101,12 @@ Pins
 the netlist is in none of its lists. No pin goes on a notch edge.
 
 ==========  =====  ==============================  ====================================================
-Edge        Layer  Span (``S`` = 235.44)           Order
+Edge        Layer  Span (``S`` = 236.52)           Order
 ==========  =====  ==============================  ====================================================
-West        M4     y 171.79 to 232.78              The handshakes, then pixel 0 to pixel 15 going north,
+West        M4     y 171.79 to 233.86              The handshakes, then pixel 0 to pixel 15 going north,
                                                    each pixel's ten source bits (``pix_src_tdata[10k+9:10k]``)
                                                    beside its ten prefiltered bits.
-South       M5     x 102.72 to 157.72              ``clk`` and ``rst_n``, the offset stream (``qp_*``),
+South       M5     x 103.26 to 158.26              ``clk`` and ``rst_n``, the offset stream (``qp_*``),
                                                    the ring (``ring_*``), then the scan ports.
 ==========  =====  ==============================  ====================================================
 
@@ -132,6 +133,10 @@ M8     across     1.6          2.4          8.0         2.0         Mesh
 M9     up         1.6          2.4          8.0         2.0         Mesh, fed at the bumps
 =====  =========  ===========  ===========  ==========  ==========  =================================
 
+The SRAM grids' M5 straps stand at 2.7 um as well: at 5.4 um the two
+column accumulators read 3.3% of static drop at sign-off, against at most
+0.8% elsewhere (``runs/signoff-1.rst``).
+
 The cell straps stand at half the platform's pitch. With a 5.4 um pitch, the
 flow's drop estimate on the routed design was twice as large, most of it in
 the rails and cell straps of the south band between the SRAMs.
@@ -150,7 +155,7 @@ a 50 um pitch and the two offset by 25 um. A bump counts when its 16 um pad
 lies inside the L core. Its feed points are where the M9 straps of its net
 cross the M8 straps of its net under the pad, four to a pad, because the mesh
 pitch is half the pad. ``signoff/aqe.power.toml`` lists them (64 points for
-VDD, 48 for VSS at ``S`` = 235.44). The flow's own drop analysis in the final
+VDD, 48 for VSS at ``S`` = 236.52). The flow's own drop analysis in the final
 report cannot read these points, so ``flow/pre_final.tcl`` gives it bumps on
 the same 50 um pitch with 16 um pads, which makes its figure an estimate.
 
