@@ -37,6 +37,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
   -halo {2 2 2 2}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

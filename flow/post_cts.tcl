@@ -13,9 +13,9 @@ foreach lib_cell [get_lib_cells *_ASAP7_75t_SL] {
     lappend slvt_cells $lib_cell
   }
 }
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_buffer_removal
 set_dont_use $slvt_cells
 
 # Hold the SLVT cells to the leakage budget's quarter, with a little margin,
@@ -24,7 +24,7 @@ set_dont_use $slvt_cells
 source $::env(FLOW_DIR)/slvt_budget.tcl
 slvt_budget 0.245
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 report_worst_slack -max -digits 1
 
 # Repair hold against the propagated clocks, keeping setup

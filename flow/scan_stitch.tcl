@@ -284,6 +284,16 @@ set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lindex $chains $chain]
   set previous_net [scan_port_net $block "scan_in\[$chain\]"]
+
+  # Buffer the scan input at its pin, as the flow buffers every other input
+  set port_buffer [odb::dbInst_create $block $leaf_master "scan_in_buffer_$chain"]
+  [$port_buffer findITerm A] connect $previous_net
+  set previous_net [odb::dbNet_create $block "scan_in_buffer_${chain}_y"]
+  [$port_buffer findITerm Y] connect $previous_net
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set core_box [$block getCoreArea]
+  $port_buffer setLocation [expr {max([$pin_box xMin], [$core_box xMin])}] [$core_box yMin]
+  $port_buffer setPlacementStatus PLACED
   set previous_clock ""
   set previous_inst ""
   set chain_lockups 0
