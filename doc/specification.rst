@@ -552,3 +552,14 @@ signals from ``reset_sync``.
   ``pixel_in`` for the hold-off, and counts frames read out.
 * ``cfg_sync`` gives the core the shadow set and a flag that one is held,
   and takes the two counts back.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e16381a, the last change to ``rtl/``. At that
+commit synthesis gives 40,207 cells at ``C = 4`` with 5,777.5 um² of cell
+area, and 63% starting utilization of the L-shaped core gives a side ``S``
+of 236.52 um. The die's bounding square is therefore 236.52 x 236.52 um,
+55,941.7 um², of which the L covers 41,956.3 um². ``FLOORPLAN_SIDE`` in
+``flow/flow.mk`` holds the side. A later change to the RTL needs a reason
+from a report, a review or a failing test.

@@ -12,3 +12,6 @@ signoff-2,2026-12-25,3f3b4cb,sign-off,31.4,0,-14.3,0,0,,,"structure, ir, drc, lv
 route-3,2026-12-25,e16381a,detailed route,-74.5,-134,24.6,0,0,,40207,"readout pipelined; SLVT 24.4%; rst_n and scan_in[0] crossings short"
 route-4,2026-12-25,0c015b1,detailed route,17.1,0,18.5,0,0,,40207,"port crossings bounded; SLVT 30.0%"
 route-b,2026-12-25,0c015b1,detailed route,-34.9,-1958,22.6,0,0,,40207,"SLVT barred in the whole flow"
+route-c,2026-12-25,a6299d4,detailed route,8.5,0,24.4,0,0,,40207,"SLVT barred, Vt swaps on misses only, budget to 24.5%"
+signoff-4,2026-12-25,9f1b865,sign-off,25.4,0,9.0,0,0,7086.8,49396,"26 passed; ir 3.0019% VDD, scan_in[0] unbuffered; SLVT 18.3%"
+signoff-5,2026-12-25,333fe5e,sign-off,33.3,0,8.7,0,0,7060.8,48962,"SIGNOFF PASS; IR 2.68%; SLVT 19.4%; 107.2 mW"

@@ -1,0 +1,96 @@
+# Bauru-AQE
+
+Bauru-AQE is the SSIM-tuned adaptive quantization engine of a cloud
+transcoding ASIC. It compares every source frame with the encoder's
+temporally prefiltered copy, scores the structural similarity of each 8x8
+window, averages the scores of each 32x32 block and streams a QP offset and a
+Lagrange multiplier scale per block to rate control when the frame ends. It
+is one flat ASAP7 macro, `aqe`, clocked at 1.41 GHz (709 ps at SS, 0.63 V,
+100 C), with ten SRAMs, on an L-shaped outline whose missing northeast
+quarter holds the lookahead motion-search block.
+
+<img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline">
+
+The picture is the routed layout of sign-off run signoff-5 (commit 333fe5e).
+
+## Status
+
+The routed full-size macro is signed off: the sign-off command gave
+`SIGNOFF PASS` on it, and the project's own checks pass. The RTL and the
+outline are frozen (`doc/specification.rst`, RTL freeze). The table gives
+each target against the measured result.
+
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | `signoff run`, run signoff-5 |
+| Setup at SS, 5% OCV, `func` | >= 0 | +33.3 ps (TT +128.0, FF +169.1) | signoff slack |
+| Hold at SS and FF, `func` | >= 0 | SS +17.7 ps, FF +8.7 ps | signoff slack |
+| Setup and hold, `shift` | >= 0 | setup +4.87 ns, hold +8.7 ps | signoff slack |
+| Clock-pin slew at TT | <= 60 ps | 30.4 ps | signoff clocks |
+| Skew at port registers | <= 30 ps | 20.6 ps | signoff clocks |
+| Static IR drop per rail | <= 3% | VDD 2.68%, VSS 2.58% | signoff ir |
+| SLVT share of cells | <= 25% | 19.4% | `scripts/vt_share.py` |
+| Turnaround, last group to first offset | <= 25 cycles | 24 | bench, every run |
+| Throughput | >= 15.84 pixels/cycle | 16.00 | bench, workload |
+| Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | `scripts/slice_report.py` |
+| Scan | 16 chains, balanced | 16 chains of 437 or 438, 1 lockup latch; shift simulation passes | `scripts/scan_shift` |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | signoff decks, routing |
+| Coverage | >= 90% | lines 96.5%, branches 93.8% | signoff coverage |
+| Mutants | 85% / 70% | 93.3% (28 of 30), control 85% (17 of 20) | signoff mutants |
+| Starting utilization over the L | 63% | 62.9% at synthesis, 65.1% placed | `flow/floorplan.py`, `flow/check_floorplan.py` |
+| Cells | about 80,000 planned | 40,197 synthesized, 48,962 placed (C = 4) | signoff size |
+
+The figures come from the sign-off run of commit 333fe5e (`runs/signoff-5.rst`), the
+routed layout that the picture shows. Power in the workload is 107.2 mW at the
+typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures that rest on
+the SRAMs' typical-only timing views are estimates.
+
+## Using the repository
+
+You need the sign-off command `signoff`, which is the project's sign-off
+(only `SIGNOFF PASS` counts), the ASAP7 kit and OpenROAD-flow-scripts under
+`/opt`, and the tools that `tools/README.rst` names with their versions:
+synthesis, the router, the simulator and the equivalence checker. The test
+command, which CI runs, is:
+
+    make ci
+
+It runs the model's and the check scripts' tests, lint, sign-off of the
+sources, bench, coverage and mutants, the four-state reset check,
+synthesis and its equivalence with the RTL, the layout flow through detailed
+routing, the floorplan and scan check, early sign-off of the placed layout,
+the routed slack against `signoff/pending`, and the slice displacement. It
+ends with a count of passed and failed steps.
+
+| Target | What it does |
+|---|---|
+| `make sim` | The testbench's twelve runs in the simulator |
+| `make synth` | Synthesis at the slow corner into `build/synth/` |
+| `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
+| `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
+| `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
+| `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
+
+Make `build/` a link to a folder on a large disk before the first run. Every
+stage reruns only when the content of its inputs changes.
+
+## Where things are
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | The SystemVerilog RTL, one module per file |
+| `sim/` | Simulation models of the SRAMs and the clock gate cell |
+| `tb/` | The self-checking testbench and its runs |
+| `model/` | The bit-exact reference model and the vector generator |
+| `tests/` | Generated vectors and the check scripts' own cases |
+| `constraints/` | The SDC of each mode, `func` and `shift` |
+| `flow/` | Floorplan, pins, power grid, scan, slices and flow settings |
+| `scripts/` | The project's own checks and table generators |
+| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `doc/` | Specification, interface, floorplan, integration notes, review |
+| `runs/` | The table of runs and a record of each run that decided something |
+| `tools/` | Everything that names a particular tool, with versions |
+
+Start with `doc/specification.rst` and `doc/interface.rst`. The design is one
+flat level, so flat timing across a hierarchy does not apply.
