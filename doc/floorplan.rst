@@ -13,6 +13,9 @@ the offset and ring pins.
    :width: 500
    :alt: Placed design on the L-shaped outline
 
+The picture is the placed design of commit 333fe5e, the layout that passed
+sign-off in run signoff-5.
+
 Outline
 -------
 

@@ -15,3 +15,4 @@ route-b,2026-12-25,0c015b1,detailed route,-34.9,-1958,22.6,0,0,,40207,"SLVT barr
 route-c,2026-12-25,a6299d4,detailed route,8.5,0,24.4,0,0,,40207,"SLVT barred, Vt swaps on misses only, budget to 24.5%"
 signoff-4,2026-12-25,9f1b865,sign-off,25.4,0,9.0,0,0,7086.8,49396,"26 passed; ir 3.0019% VDD, scan_in[0] unbuffered; SLVT 18.3%"
 signoff-5,2026-12-25,333fe5e,sign-off,33.3,0,8.7,0,0,7060.8,48962,"SIGNOFF PASS; IR 2.68%; SLVT 19.4%; 107.2 mW"
+place-5,2026-12-25,333fe5e,placement,-162.0,-6625,23.5,,,,,"before any repair, ideal clocks; scan_out[14] and pixel_in ready path worst; repaired after the tree"
