@@ -92,6 +92,7 @@ early: $(EARLY_INPUT)
 signoff: synth final own-checks
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 	signoff run signoff/aqe.toml
+	$(MAKE) clock-report
 
 # Tests of the model and of the project's own check scripts
 .PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci
@@ -123,6 +124,15 @@ scan-check: final
 # SLVT share of the final layout's cells
 vt-check: final
 	$(PYTHON) scripts/vt_share.py $(FINAL_NETLIST)
+
+# Skew, insertion and clock-pin slew of the final layout, on the parasitics
+# that sign-off extracted
+.PHONY: clock-report
+clock-report:
+	CLOCK_REPORT_SETUP=flow/clock_report_setup.tcl CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def \
+	  CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_SPEF_DIR=build/signoff/aqe/parasitics \
+	  CLOCK_REPORT_FILE=build/checks/clock_report.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # The project's own checks on the final layout
 own-checks: scan-check vt-check slice-check floorplan-check xcheck

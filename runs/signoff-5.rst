@@ -44,6 +44,20 @@ Power                  107.3 mW    107.2 mW
 The project's own checks on the same layout: SLVT share 19.37% (limit 25%),
 slice registers 0.00 rows off their sites (3,045 bits), the scan shift
 simulation through all 16 chains, the floorplan check and the four-state
-reset check all pass. The project's clock report script was not run on this
-layout; sign-off's clock check measured 30.4 ps of clock-pin slew at the
-typical corner and 20.6 ps of skew at the port registers.
+reset check all pass. Sign-off's clock check measured 30.4 ps of clock-pin
+slew at the typical corner and 20.6 ps of skew at the port registers.
+
+The project's clock report (``make clock-report``) was then run on the same
+layout with sign-off's extracted parasitics::
+
+    clock      scene      group         pins   min (ps)   max (ps) skew (ps)
+    clk        typical    all           6611      193.2      262.1      68.9
+    clk        slow       all           6611      271.5      360.6      89.1
+    clk        fast       all           6611      149.3      207.1      57.8
+    ring_clk   typical    all            402       72.8       91.5      18.8
+    Clock-pin slew at scene 'typical': 7013 pins, 0 over 60.0 ps.
+    clock_report: PASS
+
+The skew over all registers and SRAM clock pins (69 ps at TT) is wider than
+the skew at the port registers that sign-off bounds (20.6 ps), since the
+tree balances gated and free branches coarsely.
