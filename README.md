@@ -45,6 +45,18 @@ routed layout that the picture shows. Power in the workload is 107.2 mW at the
 typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures that rest on
 the SRAMs' typical-only timing views are estimates.
 
+## Known limits
+
+* The design has 40,197 synthesized cells at C = 4, about half of the
+  80,000 that the plan estimated. C = 4 is the largest legal value, so it
+  stays (`runs/synthesis.rst`).
+* The ring domain's register sets (staging, published and the core's
+  shadow, 141 bits each) load through enables, not clock gates.
+* Placed timing before any repair reads -162 ps (a scan output's wire and
+  the pixel ports' ready path); the flow repairs setup after the clock
+  tree, and the routed layout meets it.
+* The SRAMs have typical-only timing views, so their paths are estimates.
+
 ## Using the repository
 
 You need the sign-off command `signoff`, which is the project's sign-off
