@@ -2,17 +2,17 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 synth-c4-1,2026-12-25,9e8d94b,synthesis,-134,-27650,,,,5621.2,39364,"C=4, 39214 logic cells, 6539 flops, SLVT 20.1%, SRAMs 19069.7 um2 apart; estimate -48 ps; slack by ideal clocks before repair"
 synth-c2-1,2026-12-25,9e8d94b,synthesis,-148,-31060,,,,4807.2,33720,"C=2 trial, 33462 logic cells, 5938 flops, SLVT 23.2%; estimate -42 ps"
 synth-c1-1,2026-12-25,9e8d94b,synthesis,-195,-29873,,,,4400.5,30858,"C=1 trial, 30671 logic cells, 5654 flops, SLVT 25.0%; estimate -40 ps"
-place-v0,2026-12-25,54a57d5,placement,-279.3,-83294,,,,,39766,"LVT RVT SLVT at aim 1.0; before repair; see placement-1.rst"
+place-v0,2026-12-25,54a57d5,placement,-279.3,-83294,,,,,39766,LVT RVT SLVT at aim 1.0; before repair; see placement-1.rst
 place-v3,2026-12-25,54a57d5,placement,-129.0,-819,-10.4,,,,42069,"LVT SLVT at aim 0.85, leak price 0.4; scan_out worst, datapath -33"
-route-1,2026-12-25,54a57d5,detailed route,10.9,0,28.0,0,0,6799.1,47160,"global-route wires; SLVT 35.1%; see route-1.rst"
-signoff-1,2026-12-25,54a57d5,sign-off,25.4,0,-83.9,0,0,6799.1,47160,"24 passed; failed structure, ir (3.31%), slack (shift hold), mutants (24/30), record"
-route-dn,2026-12-25,54a57d5,detailed route,-61.3,-11810,20.2,0,0,,,"SLVT barred in the flow; about 16% SLVT"
-route-2,2026-12-25,902065f,detailed route,10.5,0,29.3,0,0,,,"sizing before Vt swaps, power recovery; SLVT 39.4%"
-signoff-2,2026-12-25,3f3b4cb,sign-off,31.4,0,-14.3,0,0,,,"structure, ir, drc, lvs, routing pass; mutants 28/30; shift hold left on the reset synchronizers"
-route-3,2026-12-25,e16381a,detailed route,-74.5,-134,24.6,0,0,,40207,"readout pipelined; SLVT 24.4%; rst_n and scan_in[0] crossings short"
-route-4,2026-12-25,0c015b1,detailed route,17.1,0,18.5,0,0,,40207,"port crossings bounded; SLVT 30.0%"
-route-b,2026-12-25,0c015b1,detailed route,-34.9,-1958,22.6,0,0,,40207,"SLVT barred in the whole flow"
-route-c,2026-12-25,a6299d4,detailed route,8.5,0,24.4,0,0,,40207,"SLVT barred, Vt swaps on misses only, budget to 24.5%"
-signoff-4,2026-12-25,9f1b865,sign-off,25.4,0,9.0,0,0,7086.8,49396,"26 passed; ir 3.0019% VDD, scan_in[0] unbuffered; SLVT 18.3%"
-signoff-5,2026-12-25,333fe5e,sign-off,33.3,0,8.7,0,0,7060.8,48962,"SIGNOFF PASS; IR 2.68%; SLVT 19.4%; 107.2 mW"
+route-1,2026-12-25,54a57d5,detailed route,10.9,0,28.0,150,0,6799.1,47160,global-route wires; SLVT 35.1%; see route-1.rst
+signoff-1,2026-12-25,54a57d5,sign-off,25.4,0,-83.9,,0,6799.1,47160,"24 passed; failed structure, ir (3.31%), slack (shift hold), mutants (24/30), record"
+route-dn,2026-12-25,54a57d5,detailed route,-61.3,-11810,20.2,,0,,,SLVT barred in the flow; about 16% SLVT
+route-2,2026-12-25,902065f,detailed route,10.5,0,29.3,153,0,,,"sizing before Vt swaps, power recovery; SLVT 39.4%"
+signoff-2,2026-12-25,3f3b4cb,sign-off,31.4,0,-14.3,,0,,,"structure, ir, drc, lvs, routing pass; mutants 28/30; shift hold left on the reset synchronizers"
+route-3,2026-12-25,e16381a,detailed route,-74.5,-134,24.6,,0,,40207,readout pipelined; SLVT 24.4%; rst_n and scan_in[0] crossings short
+route-4,2026-12-25,0c015b1,detailed route,17.1,0,18.5,,0,,40207,port crossings bounded; SLVT 30.0%
+route-b,2026-12-25,0c015b1,detailed route,-34.9,-1958,22.6,,0,,40207,SLVT barred in the whole flow
+route-c,2026-12-25,a6299d4,detailed route,8.5,0,24.4,,0,,40207,"SLVT barred, Vt swaps on misses only, budget to 24.5%"
+signoff-4,2026-12-25,9f1b865,sign-off,25.4,0,9.0,151,0,7086.8,49396,"26 passed; ir 3.0019% VDD, scan_in[0] unbuffered; SLVT 18.3%"
+signoff-5,2026-12-25,333fe5e,sign-off,33.3,0,8.7,151,0,7060.8,48962,SIGNOFF PASS; IR 2.68%; SLVT 19.4%; 107.2 mW
 place-5,2026-12-25,333fe5e,placement,-162.0,-6625,23.5,,,,,"before any repair, ideal clocks; scan_out[14] and pixel_in ready path worst; repaired after the tree"

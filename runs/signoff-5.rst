@@ -61,3 +61,9 @@ layout with sign-off's extracted parasitics::
 The skew over all registers and SRAM clock pins (69 ps at TT) is wider than
 the skew at the port registers that sign-off bounds (20.6 ps), since the
 tree balances gated and free branches coarsely.
+
+Global routing of this layout ended with 151 tracks over the adjusted
+capacity on 149 gcell edges (0.3% of the die above 100%, the tightest at
+x 111, y 157 um beside the notch corner), with no edge short of physical
+tracks, and detailed routing finished with 0 violations. The overflow
+against the adjusted capacity is still open.
