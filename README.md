@@ -56,6 +56,9 @@ the SRAMs' typical-only timing views are estimates.
   the pixel ports' ready path); the flow repairs setup after the clock
   tree, and the routed layout meets it.
 * The SRAMs have typical-only timing views, so their paths are estimates.
+* Global routing leaves 151 tracks over its adjusted capacity on 149 gcell
+  edges near the notch corner, with no edge short of physical tracks;
+  detailed routing ends with no violation.
 
 ## Using the repository
 
