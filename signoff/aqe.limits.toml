@@ -96,3 +96,9 @@ min = 15.84
 [[goal]]
 figure = "bench_max_turnaround_cycles"
 max = 25
+
+# Outline fixed at RTL freeze: a square of side 236.52 um less its
+# northeast quarter, drawn in its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 55942
