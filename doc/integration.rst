@@ -1,95 +1,396 @@
 Integration notes
 =================
 
-This page is for you if you place ``aqe`` in the transcoding ASIC. The chip
-carries two instances, one per encoder cluster, built from one GDS. Nothing
-in the macro tells the two apart: the register ring addresses each by its
-hop count.
+``aqe`` is one flat ASAP7 macro, and the transcoding ASIC places it twice,
+one instance in each encoder cluster, both from one GDS. The macro is an L,
+a square of side 236.52 um less its northeast quarter. That quarter, the
+notch, holds the cluster's lookahead motion-search block. Nothing in the
+macro tells the two instances apart, because the register ring addresses
+each node by its hop count, so no strap pin is needed.
 
-Views
------
+Limits and budgets in this guide come from the constraints and the sign-off
+configuration. Measured figures come from sign-off run signoff-5 (commit
+333fe5e), the routed layout that gave ``SIGNOFF PASS``, and every table that
+holds them names the run. They are kept in those tables only.
 
-``make handoff`` builds every view into ``build/handoff/`` from the routed
-database:
+Outline and notch
+-----------------
 
-==============  ===============================================================
-View            Contents
-==============  ===============================================================
-GDS             The merged layout with the kit's cells, top cell ``aqe``
-LEF             The abstract: the L outline, pins, and obstructions on M1 to M7
-Liberty         Timing views at SS, TT and FF, written from the routed layout
-Netlist         The final Verilog netlist, with scan stitched
-SPEF            Parasitics at each corner
-SDC             The constraints of each mode (``func`` and ``shift``)
-==============  ===============================================================
+All coordinates are in um, in the macro's own frame with the origin at the
+southwest corner.
 
-The SRAM timing comes from typical-only views with a 10% derate, so every
-figure that rests on them is an estimate.
+=====================  ==================================================================
+Item                   Extent
+=====================  ==================================================================
+Die                    (0, 0), (236.52, 0), (236.52, 118.26), (118.26, 118.26),
+                       (118.26, 236.52), (0, 236.52)
+Bounding square        236.52 x 236.52, of which the L covers 41,956.3 um²
+Core                   The same L, 2.16 um inside the die edge
+Notch                  x 118.26 to 236.52 and y 118.26 to 236.52
+=====================  ==================================================================
 
-Outline and pins
-----------------
+The side is frozen with the RTL (specification, section RTL freeze), so the
+outline and the pins below stay where they are. No pin lies on the two notch
+edges, and no cell, pin or supply wire of ``aqe`` reaches into the notch.
+The floorplan check holds both rules on every placed layout (Floorplan and
+power grid, section Checking the floorplan). The macro's power grid stops at
+the notch edges.
 
-The macro is an L: a square of side ``S`` less its northeast quarter, where
-the lookahead motion-search block sits. :doc:`floorplan` gives ``S`` and the
-pin spans. No pin lies on the two notch edges.
+Signals route on M1 to M7 and every signal pin is on M4 or M5. M8 and M9
+carry the macro's VDD and VSS mesh over the whole L. Plan no chip routing
+over the L on M1 to M7.
 
-==========================================  ================================================
-Pins                                        Edge
-==========================================  ================================================
-``pix_src_*``, ``pix_flt_*``                West, above the weight-map macros. Pixel by
-                                            pixel, each pixel's ten source bits beside its
-                                            ten prefiltered bits, in the order agreed with
-                                            the lookahead DMA.
-``qp_*``, ``ring_*``                        South, near the readout
-``clk``, ``rst_n``                          South, near the centre of the L
-``ring_clk``, ``ring_rst_n``                South, beside the ring pins
-``scan_en``, ``scan_in``, ``scan_out``      South, east of the offset port
-==========================================  ================================================
+Pins
+----
 
-Signals use M1 to M7. M8 and M9 carry only power, so you can route over the
-macro on M8 and above only where your own power mesh allows it.
+The pixel ports are on the west edge, on M4, in the order agreed with the
+lookahead DMA. Going north, the eight handshake pins come first, source and
+prefiltered alternating (``pix_src_tvalid``, ``pix_flt_tvalid``, then
+``tready``, ``tlast`` and ``tuser`` likewise). Then come the sixteen pixels
+of a group, pixel ``k`` being ``pix_src_tdata[10k]`` to ``[10k+9]`` followed
+by ``pix_flt_tdata[10k]`` to ``[10k+9]``, each run counting north. The
+beat's pixel order is given in the specification (section Ports, Pixel
+format). Each pin is 0.084 um deep and 0.024 um wide, and neighbouring
+pixel pins stand 0.144 or 0.192 um apart.
+
+.. table:: West edge, y of the pin centres in um (layout of run signoff-5)
+
+   ==========  ==================  ==========  ==================
+   Pins        y                   Pins        y
+   ==========  ==================  ==========  ==================
+   Handshakes  171.804 to 173.100  Pixel 8     203.676 to 207.276
+   Pixel 0     173.292 to 176.940  Pixel 9     207.468 to 211.068
+   Pixel 1     177.084 to 180.732  Pixel 10    211.260 to 214.860
+   Pixel 2     180.924 to 184.524  Pixel 11    215.052 to 218.652
+   Pixel 3     184.716 to 188.316  Pixel 12    218.844 to 222.492
+   Pixel 4     188.508 to 192.108  Pixel 13    222.684 to 226.284
+   Pixel 5     192.300 to 195.900  Pixel 14    226.476 to 230.076
+   Pixel 6     196.092 to 199.692  Pixel 15    230.268 to 233.868
+   Pixel 7     199.884 to 203.484
+   ==========  ==================  ==========  ==================
+
+All other ports are on the south edge, on M5, from west to east in the order
+below. ``clk`` enters near the x of the L's centroid.
+
+.. table:: South edge, x of the pin centres in um (layout of run signoff-5)
+
+   ===============  ==============================================================  ===================
+   Group            Pins, west to east                                              x
+   ===============  ==============================================================  ===================
+   Clock and reset  ``clk``, ``rst_n``                                              103.260, 103.836
+   Offset stream    ``qp_tready``, ``qp_tvalid``, ``qp_tlast``, ``qp_tdata[0]`` to   105.036 to 125.388
+                    ``[31]``
+   Ring             ``ring_clk``, ``ring_rst_n``, ``ring_in_frame``,                 126.588 to 137.916
+                    ``ring_in_data[0]`` to ``[7]``, ``ring_out_frame``,
+                    ``ring_out_data[0]`` to ``[7]``
+   Scan             ``scan_en``, ``scan_in[0]`` to ``[15]``, ``scan_out[0]`` to      139.116 to 158.268
+                    ``[15]``
+   ===============  ==============================================================  ===================
+
+Clocks and port budgets
+-----------------------
+
+``clk`` and ``ring_clk`` are asynchronous in the functional mode. In scan
+shift both carry one 100 MHz clock, in phase. The constraints are those of
+the two hand-off SDC files, ``func`` and ``shift``.
+
+==============  ===========================  =====================  ===========================
+Clock           ``func``                     ``shift``              Uncertainty, both modes
+==============  ===========================  =====================  ===========================
+``clk``         709 ps (1.41 GHz)            10 ns                  21 ps setup, 8 ps hold
+``ring_clk``    4.0 ns (250 MHz)             10 ns                  21 ps setup, 8 ps hold
+==============  ===========================  =====================  ===========================
+
+Cells and wires are derated by 5% early and late. The SRAMs take 10%
+because they have a typical view only.
+
+A budget is the time that the chip may spend outside the macro. It counts
+from the mean clock arrival at the macro's registers, not from the clock
+pin, so balance your tree to reach the registers on the far side of each
+port at that time. The insertion delay to that mean is in the table of
+measured timing below. Minimum delays are 0 on every port in both modes.
+
+.. table:: Port budgets, maximum delay outside the macro
+
+   ==========================================  ============  ==============  ==========  =====================
+   Ports                                       Clock         ``func``        ``shift``   Driver or load
+   ==========================================  ============  ==============  ==========  =====================
+   ``clk``, ``ring_clk``                                                                 ``BUFx4``
+   ``pix_*`` inputs                            ``clk``       285 ps          2.0 ns      ``BUFx2``
+   ``pix_src_tready``, ``pix_flt_tready``      ``clk``       285 ps          2.0 ns      4 fF (10 fF in shift)
+   ``qp_tready``                               ``clk``       355 ps          2.0 ns      ``BUFx2``
+   ``qp_tdata``, ``qp_tvalid``, ``qp_tlast``   ``clk``       355 ps          2.0 ns      10 fF
+   ``ring_in_*``                               ``ring_clk``  1.8 ns          2.0 ns      ``BUFx2``
+   ``ring_out_*``                              ``ring_clk``  1.8 ns          2.0 ns      10 fF
+   ``rst_n``                                   ``clk``       355 ps          2.0 ns      ``BUFx2``
+   ``ring_rst_n``                              ``ring_clk``  2.0 ns          2.0 ns      ``BUFx2``
+   ``scan_in``                                 ``clk``       355 ps          2.0 ns      ``BUFx2``
+   ``scan_out``                                ``clk``       355 ps          2.0 ns      10 fF
+   ``scan_en``                                               held at 0       held at 1   ``BUFx2``
+   ==========================================  ============  ==============  ==========  =====================
+
+The reset and test budgets in ``func`` are half a period of their clock.
+Both SDC files source the sign-off installation's clock-arrival script
+(``at_mean_arrival``), which picks the register nearest the mean arrival as
+the reference pin of each budget. To read the files elsewhere, give that
+reference pin yourself.
+
+.. table:: Measured timing (run signoff-5, commit 333fe5e, extracted parasitics)
+
+   ======================================  ==========  ==========  ==========
+   Figure                                  SS          TT          FF
+   ======================================  ==========  ==========  ==========
+   Setup slack, ``func``                   +33.3 ps    +128.0 ps   +169.1 ps
+   Hold slack, ``func``                    +17.7 ps    +12.5 ps    +8.7 ps
+   Output setup slack, ``func``            +77.3 ps    +145.3 ps   +182.4 ps
+   Output hold slack, ``func``             +112.2 ps   +70.8 ps    +47.8 ps
+   Setup slack, ``shift``                  +4.87 ns    +4.90 ns    +4.92 ns
+   Hold slack, ``shift``                   +17.7 ps    +12.5 ps    +8.7 ps
+   Mean ``clk`` arrival at registers       312 ps      224 ps      175 ps
+   Mean ``ring_clk`` arrival at registers  119 ps      84 ps       64 ps
+   ``clk`` skew at port registers          20.6 ps     13.0 ps     10.2 ps
+   Clock-pin slew, worst                                30.4 ps
+   ======================================  ==========  ==========  ==========
+
+Resets
+------
+
+Both resets are active low and asynchronous. Each one is synchronized by two
+flip-flops into every clock domain that it clears, on assertion as well as
+release, so it acts two edges after it changes. Each reset must be held low
+for at least the length below, with both clocks running. That covers the
+synchronizer in each domain and one cycle of synchronous reset.
+
+==================  ===========================================  ================================================
+Reset               Minimum low time                             Clears
+==================  ===========================================  ================================================
+``rst_n``           6 rising edges of ``clk`` and 6 of           The core (pixel ports, pipeline, readout, shadow
+                    ``ring_clk``                                 set, frame number, counts) and the crossing
+``ring_rst_n``      6 rising edges of ``clk`` and 6 of           The ring node, the staging and published sets,
+                    ``ring_clk``                                 ``STATUS`` and the crossing
+==================  ===========================================  ================================================
+
+The specification sets no order of release. The core asks for a register
+set by a level while it holds none, so the transfer starts once both sides
+of the crossing are out of reset, whichever is released last. Until the set
+arrives both pixel ``tready`` stay low. The reset values describe a
+3840x2160 frame, so the block takes frames before any register write. What
+each reset alone does at the ports, and a packet cut by a ring reset, are
+given in the interface document (section Resets at the ports). The reset
+rules themselves are in the specification (section Resets).
+
+Register ring
+-------------
+
+The ring is an 8-bit daisy chain on ``ring_clk``. Each node forwards every
+byte one cycle later, and a packet of seven bytes reaches its target by hop
+count. The two instances are nodes of your ring, and the hop count of each
+follows from its place in it. The packet format, the register map with its
+reset values and the transfer to the core are in the specification (section
+Register ring, with Packet, Registers and Register transfer). The outcome
+of every case at the ring ports is in the interface document (section
+Register ring). The map is frozen with the RTL.
 
 Power
 -----
 
-VDD and VSS arrive on an M9 mesh, which you feed from the package bumps on
-a 50 um pitch, the two rails offset by 25 um. The sign-off IR analysis feeds
-each rail at the points of ``signoff/aqe.power.toml``, on the M9 straps under
-each 16 um pad. The static drop limit of 3% per rail is this macro's share.
-Your own grid's drop comes on top of it.
+The macro has one supply domain, VDD and VSS, and the SRAMs sit on the same
+rails. The kit's corners set the supply (0.63 V at SS, 0.70 V at TT,
+0.77 V at FF). The grid runs M1 and M2 rails, M5 and M6 cell straps and M7
+straps up to a mesh on M8 (horizontal) and M9 (vertical) of 1.6 um straps,
+2.4 um apart, one VDD and one VSS strap in each 8.0 um pitch. The Floorplan
+and power grid guide (section Power grid) gives every layer.
 
-Timing budgets
---------------
+The sign-off drop analysis fed each rail from the package bumps in the
+pattern below, at the points where the rail's M9 straps cross its M8 straps
+under each 16 um pad, four points to a pad. A pad counts only when it lies
+wholly inside the L core. ``flow/floorplan.py`` writes the points into the
+power sources of the sign-off configuration (``signoff/aqe.power.toml``).
 
-The budgets count from the mean clock arrival at the macro's registers.
+====  ========================  ================================================  ====  ===========
+Rail  Bump centres              Pads inside the L                                 Pads  Feed points
+====  ========================  ================================================  ====  ===========
+VDD   (25 + 50i, 25 + 50j) um   y 25 and 75 at x 25 to 225, y 125 to 225 at       16    64
+                                x 25 and 75
+VSS   (50 + 50i, 50 + 50j) um   y 50 and 100 at x 50 to 200, y 150 and 200 at     12    48
+                                x 50 and 100
+====  ========================  ================================================  ====  ===========
 
-=====================  =========================  ======================================
-Ports                  Outside the macro          Note
-=====================  =========================  ======================================
-``pix_*``              285 ps, in and out          The DMA adjoins the west edge
-``qp_*``               355 ps, in and out          Rate control sits across the die
-``ring_*``             1.8 ns, in and out          On ``ring_clk``
-Other ports, ``func``  50% of the period           Resets and scan pins
-Every port, ``shift``  2.0 ns                      Both clocks at 10 ns
-=====================  =========================  ======================================
+The static drop limit of 3% per rail is this macro's share, and your own
+grid's drop adds to it. The figure holds only for this pattern in the
+macro's own frame. If your bumps land elsewhere on the macro, change
+``BUMP_PITCH``, ``BUMP_OFFSET`` and ``PAD_SIZE`` in ``flow/floorplan.py``,
+rebuild the floorplan and repeat sign-off.
 
-``clk`` is 709 ps and ``ring_clk`` 4.0 ns. The two are asynchronous. Scan
-shift runs both at 100 MHz with ``scan_en`` high.
+For the power and drop analysis each SRAM instance is given a fixed power on
+top of what its view gives. These figures are estimates.
 
-Resets and bring-up
--------------------
+=====================  =========  ==============  ==========
+SRAM                   Instances  Per instance    Together
+=====================  =========  ==============  ==========
+``fakeram7_2048x39``   4          4.0 mW          16.0 mW
+``fakeram_256x128``    4          3.5 mW          14.0 mW
+``fakeram7_64x28``     2          0.6 mW          1.2 mW
+=====================  =========  ==============  ==========
 
-Hold ``rst_n`` and ``ring_rst_n`` low for at least 6 rising edges of ``clk``
-and 6 of ``ring_clk``, with both clocks running. Either order of release
-works. After a core reset the pixel ports stay off until the core has
-fetched the published register set, which takes a few cycles of each clock.
-The reset values describe a 3840x2160 frame, so the block is usable before
-any register write. :doc:`interface` gives what each reset alone does.
+.. table:: Power and drop (run signoff-5, commit 333fe5e)
+
+   =========================  ==========================================================
+   Figure                     Value
+   =========================  ==========================================================
+   Workload                   The testbench's ``workload`` run on the final netlist: four
+                              960x540 frames back to back, 92.7 us at 709 ps
+   Power, ``func`` at TT      107.2 mW (9,931 nJ over the run)
+   Sequential                 13.3 mW
+   Combinational              18.9 mW
+   Clock                      4.4 mW
+   SRAMs                      70.6 mW, of which 39.4 mW from their views and 31.2 mW
+                              the fixed estimates above
+   Leakage, included above    1.4 mW
+   Static drop, VDD           2.68% (18.7 mV), worst at column accumulator CA1
+   Static drop, VSS           2.58% (18.1 mV), worst at column accumulator CA1
+   =========================  ==========================================================
+
+Not measured: power at SS and FF, power in ``shift`` and while idle,
+dynamic drop, and current density.
 
 Scan
 ----
 
-Sixteen chains of about 400 flip-flops each run from ``scan_in[i]`` to
-``scan_out[i]``. The SDFH scan cells have only an inverted output, so a
-chain of odd length inverts its data. :doc:`scan` lists the chains and the
-lockup latch. Hold ``scan_en`` low in functional mode.
+Every flip-flop except the eight of the reset synchronizers is a mux-D scan
+cell in one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift runs
+at 100 MHz with ``scan_en`` high and both ``clk`` and ``ring_clk`` carrying
+the shift clock in phase, because chain 0 crosses from one domain to the
+other. ``scan_en`` is also the test enable of every clock gate, so every
+gated register shifts. Hold ``scan_en`` low in the functional mode. The
+``func`` constraints fix it at 0, and functional timing holds only then.
+
+The scan cells have only an inverted output, so a chain of odd length
+returns the shifted pattern inverted. Where chain 0 passes from ``ring_clk``
+to ``clk``, a lockup latch (``DLLx1``, transparent while ``ring_clk`` is
+low) passes the bit on half a cycle after its launch. It does not invert.
+
+.. table:: Chains (layout of run signoff-5, commit 333fe5e)
+
+   ========  ===========  ========================================  ===================  =========
+   Chain     Flip-flops   Domains in shift order                    Lockup latch         Pattern
+   ========  ===========  ========================================  ===================  =========
+   0         438          397 on ``ring_clk``, then 41 on ``clk``   ``scan_lockup_0_0``  unchanged
+   1         438          ``clk``                                   none                 unchanged
+   2 to 15   437 each     ``clk``                                   none                 inverted
+   ========  ===========  ========================================  ===================  =========
+
+The flow writes each chain's cells in shift order to ``scan_chains.txt`` in
+its results folder, and the Scan guide (section Chain description) gives
+the format. The project's shift simulation flushes a pattern through all 16
+chains of the final netlist with both resets released, and it passed on
+the layout of run signoff-5. It runs without delays, and shift timing is
+signed off in the ``shift`` mode instead. Capture has no constraints of its own and is not
+simulated, and no manufacturing patterns have been generated.
+
+Slice placement
+---------------
+
+The pipeline registers of the statistics array and of the window unit are
+placed as bit-aligned slices and fixed before global placement. The array's
+slices run east from the pixel pins, one band for each pixel. The window
+unit's stages run south from the notch corner between the weight map and
+the line buffer. The Slice placement guide gives the rules, and the
+Floorplan and power grid guide gives the SRAM sites around them.
+
+.. table:: Slice registers (layout of run signoff-5, commit 333fe5e)
+
+   =================  =============  ===========================  ===========================
+   Unit               Register bits  Sites                        Worst after detailed
+                                                                  placement
+   =================  =============  ===========================  ===========================
+   ``u_stat_array``   1,526          x 19.2 to 109.4,             0.00 rows
+                                     y 173.1 to 233.8 um
+   ``u_window_unit``  1,519          x 106.5 to 123.4,            0.00 rows
+                                     y 32.1 to 172.8 um
+   =================  =============  ===========================  ===========================
+
+To rerun the floorplan and the slices from a checkout, run the stages below.
+Each one reruns only when the content of its inputs has changed.
+
+================================  ===========================================================
+Command                           Does
+================================  ===========================================================
+``make floorplan``                Runs ``flow/floorplan.py`` on the netlist with the frozen
+                                  side (``FLOORPLAN_SIDE`` in ``flow/flow.mk``), then places
+                                  pins, SRAMs, taps and the grid. After the grid the flow
+                                  sources ``flow/slice_place.tcl``, which writes each
+                                  register's site to ``slice_sites.txt``.
+``make place``                    Global placement, scan stitch and detailed placement.
+``make slice-check``              Runs ``scripts/slice_report.py`` on the sites and the
+                                  placed DEF. It fails when a register is more than one row
+                                  from its site.
+``make floorplan-check``          Holds the placed DEF to the outline, pin, SRAM and grid
+                                  rules.
+================================  ===========================================================
+
+``flow/floorplan.py`` also runs alone. It takes ``--netlist``, the LEF files
+(``--lef``, repeated), ``--side`` (0 derives the side from the netlist at 63%
+utilization), ``--out-tcl``, ``--out-mk`` and ``--power-toml``.
+
+Hand-off views
+--------------
+
+Views
+~~~~~
+
+``make handoff`` writes the views into ``build/handoff/`` (``HANDOFF_DIR``
+overrides it) from the routed database of the final stage.
+
+================  ==============================  ===================================================
+View              File                            Contents
+================  ==============================  ===================================================
+GDS               ``aqe.gds``                     The routed layout, top cell ``aqe``, with the
+                                                  kit's cells merged in
+LEF               ``aqe.lef``                     The abstract, which must give the L outline, pins
+                                                  on the west and south edges only, obstructions
+                                                  over the L on M1 to M7 only and supply pins on M8
+                                                  and M9
+Liberty, SS       ``aqe_ss.lib``                  Timing at SS (0.63 V, 100 C)
+Liberty, TT       none                            Not built, since the flow times SS and FF only
+Liberty, FF       ``aqe_ff.lib``                  Timing at FF (0.77 V)
+Netlist           ``aqe.v``                       The final netlist, with the scan chains, the
+                                                  lockup latch and the clock tree
+SPEF              ``aqe.spef``                    One file from the flow's final extraction, for
+                                                  every corner
+SDC               ``aqe_func.sdc``,               The constraints of each mode, as in
+                  ``aqe_shift.sdc``               ``constraints/``
+================  ==============================  ===================================================
+
+The kit's extraction rules hold a single model, and sign-off's own
+extraction gave identical parasitics at SS, TT and FF in run signoff-5. One
+SPEF therefore serves all three corners. Sign-off reads the routed DEF and GDS, not the
+LEF or the Liberty views, so these two are not signed off.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+``make handoff`` first brings the final stage up to date. It then writes
+each Liberty view in a session of its own, from the final database, its
+SPEF and the ``func`` constraints, so both views are of the functional mode.
+With both corners loaded in one session the FF view would take the SS
+clock-to-output times. The constraints lose their ``set_driving_cell``
+lines for this step, because a driving cell would count the port's driver
+into every arc. The target then collects the LEF, GDS, netlist, SPEF and
+both SDC files beside the two views. The flow's tools and their versions
+are listed in ``tools/README.rst``.
+
+Deliver views only from the layout that passed sign-off. The SHA-256 of
+``aqe.gds`` must equal the digest of ``6_final.gds`` among the inputs of the
+sign-off report (``build/signoff/aqe/report.json``).
+
+Estimates
+---------
+
+The SRAMs have a typical view only (0.7 V, 25 C), which the flow and
+sign-off read at every corner with the 10% derate. These results therefore
+rest on it and are estimates:
+
+* the timing of every path that starts or ends at an SRAM, at SS and at FF,
+* the SRAMs' share of the power, and with it the total,
+* the static drop, which is computed at that power.
