@@ -43,11 +43,16 @@ FINAL_INPUTS = $(FLOW_BUILD)/stamps/route $(FLOW_COMMON) $(FLOW_SCRIPTS)/pre_fin
 # Rewrite a stage's digest only when the content of its inputs changes,
 # so that make's timestamps follow content. Each digest is taken after the
 # stage before it has run, since that stage's stamp is one of its inputs.
+# Paths enter it relative to the checkout and the build folder, so that a
+# copy of the build in another checkout keeps its stages. The lines run
+# under make -n too, which then lists only the stages that would run.
+digest_paths = $(subst $(FLOW_PROJECT),<project>,$(subst $(FLOW_BUILD),<build>,$(1)))
 define flow-digest
-	@mkdir -p $(dir $@)
-	@{ echo '$(FLOW_SETTINGS) $(FLOORPLAN_SIDE)'; for file in $(1); do echo "$$file"; cat "$$file"; done; } \
+	+@mkdir -p $(dir $@)
+	+@{ echo '$(call digest_paths,$(FLOW_SETTINGS)) $(FLOORPLAN_SIDE)'; \
+	  for file in $(1); do echo "$$file" | sed -e 's|^$(FLOW_BUILD)|<build>|' -e 's|^$(FLOW_PROJECT)|<project>|'; cat "$$file"; done; } \
 	  | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
+	+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $@) changed"; fi
 endef
 
 .PHONY: floorplan place cts route final picture floorplan-check flow-clean FORCE
