@@ -63,3 +63,12 @@ reason = "Flip-flops are swapped for scan flip-flops after the floorplan and sti
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "A chain that passes from ring_clk to clk does so through a lockup latch that opens while the launching clock is low, so the capture edge cannot race the launch."
+
+# Hand-off views, committed under views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/aqe.lef"
+built = "build/handoff/aqe.lef"
+
+[[rebuilt]]
+committed = "views/aqe_*.lib"
+built = "build/handoff/aqe_*.lib"
