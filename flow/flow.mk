@@ -228,3 +228,12 @@ HANDOFF_COMMITTED = $(FLOW_PROJECT)/views
 views: handoff
 	@mkdir -p $(HANDOFF_COMMITTED)
 	cp $(HANDOFF_VIEWS) $(HANDOFF_COMMITTED)/
+
+# The abstract drawn beside the routed layout, for the integration notes
+HANDOFF_PICTURE ?= $(FLOW_PROJECT)/doc/images/abstract.png
+.PHONY: picture-abstract
+picture-abstract: $(HANDOFF_DIR)/aqe.lef $(FLOW_ROUTED_PICTURE)
+	python3 $(FLOW_SCRIPTS)/abstract_picture.py --lef $< --size 600 --out $(HANDOFF_DIR)/abstract.png
+	convert $(FLOW_ROUTED_PICTURE) $(HANDOFF_DIR)/abstract.png -bordercolor black -border 8 +append \
+	  -colors 64 $(HANDOFF_PICTURE)
+	@ls -l $(HANDOFF_PICTURE)
