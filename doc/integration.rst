@@ -352,37 +352,86 @@ LEF               ``aqe.lef``                     The abstract, which must give 
                                                   over the L on M1 to M7 only and supply pins on M8
                                                   and M9
 Liberty, SS       ``aqe_ss.lib``                  Timing at SS (0.63 V, 100 C)
-Liberty, TT       none                            Not built, since the flow times SS and FF only
+Liberty, TT       ``aqe_tt.lib``                  Timing at TT, from the platform's TT cells
 Liberty, FF       ``aqe_ff.lib``                  Timing at FF (0.77 V)
 Netlist           ``aqe.v``                       The final netlist, with the scan chains, the
                                                   lockup latch and the clock tree
-SPEF              ``aqe.spef``                    One file from the flow's final extraction, for
-                                                  every corner
+SPEF              ``aqe_ss.spef``,                The extraction of the final DEF with the
+                  ``aqe_tt.spef``,                platform's rules, one file for each corner
+                  ``aqe_ff.spef``
 SDC               ``aqe_func.sdc``,               The constraints of each mode, as in
                   ``aqe_shift.sdc``               ``constraints/``
 ================  ==============================  ===================================================
 
 The kit's extraction rules hold a single model, and sign-off's own
-extraction gave identical parasitics at SS, TT and FF in run signoff-5. One
-SPEF therefore serves all three corners. Sign-off reads the routed DEF and GDS, not the
-LEF or the Liberty views, so these two are not signed off.
+extraction gave identical parasitics at SS, TT and FF in run signoff-5, so
+the three SPEF files hold one extraction. Sign-off reads the routed DEF and
+GDS. It compares the committed LEF and Liberty in ``views/`` with the ones
+that ``make handoff`` rebuilds, but it does not time or check them.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
 
-``make handoff`` first brings the final stage up to date. It then writes
-each Liberty view in a session of its own, from the final database, its
-SPEF and the ``func`` constraints, so both views are of the functional mode.
-With both corners loaded in one session the FF view would take the SS
-clock-to-output times. The constraints lose their ``set_driving_cell``
-lines for this step, because a driving cell would count the port's driver
-into every arc. The target then collects the LEF, GDS, netlist, SPEF and
-both SDC files beside the two views. The flow's tools and their versions
+``make handoff`` first brings the final stage up to date. It extracts the
+final DEF, then writes each Liberty view in a session of its own, from the
+final database, the extraction and the ``func`` constraints, so every view
+is of the functional mode. With several corners loaded in one session the
+FF view would take the SS clock-to-output times. The constraints lose their
+``set_driving_cell`` lines for this step, because a driving cell would count
+the port's driver into every arc. The target then draws the LEF, collects
+the GDS, netlist, SPEF and both SDC files beside the views, and holds every
+view to the netlist's ports. ``make views`` copies the LEF and Liberty into
+``views/``. The flow's tools and their versions
 are listed in ``tools/README.rst``.
 
 Deliver views only from the layout that passed sign-off. The SHA-256 of
 ``aqe.gds`` must equal the digest of ``6_final.gds`` among the inputs of the
 sign-off report (``build/signoff/aqe/report.json``).
+
+Abstract
+--------
+
+The LEF abstract (``views/aqe.lef``, rebuilt into ``build/handoff/aqe.lef``)
+is drawn from the routed DEF by ``flow/abstract_lef.py``, because the
+router's own abstract writer gives only a rectangle, which would block the
+notch. The ``SIZE`` line keeps the bounding square of 236.52 um, and the L
+itself stands as a six-vertex ``POLYGON`` on the ``OVERLAP`` layer. The
+platform's technology LEF has that layer commented out, so OpenROAD reads the
+abstract with one warning (ODB-0176) and ignores the polygon. Add
+``LAYER OVERLAP TYPE OVERLAP ; END OVERLAP`` to your technology LEF if your
+tools should take the outline from it.
+
+.. image:: images/abstract.png
+   :width: 640
+   :alt: Routed layout on the left, its LEF abstract on the right
+
+==================  ===========================================================
+Layer               Contents of the abstract
+==================  ===========================================================
+M1 to M7            Obstruction over the L and none over the notch. Along the
+                    west and south edges a window of one spacing is left open
+                    around each pin.
+M4, M5              Signal pins at the west edge (M4) and the south edge (M5),
+                    each 0.084 um deep, as placed in the layout
+M8, M9              ``VDD`` and ``VSS``, one port for each bump, the 9.6 um
+                    square of straps between the bump's four feed points
+                    (16 VDD and 12 VSS bumps). The rest of the mesh is
+                    obstruction.
+``OVERLAP``         The L outline
+==================  ===========================================================
+
+The generator stops if a pin lies off the west and south edges or in the
+notch, or if a feed point of ``signoff/aqe.power.toml`` misses the mesh.
+``make handoff`` then holds the LEF and every Liberty view to the ports of the
+final netlist (``scripts/view_ports.py``), names and directions alike.
+
+The three timing views come from the routed layout in the ``func`` mode, each
+corner in a session of its own, and from the constraints without
+``set_driving_cell``, so you add your own drivers. The TT view uses the
+platform's TT cells and the SRAMs' typical views. The platform's extraction
+rules hold one process corner, so ``aqe_ss.spef``, ``aqe_tt.spef`` and
+``aqe_ff.spef`` are one extraction. It equals the parasitics of the sign-off
+run apart from the date line.
 
 Estimates
 ---------
