@@ -86,6 +86,7 @@ ends with a count of passed and failed steps.
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
 | `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
+| `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
@@ -103,6 +104,7 @@ stage reruns only when the content of its inputs changes.
 | `flow/` | Floorplan, pins, power grid, scan, slices and flow settings |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
