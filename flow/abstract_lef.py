@@ -134,7 +134,7 @@ def l_shape(outline):
     return south, west, notch
 
 
-def check_pin_edges(pins, south, west, notch):
+def check_pin_edges(pins, south, notch):
     for pin in pins:
         x1, y1, x2, y2 = pin["box"]
         on_west = x1 == south[0]
@@ -218,11 +218,10 @@ def rect(box, units):
 
 def write_lef(path, design, spacings, ports, header):
     units = design["units"]
-    south, west, notch = l_shape(design["outline"])
+    south, west, _ = l_shape(design["outline"])
     width = south[2] - south[0]
     height = west[3] - south[1]
     signal_pins = sorted((pin for pin in design["pins"] if pin["use"] == "SIGNAL"), key=lambda pin: pin["name"])
-    pin_boxes = [(pin["layer"], pin["box"]) for pin in signal_pins]
     lines = [f"# {line}" if line else "#" for line in header]
     lines += [
         "VERSION 5.8 ;",
@@ -296,7 +295,6 @@ def write_lef(path, design, spacings, ports, header):
     lines += ["    LAYER OVERLAP ;", f"      POLYGON {outline} ;", "  END", "END aqe", "", "END LIBRARY"]
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
-    return signal_pins, pin_boxes
 
 
 def main():
@@ -314,9 +312,9 @@ def main():
     with open(args.power_toml, "rb") as toml:
         sources = tomllib.load(toml)["power"]["sources"]
 
-    south, west, notch = l_shape(design["outline"])
+    south, _, notch = l_shape(design["outline"])
     signal_pins = [pin for pin in design["pins"] if pin["use"] == "SIGNAL"]
-    check_pin_edges(signal_pins, south, west, notch)
+    check_pin_edges(signal_pins, south, notch)
     ports = bump_ports(sources, design["straps"], design["units"])
 
     write_lef(args.out, design, spacings, ports, [args.header])
