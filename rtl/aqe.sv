@@ -97,6 +97,7 @@ module aqe
   reg_file u_reg_file (
     .clk         (ring_clk),
     .reset       (ring_reset),
+    .scan_en     (scan_en),
     .reg_addr    (reg_addr),
     .reg_wdata   (reg_wdata),
     .reg_write   (reg_write),
@@ -121,6 +122,7 @@ module aqe
     .ring_clk        (ring_clk),
     .ring_reset      (ring_reset),
     .core_reset_ring (core_reset_ring),
+    .scan_en         (scan_en),
     .pub_cfg         (pub_cfg),
     .pub_new         (pub_new),
     .xfer_busy       (xfer_busy),

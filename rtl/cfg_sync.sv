@@ -8,6 +8,7 @@ module cfg_sync
   input  logic        ring_clk,
   input  logic        ring_reset,
   input  logic        core_reset_ring,
+  input  logic        scan_en,
   input  cfg_t        pub_cfg,
   input  logic        pub_new,
   output logic        xfer_busy,
@@ -87,15 +88,24 @@ module cfg_sync
   end
 
   // Load the shadow set
+  logic shadow_clk;
+
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (fetch | core_reset),
+    .test_enable (scan_en),
+    .gclk        (shadow_clk)
+  );
+
   // need_set falls with the capture and the acknowledge toggles a cycle
   // later, so the ring side never sees the acknowledge while the old
   // request level still stands, and no second transfer follows.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shadow_clk) begin
     if (core_reset) begin
       cfg_shadow <= CFG_RESET;
       cfg_valid  <= 1'b0;
       need_set   <= 1'b1;
-    end else if (fetch) begin
+    end else begin
       cfg_shadow <= pub_cfg;
       cfg_valid  <= 1'b1;
       need_set   <= 1'b0;

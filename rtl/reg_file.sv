@@ -4,6 +4,7 @@ module reg_file
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [7:0]  reg_addr,
   input  logic [31:0] reg_wdata,
   input  logic        reg_write,
@@ -26,14 +27,23 @@ module reg_file
   localparam logic [31:0] ID_VALUE      = 32'h4151_4501;
 
   cfg_t staging;
+  logic staging_clk;
   logic commit_held;
   logic publish;
+  logic published_clk;
 
   // Write the staging set
-  always_ff @(posedge clk) begin
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (reg_write | reset),
+    .test_enable (scan_en),
+    .gclk        (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
     if (reset) begin
       staging <= CFG_RESET;
-    end else if (reg_write) begin
+    end else begin
       case (reg_addr)
         ADDR_FRAME: begin
           staging.width  <= reg_wdata[10:0];
@@ -78,10 +88,17 @@ module reg_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_published_gate (
+    .clk         (clk),
+    .enable      (publish | reset),
+    .test_enable (scan_en),
+    .gclk        (published_clk)
+  );
+
+  always_ff @(posedge published_clk) begin
     if (reset) begin
       pub_cfg <= CFG_RESET;
-    end else if (publish) begin
+    end else begin
       pub_cfg <= staging;
     end
   end
