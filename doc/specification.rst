@@ -496,8 +496,77 @@ Clocks, resets and test
 balanced tree. ``ring_clk`` has its own small tree. Clock gates
 (``clock_gate``, an ICG cell with its test enable on ``scan_en``) sit on
 every pipeline stage group, keyed by the stage's valid bit, and on the
-register banks. Each gate's enable includes the domain's reset, so gated
+register banks. The ring's staging and published sets and the core's shadow
+set each have a gate of their own, opened by a write, a publish or a fetch
+respectively. Each gate's enable includes the domain's reset, so gated
 registers reset too.
+
+Of the 7,002 flip-flops in the synthesized netlist, 6,444 take their clock
+from one of the 45 clock gates. The other 558 are clocked straight from
+``clk`` or ``ring_clk``:
+
+==========================  ==========  =====  =======
+Unit                        Flip-flops  Gated  Ungated
+==========================  ==========  =====  =======
+``u_pixel_in``              1,420       1,174  246
+``u_stat_array``            1,526       1,521  5
+``u_line_buffer``           558         536    22
+``u_window_unit``           1,519       1,509  10
+``u_block_stage``           234         227    7
+``u_readout``               1,158       1,054  104
+``u_ring_node``             74          0      74
+``u_reg_file``              283         281    2
+``u_cfg_sync``              222         142    80
+Four ``reset_sync``         8           0      8
+**Total**                   **7,002**   6,444  **558**
+==========================  ==========  =====  =======
+
+The published and shadow sets have 140 flip-flops each in the netlist, since
+the core never reads the lowest bit of the width. The ungated flip-flops fall
+into the groups below.
+
+=====  ==================================  ==================================================
+Bits   Group                               Reason
+=====  ==================================  ==================================================
+8      Reset synchronizers, two stages     Their output is the reset that opens every gate of
+       in each of the four                 the domain, so they run on the free clock.
+10     Crossing synchronizers              Each stage samples on every edge, or a toggle
+       (``sync_2ff``, five in              could be held back or lost.
+       ``u_cfg_sync``)
+8      One-bit handshake registers         They toggle or load every cycle, and a gate costs
+       (``u_cfg_sync``: six;               more than the multiplexer of one bit.
+       ``u_reg_file``: ``commit_held``,
+       ``pub_new``)
+37     Valid bits and flags of the         They load every cycle, and many of them are the
+       pipelines (``stage*_valid``,        enables of the gates downstream.
+       ``sc_valid``, ``grp_valid`` and
+       the readout's and block stage's)
+91     Counters, pointers and state bits   They load every cycle or in most cycles of
+       (frame position, skid and write     traffic, or are one to three bits wide.
+       queues, hold-off and error
+       counts, the statistics array's
+       pass, the readout's fetch state,
+       ring packet state, ``frame_buf``)
+202    Free-running registers              They load every cycle: ``u_pixel_in``'s prepared
+                                           set (178 bits, copied from the shadow set with its
+                                           size products), the line-buffer read requests
+                                           (12), the readout's macro select (2) and the ring
+                                           node's output byte and frame edge (10).
+202    Registers on enables                The output word and its spare with their last
+                                           flags (66), the status copy ``status_hold`` and
+                                           ``status_word`` (64), the ring node's address,
+                                           write data and read data (56) and the readout's
+                                           frame count (16) still load through enable
+                                           multiplexers.
+=====  ==================================  ==================================================
+
+The counts come from the netlist that ``make synth`` writes. You can repeat
+them with ``scripts/ungated_flops.py``, which follows the clock pin of every
+flip-flop back through buffers and inverters to a clock gate's output or to
+a clock port, and fails on a clock that any other cell drives.
+``--registers`` lists every ungated register with its clock and bits::
+
+    python3 scripts/ungated_flops.py build/synth/aqe.v --registers
 
 Full scan has 16 chains, balanced to within one flip-flop, stitched by
 location after the first global placement. The reset synchronizers are kept
@@ -563,3 +632,17 @@ of 236.52 um. The die's bounding square is therefore 236.52 x 236.52 um,
 55,941.7 um², of which the L covers 41,956.3 um². ``FLOORPLAN_SIDE`` in
 ``flow/flow.mk`` holds the side. A later change to the RTL needs a reason
 from a report, a review or a failing test.
+
+The changes after the freeze are listed below.
+
+================================  ====================================================
+Change                            Reason and effect
+================================  ====================================================
+Clock gates on the staging,       The requirements call for clock gating throughout,
+published and shadow register     and the three sets, 141 bits each, still loaded
+sets (``u_staging_gate`` and      through enable multiplexers. Each gate's enable is
+``u_published_gate`` in           the set's former load condition, and register names
+``reg_file``, ``u_shadow_gate``   and behaviour are unchanged. Synthesis gives 40,861
+in ``cfg_sync``)                  cells with 5,822.4 um² of cell area, which fills
+                                  63.0% of the frozen L core, and the outline stays.
+================================  ====================================================
