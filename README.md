@@ -50,8 +50,9 @@ the SRAMs' typical-only timing views are estimates.
 * The design has 40,197 synthesized cells at C = 4, about half of the
   80,000 that the plan estimated. C = 4 is the largest legal value, so it
   stays (`runs/synthesis.rst`).
-* The ring domain's register sets (staging, published and the core's
-  shadow, 141 bits each) load through enables, not clock gates.
+* 558 of the 7,002 flip-flops have no gated clock: synchronizers, valid
+  bits, counters, free-running registers and 202 bits that load through
+  enables (`doc/specification.rst`, Clocks, resets and test).
 * Placed timing before any repair reads -162 ps (a scan output's wire and
   the pixel ports' ready path); the flow repairs setup after the clock
   tree, and the routed layout meets it.
