@@ -51,6 +51,13 @@ which keeps the wire between the domains short. The whole order is then cut
 into 16 chains of ``N div 16`` or ``N div 16 + 1`` flip-flops, the longer
 chains first.
 
+Each chain then starts on the flip-flop nearest its ``scan_in`` pin and ends
+on the one nearest its ``scan_out`` pin. The cell that held that end trades
+places with it, wherever it stood, so a chain keeps its length and its order
+of clocks, and only single flip-flops of the same clock trade. Before this,
+a chain could end across the die from its pin, and the wire to
+``scan_out[14]`` was the worst placed path in the functional mode.
+
 The first stage of each ``sync_2ff`` (the register ``stage1``) is always
 followed directly by its own ``stage2``. The first stage then feeds no cell
 but the second, and no chain ends on it. Where a pair would overrun a chain

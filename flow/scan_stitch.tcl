@@ -193,6 +193,66 @@ if {[llength $units] > 0} {
   error "scan_stitch: [llength $units] flip-flops left out of the chains"
 }
 
+# Start each chain on the flip-flop nearest its scan input and end it on the
+# one nearest its scan output, so that no port waits on a wire across the
+# die. Each is exchanged with the single flip-flop of the same clock that
+# held that end, so lengths and the order of clocks stay as they were.
+proc scan_pin_centre {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set position [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set index 0
+  foreach member [lindex $chains $chain] {
+    dict set position $member [list $chain $index]
+    incr index
+  }
+}
+set chain_ends [dict create]
+set moved_ends 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach {port end_index} [list "scan_in\[$chain\]" 0 "scan_out\[$chain\]" end] {
+    set held [lindex $chains $chain $end_index]
+    if {[dict exists $pairs $held] || [dict exists $second_stages $held]} {
+      puts "scan_stitch: $port keeps synchronizer stage $held at its end"
+      dict set chain_ends $held $port
+      continue
+    }
+    lassign [scan_pin_centre $block $port] pin_x pin_y
+    set clock [lindex [dict get $flops $held] 1]
+    set best ""
+    set best_distance 0
+    dict for {name entry} $flops {
+      lassign $entry inst flop_clock x y
+      if {$flop_clock ne $clock || [dict exists $chain_ends $name]
+          || [dict exists $pairs $name] || [dict exists $second_stages $name]} {
+        continue
+      }
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan_stitch: no flip-flop of clock $clock is left for $port"
+    }
+    dict set chain_ends $best $port
+    if {$best eq $held} {
+      continue
+    }
+    lassign [dict get $position $best] best_chain best_index
+    set held_index [lindex [dict get $position $held] 1]
+    lset chains $best_chain $best_index $held
+    lset chains $chain $held_index $best
+    dict set position $held [list $best_chain $best_index]
+    dict set position $best [list $chain $held_index]
+    incr moved_ends
+  }
+}
+puts "scan_stitch: $moved_ends chain ends exchanged for the flip-flops nearest their ports"
+
 # Find the masters for lockup latches and the enable tree
 set first_flop [lindex [dict get $flops [lindex $chains 0 0]] 0]
 regexp {_ASAP7_75t_[A-Z]+$} [[$first_flop getMaster] getName] vt
