@@ -54,9 +54,11 @@ Utilization at synthesis      62.9%
 
 The SRAM area is four weight-map macros of 20.33 x 166.6 um (13,547.9 um²),
 four line-buffer macros of 16.72 x 84 um (5,617.9 um²) and two column
-accumulators of 14.63 x 6 um (175.6 um²). The west leg must be at least
-106 um wide to take the weight map, which holds for any ``S`` above 216.4 um,
-and ``floorplan.py`` stops if it is not.
+accumulators of 14.63 x 6 um (175.6 um²). The weight map takes 90.4 um of
+the west leg, and the rest (25.7 um at ``S`` = 236.52) is the corridor
+through which the window unit's slices and the data for the line buffer turn
+south past the notch corner. With 10 um pin channels the corridor was 13.7 um
+wide and held most of the global route's overflow (``runs/route-5.rst``).
 
 ``floorplan.py`` writes three files: the outline for the flow
 (``build/flow/floorplan.mk``), the SRAM sites, pin spans and mesh figures for
@@ -82,10 +84,11 @@ rule.
      - Orientation
      - Placement
    * - WM0 to WM3
-     - x 2.16 to 104.52, y 2.16 to 168.76
+     - x 2.16 to 92.52, y 2.16 to 168.76
      - MY R0 MY R0
      - Two facing pairs on the south edge of the west leg, each pair with a
-       10 um pin channel between them.
+       4 um pin channel between them, which is the two halos and holds no
+       rows.
    * - LB0 to LB3
      - x 133.22 to 234.34, y 32.06 to 116.06
      - R0
@@ -145,7 +148,12 @@ flow's drop estimate on the routed design was twice as large, most of it in
 the rails and cell straps of the south band between the SRAMs.
 
 Each SRAM gets a grid of its own with M5 straps over its M4 supply pins,
-joined to the M6 straps of the core grid. The vias between M6 and M7 are
+joined to the M6 straps of the core grid. Over the line-buffer SRAMs the
+SRAM grid also takes the place of the core grid's M6 straps, at 8.1 um
+instead of 2.7 um, and joins M7 directly. The wires from the pins of the
+eastern three line-buffer SRAMs cross the ones to their west on M6 alone,
+because the SRAMs block M1 to M4, and the core grid's M6 straps took 28% of
+those tracks. The vias between M6 and M7 are
 given a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um,
 because the default via arrays break the deck's cut spacing there. The
 platform gives M8 and M9 no resistance, which stops the grid's drop analysis,
@@ -244,7 +252,7 @@ Notch                                  No cell, pin or supply wire reaches into 
 Keep-outs                              No cell lies in the 2 um halo of an SRAM, and no SRAMs overlap.
 SRAM sites                             Each SRAM is fixed on its site and orientation.
 Weight map                             MY R0 MY R0 from west to east on the south edge of the west
-                                       leg, with at least 10 um between the macros of a pair.
+                                       leg, with at least 4 um between the macros of a pair.
 Line buffer                            R0, tops against the notch edge, 10 um free west of each.
 Column accumulators                    R0, flush with the south edge, below the line buffer.
 Pin edges                              Pixel ports on the west edge, all others on the south edge,

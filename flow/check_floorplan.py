@@ -9,6 +9,7 @@ from pathlib import Path
 TOLERANCE = 0.01
 UTILIZATION_RANGE = (0.60, 0.72)
 PIN_CHANNEL = 10.0
+WEIGHT_MAP_CHANNEL = 4.0
 SOUTH_PORTS = ("clk", "rst_n", "ring_", "qp_", "scan_")
 
 
@@ -258,7 +259,7 @@ def check_macros(report, design, plan, sizes):
         if abs(box[1] - margin) > TOLERANCE or box[2] > half - margin + TOLERANCE:
             problems.append(f"weight-map macro at {box[0]:.2f} {box[1]:.2f} is off the west leg's south edge")
     for index in (0, 2):
-        if index + 1 < len(boxes) and boxes[index + 1][0] - boxes[index][2] < PIN_CHANNEL - TOLERANCE:
+        if index + 1 < len(boxes) and boxes[index + 1][0] - boxes[index][2] < WEIGHT_MAP_CHANNEL - TOLERANCE:
             problems.append(f"pin channel of {boxes[index + 1][0] - boxes[index][2]:.2f} um between a facing pair")
     report.check("weight map stands as two facing pairs", problems)
 

@@ -12,6 +12,7 @@ M4_PITCH = 0.048
 SIDE_STEP = 1.08
 CORE_MARGIN = 2.16
 PIN_CHANNEL = 10.0
+WEIGHT_MAP_CHANNEL = 4.0
 BACK_GAP = 1.0
 BUMP_PITCH = 50.0
 BUMP_OFFSET = 25.0
@@ -159,7 +160,7 @@ def macro_sites(layout, sizes):
     for orient in ("MY", "R0", "MY", "R0"):
         x = snap_up(x, SITE_WIDTH)
         sites.append(("fakeram7_2048x39", x, margin, orient))
-        x += width + (PIN_CHANNEL if orient == "MY" else BACK_GAP)
+        x += width + (WEIGHT_MAP_CHANNEL if orient == "MY" else BACK_GAP)
 
     # Line buffer, tops against the notch, pins to the west
     width, height, _ = sizes["fakeram_256x128"]
