@@ -51,10 +51,10 @@ west edge to 2 um short of the notch corner:
 =====  ========  =========================================================
 Stage  Fraction  Registers
 =====  ========  =========================================================
-0      0.15      Pass counter
-1      0.50      Products and squares of each pixel, pixel sums, tag
-2      0.76      Column sums of four pixels, pixel sums, tag
-3      0.94      Group sums and tag, which run north to south at the east end
+0      0.10      Pass counter
+1      0.33      Products and squares of each pixel, pixel sums, tag
+2      0.78      Column sums of four pixels, pixel sums, tag
+3      0.95      Group sums and tag, which run north to south at the east end
 =====  ========  =========================================================
 
 Within a column, a register array whose element count divides 16 is split
@@ -67,7 +67,12 @@ sorted by register name, element and bit, and laid down the band's rows in
 the direction in which the pin bits count, filling as many sub-columns as
 needed and spread evenly over them. The per-pixel groups take the first
 sub-columns of the column, the four-pixel groups the next ones, and the
-whole-band registers the last. Sub-columns are two flip-flop widths apart.
+whole-band registers the last. Sub-columns are three flip-flop widths
+apart. Stage 1 holds about 1,080 of the array's 1,526 bits in seven
+sub-columns. With the sub-columns two widths apart and the stage at 0.50,
+half of that block was flip-flops and global routing overflowed where the
+pixel data cross it east, so the stage now starts at 0.33 and spreads over
+about 30 um (``runs/route-5.rst``).
 
 Window unit
 -----------

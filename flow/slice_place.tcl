@@ -57,8 +57,9 @@ if {$line_buffer_west != ""} {
 puts [format "slice_place: window unit between x %.1f and %.1f um, south to y %.1f um" $window_west $window_east $window_south]
 
 # Columns of the statistics array, as fractions of the band from the core's
-# west edge to the notch
-set stat_columns {0 0.15 1 0.50 2 0.76 3 0.94}
+# west edge to the notch. Stage 1 holds two thirds of the array's bits, so
+# it starts early and takes the widest share of the band.
+set stat_columns {0 0.10 1 0.33 2 0.78 3 0.95}
 
 # Registers without a stage number in their name
 set stage_by_prefix {
@@ -230,6 +231,11 @@ foreach inst [$block getInsts] {
   set widest [expr {max($widest, [$master getWidth])}]
 }
 set flop_pitch [expr {2 * $widest}]
+
+# Space the array's sub-columns three flip-flop widths apart. At two, the
+# stage-1 block was half flip-flops, and the routes that cross it east
+# overflowed global routing there.
+set stat_pitch [expr {3 * $widest}]
 foreach unit {u_stat_array u_window_unit} {
   if {![dict exists $registers $unit]} {
     error "slice_place: no flip-flops found under $unit"
@@ -341,7 +347,10 @@ dict for {stage fraction} $stat_columns {
       set slots {}
       for {set c 0} {$c < $columns} {incr c} {
         foreach y $band {
-          lappend slots [list [expr {$column_x + ($offset + $c) * $flop_pitch}] $y]
+          # Shift every other row by half a pitch, so that the pins of a
+          # sub-column do not stack up in one column of routing cells
+          set stagger [expr {(($y - [lindex $row_ys 0]) / $row_height) % 2 * ($stat_pitch / 2)}]
+          lappend slots [list [expr {$column_x + ($offset + $c) * $stat_pitch + $stagger}] $y]
         }
       }
       foreach member $members slot [slice_spread $slots [llength $members]] {
@@ -351,8 +360,8 @@ dict for {stage fraction} $stat_columns {
     }
     set offset [expr {$offset + $used}]
   }
-  if {$column_x + $offset * $flop_pitch > $stat_east} {
-    puts "slice_place: warning, stage $stage of u_stat_array runs [expr {($column_x + $offset * $flop_pitch - $stat_east) / double($dbu)}] um past the notch"
+  if {$column_x + $offset * $stat_pitch > $stat_east} {
+    puts "slice_place: warning, stage $stage of u_stat_array runs [expr {($column_x + $offset * $stat_pitch - $stat_east) / double($dbu)}] um past the notch"
   }
 }
 
