@@ -896,12 +896,11 @@ module aqe_tb;
   // Expected output of the next edge
   bit         expect_check = 1'b0;
   bit         expect_low = 1'b1;
-  bit         expect_skip = 1'b0;
   logic [7:0] expect_data = 8'h00;
   bit         expect_frame = 1'b0;
   bit         expect_care = 1'b1;
   int         expect_read_byte = -1;
-  logic [7:0] expect_skip_data = 8'h00;
+  int         skipped_bytes = 0;
 
   function automatic void commit_set();
     longint t = now_ps();
@@ -923,7 +922,6 @@ module aqe_tb;
   // Next output for one input byte
   function automatic void ring_byte(logic [7:0] d, logic f);
     expect_low = 1'b0;
-    expect_skip = 1'b0;
     expect_care = 1'b1;
     expect_read_byte = -1;
     expect_frame = f;
@@ -936,8 +934,10 @@ module aqe_tb;
     end else if (packet_active) begin
       byte_index++;
     end else begin
-      expect_skip = 1'b1;
-      expect_skip_data = d;
+      // Pass on the rest of a run cut by a ring reset with the frame low,
+      // so that the next node cannot take a payload byte for a hop byte.
+      expect_frame = 1'b0;
+      skipped_bytes++;
     end
     if (f && packet_active) begin
       if (byte_index == 0) begin
@@ -991,9 +991,6 @@ module aqe_tb;
         if (ring_out_frame !== 1'b0 || ring_out_data !== 8'h00)
           fail($sformatf("ring cycle %0d: ring output %0d/%02h, expected low in reset", ring_cycle,
                          ring_out_frame, ring_out_data));
-      end else if (expect_skip) begin
-        if (ring_out_frame !== 1'b0 && (ring_out_frame !== 1'b1 || ring_out_data !== expect_skip_data))
-          fail($sformatf("ring cycle %0d: a skipped packet byte was changed", ring_cycle));
       end else begin
         if (ring_out_frame !== expect_frame || (expect_care && ring_out_data !== expect_data))
           fail($sformatf("ring cycle %0d: ring output %0d/%02h, expected %0d/%02h", ring_cycle,
@@ -2589,9 +2586,12 @@ module aqe_tb;
           @(posedge ring_clk);
         ring_tx_data.delete();
         ring_tx_frame.delete();
-        repeat (7) begin
-          ring_tx_data.push_back(8'h00);
-          ring_tx_frame.push_back(1'b1);
+        raw_data.delete();
+        raw_frame.delete();
+        raw_packet(8'h00, CMD_WRITE, ADDR_STRENGTH, random32(), raw_data, raw_frame);
+        foreach (raw_data[i]) begin
+          ring_tx_data.push_back(raw_data[i]);
+          ring_tx_frame.push_back(raw_frame[i]);
         end
         @(posedge ring_clk);
         ring_reset_rise();
@@ -2599,6 +2599,10 @@ module aqe_tb;
     join
     wait_ring_ready();
     check_read(ADDR_STRENGTH);
+    if (skipped_bytes == 0)
+      fail("no byte of the cut packet followed the ring reset's release");
+    $display("[%0.1f ns] %s: %0d bytes of a cut packet passed on after the release", $realtime, test_name,
+             skipped_bytes);
 
     // A packet in the first cycle after the reset ends
     ring_reset_fall();
