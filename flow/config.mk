@@ -45,7 +45,23 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
-# Clock tree, timing repair after it in the hook
+# ---- Clock tree (doc/floorplan.rst, Clock tree) ----
+# LVT buffers from a BUFx24 root at the clk pin. The hooks move each clock
+# gate to the centre of its registers at the drive of CTS_GATE_CELL and take
+# the SRAM clock pins off the clock before the tree, then hang them on the
+# register tree after it. CTS_TOOL_ARGS and CTS_BALANCE_TCL hold the tree
+# builder's own options and commands (tools/flow_tools.mk).
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_WIRE_LAYER = M5
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf $(CTS_ROOT_BUF) \
+  -buf_list "$(CTS_BUF_LIST)" $(CTS_TOOL_ARGS)
+# ---- end of clock tree ----
+
+# Timing repair after the tree, in the hook
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

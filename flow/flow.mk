@@ -36,7 +36,8 @@ FLOORPLAN_INPUTS = $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_COMMON) $(FLOW_BUILD)/floo
 PLACE_INPUTS = $(FLOW_BUILD)/stamps/floorplan $(FLOW_COMMON) \
   $(addprefix $(FLOW_SCRIPTS)/,post_global_place.tcl report_place.tcl) \
   $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
-CTS_INPUTS = $(FLOW_BUILD)/stamps/place $(FLOW_COMMON) $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/slvt_budget.tcl
+CTS_INPUTS = $(FLOW_BUILD)/stamps/place $(FLOW_COMMON) $(FLOW_SCRIPTS)/post_cts.tcl $(FLOW_SCRIPTS)/slvt_budget.tcl \
+  $(FLOW_SCRIPTS)/pre_cts.tcl $(FLOW_SCRIPTS)/cts_sram_clocks.tcl $(CTS_BALANCE_TCL)
 ROUTE_INPUTS = $(FLOW_BUILD)/stamps/cts $(FLOW_COMMON)
 FINAL_INPUTS = $(FLOW_BUILD)/stamps/route $(FLOW_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 

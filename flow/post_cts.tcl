@@ -1,8 +1,18 @@
-# After the clock tree
+# Timing repair after the clock tree
+
+# Time against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Hang the SRAM clock pins on the register tree
+source $::env(FLOW_DIR)/cts_sram_clocks.tcl
+
+# Even out the tree that the SRAM buffers have loaded
+if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
+  source $::env(CTS_BALANCE_TCL)
+}
 
 # The flow bars SLVT cells (DONT_USE_CELLS), so the repair first mends setup
 # by sizing, buffering, rebuilding logic and LVT and RVT swaps. Only the paths
