@@ -3,8 +3,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(SLACK_STAGE)
 load_design $stage.odb $stage.sdc
 
-# Estimate wires from the placement, or from the global route once routed
+# Estimate wires from the placement, or from the global route once routed.
+# The clock tree stage has a tree but no global route yet.
 if {[string match "3_*" $stage]} {
+  estimate_parasitics -placement
+} elseif {[string match "4_*" $stage]} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
   estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
