@@ -15,6 +15,7 @@ if {[ord::get_db_block] eq "NULL"} {
 set_cmd_units -time ps
 
 set slew_limit 60.0
+set skew_limit 75.0
 set worst_count 10
 set report_path build/checks/clock_report.txt
 if {[info exists ::env(CLOCK_REPORT_FILE)]} {
@@ -80,11 +81,28 @@ if {[info exists ::env(CLOCK_REPORT_TYPICAL)]} {
 if {$typical_scene eq "" || [lsearch -exact $scenes $typical_scene] < 0} {
   lappend failures "no typical scene among the loaded scenes ($scenes)"
 }
-puts "clock_report: scenes $scenes, typical scene '$typical_scene'"
+
+# Pick the slow scene by name, for the skew bound
+set slow_scene ""
+if {[info exists ::env(CLOCK_REPORT_SLOW)]} {
+  set slow_scene $::env(CLOCK_REPORT_SLOW)
+} else {
+  foreach scene $scenes {
+    if {[regexp -nocase {slow|ss|wc|worst} $scene]} {
+      set slow_scene $scene
+      break
+    }
+  }
+}
+if {$slow_scene eq "" || [lsearch -exact $scenes $slow_scene] < 0} {
+  lappend failures "no slow scene among the loaded scenes ($scenes)"
+}
+puts "clock_report: scenes $scenes, typical scene '$typical_scene', slow scene '$slow_scene'"
 
 lappend lines "Clock tree report for [[ord::get_db_block] getName]"
 lappend lines ""
-lappend lines "Scenes: $scenes. Slew is judged at scene '$typical_scene' against $slew_limit ps."
+lappend lines "Scenes: $scenes. Slew is judged at scene '$typical_scene' against $slew_limit ps,"
+lappend lines "skew over all clock pins of each clock at scene '$slow_scene' against $skew_limit ps."
 lappend lines "Insertion delay is the clock arrival at the pin, source latency included."
 lappend lines "Skew is the latest late arrival less the earliest early arrival."
 lappend lines ""
@@ -149,7 +167,11 @@ foreach clock $clocks {
     if {[llength $all_early] > 0} {
       set minimum [tcl::mathfunc::min {*}$all_early]
       set maximum [tcl::mathfunc::max {*}$all_late]
-      lappend lines [format "%-10s %-10s %-10s %7d %10.1f %10.1f %9.1f" $clock_name $scene all [llength $all_early] $minimum $maximum [expr {$maximum - $minimum}]]
+      set skew [expr {$maximum - $minimum}]
+      lappend lines [format "%-10s %-10s %-10s %7d %10.1f %10.1f %9.1f" $clock_name $scene all [llength $all_early] $minimum $maximum $skew]
+      if {$scene eq $slow_scene && $skew > $skew_limit} {
+        lappend failures [format "clock %s has %.1f ps of skew at scene %s, over %.1f ps" $clock_name $skew $scene $skew_limit]
+      }
     }
   }
 

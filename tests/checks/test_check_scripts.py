@@ -77,3 +77,9 @@ def test_clock_report_fails_without_design(tmp_path):
     result = clock_report(tmp_path, None)
     assert result.returncode == 1
     assert "clock_report: FAIL" in result.stdout
+
+
+def test_clock_report_fails_on_skew_at_slow(tmp_path):
+    result = clock_report(tmp_path, "setup.tcl")
+    assert result.returncode == 1
+    assert "ps of skew at scene slow, over 75.0 ps" in result.stdout
