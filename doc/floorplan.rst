@@ -178,6 +178,54 @@ end cap at both ends of every row piece, including the short rows beside the
 SRAMs and in their pin channels. Every cell is then within the kit's 30 um of
 a tap along both wells.
 
+Clock tree
+----------
+
+The core clock enters at ``clk`` on the south edge, near ``5S/12``, and a
+BUFx24 root sits at the pin. The tree builder builds it from LVT buffers
+(BUFx4f, BUFx6f, BUFx8, BUFx12f, BUFx16f and BUFx24) with a skew limit of
+15 ps, and clusters the sinks under leaf buffers of at most 64 pins at a
+leaf slew of about 37.5 ps. The settings stand in the clock tree block of
+``flow/config.mk``, and the tree builder's own options in ``tools/``.
+
+Before the tree is built, ``flow/pre_cts.tcl`` moves each of the 42 clock
+gates (``rtl/clock_gate.sv``) to the centre of the registers that it drives
+and gives it the drive of ICGx4, so that a gate feeds its leaf buffers
+directly. In the tree of run signoff-5 the ICGx1 gates sat one or two levels
+below the root, up to 25 um from the centre of their registers, with two
+more levels behind them.
+
+The tree builder would put the ten SRAM clock pins on a tree of their own,
+so the hook takes them off the clock first. After the tree,
+``flow/cts_sram_clocks.tcl`` gives each SRAM a buffer 3 um outside its
+halo beside the clock pin, fed from the input net of the nearest ungated
+leaf buffer, and sizes it to the arrival of that leaf's registers. The tree
+is then evened out once more, because the new buffers load the nets that
+feed them.
+
+Clock wires are routed on M4 to M7 (``MIN_CLK_ROUTING_LAYER``). The upper
+half of the tree's levels gets the tree builder's non-default rule (double
+spacing). ``set_wire_rc -clock`` prices clock wires as M5, 19 ohm/um against
+the platform's 51. Note that the router's estimate prices the trunks by the
+layers on which they will be routed anyway.
+
+``make clock-report`` fails above 75 ps of skew at the slow scene. Its skew
+is the latest late arrival less the earliest early arrival, with no credit
+for the shared part of the tree, so the 5% derate on both sides of the
+insertion delay counts in full. At SS the early arrival is about 14% below
+the late one, which costs about 40 ps at 290 ps of insertion. The 50 ps goal
+therefore needs an insertion under about 250 ps at SS, which this tree does
+not reach.
+
+=========================  ===================  ===================
+Figure (routed, SS)        Run signoff-5        Planned tree
+=========================  ===================  ===================
+Skew, all clk pins         89.1 ps              70.8 ps
+Insertion                  271.5 to 360.6 ps    230.4 to 301.2 ps
+Skew at TT                 68.9 ps              54.0 ps
+Levels to a register       7 or 8               up to 7
+=========================  ===================  ===================
+
 Running the flow
 ----------------
 
@@ -213,7 +261,9 @@ Flow variable                 Script                      Work
 ``PDN_TCL``                   ``pdn.tcl``                 Power grid.
 ``POST_PDN_TCL``              ``post_pdn.tcl``            Grid check, then the slice placement (``slice_place.tcl``).
 ``POST_GLOBAL_PLACE_TCL``     ``post_global_place.tcl``   Scan stitch (``scan_stitch.tcl``), then supply connections.
-``POST_CTS_TCL``              ``post_cts.tcl``            Timing repair against the propagated clocks.
+``PRE_CTS_TCL``               ``pre_cts.tcl``             Clock gates to their registers, SRAM clock pins off.
+``POST_CTS_TCL``              ``post_cts.tcl``            SRAM clocks (``cts_sram_clocks.tcl``), then timing
+                                                          repair against the propagated clocks.
 ``PRE_FINAL_REPORT_TCL``      ``pre_final.tcl``           Bump model for the final drop analysis.
 ============================  ==========================  =====================================================
 
