@@ -67,12 +67,14 @@ sorted by register name, element and bit, and laid down the band's rows in
 the direction in which the pin bits count, filling as many sub-columns as
 needed and spread evenly over them. The per-pixel groups take the first
 sub-columns of the column, the four-pixel groups the next ones, and the
-whole-band registers the last. Sub-columns are three flip-flop widths
-apart. Stage 1 holds about 1,080 of the array's 1,526 bits in seven
-sub-columns. With the sub-columns two widths apart and the stage at 0.50,
-half of that block was flip-flops and global routing overflowed where the
-pixel data cross it east, so the stage now starts at 0.33 and spreads over
-about 30 um (``runs/route-5.rst``).
+whole-band registers the last. Sub-columns are four flip-flop widths
+apart, and every other row is shifted half a pitch east, so that the pins of
+a sub-column do not stack up in one column of routing cells. Stage 1 holds
+about 1,080 of the array's 1,526 bits in seven sub-columns. With the
+sub-columns two widths apart and the stage at 0.50, half of that block was
+flip-flops and global routing overflowed where the pixel data cross it east,
+so the stage now starts at 0.33 and spreads over about 40 um
+(``runs/route-5.rst``).
 
 Window unit
 -----------

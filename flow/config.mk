@@ -43,6 +43,11 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.55
+
+# One site of padding each side in global placement only. Without it the
+# logic around the statistics array's stage-1 block filled 60% of its bins
+# while the east of the leg held 20%, and global routing overflowed there.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # ---- Clock tree (doc/floorplan.rst, Clock tree) ----

@@ -232,10 +232,10 @@ foreach inst [$block getInsts] {
 }
 set flop_pitch [expr {2 * $widest}]
 
-# Space the array's sub-columns three flip-flop widths apart. At two, the
+# Space the array's sub-columns four flip-flop widths apart. At two, the
 # stage-1 block was half flip-flops, and the routes that cross it east
 # overflowed global routing there.
-set stat_pitch [expr {3 * $widest}]
+set stat_pitch [expr {4 * $widest}]
 foreach unit {u_stat_array u_window_unit} {
   if {![dict exists $registers $unit]} {
     error "slice_place: no flip-flops found under $unit"

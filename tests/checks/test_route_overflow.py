@@ -57,10 +57,16 @@ def test_overflow_in_a_report_fails(tmp_path):
     assert "lists 2 overflowing edges" in result.stdout
 
 
-def test_missing_report_fails(tmp_path):
+def test_unwritten_report_counts_as_clean(tmp_path):
     result = run(write_case(tmp_path, 0, 0, report_exists=False))
+    assert result.returncode == 0, result.stdout
+    assert "was not written" in result.stdout
+
+
+def test_overflow_without_report_still_fails(tmp_path):
+    result = run(write_case(tmp_path, 2, 0, report_exists=False))
     assert result.returncode == 1
-    assert "is missing" in result.stdout
+    assert "totals 2" in result.stdout
 
 
 def test_log_without_table_fails(tmp_path):
