@@ -20,6 +20,15 @@ SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+# The layout also draws on RVT cells, so equivalence reads every Vt
+EQUIV_VTS ?= LVT RVT SLVT
+EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -63,12 +72,12 @@ EQUIV_RESET_CYCLES ?= 8
 define run_equivalence
 	@rm -rf $(3) && mkdir -p $(3)/in
 	@echo "eqcheck: $(1) against the RTL with $(2)"
-	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(2)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+	$(SYNTH_EXE) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix -G ,$(2)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
 	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_FILES) > $(3)/ref.log 2>&1 || { cat $(3)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/drop_ports.py $(1) $(3)/in/net.v $(TOP) $(SCAN_OUTPUTS)
 	cp -r $(4) $(3)/in/stages
 	$(PYTHON) tools/eqcheck/make_job.py --template tools/eqcheck/job.yaml.in --top $(TOP) \
-	  --libs $(SLOW_LIBS) --clocks $(CLOCK_PORTS) --resets $(RESET_PORTS) --reset-cycles $(EQUIV_RESET_CYCLES) \
+	  --libs $(EQUIV_LIBS) --clocks $(CLOCK_PORTS) --resets $(RESET_PORTS) --reset-cycles $(EQUIV_RESET_CYCLES) \
 	  --low $(SCAN_ENABLE) --threads 4 --wall $(EQUIV_WALL_S) > $(3)/job.yaml
 	cd $$(readlink -f $(3)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h "Verdict" run.log; exit $$status
