@@ -381,7 +381,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
     lappend lines [format "flop %s %s %.3f %.3f" $name $clock [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  scan_reconnect [dict get $out_loads $chain] $previous_net
+
+  # Buffer the scan output at its pin where no buffer stands before it. The
+  # last flip-flop now sits beside the pin, so repair adds none there.
+  set load [dict get $out_loads $chain]
+  if {[string match "*dbBTerm*" $load]} {
+    set port_buffer [odb::dbInst_create $block $leaf_master "scan_out_buffer_$chain"]
+    [$port_buffer findITerm A] connect $previous_net
+    set previous_net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+    [$port_buffer findITerm Y] connect $previous_net
+    set pin_box [[lindex [$load getBPins] 0] getBBox]
+    $port_buffer setLocation [expr {max([$pin_box xMin], [$core_box xMin])}] [$core_box yMin]
+    $port_buffer setPlacementStatus PLACED
+  }
+  scan_reconnect $load $previous_net
   puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] flops [llength $members] lockups $chain_lockups"
   foreach line $lines {
     puts $out $line
