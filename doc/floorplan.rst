@@ -149,7 +149,7 @@ the rails and cell straps of the south band between the SRAMs.
 
 Each SRAM gets a grid of its own with M5 straps over its M4 supply pins,
 joined to the M6 straps of the core grid. Over the line-buffer SRAMs the
-SRAM grid also takes the place of the core grid's M6 straps, at 8.1 um
+SRAM grid also takes the place of the core grid's M6 straps, at 16.2 um
 instead of 2.7 um, and joins M7 directly. The wires from the pins of the
 eastern three line-buffer SRAMs cross the ones to their west on M6 alone,
 because the SRAMs block M1 to M4, and the core grid's M6 straps took 28% of

@@ -43,11 +43,11 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offs
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# The line-buffer SRAMs take M6 straps at three times the core's pitch, since
+# The line-buffer SRAMs take M6 straps at six times the core's pitch, since
 # the wires from the pins of the eastern three cross the others on M6
 define_pdn_grid -name line_buffer -voltage_domains CORE -macro -cells $line_buffer_masters -halo {2 2 2 2}
 add_pdn_stripe -grid line_buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
-add_pdn_stripe -grid line_buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 8.1 -offset 0.513
+add_pdn_stripe -grid line_buffer -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 0.513
 add_pdn_connect -grid line_buffer -layers {M4 M5}
 add_pdn_connect -grid line_buffer -layers {M5 M6}
 add_pdn_connect -grid line_buffer -layers {M6 M7} -cut_pitch {0.078 0.078}
