@@ -88,9 +88,13 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT)
 	signoff run signoff/aqe.toml --early $(EARLY_INPUT) --out build/signoff-early
 
-# Full sign-off from the final layout
-signoff: synth final own-checks
+# Equivalence of the routed netlist with the RTL
+.PHONY: equiv-final
+equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
+
+# Full sign-off from the final layout
+signoff: synth final own-checks handoff equiv-final
 	signoff run signoff/aqe.toml
 	$(MAKE) clock-report
 

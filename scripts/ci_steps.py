@@ -19,6 +19,7 @@ STEPS = [
     ("early sign-off of the placed layout", ["make", "early-placed"]),
     ("slack against the pending list", ["make", "slack-check"]),
     ("slice displacement", ["make", "slice-check"]),
+    ("equivalence of the routed netlist", ["make", "equiv-final"]),
 ]
 
 
