@@ -106,7 +106,7 @@ hash of ``ring_reset`` only, and with the old bench that run still passed.
 Sign-off run
 ------------
 
-The whole set was run at commit cfebefb, which holds the new bench, with
+The whole set was run at commit 0371d59, which holds the new bench, with
 ``signoff run signoff/aqe.toml --only lock,design,bench,coverage,mutants -j 3
 --out build/signoff-mut``. Its summary and the two mutant items of its
 report::

@@ -16,5 +16,10 @@ route-c,2026-12-25,a6299d4,detailed route,8.5,0,24.4,,0,,40207,"SLVT barred, Vt 
 signoff-4,2026-12-25,9f1b865,sign-off,25.4,0,9.0,151,0,7086.8,49396,"26 passed; ir 3.0019% VDD, scan_in[0] unbuffered; SLVT 18.3%"
 signoff-5,2026-12-25,333fe5e,sign-off,33.3,0,8.7,151,0,7060.8,48962,SIGNOFF PASS; IR 2.68%; SLVT 19.4%; 107.2 mW
 place-5,2026-12-25,333fe5e,placement,-162.0,-6625,23.5,,,,,"before any repair, ideal clocks; scan_out[14] and pixel_in ready path worst; repaired after the tree"
-clock-1a,2026-12-25,5269473,clock tree,5.4,0,10.0,,,,,"4_cts, stock tree 79.2 ps skew SS; LVT tree, gates at ICGx4 at their registers, SRAMs hung and tree evened: 57.3 ps"
-clock-1,2026-12-25,5269473,sign-off,17.4,0,8.5,182,,,,"parasitics, slack, clocks only; clk skew SS 70.8 ps (was 89.1), TT 54.0; insertion SS 230-301 ps; 4122 hold buffers; SLVT 6.21%"
+clock-1a,2026-12-25,b1a6a8c,clock tree,5.4,0,10.0,,,,,"4_cts, stock tree 79.2 ps skew SS; LVT tree, gates at ICGx4 at their registers, SRAMs hung and tree evened: 57.3 ps"
+clock-1,2026-12-25,b1a6a8c,sign-off,17.4,0,8.5,182,,,,"parasitics, slack, clocks only; clk skew SS 70.8 ps (was 89.1), TT 54.0; insertion SS 230-301 ps; 4122 hold buffers; SLVT 6.21%"
+route-5a,2026-12-25,55bed77,global route,-151.4,-2551,,10,0,,,"trial: 4 um weight-map channels and chain ends at their ports; placed WNS/TNS before repair; overflow in the corridor cleared"
+route-5b,2026-12-25,55bed77,global route,-134.8,-5237,,7,,,,"trial: line-buffer SRAM grid with M6 at 8.1 um; line-buffer overflow cleared, 6 edges left at the stage-1 block"
+route-5c,2026-12-26,77fdc03,global route,-78.7,-4282,,7,,,,"trial: gated netlist, stage-1 sub-columns 3 widths, staggered, padding, planned clock tree"
+place-6,2026-12-26,ee0c3fc,placement,-54.0,-218.4,,,,,,"before any repair, ideal clocks; 16 failing ends; pixel ready path worst (last_stripe_index placed 120 um away)"
+route-5,2026-12-26,ee0c3fc,detailed route,7.7,0,10.4,0,0,,,"flow estimate; no global-route overflow; sub-columns 4 widths apart"
