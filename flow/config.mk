@@ -71,5 +71,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Setup margin that the threshold swaps after the tree aim at, within the
+# SLVT budget. Sizing and buffering aim at zero, because more of them
+# brought the global route's overflow back.
+export SLVT_SETUP_MARGIN = 25
+
 # Final reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final.tcl

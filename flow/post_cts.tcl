@@ -16,7 +16,8 @@ if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
 
 # The flow bars SLVT cells (DONT_USE_CELLS), so the repair first mends setup
 # by sizing, buffering, rebuilding logic and LVT and RVT swaps. Only the paths
-# that still miss then get SLVT, by threshold swaps alone.
+# that still miss then get SLVT, by threshold swaps alone, up to a margin that
+# changes no cell's footprint and so no route.
 set slvt_cells {}
 foreach lib_cell [get_lib_cells *_ASAP7_75t_SL] {
   if {![string match "*xp*" [get_name $lib_cell]] && ![string match "*x1p*" [get_name $lib_cell]]} {
@@ -25,7 +26,7 @@ foreach lib_cell [get_lib_cells *_ASAP7_75t_SL] {
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 unset_dont_use $slvt_cells
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(SLVT_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -skip_buffer_removal
 set_dont_use $slvt_cells
 
 # Hold the SLVT cells to the leakage budget's quarter, with a little margin,
