@@ -94,8 +94,9 @@ equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
 # Full sign-off from the final layout
+SIGNOFF_ARGS ?=
 signoff: synth final own-checks handoff equiv-final
-	signoff run signoff/aqe.toml
+	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
 	$(MAKE) clock-report
 
 # Tests of the model and of the project's own check scripts
