@@ -21,5 +21,5 @@ clock-1,2026-12-25,b1a6a8c,sign-off,17.4,0,8.5,182,,,,"parasitics, slack, clocks
 route-5a,2026-12-25,55bed77,global route,-151.4,-2551,,10,0,,,"trial: 4 um weight-map channels and chain ends at their ports; placed WNS/TNS before repair; overflow in the corridor cleared"
 route-5b,2026-12-25,55bed77,global route,-134.8,-5237,,7,,,,"trial: line-buffer SRAM grid with M6 at 8.1 um; line-buffer overflow cleared, 6 edges left at the stage-1 block"
 route-5c,2026-12-26,77fdc03,global route,-78.7,-4282,,7,,,,"trial: gated netlist, stage-1 sub-columns 3 widths, staggered, padding, planned clock tree"
-place-6,2026-12-26,ee0c3fc,placement,-54.0,-218.4,,,,,,"before any repair, ideal clocks; 16 failing ends; pixel ready path worst (last_stripe_index placed 120 um away)"
-route-5,2026-12-26,ee0c3fc,detailed route,7.7,0,10.4,0,0,,,"flow estimate; no global-route overflow; sub-columns 4 widths apart"
+place-6,2026-12-26,c12e5cd,placement,-55.5,-203.0,,,,,,"before any repair, ideal clocks; 15 failing ends; pixel ready path worst (last_stripe_index placed 120 um away)"
+route-5,2026-12-26,c12e5cd,detailed route,19.0,0,10.1,0,0,,,"flow estimate; no global-route overflow; threshold swaps to 25 ps"
