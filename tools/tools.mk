@@ -20,14 +20,15 @@ SLOW_LIBS = $(foreach vt,$(SYNTH_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
-# The layout also draws on RVT cells, so equivalence reads every Vt
+# The layout also draws on RVT cells and SLVT flip-flops, so equivalence
+# reads every Vt
 EQUIV_VTS ?= LVT RVT SLVT
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),\
   $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach vt,$(EQUIV_VTS),$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
   $(foreach macro,$(MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 CELL_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
