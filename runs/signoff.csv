@@ -1,16 +1,16 @@
 name,figure,value
 aqe,bench_pixels_per_cycle,16
 aqe,bench_turnaround_cycles,24
-aqe,cell_area_um2,7060.82
+aqe,cell_area_um2,7327.82
 aqe,core_area_um2,53916.8
 aqe,die_area_um2,55941.7
 aqe,excepted_endpoints,549
 aqe,exceptions,14
-aqe,hold_slack_ns,0.008747
+aqe,hold_slack_ns,0.008736
 aqe,max_delays_ns,7.773
 aqe,period_ns,0.709
-aqe,power_mw,107.165
-aqe,setup_slack_ns,0.033316
-aqe,synth_cells,40197
-aqe,timed_endpoints,29426
-aqe,wire_length_um,364585
+aqe,power_mw,107.741
+aqe,setup_slack_ns,0.02929
+aqe,synth_cells,40851
+aqe,timed_endpoints,29432
+aqe,wire_length_um,386254
