@@ -6,7 +6,7 @@ requirements and the plan, and a second set of cases was worked later
 against the plan and the requirements. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Every bench run named below passed in the last sign-off run
-(``runs/signoff-5.rst``), with the figures given there.
+(``runs/signoff-6.rst``), with the figures given there.
 
 First review
 ------------

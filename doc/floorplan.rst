@@ -13,8 +13,8 @@ the offset and ring pins.
    :width: 500
    :alt: Placed design on the L-shaped outline
 
-The picture is the placed design of commit 333fe5e, the layout that passed
-sign-off in run signoff-5.
+The picture is the placed design of commit 35f33ca, the layout that passed
+sign-off in run signoff-6.
 
 Outline
 -------
@@ -218,13 +218,16 @@ therefore needs an insertion under about 250 ps at SS, which this tree does
 not reach.
 
 =========================  ===================  ===================
-Figure (routed, SS)        Run signoff-5        Planned tree
+Figure (routed, SS)        Run signoff-5        Run signoff-6
 =========================  ===================  ===================
-Skew, all clk pins         89.1 ps              70.8 ps
-Insertion                  271.5 to 360.6 ps    230.4 to 301.2 ps
-Skew at TT                 68.9 ps              54.0 ps
-Levels to a register       7 or 8               up to 7
+Skew, all clk pins         89.1 ps              64.6 ps
+Insertion                  271.5 to 360.6 ps    241.9 to 306.6 ps
+Skew at TT                 68.9 ps              48.7 ps
 =========================  ===================  ===================
+
+Run signoff-5 had the stock tree and run signoff-6 the planned one, on the
+floorplan and slices of ``runs/route-5.rst``. The first layout of the plan,
+on the earlier floorplan, read 70.8 ps (``runs/clock-1.rst``).
 
 Running the flow
 ----------------

@@ -9,8 +9,8 @@ macro tells the two instances apart, because the register ring addresses
 each node by its hop count, so no strap pin is needed.
 
 Limits and budgets in this guide come from the constraints and the sign-off
-configuration. Measured figures come from sign-off run signoff-5 (commit
-333fe5e), the routed layout that gave ``SIGNOFF PASS``, and every table that
+configuration. Measured figures come from sign-off run signoff-6 (commit
+35f33ca), the routed layout that gave ``SIGNOFF PASS``, and every table that
 holds them names the run. They are kept in those tables only.
 
 Outline and notch
@@ -53,7 +53,7 @@ beat's pixel order is given in the specification (section Ports, Pixel
 format). Each pin is 0.084 um deep and 0.024 um wide, and neighbouring
 pixel pins stand 0.144 or 0.192 um apart.
 
-.. table:: West edge, y of the pin centres in um (layout of run signoff-5)
+.. table:: West edge, y of the pin centres in um (layout of run signoff-6)
 
    ==========  ==================  ==========  ==================
    Pins        y                   Pins        y
@@ -72,7 +72,7 @@ pixel pins stand 0.144 or 0.192 um apart.
 All other ports are on the south edge, on M5, from west to east in the order
 below. ``clk`` enters near the x of the L's centroid.
 
-.. table:: South edge, x of the pin centres in um (layout of run signoff-5)
+.. table:: South edge, x of the pin centres in um (layout of run signoff-6)
 
    ===============  ==============================================================  ===================
    Group            Pins, west to east                                              x
@@ -135,21 +135,21 @@ Both SDC files source the sign-off installation's clock-arrival script
 the reference pin of each budget. To read the files elsewhere, give that
 reference pin yourself.
 
-.. table:: Measured timing (run signoff-5, commit 333fe5e, extracted parasitics)
+.. table:: Measured timing (run signoff-6, commit 35f33ca, extracted parasitics)
 
    ======================================  ==========  ==========  ==========
    Figure                                  SS          TT          FF
    ======================================  ==========  ==========  ==========
-   Setup slack, ``func``                   +33.3 ps    +128.0 ps   +169.1 ps
-   Hold slack, ``func``                    +17.7 ps    +12.5 ps    +8.7 ps
-   Output setup slack, ``func``            +77.3 ps    +145.3 ps   +182.4 ps
-   Output hold slack, ``func``             +112.2 ps   +70.8 ps    +47.8 ps
-   Setup slack, ``shift``                  +4.87 ns    +4.90 ns    +4.92 ns
-   Hold slack, ``shift``                   +17.7 ps    +12.5 ps    +8.7 ps
-   Mean ``clk`` arrival at registers       312 ps      224 ps      175 ps
-   Mean ``ring_clk`` arrival at registers  119 ps      84 ps       64 ps
-   ``clk`` skew at port registers          20.6 ps     13.0 ps     10.2 ps
-   Clock-pin slew, worst                                30.4 ps
+   Setup slack, ``func``                   +29.3 ps    +115.2 ps   +162.8 ps
+   Hold slack, ``func``                    +25.9 ps    +15.4 ps    +8.7 ps
+   Output setup slack, ``func``            +143.6 ps   +195.8 ps   +227.0 ps
+   Output hold slack, ``func``             +80.2 ps    +53.4 ps    +38.2 ps
+   Setup slack, ``shift``                  +4.86 ns    +4.91 ns    +4.93 ns
+   Hold slack, ``shift``                   +25.9 ps    +15.4 ps    +8.7 ps
+   Mean ``clk`` arrival at registers       271 ps      205 ps      168 ps
+   Mean ``ring_clk`` arrival at registers  181 ps      133 ps      107 ps
+   ``clk`` skew at port registers          8.5 ps      7.1 ps      7.7 ps
+   Clock-pin slew, worst                                26.9 ps
    ======================================  ==========  ==========  ==========
 
 Resets
@@ -233,22 +233,22 @@ SRAM                   Instances  Per instance    Together
 ``fakeram7_64x28``     2          0.6 mW          1.2 mW
 =====================  =========  ==============  ==========
 
-.. table:: Power and drop (run signoff-5, commit 333fe5e)
+.. table:: Power and drop (run signoff-6, commit 35f33ca)
 
    =========================  ==========================================================
    Figure                     Value
    =========================  ==========================================================
    Workload                   The testbench's ``workload`` run on the final netlist: four
                               960x540 frames back to back, 92.7 us at 709 ps
-   Power, ``func`` at TT      107.2 mW (9,931 nJ over the run)
-   Sequential                 13.3 mW
-   Combinational              18.9 mW
-   Clock                      4.4 mW
+   Power, ``func`` at TT      107.7 mW (9,985 nJ over the run)
+   Sequential                 12.9 mW
+   Combinational              19.1 mW
+   Clock                      5.2 mW
    SRAMs                      70.6 mW, of which 39.4 mW from their views and 31.2 mW
                               the fixed estimates above
    Leakage, included above    1.4 mW
-   Static drop, VDD           2.68% (18.7 mV), worst at column accumulator CA1
-   Static drop, VSS           2.58% (18.1 mV), worst at column accumulator CA1
+   Static drop, VDD           2.72% (19.0 mV), worst at column accumulator CA1
+   Static drop, VSS           2.75% (19.3 mV), worst at column accumulator CA1
    =========================  ==========================================================
 
 Not measured: power at SS and FF, power in ``shift`` and while idle,
@@ -270,7 +270,7 @@ returns the shifted pattern inverted. Where chain 0 passes from ``ring_clk``
 to ``clk``, a lockup latch (``DLLx1``, transparent while ``ring_clk`` is
 low) passes the bit on half a cycle after its launch. It does not invert.
 
-.. table:: Chains (layout of run signoff-5, commit 333fe5e)
+.. table:: Chains (layout of run signoff-6, commit 35f33ca)
 
    ========  ===========  ========================================  ===================  =========
    Chain     Flip-flops   Domains in shift order                    Lockup latch         Pattern
@@ -284,7 +284,7 @@ The flow writes each chain's cells in shift order to ``scan_chains.txt`` in
 its results folder, and the Scan guide (section Chain description) gives
 the format. The project's shift simulation flushes a pattern through all 16
 chains of the final netlist with both resets released, and it passed on
-the layout of run signoff-5. It runs without delays, and shift timing is
+the layout of run signoff-6. It runs without delays, and shift timing is
 signed off in the ``shift`` mode instead. Capture has no constraints of its own and is not
 simulated, and no manufacturing patterns have been generated.
 
@@ -298,15 +298,15 @@ unit's stages run south from the notch corner between the weight map and
 the line buffer. The Slice placement guide gives the rules, and the
 Floorplan and power grid guide gives the SRAM sites around them.
 
-.. table:: Slice registers (layout of run signoff-5, commit 333fe5e)
+.. table:: Slice registers (layout of run signoff-6, commit 35f33ca)
 
    =================  =============  ===========================  ===========================
    Unit               Register bits  Sites                        Worst after detailed
                                                                   placement
    =================  =============  ===========================  ===========================
-   ``u_stat_array``   1,526          x 19.2 to 109.4,             0.00 rows
+   ``u_stat_array``   1,526          x 13.6 to 113.3,             0.00 rows
                                      y 173.1 to 233.8 um
-   ``u_window_unit``  1,519          x 106.5 to 123.4,            0.00 rows
+   ``u_window_unit``  1,519          x 94.5 to 122.6,             0.00 rows
                                      y 32.1 to 172.8 um
    =================  =============  ===========================  ===========================
 
@@ -364,7 +364,7 @@ SDC               ``aqe_func.sdc``,               The constraints of each mode, 
 ================  ==============================  ===================================================
 
 The kit's extraction rules hold a single model, and sign-off's own
-extraction gave identical parasitics at SS, TT and FF in run signoff-5, so
+extraction gave identical parasitics at SS, TT and FF in run signoff-6, so
 the three SPEF files hold one extraction. Sign-off reads the routed DEF and
 GDS. It compares the committed LEF and Liberty in ``views/`` with the ones
 that ``make handoff`` rebuilds, but it does not time or check them.

@@ -117,8 +117,8 @@ Results
 -------
 
 The first full-size run of the flow, on a side of 235.44 um, gave the
-figures below. On the signed-off layout (``runs/signoff-5.rst``) the frozen
-RTL has 6,994 scan flip-flops in two chains of 438 and fourteen of 437,
+figures below. On the signed-off layout (``runs/signoff-6.rst``) the RTL
+has 6,994 scan flip-flops in two chains of 438 and fourteen of 437,
 with one lockup latch in chain 0, and the shift simulation passes through
 every chain.
 
