@@ -11,55 +11,61 @@ quarter holds the lookahead motion-search block.
 
 <img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline">
 
-The picture is the routed layout of sign-off run signoff-5 (commit 333fe5e).
+The picture is the routed layout of sign-off run signoff-6 (commit 35f33ca).
 
 ## Status
 
-The routed full-size macro is signed off: the sign-off command gave
-`SIGNOFF PASS` on it, and the project's own checks pass. The RTL and the
-outline are frozen (`doc/specification.rst`, RTL freeze). The table gives
-each target against the measured result.
+The routed full-size macro is signed off: `make signoff` from a clean
+checkout of commit 35f33ca rebuilt every stage, the sign-off command gave
+`SIGNOFF PASS`, and the project's own checks passed (`runs/signoff-6.rst`).
+The table gives each target against the measured result.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed | `signoff run`, run signoff-5 |
-| Setup at SS, 5% OCV, `func` | >= 0 | +33.3 ps (TT +128.0, FF +169.1) | signoff slack |
-| Hold at SS and FF, `func` | >= 0 | SS +17.7 ps, FF +8.7 ps | signoff slack |
-| Setup and hold, `shift` | >= 0 | setup +4.87 ns, hold +8.7 ps | signoff slack |
-| Clock-pin slew at TT | <= 60 ps | 30.4 ps | signoff clocks |
-| Skew at port registers | <= 30 ps | 20.6 ps | signoff clocks |
-| Static IR drop per rail | <= 3% | VDD 2.68%, VSS 2.58% | signoff ir |
-| SLVT share of cells | <= 25% | 19.4% | `scripts/vt_share.py` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | `signoff run`, run signoff-6 |
+| Setup at SS, 5% OCV, `func` | >= 0 | +29.3 ps (TT +115.2, FF +162.8) | signoff slack |
+| Hold at SS and FF, `func` | >= 0 | SS +25.9 ps, FF +8.7 ps | signoff slack |
+| Setup and hold, `shift` | >= 0 | setup +4.86 ns, hold +8.7 ps | signoff slack |
+| Clock-pin slew at TT | <= 60 ps | 26.9 ps | signoff clocks |
+| Skew at port registers | <= 35.45 ps | 8.5 ps | signoff clocks |
+| Skew over all `clk` sinks at SS | <= 75 ps (plan) | 64.6 ps, insertion 241.9 to 306.6 ps | `make clock-report` |
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.75% | signoff ir |
+| SLVT share of cells | <= 25% | 7.0% | `scripts/vt_share.py` |
 | Turnaround, last group to first offset | <= 25 cycles | 24 | bench, every run |
 | Throughput | >= 15.84 pixels/cycle | 16.00 | bench, workload |
 | Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | `scripts/slice_report.py` |
 | Scan | 16 chains, balanced | 16 chains of 437 or 438, 1 lockup latch; shift simulation passes | `scripts/scan_shift` |
+| Global-route overflow | 0 | 0 | `scripts/route_overflow.py` |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | signoff decks, routing |
+| Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | signoff goals |
 | Coverage | >= 90% | lines 96.5%, branches 93.8% | signoff coverage |
-| Mutants | 85% / 70% | 93.3% (28 of 30), control 85% (17 of 20) | signoff mutants |
-| Starting utilization over the L | 63% | 62.9% at synthesis, 65.1% placed | `flow/floorplan.py`, `flow/check_floorplan.py` |
-| Cells | about 80,000 planned | 40,197 synthesized, 48,962 placed (C = 4) | signoff size |
+| Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | signoff mutants |
+| Cells | about 80,000 planned | 40,851 synthesized, 51,050 placed (C = 4) | signoff size |
 
-The figures come from the sign-off run of commit 333fe5e (`runs/signoff-5.rst`), the
-routed layout that the picture shows. Power in the workload is 107.2 mW at the
-typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures that rest on
-the SRAMs' typical-only timing views are estimates.
+The figures come from the sign-off run of commit 35f33ca (`runs/signoff-6.rst`),
+the routed layout that the picture shows. Power in the workload is 107.7 mW
+at the typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures
+that rest on the SRAMs' typical-only timing views are estimates.
 
 ## Known limits
 
-* The design has 40,197 synthesized cells at C = 4, about half of the
+* The design has 40,851 synthesized cells at C = 4, about half of the
   80,000 that the plan estimated. C = 4 is the largest legal value, so it
   stays (`runs/synthesis.rst`).
+* The clock tree's skew over all `clk` sinks is 64.6 ps at SS, against an
+  aim of 50 ps. The derate between early and late arrivals alone takes
+  about 40 ps of it (`runs/clock-1.rst`).
+* Placed timing before any repair reads -55.5 ps, against an aim of
+  -35 ps. The pixel ports' ready path leads it (`runs/route-5.rst`); the
+  flow repairs setup after the clock tree, and the routed layout meets it.
 * 558 of the 7,002 flip-flops have no gated clock: synchronizers, valid
   bits, counters, free-running registers and 202 bits that load through
   enables (`doc/specification.rst`, Clocks, resets and test).
-* Placed timing before any repair reads -162 ps (a scan output's wire and
-  the pixel ports' ready path); the flow repairs setup after the clock
-  tree, and the routed layout meets it.
-* The SRAMs have typical-only timing views, so their paths are estimates.
-* Global routing leaves 151 tracks over its adjusted capacity on 149 gcell
-  edges near the notch corner, with no edge short of physical tracks;
-  detailed routing ends with no violation.
+* Four of the drawn mutants survive. Each changes no output port for any
+  legal input, as `runs/mutants-1.rst` shows through the RTL, but sign-off's
+  own proof does not settle them.
+* The SRAMs have typical-only timing views, so their paths, the power and
+  the drop are estimates.
 
 ## Using the repository
 
@@ -73,10 +79,11 @@ command, which CI runs, is:
 
 It runs the model's and the check scripts' tests, lint, sign-off of the
 sources, bench, coverage and mutants, the four-state reset check,
-synthesis and its equivalence with the RTL, the layout flow through detailed
-routing, the floorplan and scan check, early sign-off of the placed layout,
-the routed slack against `signoff/pending`, and the slice displacement. It
-ends with a count of passed and failed steps.
+synthesis and its equivalence with the RTL, the layout flow to the final
+layout (the route stage fails on global-route overflow), the floorplan and
+scan check, early sign-off of the placed layout, the routed slack against
+`signoff/pending`, the slice displacement, and the equivalence of the routed
+netlist with the RTL. It ends with a count of passed and failed steps.
 
 | Target | What it does |
 |---|---|
