@@ -97,25 +97,25 @@ the next edge, changed only as the packet rules say. A host that sends a
 packet to hop ``h`` sees it return with the done flag set after the ring's
 full length, with read data in bytes 3 to 6.
 
-======================================  =============================================================
-Case                                    Outcome
-======================================  =============================================================
+=======================================  =============================================================
+Case                                     Outcome
+=======================================  =============================================================
 Write, then read of the same register    The read returns the written value. A read in the same
-                                        packet stream returns the staging set, committed or not.
+                                         packet stream returns the staging set, committed or not.
 Commit while no transfer is running      The staging set is published and sent to the core.
 Commit during a transfer                 Held. Published from the staging set as it is when the
-                                        transfer ends, and sent at once.
+                                         transfer ends, and sent at once.
 Several commits during one transfer      One publish, from the latest staging set. The last wins.
-Write in the cycle a held commit is       The write is not in that publish. The next commit carries
+Write in the cycle a held commit is      The write is not in that publish. The next commit carries
 published                                it.
 Commit and a frame start close together  The frame uses either the old or the new set, whole (see
-                                        below).
+                                         below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
-                                        core's counts by one transfer.
+                                         core's counts by one transfer.
 Packet shorter than seven bytes          No effect at the target. Forwarded as it came.
 Unknown command                          No effect. Forwarded unchanged.
 Read of an unlisted address              The data bytes return as 0.
-======================================  =============================================================
+=======================================  =============================================================
 
 Commit against a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,31 +44,31 @@ slots. The next frame can stream in while the last one is read out.
 Ports
 -----
 
-=====================  =====  ==========  ==========================================================
-Port                   Dir    Clock       Use
-=====================  =====  ==========  ==========================================================
-``clk``                in                 Core clock, 709 ps
-``rst_n``              in     async       Core reset, active low
-``ring_clk``           in                 Ring clock, 4.0 ns
-``ring_rst_n``         in     async       Ring reset, active low
-``pix_src_tdata``      in     ``clk``     160 bits, one group of source pixels
+=====================  =====  ============  ==========================================================
+Port                   Dir    Clock         Use
+=====================  =====  ============  ==========================================================
+``clk``                in                   Core clock, 709 ps
+``rst_n``              in     async         Core reset, active low
+``ring_clk``           in                   Ring clock, 4.0 ns
+``ring_rst_n``         in     async         Ring reset, active low
+``pix_src_tdata``      in     ``clk``       160 bits, one group of source pixels
 ``pix_src_tvalid``     in     ``clk``
-``pix_src_tready``     out    ``clk``     Registered
-``pix_src_tlast``      in     ``clk``     Last group of a stripe
-``pix_src_tuser``      in     ``clk``     First group of a frame
-``pix_flt_*``          ...    ``clk``     Same five signals for the prefiltered pixels
-``qp_tdata``           out    ``clk``     32 bits, one block
-``qp_tvalid``          out    ``clk``     Registered
+``pix_src_tready``     out    ``clk``       Registered
+``pix_src_tlast``      in     ``clk``       Last group of a stripe
+``pix_src_tuser``      in     ``clk``       First group of a frame
+``pix_flt_*``          ...    ``clk``       Same five signals for the prefiltered pixels
+``qp_tdata``           out    ``clk``       32 bits, one block
+``qp_tvalid``          out    ``clk``       Registered
 ``qp_tready``          in     ``clk``
-``qp_tlast``           out    ``clk``     Last block of a frame
+``qp_tlast``           out    ``clk``       Last block of a frame
 ``ring_in_data``       in     ``ring_clk``  8 bits
 ``ring_in_frame``      in     ``ring_clk``  High for each byte of a packet
 ``ring_out_data``      out    ``ring_clk``  8 bits, registered
 ``ring_out_frame``     out    ``ring_clk``  Registered
-``scan_en``            in                 Scan shift enable; also the clock gates' test enable
-``scan_in[15:0]``      in                 Scan chain inputs
-``scan_out[15:0]``     out                Scan chain outputs, tied low in the RTL until insertion
-=====================  =====  ==========  ==========================================================
+``scan_en``            in                   Scan shift enable; also the clock gates' test enable
+``scan_in[15:0]``      in                   Scan chain inputs
+``scan_out[15:0]``     out                  Scan chain outputs, tied low in the RTL until insertion
+=====================  =====  ============  ==========================================================
 
 The top-level parameter ``C`` (1, 2 or 4, default 4) sets the columns of a
 group that the statistics array takes per cycle. Below 4 a group takes 4/C
@@ -329,23 +329,23 @@ as they come.
 Registers
 ~~~~~~~~~
 
-===========  =======  ==========  ==========================  =============
-Address      Name     Bits        Field                       Reset
-===========  =======  ==========  ==========================  =============
-0x00         ID       [31:0]      read only                   0x4151_4501
-0x01         FRAME    [10:0]      width in groups             960
-                      [25:16]     height in stripes           540
-0x02         C1       [25:0]      luminance constant          428,658
-0x03         C2       [25:0]      structure constant          3,857,925
-0x04         COEF     [7:0]       ``kA``, signed Q2.6         0x40
-                      [15:8]      ``kB``                      0x40
-                      [23:16]     ``kC``                      0xC0
-                      [31:24]     ``kD``                      0xC0
-0x05         STRENGTH [11:0]      unsigned U4.8               256 (1.0)
-0x06         RECIP    [23:0]      unsigned U0.24              2,056
-0x08         STATUS   [15:0]      frames read out             0
-                      [31:16]     pixel port errors           0
-===========  =======  ==========  ==========================  =============
+===========  ========  ==========  ==========================  =============
+Address      Name      Bits        Field                       Reset
+===========  ========  ==========  ==========================  =============
+0x00         ID        [31:0]      read only                   0x4151_4501
+0x01         FRAME     [10:0]      width in groups             960
+                       [25:16]     height in stripes           540
+0x02         C1        [25:0]      luminance constant          428,658
+0x03         C2        [25:0]      structure constant          3,857,925
+0x04         COEF      [7:0]       ``kA``, signed Q2.6         0x40
+                       [15:8]      ``kB``                      0x40
+                       [23:16]     ``kC``                      0xC0
+                       [31:24]     ``kD``                      0xC0
+0x05         STRENGTH  [11:0]      unsigned U4.8               256 (1.0)
+0x06         RECIP     [23:0]      unsigned U0.24              2,056
+0x08         STATUS    [15:0]      frames read out             0
+                       [31:16]     pixel port errors           0
+===========  ========  ==========  ==========================  =============
 
 Bits outside the fields read as 0 and are ignored on write. Reads of an
 address that isn't listed return 0, and writes to it, to ``ID`` or to
@@ -394,18 +394,18 @@ Each reset must be held low for at least **6 rising edges of** ``clk``
 **and 6 rising edges of** ``ring_clk``. That covers the two-flip-flop
 synchronizer in each domain and one cycle of synchronous reset.
 
-===================  ===========================================================  ==========================================
+====================  ===========================================================  ==========================================
 Reset                 Clears                                                       Keeps
-===================  ===========================================================  ==========================================
-``rst_n`` alone       Every core register: pixel ports, pipeline, block stage,      The ring, staging and published sets.
+====================  ===========================================================  ==========================================
+``rst_n`` alone       Every core register: pixel ports, pipeline, block stage,     The ring, staging and published sets.
                       readout (frames in flight and unread offsets are lost),      After the reset the core fetches the
-                      shadow set, frame number, counts; the crossing's flip-flops   published set; the pixel ports stay off
-                      on both sides.                                                until it arrives.
+                      shadow set, frame number, counts; the crossing's flip-flops  published set; the pixel ports stay off
+                      on both sides.                                               until it arrives.
 ``ring_rst_n`` alone  The ring node, the staging and published sets (to their      The core's shadow and frame registers,
                       reset values), ``STATUS``; the crossing's flip-flops on      its pipeline and its readout.
                       both sides.
 both                  Both of the above.
-===================  ===========================================================  ==========================================
+====================  ===========================================================  ==========================================
 
 After a reset the ring node takes a packet start only where ``ring_in_frame``
 was low in the cycle before, so a reset released in mid-packet skips the

@@ -6,16 +6,16 @@ than the product's leakage budget allows. Each row is one run of the flow to
 detailed routing, timed at SS on global-route wires by ``make slack-check``;
 the SLVT share is ``scripts/vt_share.py`` on the routed netlist.
 
-==================================================  ======  ======  =========
-Run                                                 WNS     TNS     SLVT
-==================================================  ======  ======  =========
-One repair after the tree, every Vt allowed         +10.9   0       35.1%
-Same, SLVT barred in the whole flow                 -61.3   -11.8   about 16%
-Sizing and buffering first, then Vt swaps           +13.7   0       42.3%
-Same, then power recovery                           +10.5   0       39.4%
-Readout pipelined, stat array columns split         -74.5   -0.13   24.4%
+==================================================  =====================  ======  =========
+Run                                                 WNS                    TNS     SLVT
+==================================================  =====================  ======  =========
+One repair after the tree, every Vt allowed         +10.9                  0       35.1%
+Same, SLVT barred in the whole flow                 -61.3                  -11.8   about 16%
+Sizing and buffering first, then Vt swaps           +13.7                  0       42.3%
+Same, then power recovery                           +10.5                  0       39.4%
+Readout pipelined, stat array columns split         -74.5                  -0.13   24.4%
 Same, with the port crossings bounded (below)       see the table of runs
-==================================================  ======  ======  =========
+==================================================  =====================  ======  =========
 
 WNS in ps and TNS in ns. With SLVT barred, 532 endpoints missed, and the
 readout's multiplies led them (mean term -61 ps on 82 bits, strength times
