@@ -58,8 +58,8 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # keeps its checks.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.cfg_shadow*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_sync.status_word*/D}]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.u_*_sync.stage1*/D}]
-set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_sync.u_*_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfg_sync.u_request_sync.stage1*/D u_cfg_sync.u_status_acknowledge_sync.stage1*/D}]
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfg_sync.u_acknowledge_sync.stage1*/D u_cfg_sync.u_need_set_sync.stage1*/D u_cfg_sync.u_status_request_sync.stage1*/D}]
 
 # Each reset enters the other clock's domain only through that domain's
 # reset synchronizer, to which it is asynchronous, so that first stage has no
