@@ -24,3 +24,4 @@ route-5c,2026-12-26,77fdc03,global route,-78.7,-4282,,7,,,,"trial: gated netlist
 place-6,2026-12-26,c12e5cd,placement,-55.5,-203.0,,,,,,"before any repair, ideal clocks; 15 failing ends; pixel ready path worst (last_stripe_index placed 120 um away)"
 route-5,2026-12-26,c12e5cd,detailed route,19.0,0,10.1,0,0,,,"flow estimate; no global-route overflow; threshold swaps to 25 ps"
 signoff-6,2026-12-26,35f33ca,sign-off,29.3,0,8.7,0,0,7327.8,51050,"SIGNOFF PASS from a clean checkout, recorded; IR 2.75%; SLVT 7.0%; 107.7 mW; clk skew SS 64.6 ps"
+release-1.0,2026-12-26,a47a089,sign-off,29.3,0,8.7,0,0,7327.8,51050,"release 1.0: make signoff from a clean checkout and signoff run --release, both SIGNOFF PASS"

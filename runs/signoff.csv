@@ -4,7 +4,7 @@ aqe,bench_turnaround_cycles,24
 aqe,cell_area_um2,7327.82
 aqe,core_area_um2,53916.8
 aqe,die_area_um2,55941.7
-aqe,excepted_endpoints,549
+aqe,excepted_endpoints,544
 aqe,exceptions,14
 aqe,hold_slack_ns,0.008736
 aqe,max_delays_ns,7.773
