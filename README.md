@@ -11,18 +11,23 @@ quarter holds the lookahead motion-search block.
 
 <img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline">
 
-The picture is the routed layout of sign-off run signoff-6 (commit 35f33ca).
+The picture is the routed layout of release 1.0 (commit a47a089), the same
+layout as run signoff-6.
 
 ## Status
 
-The routed full-size macro is signed off: `make signoff` from a clean
-checkout of commit 35f33ca rebuilt every stage, the sign-off command gave
-`SIGNOFF PASS`, and the project's own checks passed (`runs/signoff-6.rst`).
-The table gives each target against the measured result.
+Release 1.0 is commit a47a089, and it is signed off. From a fresh clone of
+it with an empty `build/`, `make signoff` rebuilt every stage, the sign-off
+command gave `SIGNOFF PASS`, and the project's own checks passed; the
+sign-off command's release run (`--release`) passed as well
+(`runs/release-1.0.rst`). The hand-off views are built by `make handoff`,
+and the LEF and Liberty are committed in `views/`. The table gives each
+target against the measured result of that release run, whose layout and
+figures are those of run signoff-6 (`runs/signoff-6.rst`).
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed | `signoff run`, run signoff-6 |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, release run 30 | `signoff run`, release 1.0 |
 | Setup at SS, 5% OCV, `func` | >= 0 | +29.3 ps (TT +115.2, FF +162.8) | signoff slack |
 | Hold at SS and FF, `func` | >= 0 | SS +25.9 ps, FF +8.7 ps | signoff slack |
 | Setup and hold, `shift` | >= 0 | setup +4.86 ns, hold +8.7 ps | signoff slack |
@@ -42,10 +47,17 @@ The table gives each target against the measured result.
 | Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | signoff mutants |
 | Cells | about 80,000 planned | 40,851 synthesized, 51,050 placed (C = 4) | signoff size |
 
-The figures come from the sign-off run of commit 35f33ca (`runs/signoff-6.rst`),
-the routed layout that the picture shows. Power in the workload is 107.7 mW
+The figures come from the release run of commit a47a089
+(`runs/release-1.0.rst`), the routed layout that the picture shows. Power in the workload is 107.7 mW
 at the typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures
 that rest on the SRAMs' typical-only timing views are estimates.
+
+Closed with this release: the outline's area goal, a clock tree built to a
+plan with the SRAM clock pins on the register tree, a global route without
+overflow (the route stage now fails on any), clock gates on the register
+path's sets, tests or shown equivalence for every surviving mutant, the
+scan chains' ends at their ports, and the hand-off views with an L-shaped
+abstract.
 
 ## Known limits
 
