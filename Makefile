@@ -50,18 +50,19 @@ lint:
 	$(run_lint)
 
 # Bench, one run for each plusargs entry of the design description
-build/sim/bench.f: design.json
+BENCH_LIST ?= build/sim/bench.f
+SIM_DIR = $(dir $(BENCH_LIST))
+$(BENCH_LIST): design.json FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $@
 
-BENCH_LIST := build/sim/bench.f
-sim: build/sim/bench.f
-	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > build/sim/runs.txt
+sim: $(BENCH_LIST)
+	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)runs.txt
 	@failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=_\n' '_'); \
 	  echo "sim: $(BENCH_TOP) $$args"; \
-	  if $(call run_bench,$$args,build/sim/$$name.log); then echo "sim: pass"; else echo "sim: FAIL"; failed=1; fi; \
-	done < build/sim/runs.txt; exit $$failed
+	  if $(call run_bench,$$args,$(SIM_DIR)$$name.log); then echo "sim: pass"; else echo "sim: FAIL"; failed=1; fi; \
+	done < $(SIM_DIR)runs.txt; exit $$failed
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -98,6 +99,40 @@ SIGNOFF_ARGS ?=
 signoff: synth final own-checks handoff equiv-final
 	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
 	$(MAKE) clock-report
+
+# Release 1.1: the frozen sources with the ECO's patches applied, in a copy
+ECO1_DIR := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_RTL := $(addprefix $(ECO1_DIR)/,$(RTL_FILES))
+ECO1_SYNTH := $(ECO1_DIR)/synth/$(TOP).v
+.PHONY: eco1-source eco1-synth eco1-sim eco1-signoff-front
+$(ECO1_DIR)/source.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES),$(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES))
+
+$(ECO1_DIR)/source: $(ECO1_DIR)/source.sha256
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb
+	mkdir -p $(ECO1_DIR)
+	cp -r rtl tb $(ECO1_DIR)/
+	@set -e; for patch in $(ECO1_PATCHES); do \
+	  echo "eco1: applying $$patch"; \
+	  patch -d $(ECO1_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	cp $< $@
+
+eco1-source: $(ECO1_DIR)/source
+
+# Synthesis of the patched RTL with the frozen design's settings
+eco1-synth: $(ECO1_DIR)/source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL)"
+
+# Bench runs on the patched RTL and bench
+eco1-sim: $(ECO1_DIR)/source
+	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(addprefix $(ECO1_DIR)/,$(BENCH_FILES))" \
+	  BENCH_LIST=$(ECO1_DIR)/sim/bench.f
+
+# Sign-off of the patched sources, bench, mutants and coverage
+eco1-signoff-front: $(ECO1_DIR)/source
+	signoff run signoff/aqe_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-eco1-front
 
 # Tests of the model and of the project's own check scripts
 .PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci

@@ -35,7 +35,7 @@ def read_log(path):
 def main():
     parser = argparse.ArgumentParser(description="Fails on any global-route overflow in the route stage's log and reports.")
     parser.add_argument("log", type=pathlib.Path)
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     args = parser.parse_args()
 
     print(f"route_overflow: reading {args.log}")

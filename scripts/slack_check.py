@@ -38,7 +38,7 @@ def pending_keys(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summary", type=pathlib.Path)
-    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("signoff/pending"))
+    parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     args = parser.parse_args()
 
     try:

@@ -94,7 +94,7 @@ sources, bench, coverage and mutants, the four-state reset check,
 synthesis and its equivalence with the RTL, the layout flow to the final
 layout (the route stage fails on global-route overflow), the floorplan and
 scan check, early sign-off of the placed layout, the routed slack against
-`signoff/pending`, the slice displacement, and the equivalence of the routed
+`tb/pending`, the slice displacement, and the equivalence of the routed
 netlist with the RTL. It ends with a count of passed and failed steps.
 
 | Target | What it does |
@@ -117,13 +117,13 @@ stage reruns only when the content of its inputs changes.
 |---|---|
 | `rtl/` | The SystemVerilog RTL, one module per file |
 | `sim/` | Simulation models of the SRAMs and the clock gate cell |
-| `tb/` | The self-checking testbench and its runs |
+| `tb/` | The self-checking testbench, its runs and the list of open sign-off items |
 | `model/` | The bit-exact reference model and the vector generator |
 | `tests/` | Generated vectors and the check scripts' own cases |
 | `constraints/` | The SDC of each mode, `func` and `shift` |
 | `flow/` | Floorplan, pins, power grid, scan, slices and flow settings |
 | `scripts/` | The project's own checks and table generators |
-| `signoff/` | Sign-off configuration, the locked limits and the pending list |
+| `signoff/` | Sign-off configurations and the locked limits |
 | `views/` | The committed LEF abstract and the SS, TT and FF timing views, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review |
 | `runs/` | The table of runs and a record of each run that decided something |
