@@ -6,8 +6,8 @@ design = "eco/eco1/design.json"
 
 [files]
 synth = "build/eco1/synth/aqe.v"
-def = "build/eco1/layout/6_final.def"
-gds = "build/eco1/layout/6_final.gds"
+def = "build/eco1/flow/results/asap7/aqe/base/6_final.def"
+gds = "build/eco1/flow/results/asap7/aqe/base/6_final.gds"
 
 # Modes
 [[mode]]
