@@ -92,3 +92,18 @@ tools-check:
 	  command -v $$tool >/dev/null || { echo "tools: missing $$tool"; exit 1; }; \
 	done
 	@echo "tools: all present"
+
+# Comparison of two synthesized netlists $(1) (before) and $(2) (after),
+# register by register, in folder $(3). A difference ends the checker with
+# exit 1, which is the expected outcome here: only an undecided or refused
+# run (exit 2 and above) fails. report.json lists every differing point.
+COMPARE_VTS ?= $(SYNTH_VTS)
+define run_netlist_compare
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@echo "eqcheck: $(2) against $(1), register by register"
+	cp $(1) $(3)/in/before.v
+	cp $(2) $(3)/in/after.v
+	cd $$(readlink -f $(3)) && $(EQUIV_EXE) in/before.v in/after.v --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) \
+	  --paired $(addprefix --clock ,$(CLOCK_PORTS)) --report report.json --log eqcheck.log --threads 4 --wall 1200 \
+	  > run.log 2>&1; status=$$?; head -8 run.log; [ $$status -le 1 ]
+endef
