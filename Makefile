@@ -32,6 +32,7 @@ FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/eco.mk
 
 .PHONY: all lint sim synth equiv signoff-front early signoff FORCE
 all: synth

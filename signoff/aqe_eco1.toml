@@ -1,6 +1,6 @@
 # Bauru-AQE release 1.1 sign-off configuration
 
-include = ["signoff/aqe.limits.toml", "signoff/aqe.power.toml"]
+include = ["signoff/aqe.limits.toml", "signoff/aqe.power.toml", "signoff/aqe_eco1.frozen.toml"]
 name = "aqe_eco1"
 design = "eco/eco1/design.json"
 
@@ -35,8 +35,7 @@ model = ["sim/fakeram7_2048x39.sv"]
 [frozen]
 start = "build/flow/results/asap7/aqe/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "logic"]
-except = ["u_readout.off_steps*"]
-reason = "Release 1.1 changes only the next state of u_readout.off_steps, whose fan-in cone is replaced."
+reason = "Release 1.1 changes only the next state of u_readout.off_steps, whose fan-in cone the ECO replaces. The gates that the old cone alone used drove nothing afterwards and were removed; signoff/aqe_eco1.frozen.toml names both."
 
 # At most 500 cells for the patch
 [[goal]]
