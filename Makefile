@@ -131,6 +131,17 @@ eco1-sim: $(ECO1_DIR)/source
 	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO1_RTL)" BENCH_FILES="$(addprefix $(ECO1_DIR)/,$(BENCH_FILES))" \
 	  BENCH_LIST=$(ECO1_DIR)/sim/bench.f
 
+# Equivalence of the ECO's routed netlist with the patched RTL
+.PHONY: eco1-equiv-final
+eco1-equiv-final: eco1-final eco1-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO1_FLOW)/results/asap7/aqe/base/6_final.v EQUIV_DIR=$(ECO1_DIR)/equiv-final \
+	  SYNTH_DIR=$(ECO1_DIR)/synth RTL_FILES="$(ECO1_RTL)"
+
+# Sign-off of the patched sources and bench, as CI runs it
+.PHONY: eco1-signoff-ci
+eco1-signoff-ci: $(ECO1_DIR)/source
+	signoff run signoff/aqe_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci
+
 # Sign-off of the patched sources, bench, mutants and coverage
 eco1-signoff-front: $(ECO1_DIR)/source
 	signoff run signoff/aqe_eco1.toml --only lock,design,bench,mutants,coverage --out build/signoff-eco1-front

@@ -82,3 +82,15 @@ eco1-slack-check: eco1-route
 	SLACK_STAGE=eco_5_droute SLACK_SUMMARY=$(ECO1_FLOW)/slack_eco_5_droute.txt \
 	  $(ECO1_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_eco_5_droute
 	$(PYTHON) $(FLOW_PROJECT)/scripts/slack_check.py $(ECO1_FLOW)/slack_eco_5_droute.txt
+
+# The ECO's new cells in the routed layout, for the run record
+ECO1_PICTURE ?= $(FLOW_PROJECT)/doc/images/eco1_cells.png
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/stamps/final $(FLOW_SCRIPTS)/eco_picture.tcl
+	@mkdir -p $(dir $(ECO1_PICTURE))
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(ECO1_RESULTS)/6_final.def PICTURE_CELLS='eco1_*' \
+	  PICTURE_PNG=$(ECO1_FLOW)/eco_cells_full.png PICTURE_DRAW=$(ECO1_FLOW)/eco_cells.draw PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/eco_picture.tcl
+	convert $(ECO1_FLOW)/eco_cells_full.png -fill 'rgba(255,40,40,0.75)' -stroke yellow \
+	  -draw "$$(tr '\n' ' ' < $(ECO1_FLOW)/eco_cells.draw)" -resize 700x -colors 64 $(ECO1_PICTURE)
+	@ls -l $(ECO1_PICTURE)

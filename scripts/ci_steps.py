@@ -20,6 +20,10 @@ STEPS = [
     ("slack against the pending list", ["make", "slack-check"]),
     ("slice displacement", ["make", "slice-check"]),
     ("equivalence of the routed netlist", ["make", "equiv-final"]),
+    ("release 1.1: sign-off of sources and bench", ["make", "eco1-signoff-ci"]),
+    ("release 1.1: ECO through detailed route", ["make", "eco1-route"]),
+    ("release 1.1: slack against the pending list", ["make", "eco1-slack-check"]),
+    ("release 1.1: equivalence of the routed netlist", ["make", "eco1-equiv-final"]),
 ]
 
 
