@@ -271,12 +271,14 @@ Readout
 The readout uses the frame's ``STRENGTH`` (unsigned U4.8, 12 bits) and
 ``RECIP`` (unsigned U0.24, 24 bits, set by software to about ``2^24 / NB``).
 With ``mean = wsum · RECIP / 2^24``, the offset is ``strength · (weight -
-mean)`` rounded half up, in exact form:
+mean)`` rounded to the nearest step, with ties rounded away from zero. In
+exact form, where one step of ``Dv`` is 2^13:
 
 * ``SR = STRENGTH · RECIP`` (36 bits, formed once a frame)
 * ``P = floor(wsum · SR / 2^24)`` (signed)
 * for each block, ``Dv = STRENGTH · weight - P``
-* ``offset = clamp(floor((Dv + 2^12) / 2^13), -12, +12)``
+* ``offset = clamp(floor((Dv + 2^12 - [Dv < 0]) / 2^13), -12, +12)``, where
+  ``[Dv < 0]`` is 1 for a negative ``Dv`` and 0 otherwise
 * ``scale = SCALE[offset + 12]``, where ``SCALE[i] = floor(2048 · 2^(-(i-12)/3) + 1/2)``
 
 The scale table, from offset -12 to +12:
@@ -286,6 +288,37 @@ The scale table, from offset -12 to +12:
 
 For 3840x2160, ``W = 960``, ``H = 540``, ``BW = 120``, ``BH = 68``, ``NB =
 8,160`` and ``RECIP = floor(2^24 / 8160 + 1/2) = 2,056``.
+
+The offset formula above is that of release 1.1. Release 1.0 (commit
+a47a089) has no ``[Dv < 0]`` term and rounds every tie up. The two differ
+only at a negative tie, where ``Dv`` is negative and exactly halfway between
+two steps. There release 1.1 gives an offset one step lower, unless the
+clamp holds both at -12. The scale follows the offset through the same table.
+
+.. table:: Offset at the ties, by release
+
+   ================  ===========  ===========
+   ``Dv`` in steps   Release 1.0  Release 1.1
+   ================  ===========  ===========
+   -12.5             -12          -12
+   -11.5             -11          -12
+   -0.5              0            -1
+   0                 0            0
+   +0.5              +1           +1
+   +11.5             +12          +12
+   +12.5             +12          +12
+   ================  ===========  ===========
+
+Ties are common. With ``STRENGTH`` at 1.0, ``Dv`` is a multiple of 2^8
+whenever ``P`` is, and with ``RECIP`` at 0 as well, ``Dv = 256 · weight`` and
+every block whose weight is 16 modulo 32 is a tie.
+
+The offset stage of the RTL forms the difference ``X = Dv + 2^12``, as
+``STRENGTH · weight`` less a frame term that holds ``P - 2^12``, and takes
+``floor(X / 2^13)`` from bits 27 to 13 of ``X``. A tie is negative when
+``X[12:0]`` is zero and ``X <= 0``, and the stage then takes one step off
+before the result is registered in ``off_steps``. Note that the sign bit of
+``X`` alone misses the tie at -0.5 steps, where ``X`` is 0.
 
 Register ring
 -------------
@@ -645,4 +678,19 @@ sets (``u_staging_gate`` and      through enable multiplexers. Each gate's enabl
 ``reg_file``, ``u_shadow_gate``   and behaviour are unchanged. Synthesis gives 40,861
 in ``cfg_sync``)                  cells with 5,822.4 um² of cell area, which fills
                                   63.0% of the frozen L core, and the outline stays.
+Release 1.1: a negative tie of    Release 1.1 rounds ties half away from zero, so that
+the offset rounds one step down   blocks half a step above and below the mean get
+(``eco/eco1/rtl.patch``, in       offsets of opposite sign. Rounding half up gave them
+``readout.sv``)                   +1 and 0, which moves a frame with many ties upward.
+                                  Only the next state of ``u_readout.off_steps``
+                                  changes, and no register is added.
 ================================  ====================================================
+
+Release 1.0 (commit a47a089) is built from this RTL, and its ``rtl/`` and
+``tb/`` stay frozen for release 1.1 too. A lock compares both folders byte
+for byte. Every change that release 1.1 makes to the RTL or the testbench
+is a patch in ``eco/eco1/``, which ``make eco1-source`` applies to a copy of
+both folders in ``build/eco1/``. The copy is then built as a functional ECO
+on the routed layout of release 1.0, as the ECO guide describes
+(:doc:`eco`). Nothing changes at the ports' names, widths or timing, only
+the value of a negative tie's offset and scale.
