@@ -88,6 +88,18 @@ cycle with ``qp_tvalid`` high for that frame, is at most 25 cycles when
 ``qp_tready`` is high and no earlier frame is still being read out. With
 ``qp_tready`` high from then on, the frame's words come one per cycle.
 
+Offsets by release
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 rounds the offset half away from zero, and release 1.0 (commit
+a47a089) rounds it half up. The words of the two releases differ only for
+a block whose ``Dv`` is a negative tie, halfway between two steps below
+zero. Under release 1.1 its offset is one step lower, so -0.5 steps give -1
+rather than 0 and -11.5 steps give -12 rather than -11, and its scale is
+the one of that offset. The formula and every tie case are in
+:doc:`specification` (section Readout). The ports, their widths, the word
+format and the timing above are the same in both releases.
+
 Register ring
 -------------
 
