@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked later
 against the plan and the requirements. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. Every bench run named below passed in the last sign-off run
-(``runs/signoff-6.rst``), with the figures given there.
+it. Every bench run named in the first two reviews passed in run
+signoff-6, the last sign-off run before release 1.0, with the figures given
+in its run record.
 
 First review
 ------------
@@ -161,3 +162,67 @@ Second review
        the synchronizer.
      - Bench runs ``test=core_reset`` and ``test=ring_reset``; the
        crossing check of sign-off (reset scheme)
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 was reviewed before the ECO was built by one
+reviewer, who read the requirements, the plan and the released project and
+ran nothing. The release 1.1 sign-off has not yet run, so the last column
+names the check or run that is to cover each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A separate rounding run would be the bench's thirteenth. Sign-off
+       allows twelve, so the design check of release 1.1 fails.
+     - serious
+     - The tie frames join the ``arith`` run.
+     - The design and bench checks of the release 1.1 sign-off
+   * - E2
+     - The arithmetic probes sit on the ties that release 1.1 moves. For a
+       downward move ``edge_p`` puts a block at ``Dv = -4096``. Under
+       release 1.1 both ``w`` and ``w - 1`` give -1, the probe is never
+       placed, and ``arith`` fails with "no reciprocal probe found".
+     - serious
+     - The patched bench puts a downward move on the +0.5 edge, which
+       separates the two weights under both roundings.
+     - Bench run ``test=arith`` on the patched bench, and on the release
+       1.0 bench unchanged
+   * - E3
+     - Both releases would share one set of hand-off views. ``make
+       handoff`` fed from the ECO's database would make the rebuilt check
+       of release 1.0 compare the views of release 1.1, and would overwrite
+       the GDS and netlist of release 1.0.
+     - moderate
+     - The views of release 1.1 go to ``build/eco1/handoff/`` from a target
+       of their own (``make eco1-handoff``), are committed under
+       ``views/eco1/`` and are named under ``[[rebuilt]]`` of ``aqe_eco1``.
+     - The rebuilt check of both configurations
+   * - E4
+     - A hold goal 5 ps below release 1.0 is tighter than an incremental
+       route allows. The hold slack of release 1.0 is +8.7 ps at FF, the
+       router moves neighbours and clock trunks in an ECO, and a reroute
+       after a pin without access moves slack by up to 7 ps.
+     - moderate
+     - Hold is held by the limits alone. The setup goal is 10 ps below
+       release 1.0 (+19.3 ps at SS). The ECO destroys the wires of a net
+       with a pin that has no access and routes the net again.
+     - The sign-off run of the ECO and its run record (run eco1-1)
+   * - E5
+     - The proof that only the offset changed aimed at the wrong register
+       and tool. ``off_steps`` is the register whose next state changes,
+       not ``scale_data``, and an equivalence run expected to fail would be
+       a check of the project's own making.
+     - minor
+     - The ``[frozen]`` table keeps ``logic`` with ``u_readout.off_steps*``
+       under ``except``, so the sign-off command proves it against the
+       release 1.0 layout.
+     - The frozen check of ``aqe_eco1``
