@@ -443,3 +443,35 @@ rest on it and are estimates:
 * the timing of every path that starts or ends at an SRAM, at SS and at FF,
 * the SRAMs' share of the power, and with it the total,
 * the static drop, which is computed at that power.
+
+Release 1.1
+-----------
+
+Release 1.1 is built as an ECO on the routed layout of release 1.0 (commit
+a47a089), and it changes only the offset stage of the readout (:doc:`eco`).
+At the ports, only the offset and the scale of a block whose ``Dv`` is a
+negative tie differ, in ``qp_tdata[20:16]`` and ``qp_tdata[15:0]``. The
+interface document gives the cases (section Offset port, Offsets by
+release). Port names, widths, pins, budgets and constraints are those of
+release 1.0, and the measured figures in this guide are those of release
+1.0 too.
+
+The ECO moves no pin and none of the cells that it starts from, so the
+LEF abstract of release 1.1 has the same pins and the same outline as that
+of release 1.0. Each release has its own views, built from its own routed
+layout:
+
+===========  =====================  ========================  ================  ====================================
+Release      Target                 Built into                Committed in      Built from
+===========  =====================  ========================  ================  ====================================
+1.0          ``make handoff``       ``build/handoff/``        ``views/``        The routed layout of the final stage
+1.1          ``make eco1-handoff``  ``build/eco1/handoff/``   ``views/eco1/``   The ECO's routed layout
+===========  =====================  ========================  ================  ====================================
+
+Sign-off compares each release's committed LEF and Liberty with its own
+rebuild, ``aqe`` for release 1.0 and ``aqe_eco1`` for release 1.1. Deliver
+the views of release 1.1 only from the layout that passed its sign-off. The
+SHA-256 of ``build/eco1/handoff/aqe.gds`` must then equal the digest of
+``6_final.gds`` among the inputs of ``build/signoff/aqe_eco1/report.json``.
+Take the timing views and the netlist of the release that you integrate,
+because the ECO adds cells and reroutes wires.
