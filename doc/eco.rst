@@ -1,0 +1,181 @@
+Release 1.1 ECO
+===============
+
+Release 1.1 of ``aqe`` is release 1.0 (commit a47a089) with the next state
+of one register changed. ``u_readout.off_steps`` now takes a negative tie one step down, so
+that the offset rounds ties half away from zero (:doc:`specification`,
+section Readout). Release 1.1 is built as a functional ECO on the routed
+layout of release 1.0, not by a new run of the flow. The outline, the pins,
+the clock tree and every cell that the patch keeps stay where they are,
+and only the fan-in of ``off_steps`` is replaced.
+
+Patched sources
+---------------
+
+The RTL and the testbench of release 1.0 are frozen, and a lock compares
+``rtl/`` and ``tb/`` byte for byte, so you never edit them. Every change for
+release 1.1 is a patch in ``eco/eco1/``, beside the design description:
+
+==================  ===========================================================
+File                Contents
+==================  ===========================================================
+``rtl.patch``       The offset stage in ``readout.sv``: the tie test and the
+                    step taken off a negative tie
+``design.json``     The design description of release 1.1, which names the
+                    patched copy in ``build/eco1/``
+==================  ===========================================================
+
+A patch is a unified diff that ``patch -p1`` applies, with the labels
+``a/rtl/FILE`` and ``b/rtl/FILE`` (or ``a/tb/FILE`` and ``b/tb/FILE``) and no
+dates. To change a file, run ``make eco1-source``, edit the file in the
+copy, and make its patch again from the frozen file and the copy::
+
+    diff -u --label a/rtl/readout.sv --label b/rtl/readout.sv \
+      rtl/readout.sv build/eco1/rtl/readout.sv > eco/eco1/rtl.patch
+
+Keep every change to one file in one patch, or the patch made again from
+the copy would carry another patch's change as well.
+
+``make eco1-source`` copies ``rtl/`` and ``tb/`` into ``build/eco1/`` and
+applies every ``eco/eco1/*.patch`` in name order. It remakes the copy
+whenever a source file or a patch changes, and it stops at a patch that
+does not apply.
+
+Two targets check the patched sources before any layout work:
+
+=============================  =================================================
+Target                         Does
+=============================  =================================================
+``make eco1-sim``              The testbench's twelve runs on the patched RTL
+                               and bench
+``make eco1-signoff-front``    The sign-off groups lock, design, bench, mutants
+                               and coverage on ``signoff/aqe_eco1.toml``, into
+                               ``build/signoff-eco1-front``
+=============================  =================================================
+
+The bench stays at twelve runs, the most that sign-off takes, so new cases
+for release 1.1 join an existing run instead of adding one.
+
+Building the ECO
+----------------
+
+The ECO starts from the routed database of release 1.0 in ``build/flow/``,
+so build release 1.0's final stage first (``make final``). Every stage of
+the ECO is a make target. The layout stages save their databases in
+``build/eco1/flow/`` and never write to ``build/flow/``, so release 1.0's
+layout, views and sign-off stay as they are.
+
+Synthesis
+~~~~~~~~~
+
+``make eco1-synth`` synthesizes the patched copy with the settings of
+release 1.0 (the same script, corner, ``C = 4`` and register naming) into
+``build/eco1/synth/aqe.v``. That netlist is the synthesized netlist of
+``aqe_eco1``, so sign-off proves the final netlist of the ECO equal to it.
+
+Comparing the netlists
+~~~~~~~~~~~~~~~~~~~~~~
+
+The netlists of release 1.0 (``build/synth/aqe.v``) and release 1.1 are
+compared register by register, and the stage names every register whose
+next state differs. Only ``u_readout.off_steps`` is expected, and no
+flip-flop is added. If any other register is named, the patch reaches
+further than the rounding, and the ECO must not go on until you know why.
+
+Patching the database
+~~~~~~~~~~~~~~~~~~~~~
+
+The fan-in of each changed register is copied from the release 1.1 netlist
+into the routed database of release 1.0. Register names match between the
+two netlists, but gate and net names do not. The gates of the old fan-in
+that no longer drive anything are then removed.
+
+Placement
+~~~~~~~~~
+
+The new cells are placed in free sites beside the logic that they join.
+Every cell of the release 1.0 layout is locked while they are placed, so
+none of those cells moves.
+
+Routing
+~~~~~~~
+
+An incremental global route takes the changed nets, and it must end
+without overflow. Detailed routing follows. Note that the router also moves
+wires of neighbouring nets and the clock trunks, so the timing of untouched
+paths can change too. Where a pin of the patch has no access, the stage
+destroys the wires of the nets on that pin and routes them again.
+
+Fill, extraction and GDS
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last stage fills the layout again, extracts it and writes the GDS. The
+final DEF and GDS stand in ``build/eco1/flow/results/asap7/aqe/base/``,
+where ``signoff/aqe_eco1.toml`` reads them.
+
+Sign-off
+--------
+
+Release 1.1 is signed off with its own configuration, from the project's
+root::
+
+    signoff run signoff/aqe_eco1.toml
+
+The report goes to ``build/signoff/aqe_eco1/``. The configuration takes the
+same locked limits and power sources as release 1.0, and the same modes,
+crossings and scan entries. Only ``SIGNOFF PASS`` counts.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The ``[frozen]`` table compares the ECO's final layout with the routed
+DEF of release 1.0 (``build/flow/results/asap7/aqe/base/6_final.def``) and
+keeps the items below.
+
+===============  ===========================================================
+Item             Held against release 1.0
+===============  ===========================================================
+``ports``        The ports of the top
+``pins``         The pin shapes
+``pin_order``    The edge and order of the pins
+``outline``      The die and the core
+``clock_tree``   The clock tree's cells, places and sinks
+``placement``    No start cell moved or removed
+``logic``        Only sizes, buffers, inverter pairs, cloned gates and swaps
+                 of like pins differ, and registers keep their names
+===============  ===========================================================
+
+Two sets of names are listed under ``except``. ``u_readout.off_steps*`` is
+there because its fan-in is replaced, and the gates that the ECO removes
+are there because ``placement`` counts a removed cell. Everything else is
+held against release 1.0, so the frozen check shows that the ECO changed no
+logic outside the fan-in of ``off_steps``.
+
+Goals
+~~~~~
+
+Besides the limits of release 1.0, ``aqe_eco1`` has two goals of its own:
+
+=============================  =============================
+Figure                         Bound
+=============================  =============================
+``cells_added``                At most 500
+``setup_slack_func_SS_ns``     At least 0.0193 ns (+19.3 ps)
+=============================  =============================
+
+The setup goal lies 10 ps below the +29.3 ps of release 1.0 at SS. Hold
+has no goal, and the limits alone hold its slack at or above zero at every
+corner. The hold slack of release 1.0 is only +8.7 ps at FF, the router
+moves neighbours and clock trunks in an ECO, and a reroute after a pin
+without access moves slack by up to 7 ps, so a hold goal near release 1.0's
+figure is tighter than an incremental route allows (:doc:`design_review`,
+section Release 1.1 review).
+
+Hand-off views
+--------------
+
+``make eco1-handoff`` builds the views of release 1.1 from the ECO's routed
+layout into ``build/eco1/handoff/``. Its LEF and Liberty are committed under
+``views/eco1/``, and the ``[[rebuilt]]`` entries of ``aqe_eco1`` compare them
+with each rebuild. ``make handoff`` and ``views/`` stay with release 1.0.
+:doc:`integration` (section Release 1.1) says which views to deliver.

@@ -125,7 +125,7 @@ stage reruns only when the content of its inputs changes.
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `views/` | The committed LEF abstract and the SS, TT and FF timing views, generated |
-| `doc/` | Specification, interface, floorplan, integration notes, review |
+| `doc/` | Specification, interface, floorplan, integration notes, review, the release 1.1 ECO |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
 
