@@ -166,9 +166,8 @@ Second review
 Release 1.1 review
 ------------------
 
-The plan for release 1.1 was reviewed before the ECO was built by one
-reviewer, who read the requirements, the plan and the released project and
-ran nothing. The release 1.1 sign-off has not yet run, so the last column
+The plan for release 1.1 was reviewed by one reviewer, who read the
+requirements, the plan and the released project and ran nothing. The release 1.1 sign-off has not yet run, so the last column
 names the check or run that is to cover each case.
 
 .. list-table::
@@ -212,7 +211,7 @@ names the check or run that is to cover each case.
        router moves neighbours and clock trunks in an ECO, and a reroute
        after a pin without access moves slack by up to 7 ps.
      - moderate
-     - Hold is held by the limits alone. The setup goal is 10 ps below
+     - The limits alone bound hold. The setup goal is 10 ps below
        release 1.0 (+19.3 ps at SS). The ECO destroys the wires of a net
        with a pin that has no access and routes the net again.
      - The sign-off run of the ECO and its run record (run eco1-1)
