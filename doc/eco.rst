@@ -60,10 +60,30 @@ Building the ECO
 ----------------
 
 The ECO starts from the routed database of release 1.0 in ``build/flow/``,
-so build release 1.0's final stage first (``make final``). Every stage of
-the ECO is a make target. The layout stages save their databases in
+which ``make eco1-patch`` brings up to date first. Every stage of the ECO
+is a make target that reruns only when the content of its inputs changes,
+and asking for a stage runs the ones before it:
+
+=========================  =====================================================
+Target                     Stage
+=========================  =====================================================
+``make eco1-source``       The patched copy in ``build/eco1/``
+``make eco1-synth``        Synthesis of the copy into ``build/eco1/synth/``
+``make eco1-compare``      The registers whose next state differs between the
+                           two synthesized netlists
+``make eco1-cone``         The fan-in of those registers in the new netlist,
+                           written as a patch for the layout
+``make eco1-patch``        The patch put into the routed release 1.0 database,
+                           dead gates removed, new cells placed, incremental
+                           global route
+``make eco1-route``        Detailed route and fill
+``make eco1-final``        Final reports, extraction and GDS
+=========================  =====================================================
+
+The layout stages save their databases, logs and reports in
 ``build/eco1/flow/`` and never write to ``build/flow/``, so release 1.0's
-layout, views and sign-off stay as they are.
+layout, views and sign-off stay as they are. The checks of the stages let a
+failure pass only where the list of open items (``tb/pending``) names it.
 
 Synthesis
 ~~~~~~~~~
@@ -76,42 +96,52 @@ release 1.0 (the same script, corner, ``C = 4`` and register naming) into
 Comparing the netlists
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The netlists of release 1.0 (``build/synth/aqe.v``) and release 1.1 are
-compared register by register, and the stage names every register whose
-next state differs. Only ``u_readout.off_steps`` is expected, and no
+``make eco1-compare`` compares the netlists of release 1.0
+(``build/synth/aqe.v``) and release 1.1 register by register, and its
+report in ``build/eco1/flow/compare/`` names every register whose next state
+differs. Only the bits of ``u_readout.off_steps`` are expected, and no
 flip-flop is added. If any other register is named, the patch reaches
 further than the rounding, and the ECO must not go on until you know why.
+A difference is the expected outcome of this stage, so it fails only when
+the comparison is undecided or does not run.
 
 Patching the database
 ~~~~~~~~~~~~~~~~~~~~~
 
-The fan-in of each changed register is copied from the release 1.1 netlist
-into the routed database of release 1.0. Register names match between the
-two netlists, but gate and net names do not. The gates of the old fan-in
-that no longer drive anything are then removed.
+``make eco1-cone`` takes the fan-in of each changed register from the
+release 1.1 netlist, back to registers, SRAMs, clock gates and input ports.
+Register names match between the two netlists, but gate and net names do
+not, so the new gates and nets are named afresh with the prefix ``eco1_``.
+``build/eco1/flow/eco_cone.txt`` lists the registers, the fan-in's cells by
+kind and its inputs.
 
-Placement
-~~~~~~~~~
-
-The new cells are placed in free sites beside the logic that they join.
-Every cell of the release 1.0 layout is locked while they are placed, so
-none of those cells moves.
+``make eco1-patch`` adds these gates to a copy of the routed release 1.0
+database, moves each changed register's data input onto its new fan-in,
+and removes the gates of the old fan-in that no longer drive anything. The
+new gates are placed in free sites beside the logic that they join, with
+every cell of release 1.0 locked, so none of those cells moves. The nets
+whose pins changed lose their wires, and an incremental global route takes
+them. The stage fails on any overflow of the global route.
 
 Routing
 ~~~~~~~
 
-An incremental global route takes the changed nets, and it must end
-without overflow. Detailed routing follows. Note that the router also moves
-wires of neighbouring nets and the clock trunks, so the timing of untouched
-paths can change too. Where a pin of the patch has no access, the stage
-destroys the wires of the nets on that pin and routes them again.
+``make eco1-route`` routes the changed nets in detail, mends any antenna
+fault on the new wires, and fills the sites that are free again. Note that
+the router also moves wires of neighbouring nets and the clock trunks, so
+the timing of untouched paths can change too. Where the router stops on a
+pin without access, the stage destroys the wires of the nets on that pin
+and routes them again. The stage fails on any violation in the router's
+DRC report. ``make eco1-slack-check`` then times the routed layout and
+fails on negative slack.
 
-Fill, extraction and GDS
-~~~~~~~~~~~~~~~~~~~~~~~~
+Final stage
+~~~~~~~~~~~
 
-The last stage fills the layout again, extracts it and writes the GDS. The
-final DEF and GDS stand in ``build/eco1/flow/results/asap7/aqe/base/``,
-where ``signoff/aqe_eco1.toml`` reads them.
+``make eco1-final`` runs the final stage of the release 1.0 flow on the
+routed ECO: final reports, extraction and the GDS. The final DEF, netlist
+and GDS stand in ``build/eco1/flow/results/asap7/aqe/base/``, where
+``signoff/aqe_eco1.toml`` reads them.
 
 Sign-off
 --------
@@ -150,6 +180,15 @@ there because its fan-in is replaced, and the gates that the ECO removes
 are there because ``placement`` counts a removed cell. Everything else is
 held against release 1.0, so the frozen check shows that the ECO changed no
 logic outside the fan-in of ``off_steps``.
+
+The list stands in ``signoff/aqe_eco1.frozen.toml``, which the configuration
+includes. ``scripts/eco_frozen.py`` generates it from the gates that
+``make eco1-patch`` removed (``eco_removed.txt`` in the ECO's results
+folder), and the patch stage fails when the committed file differs. When
+the removed gates change, write the file again and commit it::
+
+    python3 scripts/eco_frozen.py --removed build/eco1/flow/results/asap7/aqe/base/eco_removed.txt \
+      --register 'u_readout.off_steps*' --out signoff/aqe_eco1.frozen.toml
 
 Goals
 ~~~~~
