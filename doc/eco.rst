@@ -2,9 +2,9 @@ Release 1.1 ECO
 ===============
 
 Release 1.1 of ``aqe`` is release 1.0 (commit a47a089) with the next state
-of one register changed. ``u_readout.off_steps`` now takes a negative tie one step down, so
-that the offset rounds ties half away from zero (:doc:`specification`,
-section Readout). Release 1.1 is built as a functional ECO on the routed
+of one register changed. ``u_readout.off_steps`` now takes a negative tie
+one step down, so that the offset rounds ties half away from zero
+(:doc:`specification`, section Readout). Release 1.1 is built as a functional ECO on the routed
 layout of release 1.0, not by a new run of the flow. The outline, the pins,
 the clock tree and every cell that the patch keeps stay where they are,
 and only the fan-in of ``off_steps`` is replaced.
