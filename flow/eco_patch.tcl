@@ -260,7 +260,7 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # Report the cell count and the slack at global route
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-puts "eco: cells [expr {$fill_free_insts - $start_insts}] of fill taken away, [llength $new_insts] added, [llength $removed] removed"
+puts "eco: [expr {$start_insts - $fill_free_insts}] fill cells taken away, [llength $new_insts] cells added, [llength $removed] removed"
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -to [get_pins u_readout.off_steps*/D] -format full_clock_expanded
