@@ -16,9 +16,9 @@ CELL_SUFFIX = re.compile(r"_ASAP7_75t_R\b")
 FLAVOURS = ("R", "L", "SL")
 
 
-def rtl_files():
+def rtl_files(design):
     # Take the RTL in the order that the design description gives
-    description = json.loads((ROOT / "design.json").read_text())
+    description = json.loads(design.read_text())
     files = [ROOT / name for name in description["files"]]
     models = sorted((ROOT / "sim").glob("*.sv"))
     return files + models
@@ -51,6 +51,8 @@ def netlist_files(netlist, cell_dir, work):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, help="gate-level netlist of aqe; the RTL when left out")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose RTL files are run, paths relative to the repository")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "checks" / "xcheck")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cells", type=Path, default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell")
@@ -71,7 +73,9 @@ def main():
                 raise FileNotFoundError(f"netlist {arguments.netlist} not found")
             sources = netlist_files(arguments.netlist.resolve(), arguments.cells, work)
         else:
-            sources = rtl_files()
+            if not arguments.design.is_file():
+                raise FileNotFoundError(f"design description {arguments.design} not found")
+            sources = rtl_files(arguments.design)
         missing = [str(path) for path in sources if not path.is_file()]
         if missing:
             raise FileNotFoundError(f"missing sources: {', '.join(missing)}")
@@ -82,7 +86,8 @@ def main():
 
     file_list = work / "files.f"
     file_list.write_text("\n".join(str(path) for path in sources + [BENCH]) + "\n")
-    print(f"xcheck: {'netlist ' + str(arguments.netlist) if arguments.netlist else 'RTL'}, {len(sources)} sources, seed {arguments.seed}")
+    subject = f"netlist {arguments.netlist}" if arguments.netlist else f"RTL of {arguments.design}"
+    print(f"xcheck: {subject}, {len(sources)} sources, seed {arguments.seed}")
 
     words = [word.format(files=file_list, top="xcheck_tb", seed=arguments.seed) for word in shlex.split(command)]
     print(f"xcheck: running {' '.join(words)}")

@@ -83,3 +83,25 @@ def test_clock_report_fails_on_skew_at_slow(tmp_path):
     result = clock_report(tmp_path, "setup.tcl")
     assert result.returncode == 1
     assert "ps of skew at scene slow, over 75.0 ps" in result.stdout
+
+
+def xcheck(arguments):
+    environment = dict(os.environ)
+    environment["XCHECK_SIM"] = "true"
+    return run([sys.executable, "scripts/xcheck/run_xcheck.py", "--work", "build/checks/xcheck_cases", *arguments],
+               environment)
+
+
+def test_xcheck_reads_the_given_description():
+    result = xcheck(["--design", str(CASES / "xcheck" / "missing_rtl.json")])
+    assert result.returncode == 1
+    assert "missing sources" in result.stdout
+    assert "no_such_module.sv" in result.stdout
+    assert result.stdout.rstrip().endswith("xcheck: FAIL")
+
+
+def test_xcheck_fails_without_description():
+    result = xcheck(["--design", str(CASES / "xcheck" / "no_such_design.json")])
+    assert result.returncode == 1
+    assert "no_such_design.json not found" in result.stdout
+    assert result.stdout.rstrip().endswith("xcheck: FAIL")
