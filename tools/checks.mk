@@ -5,6 +5,9 @@ CHECKS_MK := 1
 PYTHON ?= python3
 XCHECK_SEED ?= 1
 XCHECK_NETLIST ?= build/synth/aqe.v
+XCHECK_DESIGN ?= design.json
+XCHECK_WORK ?= build/checks/xcheck
+XCHECK_NETLIST_WORK ?= build/checks/xcheck_netlist
 
 # The driver fills in the file list, the bench top and the seed
 export XCHECK_SIM = poppy sim --threads 3 -f {files} --top {top} --seed {seed} +seed={seed}
@@ -14,10 +17,10 @@ export SCAN_SHIFT_SIM = poppy sim --threads 3 -nospecify -f {files} --top {top} 
 .PHONY: xcheck xcheck-netlist xcheck-demo
 
 xcheck:
-	$(PYTHON) scripts/xcheck/run_xcheck.py --seed $(XCHECK_SEED) --work build/checks/xcheck
+	$(PYTHON) scripts/xcheck/run_xcheck.py --seed $(XCHECK_SEED) --design $(XCHECK_DESIGN) --work $(XCHECK_WORK)
 
 xcheck-netlist:
-	$(PYTHON) scripts/xcheck/run_xcheck.py --seed $(XCHECK_SEED) --netlist $(XCHECK_NETLIST) --work build/checks/xcheck_netlist
+	$(PYTHON) scripts/xcheck/run_xcheck.py --seed $(XCHECK_SEED) --netlist $(XCHECK_NETLIST) --work $(XCHECK_NETLIST_WORK)
 
 # Show that a netlist with an unreset offset valid fails the check
 xcheck-demo:
