@@ -300,7 +300,8 @@ and fails if any of these rules is broken:
 Check                                  Rule
 =====================================  ===============================================================
 Outline                                The die is the L of the side in ``build/flow/floorplan.tcl``.
-Utilization                            Cells, taps and SRAMs fill 60% to 72% of the L core.
+Utilization                            Cells, taps and SRAMs fill 60% to 72% of the L core. In a
+                                       routed DEF, filler and decap cells are left out.
 Notch                                  No cell, pin or supply wire reaches into the notch.
 Keep-outs                              No cell lies in the 2 um halo of an SRAM, and no SRAMs overlap.
 SRAM sites                             Each SRAM is fixed on its site and orientation.

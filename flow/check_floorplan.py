@@ -12,6 +12,10 @@ PIN_CHANNEL = 10.0
 WEIGHT_MAP_CHANNEL = 4.0
 SOUTH_PORTS = ("clk", "rst_n", "ring_", "qp_", "scan_")
 
+# Filler and decap cells take every free site after routing, so a routed
+# DEF leaves them out of the utilization. Taps count, as in the placed DEF.
+FILL_CELL = re.compile(r"^(FILLER|FILLERxp5|DECAPx\d+)_ASAP7_75t_")
+
 
 class Report:
     def __init__(self):
@@ -166,9 +170,12 @@ def check_outline(report, design, plan):
 def check_utilization(report, design, plan, sizes):
     cells = 0.0
     macros = 0.0
+    fill = 0
     for component in design["components"]:
         width, height, macro_class = sizes[component["master"]]
-        if macro_class == "BLOCK":
+        if FILL_CELL.match(component["master"]):
+            fill += 1
+        elif macro_class == "BLOCK":
             macros += width * height
         else:
             cells += width * height
@@ -178,7 +185,7 @@ def check_utilization(report, design, plan, sizes):
     problems = []
     if not low <= utilization <= high:
         problems.append(f"utilization {utilization:.1%} is outside {low:.0%} to {high:.0%}")
-    print(f"     cells {cells:.1f} um2, macros {macros:.1f} um2, L core {core:.1f} um2")
+    print(f"     cells {cells:.1f} um2, macros {macros:.1f} um2, L core {core:.1f} um2, {fill} filler and decap cells left out")
     report.check(f"utilization over the L {utilization:.1%}", problems)
 
 
@@ -418,10 +425,13 @@ def main():
     args = parser.parse_args()
 
     print(f"floorplan check: reading {args.def_file}")
-    sizes = read_lef_sizes(args.lef)
-    plan = read_floorplan(args.floorplan)
-    settings = read_make_settings(args.config)
-    design = read_def(args.def_file)
+    try:
+        sizes = read_lef_sizes(args.lef)
+        plan = read_floorplan(args.floorplan)
+        settings = read_make_settings(args.config)
+        design = read_def(args.def_file)
+    except (OSError, KeyError, ValueError, AttributeError) as error:
+        sys.exit(f"floorplan check: FAIL, cannot read the inputs ({type(error).__name__}: {error})")
     missing = sorted({c["master"] for c in design["components"]} - set(sizes))
     if missing:
         sys.exit(f"floorplan check: no LEF for {', '.join(missing[:5])}")

@@ -1,5 +1,6 @@
 # Failure cases of the project's own checks
 
+import importlib.util
 import os
 import pathlib
 import shutil
@@ -105,3 +106,34 @@ def test_xcheck_fails_without_description():
     assert result.returncode == 1
     assert "no_such_design.json not found" in result.stdout
     assert result.stdout.rstrip().endswith("xcheck: FAIL")
+
+
+def floorplan_check():
+    path = ROOT / "flow" / "check_floorplan.py"
+    specification = importlib.util.spec_from_file_location("check_floorplan", path)
+    module = importlib.util.module_from_spec(specification)
+    specification.loader.exec_module(module)
+    return module
+
+
+def utilization_of(components, capsys):
+    module = floorplan_check()
+    sizes = {"SRAM": [10.0, 10.0, "BLOCK"], "NAND2x1_ASAP7_75t_L": [9.5, 10.0, "CORE"],
+             "DECAPx10_ASAP7_75t_R": [10.0, 10.0, "CORE"], "FILLER_ASAP7_75t_SL": [5.0, 10.0, "CORE"]}
+    plan = {"side": 20.0, "margin": 0.0}
+    report = module.Report()
+    module.check_utilization(report, {"components": [{"master": name} for name in components]}, plan, sizes)
+    return report.failures, capsys.readouterr().out
+
+
+def test_floorplan_check_leaves_fill_out_of_utilization(capsys):
+    failures, output = utilization_of(["SRAM", "NAND2x1_ASAP7_75t_L", "DECAPx10_ASAP7_75t_R", "FILLER_ASAP7_75t_SL"], capsys)
+    assert failures == 0
+    assert "2 filler and decap cells left out" in output
+    assert "pass utilization over the L 65.0%" in output
+
+
+def test_floorplan_check_fails_on_full_core(capsys):
+    failures, output = utilization_of(["SRAM", "NAND2x1_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L"], capsys)
+    assert failures == 1
+    assert "utilization 96.7% is outside 60% to 72%" in output
