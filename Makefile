@@ -152,14 +152,17 @@ slack-check: route
 	$(PYTHON) scripts/slack_check.py $(FLOW_BUILD)/slack_5_route.txt
 
 # Slice registers within one row of their sites after detailed placement
+SLICE_DEF ?= $(FLOW_RESULTS)/3_place.def
+SLICE_REPORT ?= $(FLOW_BUILD)/slice_report.txt
 slice-check: place
-	$(PYTHON) scripts/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.txt --def $(FLOW_RESULTS)/3_place.def \
-	  --out $(FLOW_BUILD)/slice_report.txt
+	$(PYTHON) scripts/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.txt --def $(SLICE_DEF) \
+	  --out $(SLICE_REPORT)
 
 # Scan shift through every chain of the final netlist
+SCAN_SHIFT_WORK ?= build/checks/scan_shift
 scan-check: final
 	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan_chains.txt \
-	  --work build/checks/scan_shift
+	  --work $(SCAN_SHIFT_WORK)
 
 # SLVT share of the final layout's cells
 vt-check: final
@@ -167,11 +170,13 @@ vt-check: final
 
 # Skew, insertion and clock-pin slew of the final layout, on the parasitics
 # that sign-off extracted
+CLOCK_SPEF_DIR ?= build/signoff/aqe/parasitics
+CLOCK_REPORT_OUT ?= build/checks/clock_report.txt
 .PHONY: clock-report
 clock-report:
 	CLOCK_REPORT_SETUP=flow/clock_report_setup.tcl CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def \
-	  CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_SPEF_DIR=build/signoff/aqe/parasitics \
-	  CLOCK_REPORT_FILE=build/checks/clock_report.txt FLOW_HOME=$(FLOW_HOME) \
+	  CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	  CLOCK_REPORT_FILE=$(CLOCK_REPORT_OUT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # The project's own checks on the final layout
