@@ -107,6 +107,9 @@ netlist with the RTL. It ends with a count of passed and failed steps.
 | `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
+| `make eco1-checks` | On the release 1.1 layout in `build/eco1/flow/`: scan shift, four-state check of the patched RTL and the final netlist, SLVT share, slice displacement, floorplan check, clock report on the parasitics of the release 1.1 sign-off run, and the views' ports |
+| `make eco1-handoff` | The release 1.1 views, built as `make handoff` builds them, into `build/eco1/handoff/` |
+| `make eco1-views` | Their LEF and Liberty copied into `views/eco1/` |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
