@@ -95,11 +95,13 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off from the final layout
+# Full sign-off of release 1.0 and release 1.1 from their final layouts
 SIGNOFF_ARGS ?=
-signoff: synth final own-checks handoff equiv-final
+signoff: synth final own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final
 	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
 	$(MAKE) clock-report
+	signoff run signoff/aqe_eco1.toml $(SIGNOFF_ARGS)
+	$(MAKE) eco1-checks
 
 # Release 1.1: the frozen sources with the ECO's patches applied, in a copy
 ECO1_DIR := build/eco1
@@ -151,7 +153,7 @@ eco1-signoff-front: $(ECO1_DIR)/source
 # old (-o), and no release 1.0 stage can run in it.
 ECO1_LAYOUT_DIR := $(abspath $(ECO1_DIR)/flow)
 ECO1_LAYOUT_RESULTS := $(ECO1_LAYOUT_DIR)/results/asap7/aqe/base
-ECO1_LAYOUT_STAMP := $(ECO1_DIR)/flow/stamps/final
+ECO1_LAYOUT_STAMP = $(ECO1_FLOW)/stamps/final
 ECO1_AS_FINAL = --no-print-directory FLOW_BUILD=$(ECO1_LAYOUT_DIR) FINAL_NETLIST=$(ECO1_LAYOUT_RESULTS)/6_final.v \
   $(foreach stage,floorplan place cts route final,-o $(ECO1_LAYOUT_DIR)/stamps/$(stage))
 .PHONY: eco1-checks eco1-handoff eco1-views
