@@ -22,6 +22,10 @@ WEIGHT_MAX = 4095
 OFFSET_MIN = -12
 OFFSET_MAX = 12
 
+# Offset rounding: release 1.0 rounds ties half up, 1.1 half away from zero
+RELEASES = ("1.0", "1.1")
+DEFAULT_RELEASE = "1.0"
+
 
 def clamp(value, low, high):
     return min(max(value, low), high)
@@ -332,14 +336,22 @@ def mean_product(weight_sum, product):
     return (weight_sum * product) >> 24
 
 
-def block_offset(weight, strength, mean):
+def round_steps(difference, release=DEFAULT_RELEASE):
+    if release == "1.0":
+        return (difference + 2 ** 12) >> 13
+    if release == "1.1":
+        return (difference + 2 ** 12 - (difference < 0)) >> 13
+    raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+
+
+def block_offset(weight, strength, mean, release=DEFAULT_RELEASE):
     difference = strength * weight - mean
-    return clamp((difference + 2 ** 12) >> 13, OFFSET_MIN, OFFSET_MAX)
+    return clamp(round_steps(difference, release), OFFSET_MIN, OFFSET_MAX)
 
 
-def block_offsets(registers, weights):
+def block_offsets(registers, weights, release=DEFAULT_RELEASE):
     mean = mean_product(sum(weights), strength_recip(registers))
-    return [block_offset(weight, registers.strength, mean) for weight in weights]
+    return [block_offset(weight, registers.strength, mean, release) for weight in weights]
 
 
 def offset_word(frame_number, offset):
@@ -347,10 +359,10 @@ def offset_word(frame_number, offset):
     return (frame_number & 0x7FF) << 21 | (offset & 0x1F) << 16 | scale
 
 
-def run_frame(registers, source_beats, prefiltered_beats, frame_number=0):
+def run_frame(registers, source_beats, prefiltered_beats, frame_number=0, release=DEFAULT_RELEASE):
     grid = group_grid(registers, source_beats, prefiltered_beats)
     totals = block_totals(registers, window_scores(registers, grid))
-    offsets = block_offsets(registers, block_weights(registers, totals))
+    offsets = block_offsets(registers, block_weights(registers, totals), release)
     return [offset_word(frame_number, offset) for offset in offsets]
 
 
@@ -403,10 +415,10 @@ def compare_words(registers, expected, actual):
     return None
 
 
-def check_case(folder):
+def check_case(folder, release=DEFAULT_RELEASE):
     registers, source, prefiltered = read_case(folder)
     expected = read_words(folder / "expect.hex", 8)
-    actual = run_frame(registers, source, prefiltered)
+    actual = run_frame(registers, source, prefiltered, release=release)
     return registers, compare_words(registers, expected, actual)
 
 
@@ -415,10 +427,12 @@ def main(argv=None):
         description="Recompute the offset words of a test case and compare them with its expect.hex."
     )
     parser.add_argument("case", type=pathlib.Path, help="case folder, for example tests/cases/v00")
+    parser.add_argument("--release", choices=RELEASES, default=DEFAULT_RELEASE,
+                        help="offset rounding of this release (default %(default)s)")
     arguments = parser.parse_args(argv)
 
     try:
-        registers, mismatch = check_case(arguments.case)
+        registers, mismatch = check_case(arguments.case, arguments.release)
     except (OSError, ValueError) as error:
         print(f"{arguments.case}: cannot check: {error}")
         return 2
@@ -428,7 +442,7 @@ def main(argv=None):
         print(f"{arguments.case}: MISMATCH ({size}): {mismatch}")
         return 1
     blocks = block_count(registers.width, registers.height)
-    print(f"{arguments.case}: {blocks} blocks match ({size})")
+    print(f"{arguments.case}: {blocks} blocks match ({size}, release {arguments.release})")
     return 0
 
 

@@ -9,7 +9,7 @@ import sys
 import aqe_model as model
 
 SEED = 8160
-CASE_COUNT = 8
+SEED_STRIDE = 8
 GROUP_LIMIT = 1200
 BLOCK_PIXELS = model.BLOCK_GROUPS * model.GROUP_SIDE
 
@@ -218,6 +218,86 @@ def offset_clamps(rng):
     return "largest strength, an off-nominal RECIP and scores saturated low", settings, picture
 
 
+# Block weights of the tie case in raster order. With STRENGTH 1.0 and RECIP
+# 0, Dv is 256 * weight, so a weight of 16 mod 32 is a tie: +-16 at 0.5
+# steps, +-48 at 1.5, +-368 at 11.5 and +-400 at 12.5. Weights 0, +-15 and
+# -17 sit next to the ties.
+TIE_WEIGHTS = (-16, 16, -48, 48, 0, -368, 368, -400, 400, -16, -80, 80, -15, -17, -208, 208, 15, 0)
+
+
+def fill_group(picture, stripe, column, total):
+    base, extra = divmod(total, model.GROUP_SIDE * model.GROUP_SIDE)
+    top = stripe * model.GROUP_SIDE
+    left = column * model.GROUP_SIDE
+    for pixel in range(model.GROUP_SIDE * model.GROUP_SIDE):
+        row, col = divmod(pixel, model.GROUP_SIDE)
+        picture.set(top + row, left + col, base + (pixel < extra), 0)
+
+
+def picture_block_weight(picture, frame_registers, block_row, block_column):
+    def sums(stripe, column):
+        return model.group_sums(picture.group(picture.source, stripe, column),
+                                picture.group(picture.prefiltered, stripe, column))
+
+    first_stripe = model.BLOCK_GROUPS * block_row
+    first_column = model.BLOCK_GROUPS * block_column
+    total = 0
+    for stripe in range(max(first_stripe, 1), min(first_stripe + model.BLOCK_GROUPS, picture.height)):
+        for column in range(max(first_column, 1), min(first_column + model.BLOCK_GROUPS, picture.width)):
+            window = model.window_sums(sums(stripe - 1, column - 1), sums(stripe - 1, column),
+                                       sums(stripe, column - 1), sums(stripe, column))
+            total += model.window_score(window, frame_registers)
+    windows = model.window_count(block_row, block_column, picture.width, picture.height)
+    return model.block_weight(total, windows)
+
+
+def rounding_ties(rng):
+    picture = Picture(48, 24)
+    coef = model.encode_coefficients(0, 127, -128, 0)
+    settings = registers(48, 24, c1=2 ** 16, c2=2 ** 25, coef=coef, strength=256, recip=0)
+    frame_registers = model.decode_registers(*settings)
+    columns = model.block_columns(picture.width)
+    group_limit = model.GROUP_SIDE * model.GROUP_SIDE * model.PIXEL_MAX
+
+    # The prefiltered pixels are 0, so a window's score falls as its source
+    # sum grows. Each block in turn takes the largest group sum whose weight
+    # is not below the target, and then raises the sum of its groups by one,
+    # in raster order, until the weight reaches the target. Only blocks to
+    # the right and below read a block's groups, so the weights set earlier
+    # stay.
+    for index, target in enumerate(TIE_WEIGHTS):
+        block_row, block_column = divmod(index, columns)
+        groups = [
+            (stripe, column)
+            for stripe in range(model.BLOCK_GROUPS * block_row, model.BLOCK_GROUPS * (block_row + 1))
+            for column in range(model.BLOCK_GROUPS * block_column, model.BLOCK_GROUPS * (block_column + 1))
+        ]
+
+        def weight_with(total, raised):
+            for number, (stripe, column) in enumerate(groups):
+                fill_group(picture, stripe, column, total + (number < raised))
+            return picture_block_weight(picture, frame_registers, block_row, block_column)
+
+        low, high = 0, group_limit - 1
+        while low < high:
+            middle = (low + high + 1) // 2
+            if weight_with(middle, 0) >= target:
+                low = middle
+            else:
+                high = middle - 1
+        first, last = 0, len(groups)
+        while first < last:
+            middle = (first + last + 1) // 2
+            if weight_with(low, middle) >= target:
+                first = middle
+            else:
+                last = middle - 1
+        weight = weight_with(low, first)
+        if weight != target:
+            raise ValueError(f"tie case: block {index} reaches weight {weight}, not {target}")
+    return "STRENGTH 1.0 and RECIP 0 with block weights on offset ties of both signs", settings, picture
+
+
 CASES = (
     smallest_frame,
     partial_blocks,
@@ -229,10 +309,17 @@ CASES = (
     offset_clamps,
 )
 
+# Release 1.0 takes v00 to v07 in the cases folder, release 1.1 the same
+# frames with its own rounding and the tie case, in a folder of its own
+RELEASE_SETS = (
+    ("1.0", "", CASES),
+    ("1.1", "release-1.1", CASES + (rounding_ties,)),
+)
+
 
 # Coverage summary
 
-def coverage(frame_registers, source, prefiltered):
+def coverage(frame_registers, source, prefiltered, release):
     grid = model.group_grid(frame_registers, source, prefiltered)
     windows = list(model.frame_windows(grid))
     terms = [model.ssim_terms(sums, frame_registers.c1, frame_registers.c2) for _, _, sums in windows]
@@ -245,7 +332,10 @@ def coverage(frame_registers, source, prefiltered):
         for index in range(len(totals))
     ]
     unclamped = [(total * model.WINDOW_RECIPROCAL[n] + 2 ** 15) >> 16 for total, n in zip(totals, counts)]
-    offsets = model.block_offsets(frame_registers, weights)
+    offsets = model.block_offsets(frame_registers, weights, release)
+    mean = model.mean_product(sum(weights), model.strength_recip(frame_registers))
+    differences = [frame_registers.strength * weight - mean for weight in weights]
+    ties = [difference for difference in differences if difference % 2 ** 13 == 2 ** 12]
     largest_term = max(max(term) for term in terms)
 
     return {
@@ -258,12 +348,13 @@ def coverage(frame_registers, source, prefiltered):
         "clamped weights": sum(1 for raw, weight in zip(unclamped, weights) if raw != weight),
         "offsets": " ".join(f"{offset:+d}" for offset in offsets),
         "clamped offsets": sum(1 for offset in offsets if abs(offset) == model.OFFSET_MAX),
+        "ties": f"{sum(1 for tie in ties if tie < 0)} negative, {sum(1 for tie in ties if tie > 0)} positive",
     }
 
 
 # Output
 
-def write_case(folder, settings, picture):
+def write_case(folder, settings, picture, release):
     folder.mkdir(parents=True, exist_ok=True)
     frame_registers = model.decode_registers(*settings)
     source = picture.beats(picture.source)
@@ -271,7 +362,7 @@ def write_case(folder, settings, picture):
     if len(source) > GROUP_LIMIT:
         raise ValueError(f"{folder.name} has {len(source)} groups, over the limit of {GROUP_LIMIT}")
 
-    words = model.run_frame(frame_registers, source, prefiltered)
+    words = model.run_frame(frame_registers, source, prefiltered, release=release)
     model.write_words(folder / "config.hex", settings, 8)
     model.write_words(folder / "src.hex", source, model.BEAT_BITS // 4)
     model.write_words(folder / "flt.hex", prefiltered, model.BEAT_BITS // 4)
@@ -281,20 +372,26 @@ def write_case(folder, settings, picture):
 
 def main(argv=None):
     default_output = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
-    parser = argparse.ArgumentParser(description="Write the committed test cases v00 to v07.")
+    parser = argparse.ArgumentParser(
+        description="Write the committed test cases: v00 to v07 for release 1.0, and v00 to v08 "
+                    "for release 1.1 in release-1.1."
+    )
     parser.add_argument("--output", type=pathlib.Path, default=default_output, help="folder for the cases")
     arguments = parser.parse_args(argv)
 
-    for index, build in enumerate(CASES):
-        name = f"v{index:02d}"
-        rng = random.Random(SEED * CASE_COUNT + index)
-        title, settings, picture = build(rng)
-        frame_registers, source, prefiltered, words = write_case(arguments.output / name, settings, picture)
+    for release, subfolder, cases in RELEASE_SETS:
+        print(f"release {release}: {len(cases)} cases into {arguments.output / subfolder}")
+        for index, build in enumerate(cases):
+            name = f"v{index:02d}"
+            rng = random.Random(SEED * SEED_STRIDE + index)
+            title, settings, picture = build(rng)
+            folder = arguments.output / subfolder / name
+            frame_registers, source, prefiltered, words = write_case(folder, settings, picture, release)
 
-        print(f"{name}: {title}")
-        print(f"    {frame_registers.width}x{frame_registers.height} groups, {len(source)} beats, {len(words)} blocks")
-        summary = coverage(frame_registers, source, prefiltered)
-        print("    " + ", ".join(f"{key} {value}" for key, value in summary.items()))
+            print(f"{name}: {title}")
+            print(f"    {frame_registers.width}x{frame_registers.height} groups, {len(source)} beats, {len(words)} blocks")
+            summary = coverage(frame_registers, source, prefiltered, release)
+            print("    " + ", ".join(f"{key} {value}" for key, value in summary.items()))
     return 0
 
 

@@ -15,6 +15,8 @@ import gen_vectors
 MODEL_DIR = pathlib.Path(__file__).resolve().parent
 CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
 CASE_NAMES = [f"v{index:02d}" for index in range(8)]
+RELEASE_CASES_DIR = CASES_DIR / "release-1.1"
+RELEASE_CASE_NAMES = [f"v{index:02d}" for index in range(9)]
 
 DEFAULT_REGISTERS = model.decode_registers(
     model.encode_frame_register(960, 540), 428658, 3857925, 0xC0C04040, 256, 2056
@@ -230,6 +232,53 @@ def test_block_offset_rounding_and_clamp():
     assert model.block_offset(-4096, 4095, 0) == -12
 
 
+# Steps of Dv (units of 2^13) against the offset of each release
+TIE_OFFSETS = [
+    (-0.5, 0, -1),
+    (+0.5, 1, 1),
+    (-11.5, -11, -12),
+    (+11.5, 12, 12),
+    (-12.5, -12, -12),
+    (+12.5, 12, 12),
+    (0, 0, 0),
+]
+
+
+@pytest.mark.parametrize("steps, half_up, away", TIE_OFFSETS)
+def test_block_offset_at_ties(steps, half_up, away):
+    weight = int(steps * 32)
+    assert 256 * weight == steps * 2 ** 13
+    assert model.block_offset(weight, 256, 0) == half_up
+    assert model.block_offset(weight, 256, 0, "1.0") == half_up
+    assert model.block_offset(weight, 256, 0, "1.1") == away
+
+
+def test_release_rounding_differs_only_at_negative_ties():
+    for difference in range(-110000, 110000, 7):
+        for near in (difference, difference - difference % 4096):
+            half_up = model.round_steps(near, "1.0")
+            away = model.round_steps(near, "1.1")
+            magnitude = (abs(near) + 2 ** 12) >> 13
+            assert away == (magnitude if near >= 0 else -magnitude)
+            if near < 0 and near % 2 ** 13 == 2 ** 12:
+                assert away == half_up - 1
+            else:
+                assert away == half_up
+
+
+def test_release_rounding_with_a_mean():
+    assert model.block_offset(0, 256, 4096, "1.0") == 0
+    assert model.block_offset(0, 256, 4096, "1.1") == -1
+    assert model.block_offset(3, 1000, 7096, "1.1") == -1
+    assert model.block_offset(3, 1000, 7095, "1.1") == 0
+    assert model.block_offset(3, 1000, -1096, "1.1") == 1
+
+
+def test_unknown_release_raises():
+    with pytest.raises(ValueError):
+        model.block_offset(16, 256, 0, "1.2")
+
+
 def test_mean_product_floors():
     assert model.mean_product(-1, 1) == -1
     assert model.mean_product(1, 2 ** 24 - 1) == 0
@@ -258,18 +307,51 @@ def test_committed_case_matches(name):
     assert registers.width * registers.height <= gen_vectors.GROUP_LIMIT
 
 
+@pytest.mark.parametrize("name", RELEASE_CASE_NAMES)
+def test_release_case_matches(name):
+    registers, mismatch = model.check_case(RELEASE_CASES_DIR / name, "1.1")
+    assert mismatch is None
+    assert registers.width * registers.height <= gen_vectors.GROUP_LIMIT
+
+
+def test_release_cases_keep_the_frames():
+    for name in CASE_NAMES:
+        for file_name in ("config.hex", "src.hex", "flt.hex"):
+            assert (RELEASE_CASES_DIR / name / file_name).read_bytes() == (CASES_DIR / name / file_name).read_bytes()
+
+
+def test_tie_case_holds_ties_of_both_signs():
+    registers, source, prefiltered = model.read_case(RELEASE_CASES_DIR / "v08")
+    assert (registers.strength, registers.recip) == (256, 0)
+    half_up = model.run_frame(registers, source, prefiltered, release="1.0")
+    away = model.run_frame(registers, source, prefiltered, release="1.1")
+    assert model.read_words(RELEASE_CASES_DIR / "v08" / "expect.hex", 8) == away
+
+    offset_field = [((word >> 16) & 0x1F) - (32 if word & (1 << 20) else 0) for word in away]
+    changed = [index for index, (old, new) in enumerate(zip(half_up, away)) if old != new]
+    ties = [index for index, weight in enumerate(gen_vectors.TIE_WEIGHTS) if weight % 32 == 16]
+    negative_ties = [index for index in ties if gen_vectors.TIE_WEIGHTS[index] < 0]
+    assert len(negative_ties) >= 4 and len(ties) > len(negative_ties) + 3
+    assert changed == [index for index in negative_ties if gen_vectors.TIE_WEIGHTS[index] > -400]
+    for index, weight in enumerate(gen_vectors.TIE_WEIGHTS):
+        assert offset_field[index] == model.block_offset(weight, 256, 0, "1.1")
+
+
 def test_generator_reproduces_committed_cases(tmp_path):
     assert gen_vectors.main(["--output", str(tmp_path)]) == 0
     written = sorted(path.name for path in tmp_path.iterdir())
-    assert written == CASE_NAMES
-    for name in CASE_NAMES:
-        for file_name in ("config.hex", "src.hex", "flt.hex", "expect.hex"):
-            assert (tmp_path / name / file_name).read_bytes() == (CASES_DIR / name / file_name).read_bytes()
+    assert written == sorted(CASE_NAMES + ["release-1.1"])
+    assert sorted(path.name for path in (tmp_path / "release-1.1").iterdir()) == RELEASE_CASE_NAMES
+    for folder, names in ((tmp_path, CASE_NAMES), (tmp_path / "release-1.1", RELEASE_CASE_NAMES)):
+        committed = CASES_DIR / folder.relative_to(tmp_path)
+        for name in names:
+            for file_name in ("config.hex", "src.hex", "flt.hex", "expect.hex"):
+                assert (folder / name / file_name).read_bytes() == (committed / name / file_name).read_bytes()
 
 
-def run_command_line(case):
+def run_command_line(case, *options):
     return subprocess.run(
-        [sys.executable, str(MODEL_DIR / "aqe_model.py"), str(case)],
+        [sys.executable, str(MODEL_DIR / "aqe_model.py"), str(case), *options],
         capture_output=True,
         text=True,
     )
@@ -301,3 +383,13 @@ def test_command_line_rejects_a_short_expect(tmp_path):
 
     result = run_command_line(case)
     assert result.returncode == 1
+
+
+def test_command_line_takes_the_release():
+    result = run_command_line(RELEASE_CASES_DIR / "v08", "--release", "1.1")
+    assert result.returncode == 0
+    assert "18 blocks match" in result.stdout
+
+    result = run_command_line(RELEASE_CASES_DIR / "v08")
+    assert result.returncode == 1
+    assert "block 0 (row 0, column 0)" in result.stdout
