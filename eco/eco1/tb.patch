@@ -1,17 +1,21 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -5,8 +5,9 @@
+@@ -5,10 +5,11 @@
  only. It holds its own scoreboard, written from the specification and the
  interface page: the group sums, windows, SSIM terms, the Q6.8 logarithm with
  its table built in the bench, scores, block weights, the frame mean and every
 -offset word. Each word on ``qp_*`` is compared with the scoreboard in order,
 -with its frame field and ``qp_tlast``. The register ring is driven with
+-packets, and every byte that the node sends back is checked one cycle after
+-it entered.
 +offset word. This is the bench of release 1.1, so the scoreboard rounds each
 +block's offset half away from zero. Each word on ``qp_*`` is compared with
-+the scoreboard in order, with its frame field and ``qp_tlast``. The register ring is driven with
- packets, and every byte that the node sends back is checked one cycle after
- it entered.
++the scoreboard in order, with its frame field and ``qp_tlast``. The register
++ring is driven with packets, and every byte that the node sends back is
++checked one cycle after it entered.
  
+ The files are ``aqe_ref_pkg.sv`` (the reference arithmetic and the scoreboard
+ types) and ``aqe_tb.sv`` (clocks, drivers, monitors, the ring model and the
 @@ -48,9 +49,9 @@
  ===============  ==============================================================================
  ``workload``     Four 960x540-pixel frames back to back with ``qp_tready`` high. Prints
