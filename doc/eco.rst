@@ -21,6 +21,9 @@ File                Contents
 ==================  ===========================================================
 ``rtl.patch``       The offset stage in ``readout.sv``: the tie test and the
                     step taken off a negative tie
+``tb.patch``        The testbench: the scoreboard's rounding, the release 1.1
+                    vectors, the tie frames of the ``arith`` run and its
+                    probes moved to the +0.5 edge (``runs/bench-eco1.rst``)
 ``design.json``     The design description of release 1.1, which names the
                     patched copy in ``build/eco1/``
 ==================  ===========================================================
@@ -141,7 +144,15 @@ Final stage
 ``make eco1-final`` runs the final stage of the release 1.0 flow on the
 routed ECO: final reports, extraction and the GDS. The final DEF, netlist
 and GDS stand in ``build/eco1/flow/results/asap7/aqe/base/``, where
-``signoff/aqe_eco1.toml`` reads them.
+``signoff/aqe_eco1.toml`` reads them. ``make eco1-equiv-final`` proves the
+final netlist equal to the patched RTL, and ``make eco1-picture`` draws the
+new cells over the layout (``doc/images/eco1_cells.png``).
+
+CI runs the sign-off of the patched sources and bench (``make
+eco1-signoff-ci``), the ECO through ``make eco1-route``, the slack check and
+the equivalence of the routed netlist. ``make signoff`` builds both
+releases from a clean checkout, signs off ``aqe`` and then ``aqe_eco1``, and
+ends with the project's checks on the ECO layout (``make eco1-checks``).
 
 Sign-off
 --------

@@ -102,8 +102,12 @@ Nets rerouted              .               435
 Placed cells               51,050          51,175
 Global-route overflow      0               0
 Router violations          0               0
-IR drop                    2.75%           2.75%
+IR drop VDD / VSS          2.72% / 2.75%   2.72% / 2.75%
+SLVT share of cells        7.03%           7.08%
+``clk`` skew at SS         64.6 ps         64.4 ps
 Power                      107.74 mW       107.74 mW
+Mutants, all / control     28/30, 18/20    28/30, 18/20
+Coverage, lines / branches 96.5% / 93.8%   96.5% / 93.8%
 =========================  ==============  ==============
 
 The worst path of the design is untouched, so the worst slack stays within
@@ -116,7 +120,17 @@ step taken off a tie follows the difference, and hold from +38.2 ps to
     release 1.0  u_readout.off_steps[13]$_DFF_P_/D   940.86  841.37   99.49 (MET)
     release 1.1  u_readout.off_steps[6]$_DFF_P_/D    939.41  874.65   64.77 (MET)
 
-Not run in this record: the bench, gate simulation, mutants and coverage of
-the patched design (``runs/bench-eco1.rst``), the project's own checks on
-the ECO layout, the DRC and LVS decks, and the hand-off views. The release
-run records them (``runs/release-1.1.rst``).
+The whole sign-off of ``signoff/aqe_eco1.toml`` then ran on the same
+layout with the patched bench (run ``build/signoff/aqe_eco1``). Every check
+passed but ``record``, which has no figures of ``aqe_eco1`` until a run with
+``--record``; that is left to the release run (``runs/release-1.1.rst``).
+``make eco1-checks`` passed its eight checks on this layout: the four-state
+check of the patched RTL and of the final netlist, the scan shift through
+all 16 chains, the SLVT share (7.08%), the slice displacement (0.00 rows
+over 3,045 bits), the floorplan check (67.2% over the L with the fill left
+out), the clock report and the views' ports.
+
+The SLVT cells that synthesis chose for the new fan-in (40) were kept. The
+path has 65 ps to spare, so they could go to LVT or RVT, but the share
+moves only from 7.03% to 7.08% and no swap was scripted. The reroute
+fallback for a pin without access has not run on a real stop of the router.
