@@ -11,61 +11,76 @@ quarter holds the lookahead motion-search block.
 
 <img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline">
 
-The picture is the routed layout of release 1.0 (commit a47a089), the same
-layout as run signoff-6.
+The picture is the routed layout of release 1.0 (commit a47a089). Release
+1.1 is the same layout with 228 cells added and 103 removed in the south
+band under the readout (`runs/eco1-1.rst` shows them).
+
+## Releases
+
+| Release | What it is | Sign-off configuration | Record |
+|---|---|---|---|
+| 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
+| 1.1 | offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/eco1-1.rst` |
+
+Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
+1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
+its layout is the routed release 1.0 database with the new fan-in of
+`u_readout.off_steps` put in, placed and routed incrementally
+(`doc/eco.rst`). `make signoff` builds both from a clean checkout and signs
+off each with its own configuration. The hand-off views of release 1.0 are
+built by `make handoff` and committed in `views/`, those of release 1.1 by
+`make eco1-handoff` and committed in `views/eco1/`.
 
 ## Status
 
-Release 1.0 is commit a47a089, and it is signed off. From a fresh clone of
-it with an empty `build/`, `make signoff` rebuilt every stage, the sign-off
-command gave `SIGNOFF PASS`, and the project's own checks passed; the
-sign-off command's release run (`--release`) passed as well
-(`runs/release-1.0.rst`). The hand-off views are built by `make handoff`,
-and the LEF and Liberty are committed in `views/`. The table gives each
-target against the measured result of that release run, whose layout and
-figures are those of run signoff-6 (`runs/signoff-6.rst`).
+Release 1.1 passed every check of the sign-off command on its own layout
+but the comparison with recorded figures, which needs its first recorded
+run (`runs/eco1-1.rst`). The table gives each target against that run
+(`build/signoff/aqe_eco1`), with release 1.0's figure where it differs.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, release run 30 | `signoff run`, release 1.0 |
-| Setup at SS, 5% OCV, `func` | >= 0 | +29.3 ps (TT +115.2, FF +162.8) | signoff slack |
-| Hold at SS and FF, `func` | >= 0 | SS +25.9 ps, FF +8.7 ps | signoff slack |
-| Setup and hold, `shift` | >= 0 | setup +4.86 ns, hold +8.7 ps | signoff slack |
-| Clock-pin slew at TT | <= 60 ps | 26.9 ps | signoff clocks |
-| Skew at port registers | <= 35.45 ps | 8.5 ps | signoff clocks |
-| Skew over all `clk` sinks at SS | <= 75 ps (plan) | 64.6 ps, insertion 241.9 to 306.6 ps | `make clock-report` |
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.75% | signoff ir |
-| SLVT share of cells | <= 25% | 7.0% | `scripts/vt_share.py` |
-| Turnaround, last group to first offset | <= 25 cycles | 24 | bench, every run |
-| Throughput | >= 15.84 pixels/cycle | 16.00 | bench, workload |
-| Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | `scripts/slice_report.py` |
-| Scan | 16 chains, balanced | 16 chains of 437 or 438, 1 lockup latch; shift simulation passes | `scripts/scan_shift` |
-| Global-route overflow | 0 | 0 | `scripts/route_overflow.py` |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | signoff decks, routing |
-| Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | signoff goals |
-| Coverage | >= 90% | lines 96.5%, branches 93.8% | signoff coverage |
-| Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | signoff mutants |
-| Cells | about 80,000 planned | 40,851 synthesized, 51,050 placed (C = 4) | signoff size |
+| Target | Limit | Release 1.1 | Release 1.0 | Where |
+|---|---|---|---|---|
+| Setup at SS, 5% OCV, `func` | >= 0, and >= +19.3 ps for 1.1 | +29.3 ps (TT +114.6, FF +162.8) | +29.3 ps (TT +115.2) | signoff slack, goals |
+| Hold at SS and FF, `func` | >= 0 | SS +25.9 ps, FF +8.7 ps | same | signoff slack |
+| Setup and hold, `shift` | >= 0 | setup +4.86 ns, hold +8.7 ps | same | signoff slack |
+| Cells added by the ECO | <= 500 | 228 (103 removed, 0 moved, 0 resized) | - | signoff frozen, goals |
+| Frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement, logic | kept; only `u_readout.off_steps` changes | - | signoff frozen |
+| Clock-pin slew at TT | <= 60 ps | 26.9 ps | same | signoff clocks |
+| Skew at port registers | <= 35.45 ps | 8.5 ps | same | signoff clocks |
+| Skew over all `clk` sinks at SS | <= 75 ps (plan) | 64.4 ps, insertion 242.2 to 306.6 ps | 64.6 ps | `make eco1-checks` |
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.75% | same | signoff ir |
+| SLVT share of cells | <= 25% | 7.08% | 7.03% | `scripts/vt_share.py` |
+| Turnaround, last group to first offset | <= 25 cycles | 24 | same | bench, every run |
+| Throughput | >= 15.84 pixels/cycle | 16.00 | same | bench, workload |
+| Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | same | `scripts/slice_report.py` |
+| Scan | 16 chains, balanced | 16 chains of 437 or 438, shift simulation passes | same | `scripts/scan_shift` |
+| Global-route overflow | 0 | 0 (incremental, 315 nets) | 0 | `scripts/route_overflow.py` |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | same | signoff decks, routing |
+| Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | same | signoff goals |
+| Coverage | >= 90% | lines 96.5%, branches 93.8% | same | signoff coverage |
+| Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | same | signoff mutants |
+| Cells | about 80,000 planned | 40,414 synthesized, 51,175 placed (C = 4) | 40,851, 51,050 | signoff size |
 
-The figures come from the release run of commit a47a089
-(`runs/release-1.0.rst`), the routed layout that the picture shows. Power in the workload is 107.7 mW
-at the typical corner, 70.6 mW of it the SRAMs' estimated figures. Figures
-that rest on the SRAMs' typical-only timing views are estimates.
+Power in the workload is 107.7 mW at the typical corner for both releases,
+70.6 mW of it the SRAMs' estimated figures. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
-Closed with this release: the outline's area goal, a clock tree built to a
-plan with the SRAM clock pins on the register tree, a global route without
-overflow (the route stage now fails on any), clock gates on the register
-path's sets, tests or shown equivalence for every surviving mutant, the
-scan chains' ends at their ports, and the hand-off views with an L-shaped
-abstract.
+Release 1.0 (commit a47a089) is signed off: from a fresh clone with an empty
+`build/`, `make signoff` gave `SIGNOFF PASS` with the project's own checks
+passing, and so did the release run (`runs/release-1.0.rst`). Closed with
+it: the outline's area goal, a clock tree built to a plan with the SRAM
+clock pins on the register tree, a global route without overflow, clock
+gates on the register path's sets, tests or shown equivalence for every
+surviving mutant, the scan chains' ends at their ports, and the hand-off
+views with an L-shaped abstract.
 
 ## Known limits
 
-* The design has 40,851 synthesized cells at C = 4, about half of the
-  80,000 that the plan estimated. C = 4 is the largest legal value, so it
+* The design has 40,851 synthesized cells at C = 4 (40,414 for release
+  1.1), about half of the 80,000 that the plan estimated. C = 4 is the largest legal value, so it
   stays (`runs/synthesis.rst`).
-* The clock tree's skew over all `clk` sinks is 64.6 ps at SS, against an
-  aim of 50 ps. The derate between early and late arrivals alone takes
+* The clock tree's skew over all `clk` sinks is 64.6 ps at SS (64.4 ps for
+  release 1.1), against an aim of 50 ps. The derate between early and late arrivals alone takes
   about 40 ps of it (`runs/clock-1.rst`).
 * Placed timing before any repair reads -55.5 ps, against an aim of
   -35 ps. The pixel ports' ready path leads it (`runs/route-5.rst`); the
@@ -78,6 +93,13 @@ abstract.
   own proof does not settle them.
 * The SRAMs have typical-only timing views, so their paths, the power and
   the drop are estimates.
+* Sign-off's draw of mutants has none in release 1.1's new rounding logic.
+  18 mutants of it made by hand were each caught by the `arith` or
+  `vectors` run (`runs/bench-eco1.rst`), which the sign-off command does not
+  judge.
+* The ECO's fallback for a pin without access (destroy the named nets'
+  wires and route again) has not met a real stop of the router, since none
+  occurred.
 
 ## Using the repository
 
@@ -95,7 +117,10 @@ synthesis and its equivalence with the RTL, the layout flow to the final
 layout (the route stage fails on global-route overflow), the floorplan and
 scan check, early sign-off of the placed layout, the routed slack against
 `tb/pending`, the slice displacement, and the equivalence of the routed
-netlist with the RTL. It ends with a count of passed and failed steps.
+netlist with the RTL. For release 1.1 it then signs off the patched sources
+and bench, builds the ECO through detailed route (failing on overflow or a
+router violation), checks its routed slack and proves its routed netlist
+equal to the patched RTL. It ends with a count of passed and failed steps.
 
 | Target | What it does |
 |---|---|
@@ -104,9 +129,12 @@ netlist with the RTL. It ends with a count of passed and failed steps.
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | Every level from a clean checkout to GDS, then the whole sign-off |
+| `make signoff` | Both releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
+| `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
+| `make eco1-compare`, `eco1-cone`, `eco1-patch`, `eco1-route`, `eco1-final` | The ECO's stages on the routed release 1.0 layout, into `build/eco1/flow/` (`doc/eco.rst`) |
+| `make eco1-equiv-final` | Equivalence of the ECO's routed netlist with the patched RTL |
 | `make eco1-checks` | On the release 1.1 layout in `build/eco1/flow/`: scan shift, four-state check of the patched RTL and the final netlist, SLVT share, slice displacement, floorplan check, clock report on the parasitics of the release 1.1 sign-off run, and the views' ports |
 | `make eco1-handoff` | The release 1.1 views, built as `make handoff` builds them, into `build/eco1/handoff/` |
 | `make eco1-views` | Their LEF and Liberty copied into `views/eco1/` |
@@ -124,10 +152,11 @@ stage reruns only when the content of its inputs changes.
 | `model/` | The bit-exact reference model and the vector generator |
 | `tests/` | Generated vectors and the check scripts' own cases |
 | `constraints/` | The SDC of each mode, `func` and `shift` |
-| `flow/` | Floorplan, pins, power grid, scan, slices and flow settings |
+| `flow/` | Floorplan, pins, power grid, scan, slices, flow settings and the ECO's stages |
+| `eco/` | Release 1.1's patches to the frozen RTL and testbench, and its design description |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views, generated |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, and of release 1.1 in `views/eco1/`, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review, the release 1.1 ECO |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
