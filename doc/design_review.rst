@@ -167,8 +167,9 @@ Release 1.1 review
 ------------------
 
 The plan for release 1.1 was reviewed by one reviewer, who read the
-requirements, the plan and the released project and ran nothing. The release 1.1 sign-off has not yet run, so the last column
-names the check or run that is to cover each case.
+requirements, the plan and the released project and ran nothing. Each
+case below passed in the release 1.1 sign-off of commit fc6fff8
+(``runs/release-1.1.rst``).
 
 .. list-table::
    :header-rows: 1

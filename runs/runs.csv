@@ -25,3 +25,5 @@ place-6,2026-12-26,c12e5cd,placement,-55.5,-203.0,,,,,,"before any repair, ideal
 route-5,2026-12-26,c12e5cd,detailed route,19.0,0,10.1,0,0,,,"flow estimate; no global-route overflow; threshold swaps to 25 ps"
 signoff-6,2026-12-26,35f33ca,sign-off,29.3,0,8.7,0,0,7327.8,51050,"SIGNOFF PASS from a clean checkout, recorded; IR 2.75%; SLVT 7.0%; 107.7 mW; clk skew SS 64.6 ps"
 release-1.0,2026-12-26,a47a089,sign-off,29.3,0,8.7,0,0,7327.8,51050,"release 1.0: make signoff from a clean checkout and signoff run --release, both SIGNOFF PASS"
+eco1-1,2026-12-26,bc68d04,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1 ECO on the routed 1.0 layout: 15 registers changed, 228 cells added, 103 removed, 0 moved; incremental global route of 315 nets; all checks passed but record; IR 2.75%; SLVT 7.08%"
+release-1.1,2026-12-26,fc6fff8,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1: make signoff from a clean checkout, SIGNOFF PASS for aqe and aqe_eco1, recorded"

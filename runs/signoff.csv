@@ -14,3 +14,18 @@ aqe,setup_slack_ns,0.02929
 aqe,synth_cells,40851
 aqe,timed_endpoints,29432
 aqe,wire_length_um,386254
+aqe_eco1,bench_pixels_per_cycle,16
+aqe_eco1,bench_turnaround_cycles,24
+aqe_eco1,cell_area_um2,7339.28
+aqe_eco1,core_area_um2,53916.8
+aqe_eco1,die_area_um2,55941.7
+aqe_eco1,excepted_endpoints,544
+aqe_eco1,exceptions,14
+aqe_eco1,hold_slack_ns,0.008736
+aqe_eco1,max_delays_ns,7.773
+aqe_eco1,period_ns,0.709
+aqe_eco1,power_mw,107.743
+aqe_eco1,setup_slack_ns,0.029268
+aqe_eco1,synth_cells,40414
+aqe_eco1,timed_endpoints,29432
+aqe_eco1,wire_length_um,387160

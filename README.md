@@ -20,7 +20,7 @@ band under the readout (`runs/eco1-1.rst` shows them).
 | Release | What it is | Sign-off configuration | Record |
 |---|---|---|---|
 | 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
-| 1.1 | offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/eco1-1.rst` |
+| 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -33,13 +33,18 @@ built by `make handoff` and committed in `views/`, those of release 1.1 by
 
 ## Status
 
-Release 1.1 passed every check of the sign-off command on its own layout
-but the comparison with recorded figures, which needs its first recorded
-run (`runs/eco1-1.rst`). The table gives each target against that run
-(`build/signoff/aqe_eco1`), with release 1.0's figure where it differs.
+Release 1.1 is commit fc6fff8, and it is signed off, as release 1.0 (commit
+a47a089) is. From a fresh clone of fc6fff8 with an empty `build/`, `make
+signoff` rebuilt both releases, gave `SIGNOFF PASS` for `aqe` and for
+`aqe_eco1` with the frozen check passing against the routed 1.0 layout, and
+the project's own checks passed on both layouts; the release run of each
+configuration (`--release`) passed as well (`runs/release-1.1.rst`). The
+table gives each target against that run, with release 1.0's figure where
+it differs.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Where |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks passed, release run 31 | **SIGNOFF PASS**, 29, release run 30 | `signoff run` |
 | Setup at SS, 5% OCV, `func` | >= 0, and >= +19.3 ps for 1.1 | +29.3 ps (TT +114.6, FF +162.8) | +29.3 ps (TT +115.2) | signoff slack, goals |
 | Hold at SS and FF, `func` | >= 0 | SS +25.9 ps, FF +8.7 ps | same | signoff slack |
 | Setup and hold, `shift` | >= 0 | setup +4.86 ns, hold +8.7 ps | same | signoff slack |
@@ -65,10 +70,8 @@ Power in the workload is 107.7 mW at the typical corner for both releases,
 70.6 mW of it the SRAMs' estimated figures. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-Release 1.0 (commit a47a089) is signed off: from a fresh clone with an empty
-`build/`, `make signoff` gave `SIGNOFF PASS` with the project's own checks
-passing, and so did the release run (`runs/release-1.0.rst`). Closed with
-it: the outline's area goal, a clock tree built to a plan with the SRAM
+Release 1.0 was signed off the same way (`runs/release-1.0.rst`). Closed
+with it: the outline's area goal, a clock tree built to a plan with the SRAM
 clock pins on the register tree, a global route without overflow, clock
 gates on the register path's sets, tests or shown equivalence for every
 surviving mutant, the scan chains' ends at their ports, and the hand-off
