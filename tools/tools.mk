@@ -107,3 +107,8 @@ define run_netlist_compare
 	  --paired $(addprefix --clock ,$(CLOCK_PORTS)) --report report.json --log eqcheck.log --threads 4 --wall 1200 \
 	  > run.log 2>&1; status=$$?; head -8 run.log; [ $$status -le 1 ]
 endef
+
+# A Tcl script in the layout tool, on its own database or a DEF:
+# $(LAYOUT_RUN) SCRIPT. It reads the flow's .odb files, which OpenROAD can't.
+LAYOUT_THREADS ?= 4
+LAYOUT_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit
