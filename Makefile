@@ -33,6 +33,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/eco.mk
+include flow/rev2.mk
 
 .PHONY: all lint sim synth equiv signoff-front early signoff FORCE
 all: synth

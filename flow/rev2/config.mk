@@ -1,0 +1,27 @@
+# Bauru-AQE release 2.0 layout settings, over those of release 1.0
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../config.mk)
+export REV2_FLOW_DIR := $(FLOW_DIR)/rev2
+
+# ---- Spare cells (doc/floorplan.rst, Spare cells) ----
+# Clusters on a 17 um grid over the open rows, one per 17 um of each SRAM
+# pin channel narrower than 20 um, and more wherever a row lies farther than
+# 13 um from every cluster. The report fails a cell beyond 15 um.
+export POST_PDN_TCL = $(REV2_FLOW_DIR)/post_pdn.tcl
+export SPARE_PITCH = 17
+export SPARE_CHANNEL_MAX = 20
+export SPARE_REACH = 13
+export SPARE_PATTERN = ^spare_[0-9]+_
+
+# ---- Scan (doc/scan.rst, Release 2.0) ----
+export POST_GLOBAL_PLACE_TCL = $(REV2_FLOW_DIR)/post_global_place.tcl
+
+# ---- Timing repair after the tree and after global route ----
+# The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone.
+export POST_CTS_TCL = $(REV2_FLOW_DIR)/post_cts.tcl
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export HOLD_SLACK_MARGIN = 10
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(REV2_FLOW_DIR)/post_global_route.tcl
+export GRT_HOLD_SLACK_MARGIN = 10
