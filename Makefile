@@ -216,6 +216,14 @@ slice-check: place
 	$(PYTHON) scripts/slice_report.py --sites $(FLOW_RESULTS)/slice_sites.txt --def $(SLICE_DEF) \
 	  --out $(SLICE_REPORT)
 
+# Spare cells of the release 2.0 layout: each cluster's mix and wiring, the
+# reach from every functional cell and the clock leaves near each cluster
+SPARE_DEF ?= build/rev2/flow/results/asap7/aqe/base/6_final.def
+SPARE_REPORT ?= build/rev2/checks/spare_report.txt
+.PHONY: spare-report
+spare-report:
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --out $(SPARE_REPORT)
+
 # Scan shift through every chain of the final netlist
 SCAN_SHIFT_WORK ?= build/checks/scan_shift
 scan-check: final
