@@ -93,7 +93,10 @@ foreach chain $chains {
     set units {}
     for {set index 0} {$index < [llength $run]} {incr index} {
       set name [lindex $run $index 1]
-      if {[regexp {stage1} $name] && $index + 1 < [llength $run] && [regexp {stage2} [lindex $run [expr {$index + 1}] 1]]} {
+      set next [lindex $run [expr {$index + 1}] 1]
+      if {[regexp {^(.*[./])stage1((?:\\?\[[0-9]+\\?\])*)(\$.*)?$} $name -> prefix bits]
+          && [regexp {^(.*[./])stage2((?:\\?\[[0-9]+\\?\])*)(\$.*)?$} $next -> next_prefix next_bits]
+          && $prefix eq $next_prefix && $bits eq $next_bits} {
         lappend units [lrange $run $index [expr {$index + 1}]]
         incr index
       } else {

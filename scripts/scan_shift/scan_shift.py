@@ -169,7 +169,18 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build/checks/scan_shift"), help="folder for generated files")
     parser.add_argument("--seed", type=int, default=1, help="simulator seed")
     parser.add_argument("--cut-chain", type=int, help="leave one cell out of this chain, to show that the check fails")
+    parser.add_argument("--rule", help="written scan rule whose leave_out patterns name flip-flops off the chains")
     args = parser.parse_args()
+
+    # Take the flip-flops that the scan rule leaves out of the chains
+    leave_out = []
+    if args.rule:
+        for line in Path(args.rule).read_text().splitlines():
+            words = line.split(None, 1)
+            if len(words) == 2 and words[0] == "leave_out":
+                leave_out.append(re.compile(words[1]))
+        if not leave_out:
+            sys.exit(f"scan_shift: {args.rule} names no flip-flop to leave out")
 
     simulator = os.environ.get("SCAN_SHIFT_SIM")
     if not simulator:
@@ -192,7 +203,11 @@ def main():
         netlist_text = cut_chain(netlist_text, chains[args.cut_chain])
         netlist = work / "cut_netlist.v"
         netlist.write_text(netlist_text)
-    scan_cells = len(re.findall(r"^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+\s", netlist_text, flags=re.MULTILINE))
+    scan_names = re.findall(r"^\s*SDFHx[0-9]_ASAP7_75t_[A-Z]+\s+(\S+)", netlist_text, flags=re.MULTILINE)
+    left_out = [name for name in scan_names if any(pattern.search(name.lstrip("\\")) for pattern in leave_out)]
+    if left_out:
+        print(f"scan_shift: {len(left_out)} scan flip-flops left out of the chains by the scan rule")
+    scan_cells = len(scan_names) - len(left_out)
     if scan_cells != sum(lengths):
         sys.exit(f"scan_shift: the netlist has {scan_cells} scan flip-flops and the chains {sum(lengths)}")
 
