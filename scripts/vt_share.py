@@ -35,7 +35,7 @@ def strip_comments(text):
     return re.sub(r"//[^\n]*", blank, text)
 
 
-def verilog_instances(path):
+def verilog_instances(path, spares=None, spare_masters=None):
     # Collect the instances of every module, by master name
     text = strip_comments(path.read_text())
     modules = {}
@@ -67,6 +67,8 @@ def verilog_instances(path):
         if not match:
             raise ParseError(f"line {number}: statement is not an instance or declaration: {statement[:60]}")
         current[match.group(1)] += 1
+        if spares and spares.match(match.group(2).lstrip("\\")):
+            spare_masters[match.group(1)] += 1
     if current is not None:
         raise ParseError("the last module has no endmodule")
     if not modules:
@@ -98,7 +100,7 @@ def flatten(modules):
     return tops[0], expand(tops[0], 0)
 
 
-def def_instances(path):
+def def_instances(path, spares=None, spare_masters=None):
     # Count the COMPONENTS section of a DEF
     counts = Counter()
     design = path.stem
@@ -129,6 +131,8 @@ def def_instances(path):
             if fields[0] != "-" or len(fields) < 3:
                 raise ParseError(f"line {number}: component record not understood: {record.strip()[:60]}")
             counts[fields[2]] += 1
+            if spares and spares.match(fields[1].lstrip("\\")):
+                spare_masters[fields[2]] += 1
             found += 1
     if declared is None:
         raise ParseError("no COMPONENTS section")
@@ -164,7 +168,11 @@ def main():
     parser.add_argument("design", help="gate-level Verilog netlist or DEF")
     parser.add_argument("--limit", type=float, default=25.0, help="largest SLVT share in percent")
     parser.add_argument("--root", default=Path(__file__).resolve().parent.parent, type=Path)
+    parser.add_argument("--spares", help="instance names of spare and tie cells (a regular expression); the share "
+                        "is then given with and without them, and the larger one is judged")
     arguments = parser.parse_args()
+    spares = re.compile(arguments.spares) if arguments.spares else None
+    spare_masters = Counter()
 
     path = Path(arguments.design)
     print(f"vt_share: reading {path}")
@@ -172,9 +180,9 @@ def main():
         if not path.is_file():
             raise ParseError("file not found")
         if path.suffix == ".def":
-            top, masters = def_instances(path)
+            top, masters = def_instances(path, spares, spare_masters)
         else:
-            top, masters = flatten(verilog_instances(path))
+            top, masters = flatten(verilog_instances(path, spares, spare_masters))
     except (ParseError, UnicodeDecodeError) as error:
         print(f"vt_share: {path}: {error}")
         print("vt_share: FAIL")
@@ -197,6 +205,21 @@ def main():
         print(f"{flavour:8} {flavours[flavour]:8d} {share:6.2f}%")
     slvt_share = 100.0 * flavours["SLVT"] / total if total else 0.0
     print(f"vt_share: SLVT {slvt_share:.2f}% of cells, limit {arguments.limit:.2f}%")
+
+    # Judge the share without the spares too, which is the larger one
+    if spares:
+        spare_flavours, _, _ = classify(spare_masters, macros)
+        functional = total - sum(spare_flavours.values())
+        functional_slvt = flavours["SLVT"] - spare_flavours["SLVT"]
+        if sum(spare_flavours.values()) == 0:
+            failures.append(f"no instance matches the spare pattern {arguments.spares}")
+        elif functional <= 0:
+            failures.append("no standard cell is left without the spares")
+        else:
+            share_without = 100.0 * functional_slvt / functional
+            print(f"vt_share: {sum(spare_flavours.values())} spare and tie cells; without them SLVT "
+                  f"{functional_slvt} of {functional} cells, {share_without:.2f}%")
+            slvt_share = max(slvt_share, share_without)
     if slvt_share > arguments.limit:
         failures.append(f"SLVT share {slvt_share:.2f}% is over {arguments.limit:.2f}%")
 

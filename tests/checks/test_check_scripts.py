@@ -137,3 +137,21 @@ def test_floorplan_check_fails_on_full_core(capsys):
     failures, output = utilization_of(["SRAM", "NAND2x1_ASAP7_75t_L", "NAND2x1_ASAP7_75t_L"], capsys)
     assert failures == 1
     assert "utilization 96.7% is outside 60% to 72%" in output
+
+
+def test_vt_share_judges_the_share_without_spares():
+    # One SLVT cell in seven is under the limit, one in three without the spares is not
+    result = run([sys.executable, "scripts/vt_share.py", str(CASES / "vt_share" / "spares.def"),
+                  "--spares", "^spare_[0-9]+_"])
+    assert result.returncode == 1
+    assert "SLVT 14.29% of cells" in result.stdout
+    assert "4 spare and tie cells; without them SLVT 1 of 3 cells, 33.33%" in result.stdout
+    assert "SLVT share 33.33% is over 25.00%" in result.stdout
+    assert result.stdout.rstrip().endswith("vt_share: FAIL")
+
+
+def test_vt_share_fails_when_no_spare_matches():
+    result = run([sys.executable, "scripts/vt_share.py", str(CASES / "vt_share" / "placed.def"),
+                  "--spares", "^spare_[0-9]+_"])
+    assert result.returncode == 1
+    assert "no instance matches the spare pattern" in result.stdout
