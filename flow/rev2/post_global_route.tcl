@@ -3,9 +3,9 @@
 # Mend slew and load on the global routes
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
+log_cmd global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup, then hold with the delay cells free for hold alone
 estimate_parasitics -global_routing
@@ -14,9 +14,9 @@ set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -verbose
 set_dont_use $delay_cells
-global_route -start_incremental
+log_cmd global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
