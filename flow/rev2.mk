@@ -88,3 +88,17 @@ $(REV2_FLOW)/stamps/final: $(REV2_FLOW)/stamps/final.digest $(REV2_FLOW)/stamps/
 	$(REV2_FLOW_MAKE) do-finish
 	$(REV2_FLOW_MAKE) $(REV2_RESULTS)/6_final.gds
 	cp $< $@
+
+# Route margin: global route of the routed placement again with every
+# layer's capacity 5 points lower than the flow's 0.25. Not used by the build.
+REV2_ROUTE_MARGIN_DIR = $(REV2_FLOW)/route_margin
+.PHONY: rev2-route-margin
+rev2-route-margin: $(REV2_FLOW)/stamps/route
+	@rm -rf $(REV2_ROUTE_MARGIN_DIR) && mkdir -p $(REV2_ROUTE_MARGIN_DIR)
+	@echo "rev2: global route with every layer's capacity 5 points lower"
+	ROUTE_MARGIN_DB=$(REV2_RESULTS)/5_1_grt.odb ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  ROUTE_MARGIN_REPORT=$(REV2_ROUTE_MARGIN_DIR)/congestion.rpt \
+	  $(LAYOUT_RUN) $(REV2_SCRIPTS)/route_margin.tcl > $(REV2_ROUTE_MARGIN_DIR)/route_margin.log 2>&1 \
+	  || { tail -20 $(REV2_ROUTE_MARGIN_DIR)/route_margin.log; exit 1; }
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_ROUTE_MARGIN_DIR)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending

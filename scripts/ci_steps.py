@@ -24,6 +24,15 @@ STEPS = [
     ("release 1.1: ECO through detailed route", ["make", "eco1-route"]),
     ("release 1.1: slack against the pending list", ["make", "eco1-slack-check"]),
     ("release 1.1: equivalence of the routed netlist", ["make", "eco1-equiv-final"]),
+    ("release 1.0: layout unchanged", ["make", "layout-unchanged"]),
+    ("release 2.0: layout through detailed route", ["make", "rev2-route"]),
+    ("release 2.0: floorplan targets", ["make", "rev2-floorplan-check"]),
+    ("release 2.0: slack against the pending list", ["make", "rev2-slack-check"]),
+    ("release 2.0: route margin", ["make", "rev2-route-margin"]),
+    ("release 2.0: equivalence of the routed netlist", ["make", "rev2-equiv-final"]),
+    ("release 2.0: scan rule", ["make", "rev2-scan-rule"]),
+    ("release 2.0: spare cells", ["make", "spare-report"]),
+    ("release 2.0: hold cells", ["make", "rev2-hold-cells"]),
 ]
 
 
