@@ -1,0 +1,15 @@
+module small (clk, d, q);
+  input clk;
+  input d;
+  output q;
+  wire n1;
+  wire n2;
+
+  BUFx2_ASAP7_75t_R hold1 (.A(d),
+    .Y(n1));
+  BUFx4_ASAP7_75t_R input1 (.A(n1),
+    .Y(n2));
+  DFFHQNx1_ASAP7_75t_L \u_core.flop$_DFF_P_  (.CLK(clk),
+    .D(n2),
+    .QN(q));
+endmodule
