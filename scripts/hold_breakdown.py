@@ -197,6 +197,7 @@ def main():
         breakdowns["kind"][kind] = 0
     worst = collections.defaultdict(list)
     func_missed_shift = collections.Counter()
+    by_step = collections.Counter()
     lines = []
     for name in sorted(buffers):
         result = classify(name, func_paths.get(name, []), shift_paths.get(name, []), func_endpoints,
@@ -206,6 +207,7 @@ def main():
         if result is None:
             for key in ("mode", "start", "end", "kind"):
                 breakdowns[key][UNCLASSIFIED] += 1
+            by_step[UNCLASSIFIED, step] += 1
             lines.append("\t".join([name, buffers[name]["master"]] + [UNCLASSIFIED] * 4 + [step, "-", "-", "-"]))
             continue
         critical = result["critical"]
@@ -214,6 +216,7 @@ def main():
         start = unit_of(critical["start"], critical["start_master"])
         end = unit_of(critical["endpoint"], critical["end_master"])
         breakdowns["mode"][mode_corner] += 1
+        by_step[mode_corner, step] += 1
         breakdowns["start"][start] += 1
         breakdowns["end"][end] += 1
         breakdowns["kind"][kind] += 1
@@ -247,6 +250,15 @@ def main():
     report += table("Path kind", breakdowns["kind"], total,
                     ("median unrepaired slack (ps)", median))
     report += table("Flow step", breakdowns["step"], total)
+    steps = sorted(breakdowns["step"])
+    width = max(len(key) for key in breakdowns["mode"])
+    report.append("Mode and corner by flow step")
+    report.append("")
+    report.append(f"{'class':<{width}}  " + "  ".join(f"{step:>{len(step)}}" for step in steps))
+    for mode_corner in sorted(breakdowns["mode"], key=lambda key: (key == UNCLASSIFIED, key)):
+        report.append(f"{mode_corner:<{width}}  "
+                      + "  ".join(f"{by_step[mode_corner, step]:>{len(step)}}" for step in steps))
+    report.append("")
     report.append("Shift buffers that the func SDC also times as missing the margin "
                   "(library hold arc on SI without a condition)")
     report.append("")
