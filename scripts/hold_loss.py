@@ -68,8 +68,7 @@ def compare(repair, routed, changed):
                 "routed only": sorted(set(routed) - set(repair)),
                 "changed by the ECO": []}
     for endpoint in sorted(set(repair) & set(routed)):
-        instance = endpoint.rsplit("/", 1)[0]
-        if any(fnmatch.fnmatchcase(instance, pattern) for pattern in changed):
+        if any(fnmatch.fnmatchcase(endpoint, pattern) for pattern in changed):
             left_out["changed by the ECO"].append(endpoint)
             continue
         losses[endpoint] = repair[endpoint] - routed[endpoint]
@@ -82,7 +81,9 @@ def main():
     parser.add_argument("--stages", nargs="+", default=["cts", "grt"],
                         help="repair-time listings, STAGE_MODE.tsv in the folder")
     parser.add_argument("--changed", nargs="*", default=[],
-                        help="instance patterns whose fan-in the ECO rebuilt, left out of the loss")
+                        help="endpoints whose fan-in the ECO rebuilt (patterns), left out of the loss")
+    parser.add_argument("--near", type=float, default=15.0,
+                        help="also give the worst loss at endpoints whose slack after repair is under this, ps")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     args = parser.parse_args()
 
@@ -117,24 +118,32 @@ def main():
         print(f"hold_loss: FAIL: {error}")
         return 1
     report.append("Loss is the slack after repair less the routed slack, in ps; above 0 the endpoint lost slack.")
+    report.append(f"Near: the worst loss at endpoints whose slack after repair was under {args.near:g} ps.")
     report.append("")
 
     heading = (f"{'stage':<6} {'mode':<6} {'corner':<6} {'ends':>6} {'worst loss':>10} "
                + " ".join(f"{'p' + format(share, 'g'):>6}" for share in PERCENTILES)
-               + f" {'worst routed':>12} " + " ".join(f"{'<' + str(limit):>5}" for limit in THRESHOLDS))
+               + f" {'near':>6} {'worst routed':>12} " + " ".join(f"{'<' + str(limit):>5}" for limit in THRESHOLDS))
     report.append(heading)
     details = []
     for stage, mode, tag, losses, left_out, routed_slacks, repair_slacks in rows:
         worst_end = max(losses, key=losses.get)
+        near = {endpoint: loss for endpoint, loss in losses.items() if repair_slacks[endpoint] < args.near}
+        near_end = max(near, key=near.get) if near else None
+        near_text = f"{near[near_end]:.1f}" if near else "-"
         values = list(losses.values())
         worst_routed = min(routed_slacks, key=routed_slacks.get)
         below = [sum(1 for value in routed_slacks.values() if value < limit) for limit in THRESHOLDS]
         report.append(f"{stage:<6} {mode:<6} {tag:<6} {len(losses):>6} {losses[worst_end]:>10.1f} "
                       + " ".join(f"{percentile(values, share):>6.1f}" for share in PERCENTILES)
-                      + f" {routed_slacks[worst_routed]:>12.1f} " + " ".join(f"{count:>5}" for count in below))
+                      + f" {near_text:>6} {routed_slacks[worst_routed]:>12.1f} " + " ".join(f"{count:>5}" for count in below))
         details.append(f"{stage} {mode} {tag}: worst loss {losses[worst_end]:.1f} ps at {worst_end} "
                        f"({repair_slacks[worst_end]:.1f} after repair, {routed_slacks[worst_end]:.1f} routed); "
                        f"worst routed {routed_slacks[worst_routed]:.1f} ps at {worst_routed}")
+        if near_end:
+            details.append(f"{stage} {mode} {tag}: worst loss under {args.near:g} ps after repair {near[near_end]:.1f} ps "
+                           f"at {near_end} ({repair_slacks[near_end]:.1f} after repair, "
+                           f"{routed_slacks[near_end]:.1f} routed)")
         for reason, endpoints in left_out.items():
             if endpoints:
                 listed.append(f"{stage} {mode} {tag}, {reason} ({len(endpoints)}): {' '.join(endpoints)}")
@@ -143,6 +152,8 @@ def main():
     report.append("")
     report.append("Endpoints left out of the loss")
     report += listed if listed else ["none"]
+    if not any(left_out["repair only"] or left_out["routed only"] for *_, left_out, _, _ in rows):
+        report.append("No endpoint is present on one side only.")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(report) + "\n")

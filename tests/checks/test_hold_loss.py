@@ -12,7 +12,7 @@ CASES = ROOT / "tests" / "cases" / "checks" / "hold_loss"
 
 def run(folder, out):
     return subprocess.run([sys.executable, str(SCRIPT), "--dir", str(folder), "--stages", "cts",
-                           "--changed", "u_readout.off_steps*", "--out", str(out)],
+                           "--changed", "u_readout.off_steps*/D", "--out", str(out)],
                           capture_output=True, text=True)
 
 
