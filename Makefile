@@ -237,6 +237,60 @@ clock-report:
 	  CLOCK_REPORT_FILE=$(CLOCK_REPORT_OUT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
+# Hold buffers of a layout by mode and corner, unit, path kind and flow
+# step, with the buffers taken out of a copy and the rest timed on placement
+# parasitics (runs/hold-1.rst)
+HOLD_CTS_DB ?= build/flow/results/asap7/aqe/base/4_1_cts.odb
+HOLD_GRT_DB ?= build/flow/results/asap7/aqe/base/5_1_grt.odb
+HOLD_FINAL_DEF ?= build/eco1/flow/results/asap7/aqe/base/6_final.def
+HOLD_SPEF_DIR ?= build/signoff/aqe_eco1/parasitics
+HOLD_OUT ?= build/checks/hold
+HOLD_MARGIN ?= 10
+HOLD_CHANGED ?= u_readout.off_steps*/D
+HOLD_ENV = FLOW_HOME=$(FLOW_HOME) HOLD_FLOW_DIR=flow
+.PHONY: hold-breakdown hold-loss
+hold-breakdown:
+	@mkdir -p $(HOLD_OUT)/breakdown
+	$(HOLD_ENV) HOLD_CORNERS=slow HOLD_LAYOUT=$(HOLD_CTS_DB) HOLD_MODE=list HOLD_BUFFERS=$(HOLD_OUT)/breakdown/earlier.tsv \
+	  $(LAYOUT_RUN) scripts/hold_breakdown.tcl > $(HOLD_OUT)/breakdown/earlier.log 2>&1 || { tail -5 $(HOLD_OUT)/breakdown/earlier.log; exit 1; }
+	@for mode in func shift; do \
+	  echo "hold-breakdown: $(HOLD_GRT_DB) unrepaired, $$mode"; \
+	  $(HOLD_ENV) HOLD_CORNERS="slow fast" HOLD_LAYOUT=$(HOLD_GRT_DB) HOLD_MODE=$$mode HOLD_SDC=constraints/aqe_$$mode.sdc \
+	    HOLD_BUFFERS=$(HOLD_OUT)/breakdown/$$mode.tsv $(LAYOUT_RUN) scripts/hold_breakdown.tcl \
+	    > $(HOLD_OUT)/breakdown/$$mode.log 2>&1 || { tail -5 $(HOLD_OUT)/breakdown/$$mode.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_breakdown.py --func $(HOLD_OUT)/breakdown/func.tsv --shift $(HOLD_OUT)/breakdown/shift.tsv \
+	  --earlier $(HOLD_OUT)/breakdown/earlier.tsv --margin $(HOLD_MARGIN) \
+	  --out $(HOLD_OUT)/breakdown.txt --classes $(HOLD_OUT)/buffers.tsv
+
+# Hold slack at every endpoint after repair (placement parasitics after the
+# tree, global-route estimates after global route) against the routed slack
+# on sign-off's parasitics, one session per corner as sign-off times them.
+# The routed side runs in the layout tool as well, because OpenROAD with the
+# kit's own libraries drops the gated clocks in shift mode (the clock gate's
+# arc has a condition on SE) and then times only 1,465 of 14,712 endpoints.
+hold-loss:
+	@mkdir -p $(HOLD_OUT)/slacks
+	@for mode in func shift; do \
+	  for stage in cts:$(HOLD_CTS_DB):placement grt:$(HOLD_GRT_DB):global_route; do \
+	    IFS=: read -r name layout parasitics <<< "$$stage"; \
+	    echo "hold-loss: $$layout, $$mode, $$parasitics"; \
+	    $(HOLD_ENV) HOLD_CORNERS="slow fast" HOLD_LAYOUT=$$layout HOLD_SDC=constraints/aqe_$$mode.sdc HOLD_PARASITICS=$$parasitics \
+	      HOLD_SLACKS=$(HOLD_OUT)/slacks/$${name}_$$mode.tsv $(LAYOUT_RUN) scripts/hold_loss.tcl \
+	      > $(HOLD_OUT)/slacks/$${name}_$$mode.log 2>&1 || { tail -5 $(HOLD_OUT)/slacks/$${name}_$$mode.log; exit 1; }; \
+	  done; \
+	  for corner in slow:SS fast:FF; do \
+	    IFS=: read -r name tag <<< "$$corner"; \
+	    echo "hold-loss: $(HOLD_FINAL_DEF), $$mode, $(HOLD_SPEF_DIR)/$$tag.spef"; \
+	    $(HOLD_ENV) HOLD_CORNERS=$$name HOLD_LAYOUT=$(HOLD_FINAL_DEF) HOLD_SDC=constraints/aqe_$$mode.sdc HOLD_PARASITICS=spef \
+	      HOLD_SPEF=$(HOLD_SPEF_DIR)/$$tag.spef HOLD_SLACKS=$(HOLD_OUT)/slacks/routed_$${mode}_$$tag.tsv \
+	      $(LAYOUT_RUN) scripts/hold_loss.tcl \
+	      > $(HOLD_OUT)/slacks/routed_$${mode}_$$tag.log 2>&1 || { tail -5 $(HOLD_OUT)/slacks/routed_$${mode}_$$tag.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/hold_loss.py --dir $(HOLD_OUT)/slacks --stages cts grt --changed $(foreach pattern,$(HOLD_CHANGED),'$(pattern)') \
+	  --out $(HOLD_OUT)/loss.txt
+
 # The project's own checks on the final layout
 own-checks: scan-check vt-check slice-check floorplan-check xcheck
 
