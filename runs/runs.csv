@@ -27,3 +27,4 @@ signoff-6,2026-12-26,35f33ca,sign-off,29.3,0,8.7,0,0,7327.8,51050,"SIGNOFF PASS 
 release-1.0,2026-12-26,a47a089,sign-off,29.3,0,8.7,0,0,7327.8,51050,"release 1.0: make signoff from a clean checkout and signoff run --release, both SIGNOFF PASS"
 eco1-1,2026-12-26,bc68d04,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1 ECO on the routed 1.0 layout: 15 registers changed, 228 cells added, 103 removed, 0 moved; incremental global route of 315 nets; all checks passed but record; IR 2.75%; SLVT 7.08%"
 release-1.1,2026-12-26,fc6fff8,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1: make signoff from a clean checkout, SIGNOFF PASS for aqe and aqe_eco1, recorded"
+hold-1,2026-12-26,aac97d6,analysis,,,8.7,,,,51175,"4842 hold buffers of release 1.0 by class: scan input 1824, pixel ports 1414, SRAM inputs 1254, register to register 350; 3250 after the tree, 1592 at global route; routed hold loss at FF at most 4.1 ps where repair left under 15 ps; see hold-1.rst"
