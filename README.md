@@ -141,6 +141,8 @@ equal to the patched RTL. It ends with a count of passed and failed steps.
 | `make eco1-checks` | On the release 1.1 layout in `build/eco1/flow/`: scan shift, four-state check of the patched RTL and the final netlist, SLVT share, slice displacement, floorplan check, clock report on the parasitics of the release 1.1 sign-off run, and the views' ports |
 | `make eco1-handoff` | The release 1.1 views, built as `make handoff` builds them, into `build/eco1/handoff/` |
 | `make eco1-views` | Their LEF and Liberty copied into `views/eco1/` |
+| `make hold-breakdown` | The hold buffers of a layout by mode and corner, unit, path kind and flow step, into `build/checks/hold/` (`runs/hold-1.rst`) |
+| `make hold-loss` | Hold slack at every endpoint after repair against the routed slack on sign-off's parasitics, by corner and mode |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
