@@ -1,4 +1,5 @@
 # Release 2.0 layout: a new base with spare cells, from the release 1.1 netlist
+include $(FLOW_PROJECT)/tools/rev2_tools.mk
 
 REV2_FLOW ?= $(FLOW_PROJECT)/build/rev2/flow
 REV2_RESULTS = $(REV2_FLOW)/results/asap7/aqe/base
@@ -8,11 +9,11 @@ REV2_NETLIST ?= $(FLOW_PROJECT)/build/eco1/synth/aqe.v
 REV2_SCRIPTS = $(FLOW_SCRIPTS)/rev2
 REV2_POWER_TOML = $(REV2_FLOW)/aqe.power.toml
 REV2_SETTINGS = WORK_HOME=$(REV2_FLOW) SYNTH_NETLIST_FILES=$(REV2_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  NUM_CORES=6 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS)
+  NUM_CORES=6 DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $(REV2_TOOL_VARS)
 REV2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REV2_SCRIPTS)/config.mk $(REV2_SETTINGS)
 
-REV2_COMMON = $(FLOW_COMMON) $(REV2_SCRIPTS)/config.mk
+REV2_COMMON = $(FLOW_COMMON) $(REV2_SCRIPTS)/config.mk $(FLOW_PROJECT)/tools/rev2_tools.mk
 REV2_FLOORPLAN_INPUTS = $(REV2_NETLIST) $(FLOW_SDC) $(REV2_COMMON) $(REV2_FLOW)/floorplan.tcl \
   $(addprefix $(FLOW_SCRIPTS)/,post_floorplan.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl slice_place.tcl) \
   $(addprefix $(REV2_SCRIPTS)/,post_pdn.tcl spare_place.tcl)
@@ -78,6 +79,7 @@ $(REV2_FLOW)/stamps/cts: $(REV2_FLOW)/stamps/cts.digest $(REV2_FLOW)/stamps/plac
 rev2-route: $(REV2_FLOW)/stamps/route
 $(REV2_FLOW)/stamps/route: $(REV2_FLOW)/stamps/route.digest $(REV2_FLOW)/stamps/cts
 	@echo "rev2: routing"
+	rm -f $(REV2_REPORTS)/congestion*.rpt
 	$(REV2_FLOW_MAKE) do-route
 	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
 	cp $< $@
@@ -96,9 +98,19 @@ REV2_ROUTE_MARGIN_DIR = $(REV2_FLOW)/route_margin
 rev2-route-margin: $(REV2_FLOW)/stamps/route
 	@rm -rf $(REV2_ROUTE_MARGIN_DIR) && mkdir -p $(REV2_ROUTE_MARGIN_DIR)
 	@echo "rev2: global route with every layer's capacity 5 points lower"
-	ROUTE_MARGIN_DB=$(REV2_RESULTS)/5_1_grt.odb ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  ROUTE_MARGIN_REPORT=$(REV2_ROUTE_MARGIN_DIR)/congestion.rpt \
-	  $(LAYOUT_RUN) $(REV2_SCRIPTS)/route_margin.tcl > $(REV2_ROUTE_MARGIN_DIR)/route_margin.log 2>&1 \
-	  || { tail -20 $(REV2_ROUTE_MARGIN_DIR)/route_margin.log; exit 1; }
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_ROUTE_MARGIN_DIR)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+	ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 ROUTE_MARGIN_REPORT=$(REV2_ROUTE_MARGIN_DIR)/congestion.rpt \
+	  $(REV2_FLOW_MAKE) --always-make run RUN_SCRIPT=$(REV2_SCRIPTS)/route_margin.tcl RUN_LOG_NAME_STEM=route_margin \
+	  > $(REV2_ROUTE_MARGIN_DIR)/make.log 2>&1 || { tail -20 $(REV2_ROUTE_MARGIN_DIR)/make.log; exit 1; }
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+
+# Spare clusters drawn over the routed release 2.0 layout
+REV2_SPARE_PICTURE ?= $(FLOW_PROJECT)/doc/images/rev2_spares.png
+.PHONY: rev2-picture
+rev2-picture: $(REV2_FLOW)/stamps/final $(FLOW_SCRIPTS)/eco_picture.tcl
+	@mkdir -p $(dir $(REV2_SPARE_PICTURE))
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(REV2_RESULTS)/6_final.def PICTURE_CELLS='spare_*' \
+	  PICTURE_PNG=$(REV2_FLOW)/spares_full.png PICTURE_DRAW=$(REV2_FLOW)/spares.draw PICTURE_WIDTH=2400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/eco_picture.tcl
+	convert $(REV2_FLOW)/spares_full.png -fill 'rgba(255,40,40,0.85)' -stroke yellow \
+	  -draw "$$(tr '\n' ' ' < $(REV2_FLOW)/spares.draw)" -resize 600x -colors 64 $(REV2_SPARE_PICTURE)
+	@ls -l $(REV2_SPARE_PICTURE)

@@ -13,15 +13,31 @@ export SPARE_CHANNEL_MAX = 20
 export SPARE_REACH = 13
 export SPARE_PATTERN = ^spare_[0-9]+_
 
+# ---- Placement ----
+# Cells swell where the placer's route estimate passes 0.8 of capacity, not
+# 1.0. At 1.0 its top 1% stood at 0.9 and nothing swelled, and the global
+# route kept one gcell edge over capacity in the statistics array's adder
+# block at the top of the west leg, and four with 5 points less capacity.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+
 # ---- Scan (doc/scan.rst, Release 2.0) ----
 export POST_GLOBAL_PLACE_TCL = $(REV2_FLOW_DIR)/post_global_place.tcl
+
+# ---- Global route ----
+# Nets are routed by congestion alone. Routed by slack, the critical nets
+# ran straight through the inner corner of the L and the top of the west
+# leg, and one gcell edge stayed over capacity on several layouts. The
+# repair after global route and the router still see the slack.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -critical_nets_percentage 0
 
 # ---- Timing repair after the tree and after global route ----
 # The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone.
 export POST_CTS_TCL = $(REV2_FLOW_DIR)/post_cts.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-export HOLD_SLACK_MARGIN = 10
+export HOLD_REPAIR_ARGS ?=
+export HOLD_SLACK_MARGIN = 12
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REV2_FLOW_DIR)/post_global_route.tcl
-export GRT_HOLD_SLACK_MARGIN = 10
+export GRT_HOLD_SLACK_MARGIN = 12

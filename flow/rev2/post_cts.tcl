@@ -51,6 +51,6 @@ report_worst_slack -max -digits 1
 # four buffers on the short paths from ports and between scan flip-flops.
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 set_dont_use $delay_cells
 detailed_placement

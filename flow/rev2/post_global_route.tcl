@@ -2,19 +2,19 @@
 
 # Mend slew and load on the global routes
 estimate_parasitics -global_routing
-repair_design
 log_cmd global_route -start_incremental
+repair_design
 detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 # Repair setup, then hold with the delay cells free for hold alone
 estimate_parasitics -global_routing
+log_cmd global_route -start_incremental
 repair_timing -setup -verbose
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_dont_use $delay_cells
-log_cmd global_route -start_incremental
 detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
