@@ -226,3 +226,90 @@ case below passed in the release 1.1 sign-off of commit fc6fff8
        under ``except``, so the sign-off command proves it against the
        release 1.0 layout.
      - The frozen check of ``aqe_eco1``
+
+Release 2.0 review
+------------------
+
+The plan for release 2.0 was reviewed by one reviewer, who had the
+requirements and the plan with a few figures of the released layout, read
+them and ran nothing. The ids below are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The spare grid's count and reach left out the SRAMs and their pin
+       channels. The L core is about 40,080 um², of which 19,342 um² is
+       SRAM, so a 24 um grid gives about 36 clusters (1% of the cells, not
+       2%), and a register in a 9 um wide, 84 um tall pin channel is about
+       42 um from the nearest grid cluster.
+     - serious
+     - Clusters by region: a 17 um grid over the open rows, one cluster per
+       17 um of each SRAM pin channel, and more wherever a row is still out
+       of reach. The spare report names the worst cell and fails above
+       15 um.
+     - ``make spare-report`` on the release 2.0 layout, in CI and in
+       ``make rev2-checks``
+   * - S2
+     - The SLVT share rises when cells are removed. Taking out 2,421 buffers
+       that are not SLVT raises any share by 5%, and a share above 23.8%
+       would then break the 25% cap (release 1.0 has 7.0%).
+     - minor
+     - The share is recomputed on release 2.0's cells, given with and
+       without the spare and tie cells, and the larger figure is judged.
+     - ``make vt-check`` with ``--spares`` in ``make rev2-checks``
+   * - S3
+     - A hold margin taken from the change in the worst slack understates
+       the loss. Release 1.0 repaired to +10 ps and ended at +8.7 ps at FF,
+       which shows only the worst endpoint's loss. An endpoint left at
+       +1.3 ps that loses 6 ps in routing ends at -4.7 ps.
+     - serious
+     - The loss is measured endpoint by endpoint, at FF and SS in both
+       modes, on release 1.1 and again on the first release 2.0 layouts,
+       and the margin covers the worst loss at the endpoints that repair
+       leaves near it, with hold slack kept for a metal-only change.
+     - ``make hold-loss`` (``runs/hold-1.rst``, ``runs/rev2-1.rst``), the
+       slack check of sign-off
+   * - S4
+     - An ``[[allow]]`` entry for ``spare_*`` matches nothing, because the
+       structure check judges constant outputs and unread inputs at the
+       block's ports, and a listed name that matches nothing fails.
+     - serious
+     - No entry. The floorplan guide and the spare report give the reason
+       for the tied inputs and open outputs.
+     - The structure check of ``aqe_rev2``
+   * - S5
+     - The proof that release 1.0 rebuilds unchanged could not pass and was
+       made once. The stream step writes the run's time into the GDS, so
+       two builds differ by checksum, and a later edit to a shared hook
+       (a scan swap that must skip the spare flip-flops) would escape a
+       one-time comparison.
+     - serious
+     - No file that the release 1.0 flow reads changes, and release 2.0
+       has its own copy of each hook that differs. ``make signoff`` and CI
+       compare release 1.0's final DEF with a committed digest and its GDS
+       with the time fields cleared.
+     - ``make layout-unchanged`` (``signoff/aqe.layout.digests``)
+   * - S6
+     - A spare flip-flop hung on the nearest clock leaf may sit behind a
+       clock gate, and then captures only while that gate is enabled.
+     - minor
+     - The spare report lists, for each cluster, the nearest leaf of each
+       clock's ungated tree and of each clock gate.
+     - The spare report of the release 2.0 layout
+   * - S7
+     - The scan plan was both kept and changed: release 1.0's stitch by
+       location after the first global placement, and an order by clock
+       leaf after the tree.
+     - minor
+     - Release 2.0 states its own scan rule (``flow/rev2/scan_rule.txt``,
+       ``doc/scan.rst``), which the scan rule check and the shift
+       simulation read.
+     - ``make rev2-scan-rule`` in CI, the shift simulation in
+       ``make rev2-checks``

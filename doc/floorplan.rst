@@ -178,6 +178,94 @@ end cap at both ends of every row piece, including the short rows beside the
 SRAMs and in their pin channels. Every cell is then within the kit's 30 um of
 a tap along both wells.
 
+Spare cells
+-----------
+
+Release 2.0 places clusters of spare cells over the open rows, so that a
+later change can be made in the metal layers alone. They are added by
+``flow/rev2/spare_place.tcl`` after the slices are fixed and before global
+placement, on legal sites and fixed, so that the placer works around them.
+They are not in the synthesized netlist and do not count toward the
+planned size. Every instance of cluster ``NNN`` (three digits, from
+``000``) is named ``spare_NNN_<role>``, and every cluster holds the same LVT
+cells, in two groups that stand in neighbouring rows:
+
+==============================  ==============  =====
+Roles                           Master          Cells
+==============================  ==============  =====
+``inv_0``, ``inv_1``            INVx2           2
+``buf_0``, ``buf_1``            BUFx2           2
+``delay``                       HB2xp67         1
+``nand2_0``, ``nand2_1``        NAND2x1         2
+``nor2_0``, ``nor2_1``          NOR2x1          2
+``aoi22``                       AOI22x1         1
+``oai22``                       OAI22x1         1
+``xor2_0``, ``xor2_1``          XOR2x1          2
+``dff``                         SDFHx1          1
+``tie``                         TIELOx1         1
+==============================  ==============  =====
+
+With these an ECO can build a 2:1 mux (AOI22 and an inverter), an XOR, a
+full-adder bit (two XOR2 and the AOI22 or OAI22 for the carry), a comparison
+bit, a hold delay and a register bit. A cluster is 6.4 um of cells, about
+3.2 um in each of its two rows.
+
+The clusters are set in three passes. The first puts one cluster every
+17 um along each SRAM pin channel, which is the strip of rows between a
+macro's pin edge and its neighbour where that strip is under 20 um wide. On
+this floorplan these are the channels west of the line buffer's SRAMs 1 to 3
+(five clusters each) and the one between the column accumulators (one
+cluster). The weight map's channels are 4 um wide and hold no rows. The
+second pass puts a cluster on every point of a 17 um grid over the core
+that lies within 8.5 um of a free site, unless a channel cluster stands
+within 8.5 um. The third walks every eighth row in 2 um steps and adds a
+cluster wherever a point is still more than 13 um from every cluster.
+
+The pitch is sized from the reach. On open rows the farthest point from a
+17 um grid lies 17 / sqrt(2) = 12.0 um from a grid point. A cluster stands
+on the nearest free sites, up to half a pitch away, and its centre is the
+mean of its cells, so the report's bound of 15 um leaves 3 um for both.
+A grid of 24 um would reach 17 um and leave the 9 um wide pin channels, which
+are 84 um tall, about 42 um from a cluster, hence the channel pass.
+
+Every input of a cluster's cells (the flip-flop's ``D``, ``SI``, ``SE`` and
+``CLK`` included) is on the net ``spare_NNN_tie_lo`` of the cluster's own
+tie cell, and every output is left open. The flip-flop is on no scan chain,
+and because its clock is tied, the clock tree has no spare sinks. The
+combinational cells and the tie are marked don't-touch, so that buffer
+removal and repair leave them. The flip-flop is not, because a don't-touch
+register stops the tree builder. The sign-off's structure check judges
+constant outputs and unread inputs only at the block's ports, so the spares
+need no waiver. They read no functional net, so the equivalence of the
+routed netlist with the RTL and the four-state reset check are unaffected.
+Their leakage is included in the power figure, and the SLVT share is given
+with and without them (``scripts/vt_share.py --spares``).
+
+``make spare-report`` runs ``scripts/spare_report.py`` on the routed DEF.
+It lists every cluster with its centre, contents and wiring, counts the
+spares and ties against the placed standard cells, and gives the distance
+from every functional cell to its nearest cluster centre with the worst
+cell named. For each cluster it names the nearest leaf net of the ungated
+tree of ``clk`` and of ``ring_clk`` and the nearest leaf net below each
+clock gate, with the distance to the nearest pin on that net. Use it to
+choose where an ECO hangs the spare flip-flop, and note that a register
+behind a clock gate captures only while that gate's enable is asserted.
+The check fails on any of these:
+
+============  ===============================================================
+Item          Rule
+============  ===============================================================
+Presence      The DEF contains at least one cluster.
+Mix           Every cluster contains exactly the roles and masters above.
+Wiring        Every input is on the cluster's own tie net, every output is
+              open, no spare pin is on another net and nothing else is on
+              the tie net.
+Reach         Every functional standard cell is within 15 um of a cluster
+              centre (``--max-distance``).
+Input         The DEF and LEFs are read in full, and every clock port is
+              found.
+============  ===============================================================
+
 Clock tree
 ----------
 

@@ -186,6 +186,54 @@ full-size netlist, cutting chain 9 left 394 traced cells against 395
 described, and the simulation read 439 wrong bits of 857 on chain 9 and none
 elsewhere.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps the swap, the lockup latches, the enable tree and the
+chain description of release 1.0, and states its scan rule in
+``flow/rev2/scan_rule.txt``:
+
+===============  ===========================================================
+Rule             Release 2.0
+===============  ===========================================================
+Chains           16, of ``N div 16`` or ``N div 16 + 1`` flip-flops
+Left out         The reset synchronizers' flip-flops and the spare
+                 flip-flops (``spare_<NNN>_dff``)
+Lockup latches   One wherever the clock changes along a chain, none elsewhere
+Chain ends       No chain ends on a synchronizer's first stage, and every
+                 first stage is followed by its own second stage
+Order            By clock leaf, set after the clock tree and before hold
+                 repair
+===============  ===========================================================
+
+The stitch (``flow/rev2/scan_stitch.tcl``) runs after the first global
+placement as in release 1.0 and skips the spare flip-flops. After the tree
+is built and the SRAM clocks are hung, ``flow/rev2/scan_order.tcl`` orders
+each run of a chain again, a run being the flip-flops between two fixed ends
+(a chain end or a lockup latch). Within a run it walks from the first
+flip-flop to its nearest neighbour on the same clock leaf until that leaf is
+used up, then to the nearest flip-flop of another leaf, and so on, with the
+run's last flip-flop kept last. A synchronizer pair moves as one unit. The
+scan inputs are then reconnected, buffers that repair left on an old scan
+input are removed, and the chain description is written again with the note
+that the order was set after the tree.
+
+The reason is hold. In release 1.0 the chains followed location bands, so a
+chain changed clock leaf at about every other flip-flop (3,074 changes on the
+first release 2.0 layout before the reorder). A scan path is one
+clock-to-output of about 31 ps at FF, against the skew between two leaves,
+and the scan inputs took 1,824 of release 1.0's 4,842 hold buffers
+(``runs/hold-1.rst``). After the reorder the chains change leaf 612 times
+and the scan inputs take about 400 hold cells.
+
+``make rev2-scan-rule`` runs ``scripts/scan_rule.py`` on the routed layout
+(in CI too). It fails when the chain count differs from the rule, a flip-flop
+that the rule keeps is on no chain or a left-out one is on a chain, a chain is
+out of balance, a lockup latch is missing or stands where the clock does not
+change, a chain ends on a first stage, or the flip-flops of one leaf are
+split within a run. The shift simulation reads the same rule
+(``--rule``), so that the spare flip-flops are not counted as chain members.
+
 Limits
 ------
 
