@@ -202,7 +202,7 @@ eco1-checks: $(ECO1_DIR)/source $(ECO1_LAYOUT_STAMP)
 # folder, so the rules below pass every release 1.0 stage stamp there to make
 # as old (-o), and no release 1.0 stage can run in it.
 REV2_DIR := build/rev2
-REV2_LAYOUT_DIR := $(abspath $(REV2_DIR)/flow)
+REV2_LAYOUT_DIR := $(abspath $(REV2_FLOW))
 REV2_LAYOUT_RESULTS := $(REV2_LAYOUT_DIR)/results/asap7/aqe/base
 REV2_LAYOUT_STAMP = $(REV2_FLOW)/stamps/final
 REV2_AS_FINAL = --no-print-directory FLOW_BUILD=$(REV2_LAYOUT_DIR) FINAL_NETLIST=$(REV2_LAYOUT_RESULTS)/6_final.v \

@@ -16,7 +16,7 @@ REV2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 REV2_COMMON = $(FLOW_COMMON) $(REV2_SCRIPTS)/config.mk $(FLOW_PROJECT)/tools/rev2_tools.mk
 REV2_FLOORPLAN_INPUTS = $(REV2_NETLIST) $(FLOW_SDC) $(REV2_COMMON) $(REV2_FLOW)/floorplan.tcl \
   $(addprefix $(FLOW_SCRIPTS)/,post_floorplan.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl scan_swap.tcl slice_place.tcl) \
-  $(addprefix $(REV2_SCRIPTS)/,post_pdn.tcl spare_place.tcl)
+  $(addprefix $(REV2_SCRIPTS)/,post_pdn.tcl spare_place.tcl corner_keepout.tcl)
 REV2_PLACE_INPUTS = $(REV2_FLOW)/stamps/floorplan $(REV2_COMMON) $(FLOW_SCRIPTS)/report_place.tcl \
   $(addprefix $(REV2_SCRIPTS)/,post_global_place.tcl scan_stitch.tcl)
 REV2_CTS_INPUTS = $(REV2_FLOW)/stamps/place $(REV2_COMMON) $(CTS_BALANCE_TCL) \

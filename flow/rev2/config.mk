@@ -23,13 +23,17 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 # ---- Scan (doc/scan.rst, Release 2.0) ----
 export POST_GLOBAL_PLACE_TCL = $(REV2_FLOW_DIR)/post_global_place.tcl
 
+# ---- Inner corner of the L ----
+# The wires between the west and the south leg meet at the core's inner
+# corner, and the window unit's slice column stands against the west leg's
+# edge there. With every layer 5 points narrower, one gcell edge on M3 just
+# above the corner stayed over capacity (26 wires on 25 tracks). Global
+# placement keeps the corner's 8 x 12 um at half density (312 movable cells
+# there became 93).
+export CORNER_KEEPOUT = 8 4 8 50
+
 # ---- Global route ----
-# Nets are routed by congestion alone. Routed by slack, the critical nets
-# ran straight through the inner corner of the L and the top of the west
-# leg, and one gcell edge stayed over capacity on several layouts. The
-# repair after global route and the router still see the slack.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-  -critical_nets_percentage 0
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # ---- Timing repair after the tree and after global route ----
 # The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone.
@@ -41,3 +45,5 @@ export HOLD_SLACK_MARGIN = 12
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REV2_FLOW_DIR)/post_global_route.tcl
 export GRT_HOLD_SLACK_MARGIN = 12
+# Percent of each slew limit kept in hand after the hold repair at global route
+export GRT_SLEW_MARGIN = 10

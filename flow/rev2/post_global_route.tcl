@@ -15,6 +15,11 @@ set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
 set_dont_use $delay_cells
+
+# Hold repair judges slew on the global routes' estimate. Delay cells that
+# it put on long nets to two SRAMs came out up to 24 ps over the 320 ps limit
+# at SS on the extracted wires, so slew is mended again with a margin.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
 detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing

@@ -9,3 +9,10 @@ source $::env(FLOW_DIR)/slice_place.tcl
 # Place the spare clusters around them and join their supply pins
 source $::env(REV2_FLOW_DIR)/spare_place.tcl
 global_connect
+
+# Thin the cells at the inner corner of the L, where the wires between the
+# legs meet, with a partial placement blockage of the core's corner. It is made after
+# the slices and spares are placed, which stay where they are.
+if {[info exists ::env(CORNER_KEEPOUT)] && $::env(CORNER_KEEPOUT) ne ""} {
+  source $::env(REV2_FLOW_DIR)/corner_keepout.tcl
+}
