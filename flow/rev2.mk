@@ -20,8 +20,8 @@ REV2_FLOORPLAN_INPUTS = $(REV2_NETLIST) $(FLOW_SDC) $(REV2_COMMON) $(REV2_FLOW)/
 REV2_PLACE_INPUTS = $(REV2_FLOW)/stamps/floorplan $(REV2_COMMON) $(FLOW_SCRIPTS)/report_place.tcl \
   $(addprefix $(REV2_SCRIPTS)/,post_global_place.tcl scan_stitch.tcl)
 REV2_CTS_INPUTS = $(REV2_FLOW)/stamps/place $(REV2_COMMON) $(CTS_BALANCE_TCL) \
-  $(addprefix $(FLOW_SCRIPTS)/,pre_cts.tcl cts_sram_clocks.tcl slvt_budget.tcl) \
-  $(addprefix $(REV2_SCRIPTS)/,post_cts.tcl scan_order.tcl)
+  $(addprefix $(FLOW_SCRIPTS)/,pre_cts.tcl slvt_budget.tcl) \
+  $(addprefix $(REV2_SCRIPTS)/,post_cts.tcl cts_sram_clocks.tcl scan_order.tcl)
 REV2_ROUTE_INPUTS = $(REV2_FLOW)/stamps/cts $(REV2_COMMON) $(REV2_SCRIPTS)/post_global_route.tcl
 REV2_FINAL_INPUTS = $(REV2_FLOW)/stamps/route $(REV2_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 

@@ -38,6 +38,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # ---- Timing repair after the tree and after global route ----
 # The delay cells HB1xp67 to HB4xp67 are freed for hold repair alone.
 export POST_CTS_TCL = $(REV2_FLOW_DIR)/post_cts.tcl
+# SRAM clock pins farther than this (um) from the nearest leaf buffer are fed
+# from the leaf's parent (flow/rev2/cts_sram_clocks.tcl)
+export SRAM_FEED_REACH = 30
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L \
   HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export HOLD_REPAIR_ARGS ?=
@@ -45,5 +48,8 @@ export HOLD_SLACK_MARGIN = 12
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(REV2_FLOW_DIR)/post_global_route.tcl
 export GRT_HOLD_SLACK_MARGIN = 12
+# Setup slack that the repair at global route aims at, in ps. Sign-off read
+# 7 to 22 ps above the estimate at global route, and its goal is +19.3 ps.
+export GRT_SETUP_MARGIN = 20
 # Percent of each slew limit kept in hand after the hold repair at global route
 export GRT_SLEW_MARGIN = 10

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Hang the SRAM clock pins on the register tree
-source $::env(FLOW_DIR)/cts_sram_clocks.tcl
+source $::env(REV2_FLOW_DIR)/cts_sram_clocks.tcl
 
 # Even out the tree that the SRAM buffers have loaded
 if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {

@@ -10,7 +10,7 @@ log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR
 # Repair setup, then hold with the delay cells free for hold alone
 estimate_parasitics -global_routing
 log_cmd global_route -start_incremental
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -verbose
