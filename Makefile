@@ -276,6 +276,7 @@ REV2_CHECK_ARGS = $(REV2_AS_FINAL) $(REV2_HANDOFF_ARGS) \
   SLICE_DEF=$(REV2_LAYOUT_RESULTS)/6_final.def SLICE_REPORT=$(REV2_CHECKS_DIR)/slice_report.txt \
   FLOORPLAN_CHECK_DEF=$(REV2_LAYOUT_RESULTS)/6_final.def FLOORPLAN_CHECK_PLAN=$(REV2_LAYOUT_DIR)/floorplan.tcl \
   CLOCK_SPEF_DIR=build/signoff/aqe_rev2/parasitics CLOCK_REPORT_OUT=$(REV2_CHECKS_DIR)/clock_report.txt \
+  CLOCK_REPORT_PENDING=tb/pending \
   SPARE_DEF=$(REV2_LAYOUT_RESULTS)/6_final.def SPARE_REPORT=$(REV2_CHECKS_DIR)/spare_report.txt
 rev2-checks: $(ECO1_DIR)/source $(REV2_LAYOUT_STAMP)
 	@mkdir -p $(REV2_CHECKS_DIR)
@@ -334,11 +335,13 @@ vt-check: final
 # that sign-off extracted
 CLOCK_SPEF_DIR ?= build/signoff/aqe/parasitics
 CLOCK_REPORT_OUT ?= build/checks/clock_report.txt
+# Pending list whose 'clock-report:slew:PIN' rows the report reads; release 2.0 only
+CLOCK_REPORT_PENDING ?=
 .PHONY: clock-report
 clock-report:
 	CLOCK_REPORT_SETUP=flow/clock_report_setup.tcl CLOCK_REPORT_DEF=$(FLOW_RESULTS)/6_final.def \
 	  CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_SPEF_DIR=$(CLOCK_SPEF_DIR) \
-	  CLOCK_REPORT_FILE=$(CLOCK_REPORT_OUT) FLOW_HOME=$(FLOW_HOME) \
+	  CLOCK_REPORT_FILE=$(CLOCK_REPORT_OUT) CLOCK_REPORT_PENDING=$(CLOCK_REPORT_PENDING) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # Hold buffers of a layout by mode and corner, unit, path kind and flow

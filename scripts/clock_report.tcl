@@ -16,6 +16,19 @@ set_cmd_units -time ps
 
 set slew_limit 60.0
 set skew_limit 75.0
+
+# Clock pins whose slew over the limit stands in the pending list, as rows
+# 'clock-report:slew:PIN' of the file that CLOCK_REPORT_PENDING names
+set pending_pins {}
+if {[info exists ::env(CLOCK_REPORT_PENDING)] && $::env(CLOCK_REPORT_PENDING) ne ""} {
+  set channel [open $::env(CLOCK_REPORT_PENDING)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^clock-report:slew:(\S+)} [string trim $line] -> pin]} {
+      lappend pending_pins $pin
+    }
+  }
+  close $channel
+}
 set worst_count 10
 set report_path build/checks/clock_report.txt
 if {[info exists ::env(CLOCK_REPORT_FILE)]} {
@@ -195,7 +208,18 @@ foreach clock $clocks {
 
 # List the worst clock pins by slew
 set slew_rows [lsort -real -decreasing -index 0 $slew_rows]
-set over [llength [lsearch -all -exact [lmap row $slew_rows {expr {[lindex $row 0] > $slew_limit}}] 1]]
+set unlisted {}
+set listed {}
+foreach row $slew_rows {
+  if {[lindex $row 0] > $slew_limit} {
+    if {[lindex $row 2] in $pending_pins} {
+      lappend listed $row
+    } else {
+      lappend unlisted $row
+    }
+  }
+}
+set over [expr {[llength $unlisted] + [llength $listed]}]
 lappend lines ""
 lappend lines "Clock-pin slew at scene '$typical_scene': [llength $slew_rows] pins, $over over $slew_limit ps."
 lappend lines ""
@@ -203,8 +227,17 @@ lappend lines [format "%10s  %-10s %s" "slew (ps)" clock pin]
 foreach row [lrange $slew_rows 0 [expr {$worst_count - 1}]] {
   lappend lines [format "%10.1f  %-10s %s" {*}$row]
 }
-if {$over > 0} {
-  lappend failures "$over clock pins over $slew_limit ps at scene $typical_scene, worst [format %.1f [lindex $slew_rows 0 0]] ps at [lindex $slew_rows 0 2]"
+if {[llength $unlisted] > 0} {
+  lappend failures "[llength $unlisted] clock pins over $slew_limit ps at scene $typical_scene, worst [format %.1f [lindex $unlisted 0 0]] ps at [lindex $unlisted 0 2]"
+}
+set pending_lines {}
+foreach row $listed {
+  lappend pending_lines [format "clock-report:slew:%s has %.1f ps at scene %s, over %.1f ps, and is listed as pending" [lindex $row 2] [lindex $row 0] $typical_scene $slew_limit]
+}
+foreach pin $pending_pins {
+  if {$pin ni [lmap row $listed {lindex $row 2}]} {
+    lappend failures "clock-report:slew:$pin is listed as pending, but that pin is not over $slew_limit ps"
+  }
 }
 if {[llength $slew_rows] == 0 && $typical_scene ne ""} {
   lappend failures "no clock pin slew was measured"
@@ -215,7 +248,16 @@ lappend lines ""
 foreach failure $failures {
   lappend lines "Failure: $failure"
 }
-set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
+foreach line $pending_lines {
+  lappend lines "Pending: $line"
+}
+if {[llength $failures] > 0} {
+  set verdict FAIL
+} elseif {[llength $pending_lines] > 0} {
+  set verdict OPEN
+} else {
+  set verdict PASS
+}
 lappend lines "Result: $verdict"
 file mkdir [file dirname $report_path]
 set channel [open $report_path w]
@@ -225,6 +267,6 @@ close $channel
 puts [join $lines "\n"]
 puts "clock_report: report written to $report_path"
 puts "clock_report: $verdict"
-if {$verdict ne "PASS"} {
+if {$verdict eq "FAIL"} {
   exit 1
 }

@@ -51,11 +51,16 @@ def test_vt_share_fails_on_missing_file():
     assert "file not found" in result.stdout
 
 
-def clock_report(tmp_path, setup):
+def clock_report(tmp_path, setup, pending=None):
     openroad = shutil.which("openroad")
     assert openroad, "openroad is not on PATH"
     environment = dict(os.environ)
     environment["CLOCK_REPORT_FILE"] = str(tmp_path / "clock_report.txt")
+    environment.pop("CLOCK_REPORT_PENDING", None)
+    if pending is not None:
+        path = tmp_path / "pending"
+        path.write_text(pending)
+        environment["CLOCK_REPORT_PENDING"] = str(path)
     if setup:
         environment["CLOCK_REPORT_SETUP"] = str(CASES / "clock_report" / setup)
     else:
@@ -84,6 +89,19 @@ def test_clock_report_fails_on_skew_at_slow(tmp_path):
     result = clock_report(tmp_path, "setup.tcl")
     assert result.returncode == 1
     assert "ps of skew at scene slow, over 75.0 ps" in result.stdout
+
+
+def test_clock_report_counts_a_pending_pin_apart(tmp_path):
+    result = clock_report(tmp_path, "setup.tcl", "clock-report:slew:flop_0/CLK  reason\n")
+    assert result.returncode == 1
+    assert "24 clock pins over 60.0 ps at scene typical" in result.stdout
+    assert "Pending: clock-report:slew:flop_0/CLK has" in result.stdout
+
+
+def test_clock_report_fails_on_a_pending_pin_that_is_not_over(tmp_path):
+    result = clock_report(tmp_path, "setup.tcl", "clock-report:slew:no_such_flop/CLK  reason\n")
+    assert result.returncode == 1
+    assert "clock-report:slew:no_such_flop/CLK is listed as pending, but that pin is not over 60.0 ps" in result.stdout
 
 
 def xcheck(arguments):
