@@ -423,3 +423,87 @@ to the notch, the check reports:
    FAIL pins on their edges, none on the notch
         qp_tdata[0] at 117.720 180.000 is off the die edge
    floorplan check: FAIL, 4 checks failed
+
+Release 2.0
+-----------
+
+Release 2.0 places and routes the netlist of release 1.1 again with
+``flow/rev2.mk``. Its settings, ``flow/rev2/config.mk``, include those of
+release 1.0 and override only what they name; a hook whose step differs has
+its own copy in ``flow/rev2/``, and no file that release 1.0 reads changes.
+The outline, pins, SRAM sites, grid, taps and slices are those of release
+1.0. The trials behind each setting are in ``runs/rev2-1.rst``.
+
+============================  =================================  ====================================================
+Flow variable                 Script in ``flow/rev2/``           Work
+============================  =================================  ====================================================
+``POST_PDN_TCL``              ``post_pdn.tcl``                   Grid check, slices, spare clusters
+                                                                 (``spare_place.tcl``), and the partial blockage at
+                                                                 the L's inner corner (``corner_keepout.tcl``).
+``POST_GLOBAL_PLACE_TCL``     ``post_global_place.tcl``          Scan stitch that skips the spares
+                                                                 (``scan_stitch.tcl``), supply connections, and the
+                                                                 corner's blockage removed.
+``POST_CTS_TCL``              ``post_cts.tcl``                   SRAM clocks (``cts_sram_clocks.tcl``), chains
+                                                                 ordered by clock leaf (``scan_order.tcl``), setup
+                                                                 repair, then hold repair with the delay cells.
+``POST_GLOBAL_ROUTE_TCL``     ``post_global_route.tcl``          Slew repair, setup repair to 20 ps, hold repair,
+                                                                 slew repair with 10% in hand.
+============================  =================================  ====================================================
+
+===========================  ====================================================================
+Target                       Does
+===========================  ====================================================================
+``rev2-floorplan`` to        The stages into ``build/rev2/flow/``; the route stage fails on
+``rev2-final``               global-route overflow.
+``rev2-route-margin``        Global route of the routed placement again with every layer 5 points
+                             narrower, in a run that the build does not use; fails on overflow.
+``rev2-floorplan-check``     The floorplan check on the placed release 2.0 layout.
+``rev2-picture``             ``doc/images/rev2_spares.png``, the spare clusters over the routed
+                             layout.
+===========================  ====================================================================
+
+Inner corner
+~~~~~~~~~~~~
+
+Every wire between the west and the south leg passes the inner corner of the
+L, and the window unit's slice column stands against the west leg's edge
+there. With every layer 5 points narrower, global routing left one M3 edge
+just above the corner over capacity on several trial layouts. Global
+placement therefore keeps the 8 um by 12 um of core at the corner (8 um west
+of it, 4 um below and 8 um above) at half density: on the trial layout, 93
+movable cells stayed there of 312. The blockage is soft, so that the fixed
+slices and spares under it stay legal, and it is removed after global
+placement, since DEF has no blockage that is both soft and partial.
+
+Hold plan
+~~~~~~~~~
+
+Release 1.0 carried 4,842 hold buffers (``runs/hold-1.rst``): scan inputs
+1,824, pixel ports 1,414, SRAM inputs 1,254 and register-to-register paths
+350. Release 2.0 takes each cause in turn:
+
+* **Scan inputs.** The chains are ordered by clock leaf after the tree
+  (``doc/scan.rst``, Release 2.0), so a scan path crosses between two leaves
+  619 times instead of about 3,000. Scan inputs take 340 hold cells.
+* **Delay cells.** HB1xp67 to HB4xp67 are freed for hold repair alone. One
+  delay cell does the work of up to four buffers on a path that misses by
+  20 to 40 ps (ports and SRAM inputs at FF).
+* **Repair of what misses only.** The hold repair pads only the ends that
+  miss the margin. The stock repair also keeps slack in hand at ends that
+  already meet it, which cost about 1,100 cells at global route on the first
+  release 2.0 layout.
+* **Margin 12 ps.** The worst routed loss, at the ends that the repair left
+  under 15 ps, was 8.4 to 9.2 ps at FF on the first layouts. 12 ps covers it
+  and keeps about 3 ps; the layout signs off with several ps of hold in hand
+  at FF for a later change in the metal layers. A margin of 15 ps cost 400
+  cells and gained nothing at the worst end.
+* **SRAM clocks.** Each SRAM's clock buffer stands beside the tree buffer
+  whose input net feeds it, so that the wire to the SRAM does not slow the
+  registers of that branch. An SRAM farther than 30 um from its leaf is fed
+  from the leaf's parent (``SRAM_FEED_REACH``), because the wire makes it
+  late otherwise.
+
+The count is checked against 2,421, half of release 1.0's, by
+``make rev2-hold-cells`` (``scripts/hold_cells.py``), in CI and in
+``make rev2-checks``. The SRAM inputs now lead: their views ask 50 ps of
+hold at every corner and do not get faster at FF while the logic does.

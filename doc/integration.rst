@@ -475,3 +475,41 @@ SHA-256 of ``build/eco1/handoff/aqe.gds`` must then equal the digest of
 ``6_final.gds`` among the inputs of ``build/signoff/aqe_eco1/report.json``.
 Take the timing views and the netlist of the release that you integrate,
 because the ECO adds cells and reroutes wires.
+
+Release 2.0
+-----------
+
+Release 2.0 has the function of release 1.1 on a new layout: the same
+netlist from synthesis, placed and routed again with clusters of spare
+cells for later changes in the metal layers, chains ordered by clock leaf
+and fewer hold cells (:doc:`floorplan`, sections Spare cells and Release
+2.0). Ports, pins, pin order, outline, budgets and constraints are those of
+release 1.0, so the LEF abstract has the same pins and outline. The cells,
+wires and clock tree are new, so its timing views and netlist differ from
+those of release 1.1, and it is the release for new integration. Releases
+1.0 and 1.1 stay buildable and signed off for a chip that already holds
+them.
+
+===========  =====================  ========================  ================  ====================================
+Release      Target                 Built into                Committed in      Built from
+===========  =====================  ========================  ================  ====================================
+1.0          ``make handoff``       ``build/handoff/``        ``views/``        The routed layout of the final stage
+1.1          ``make eco1-handoff``  ``build/eco1/handoff/``   ``views/eco1/``   The ECO's routed layout
+2.0          ``make rev2-handoff``  ``build/rev2/handoff/``   ``views/rev2/``   The routed layout of release 2.0
+===========  =====================  ========================  ================  ====================================
+
+``make rev2-handoff`` writes the GDS, the LEF abstract, the SS, TT and FF
+timing views (each corner in a session of its own), the netlist with the
+scan chains and the spare cells, the SPEF and the SDC of both modes.
+Sign-off compares the committed LEF and Liberty of release 2.0 with their
+rebuild in ``aqe_rev2``. Deliver them only from the layout that passed that
+sign-off: the SHA-256 of ``build/rev2/handoff/aqe.gds`` must equal the
+digest of ``6_final.gds`` among the inputs of
+``build/signoff/aqe_rev2/report.json``.
+
+The spare cells are in the netlist as ``spare_NNN_<role>`` instances whose
+inputs are tied low through the cluster's own tie cell and whose outputs
+are open. A chip-level check of unconnected outputs or of constant nets
+sees them; they drive nothing at the ports. The spare flip-flops' clocks are
+tied, so the clock tree has no spare sinks and the clock figures of this
+guide do not count them.

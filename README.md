@@ -9,11 +9,13 @@ is one flat ASAP7 macro, `aqe`, clocked at 1.41 GHz (709 ps at SS, 0.63 V,
 100 C), with ten SRAMs, on an L-shaped outline whose missing northeast
 quarter holds the lookahead motion-search block.
 
-<img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline">
+<img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
 
-The picture is the routed layout of release 1.0 (commit a47a089). Release
-1.1 is the same layout with 228 cells added and 103 removed in the south
-band under the readout (`runs/eco1-1.rst` shows them).
+The left picture is the routed layout of release 1.0 (commit a47a089).
+Release 1.1 is the same layout with 228 cells added and 103 removed in the
+south band under the readout (`runs/eco1-1.rst` shows them). The right one
+is the routed layout of release 2.0 with its 97 spare-cell clusters marked
+(`make rev2-picture`, on the layout of `runs/release-2.0.rst`).
 
 ## Releases
 
@@ -21,6 +23,7 @@ band under the readout (`runs/eco1-1.rst` shows them).
 |---|---|---|---|
 | 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
+| 2.0 | the commit that `runs/release-2.0.rst` names: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells; the release for new integration | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -32,6 +35,34 @@ built by `make handoff` and committed in `views/`, those of release 1.1 by
 `make eco1-handoff` and committed in `views/eco1/`.
 
 ## Status
+
+Release 2.0 is the layout of `runs/rev2-1.rst` (trial t27), rebuilt by
+`make rev2-final`, and `runs/release-2.0.rst` records its release run from a
+fresh clone. Before that run, `signoff run signoff/aqe_rev2.toml` on the
+same layout passed every check but `record` (no row yet, as a first run
+has), and `make rev2-checks` passed with one item open. The table gives
+release 2.0's targets beside release 1.1's.
+
+| Target | Limit | Release 2.0 | Release 1.1 | Where |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | 29 checks passed before the release run, `record` waiting for its first row | **SIGNOFF PASS**, 30 | `signoff run` |
+| Setup at SS, 5% OCV, `func` | >= +19.3 ps (2.0 goal) | +38.3 ps | +29.3 ps | signoff slack, goals |
+| Hold at SS and FF, `func` | >= 0, some kept for a metal-only change | SS +28.5 ps, FF +7.1 ps | SS +25.9, FF +8.7 | signoff slack |
+| Hold cells | <= 2,421 | 1,708 (1,096 delay cells, 612 buffers) | 4,842 buffers | `make rev2-hold-cells` |
+| Power | <= 107.74 mW (2.0 goal) | 106.47 mW, spares in | 107.74 mW | signoff power, goals |
+| Global-route overflow | 0, and 0 with 5 points less capacity | 0 and 0 | 0 (incremental) | route stage, `make rev2-route-margin` |
+| Spare cells | every cell within 15 um of a cluster | 97 clusters, 1,358 spares and 97 ties (2.99% of 48,652 cells), worst 12.92 um | none | `make spare-report` |
+| Scan | 16 chains by clock leaf | 16 chains of 437 or 438, 619 changes of leaf, shift simulation passes | 16 chains, by location | `make rev2-scan-rule`, scan shift |
+| Skew over all `clk` sinks at SS | <= 75 ps (plan), aim 50 ps | 73.3 ps (registers 66.4), insertion 256.1 to 329.4 ps | 64.4 ps | `make rev2-checks` |
+| Clock-pin slew at TT | <= 60 ps | registers 26.7 ps; SRAM `lb3` 74.4 ps, **open** (`tb/pending`) | 26.9 ps | signoff clocks, clock report |
+| SLVT share of cells | <= 25% | 7.14% without the spares and ties (6.94% with them) | 7.08% | `scripts/vt_share.py --spares` |
+| Cells | about 80,000 planned | 40,414 synthesized, 48,652 placed with the spares | 40,414, 51,175 | signoff size, spare report |
+
+Open for release 2.0: the clock pin of the line buffer's SRAM `lb3` reads
+74.4 ps of slew at TT against 60, because it lies 59 um from the nearest
+clock leaf; three attempts missed (`runs/rev2-1.rst`) and the item stands in
+`tb/pending`. The skew is 73.3 ps against the 50 ps aim; the derate between
+early and late arrivals takes about 43 ps of it.
 
 Release 1.1 is commit fc6fff8, and it is signed off, as release 1.0 (commit
 a47a089) is. From a fresh clone of fc6fff8 with an empty `build/`, `make
@@ -123,7 +154,11 @@ scan check, early sign-off of the placed layout, the routed slack against
 netlist with the RTL. For release 1.1 it then signs off the patched sources
 and bench, builds the ECO through detailed route (failing on overflow or a
 router violation), checks its routed slack and proves its routed netlist
-equal to the patched RTL. It ends with a count of passed and failed steps.
+equal to the patched RTL. For release 2.0 it checks that release 1.0's
+layout is unchanged, builds 2.0 through detailed route, and runs its
+floorplan check, slack check, route margin, equivalence with the release
+1.1 RTL, scan rule, spare report and hold-cell count. It ends with a count
+of passed and failed steps.
 
 | Target | What it does |
 |---|---|
@@ -132,7 +167,7 @@ equal to the patched RTL. It ends with a count of passed and failed steps.
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | Both releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
+| `make signoff` | All three releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 | `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
@@ -142,6 +177,11 @@ equal to the patched RTL. It ends with a count of passed and failed steps.
 | `make eco1-handoff` | The release 1.1 views, built as `make handoff` builds them, into `build/eco1/handoff/` |
 | `make eco1-views` | Their LEF and Liberty copied into `views/eco1/` |
 | `make hold-breakdown` | The hold buffers of a layout by mode and corner, unit, path kind and flow step, into `build/checks/hold/` (`runs/hold-1.rst`) |
+| `make rev2-final` | Release 2.0's layout stages into `build/rev2/flow/` (`doc/floorplan.rst`, Release 2.0) |
+| `make rev2-route-margin` | Global route of release 2.0 again with every layer 5 points narrower; fails on overflow |
+| `make rev2-checks` | On the release 2.0 layout: scan shift, scan rule, four-state checks, SLVT share with and without the spares, slice displacement, floorplan check, clock report, spare report, hold-cell count and the views' ports |
+| `make rev2-handoff`, `rev2-views` | The release 2.0 views into `build/rev2/handoff/`, and their LEF and Liberty into `views/rev2/` |
+| `make rev2-picture` | `doc/images/rev2_spares.png` |
 | `make hold-loss` | Hold slack at every endpoint after repair against the routed slack on sign-off's parasitics, by corner and mode |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
@@ -161,7 +201,7 @@ stage reruns only when the content of its inputs changes.
 | `eco/` | Release 1.1's patches to the frozen RTL and testbench, and its design description |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, and of release 1.1 in `views/eco1/`, generated |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/` and of release 2.0 in `views/rev2/`, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review, the release 1.1 ECO |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
