@@ -28,3 +28,6 @@ release-1.0,2026-12-26,a47a089,sign-off,29.3,0,8.7,0,0,7327.8,51050,"release 1.0
 eco1-1,2026-12-26,bc68d04,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1 ECO on the routed 1.0 layout: 15 registers changed, 228 cells added, 103 removed, 0 moved; incremental global route of 315 nets; all checks passed but record; IR 2.75%; SLVT 7.08%"
 release-1.1,2026-12-26,fc6fff8,sign-off,29.3,0,8.7,0,0,7339.3,51175,"release 1.1: make signoff from a clean checkout, SIGNOFF PASS for aqe and aqe_eco1, recorded"
 hold-1,2026-12-26,aac97d6,analysis,,,8.7,,,,51175,"4842 hold buffers of release 1.0 by class: scan input 1824, pixel ports 1414, SRAM inputs 1254, register to register 350; 3250 after the tree, 1592 at global route; routed hold loss at FF at most 4.1 ps where repair left under 15 ps; see hold-1.rst"
+rev2-b1,2026-12-26,76cd943,sign-off timing,16.6,0,2.0,0,,,,"release 2.0 trial b1: cells swell above 0.8, route by congestion alone; 2094 hold cells; route margin 1 M3 edge over at the inner corner; slew over at 6 delay-cell pins; see rev2-1.rst"
+rev2-t19,2026-12-26,1a645e2,sign-off,27.6,0,4.4,0,0,7080.7,48662,"release 2.0 trial t19, full signoff run: all checks passed but record; inner corner at half density, route by slack; 1760 hold cells; route margin 0; power 106.06 mW; clk skew SS 84.1 ps fails the clock report"
+rev2-t27,2026-12-26,e28cc35,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0 layout (trial t27), full signoff run: all checks passed but record; SRAM clocks fed beside their leaf or its parent; 1708 hold cells; route margin 0; power 106.47 mW; clk skew SS 73.3 ps; lb3 clock pin 74.4 ps at TT open"
