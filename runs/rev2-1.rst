@@ -254,6 +254,26 @@ The SRAM inputs lead. The SRAM views ask 50 ps of hold at every corner
 and do not get faster at FF while the logic does, so these ends miss at FF
 by about 31 ps at the median, whatever the chain order or the margin.
 
+Hold loss on the adopted layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hold-loss`` on the rebuilt layout, with the SPEF of its sign-off run
+(``HOLD_CHANGED`` empty, since no endpoint was changed by an ECO):
+
+======  =====  ======  =========  ==========  ============  ===========  =====
+Repair  Mode   Corner  Endpoints  Worst loss  Near margin   Worst        < 10
+                                              (under 15)    routed
+======  =====  ======  =========  ==========  ============  ===========  =====
+Tree    func   FF      14,712     88.2        5.3           6.9          6
+Global  func   FF      14,712     27.4        5.2           6.9          6
+Global  func   SS      14,712     43.0        \-            28.4         0
+======  =====  ======  =========  ==========  ============  ===========  =====
+
+Shift equals func within 0.2 ps. The ends that the repair left under 15 ps
+lost at most 5.3 ps, so the 12 ps margin keeps about 7 ps at those ends;
+the worst routed end (+6.9 ps at FF, weight map ``g_wm[3]`` write data) had
+more in hand after repair and lost more. No endpoint is under 5 ps.
+
 What was not done
 -----------------
 
