@@ -29,3 +29,18 @@ aqe_eco1,setup_slack_ns,0.029268
 aqe_eco1,synth_cells,40414
 aqe_eco1,timed_endpoints,29432
 aqe_eco1,wire_length_um,387160
+aqe_rev2,bench_pixels_per_cycle,16
+aqe_rev2,bench_turnaround_cycles,24
+aqe_rev2,cell_area_um2,7199.52
+aqe_rev2,core_area_um2,53916.8
+aqe_rev2,die_area_um2,55941.7
+aqe_rev2,excepted_endpoints,544
+aqe_rev2,exceptions,14
+aqe_rev2,hold_slack_ns,0.007053
+aqe_rev2,max_delays_ns,7.773
+aqe_rev2,period_ns,0.709
+aqe_rev2,power_mw,106.472
+aqe_rev2,setup_slack_ns,0.038338
+aqe_rev2,synth_cells,40414
+aqe_rev2,timed_endpoints,29432
+aqe_rev2,wire_length_um,387106

@@ -36,16 +36,18 @@ built by `make handoff` and committed in `views/`, those of release 1.1 by
 
 ## Status
 
-Release 2.0 is the layout of `runs/rev2-1.rst` (trial t27), rebuilt by
-`make rev2-final`, and `runs/release-2.0.rst` records its release run from a
-fresh clone. Before that run, `signoff run signoff/aqe_rev2.toml` on the
-same layout passed every check but `record` (no row yet, as a first run
-has), and `make rev2-checks` passed with one item open. The table gives
-release 2.0's targets beside release 1.1's.
+Release 2.0 is commit 34a01c9, and it is signed off, as releases 1.0
+(a47a089) and 1.1 (fc6fff8) stay. From a fresh clone of 34a01c9 with an
+empty `build/`, `make signoff SIGNOFF_ARGS=--record` rebuilt all three
+releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1` and `aqe_rev2`, with
+release 1.0's layout equal to its committed digests and the project's checks
+passing on each layout, release 2.0's clock report with one item open
+(`runs/release-2.0.rst`). The release run of `aqe_rev2` (`--release`) passed too. The table gives release 2.0's
+targets beside release 1.1's, from that run.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | 29 checks passed before the release run, `record` waiting for its first row | **SIGNOFF PASS**, 30 | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (record written by that run); release run **SIGNOFF PASS**, 30 | **SIGNOFF PASS**, 30 | `signoff run` |
 | Setup at SS, 5% OCV, `func` | >= +19.3 ps (2.0 goal) | +38.3 ps | +29.3 ps | signoff slack, goals |
 | Hold at SS and FF, `func` | >= 0, some kept for a metal-only change | SS +28.5 ps, FF +7.1 ps | SS +25.9, FF +8.7 | signoff slack |
 | Hold cells | <= 2,421 | 1,708 (1,096 delay cells, 612 buffers) | 4,842 buffers | `make rev2-hold-cells` |
@@ -56,6 +58,8 @@ release 2.0's targets beside release 1.1's.
 | Skew over all `clk` sinks at SS | <= 75 ps (plan), aim 50 ps | 73.3 ps (registers 66.4), insertion 256.1 to 329.4 ps | 64.4 ps | `make rev2-checks` |
 | Clock-pin slew at TT | <= 60 ps | registers 26.7 ps; SRAM `lb3` 74.4 ps, **open** (`tb/pending`) | 26.9 ps | signoff clocks, clock report |
 | SLVT share of cells | <= 25% | 7.14% without the spares and ties (6.94% with them) | 7.08% | `scripts/vt_share.py --spares` |
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% | VDD 2.72%, VSS 2.75% | signoff ir |
+| Coverage, mutants | >= 90%; 85% / 70% | 96.5%; 93.3% and 90% | same | signoff coverage, mutants |
 | Cells | about 80,000 planned | 40,414 synthesized, 48,652 placed with the spares | 40,414, 51,175 | signoff size, spare report |
 
 Open for release 2.0: the clock pin of the line buffer's SRAM `lb3` reads
@@ -63,6 +67,8 @@ Open for release 2.0: the clock pin of the line buffer's SRAM `lb3` reads
 clock leaf; three attempts missed (`runs/rev2-1.rst`) and the item stands in
 `tb/pending`. The skew is 73.3 ps against the 50 ps aim; the derate between
 early and late arrivals takes about 43 ps of it.
+
+### Releases 1.1 and 1.0
 
 Release 1.1 is commit fc6fff8, and it is signed off, as release 1.0 (commit
 a47a089) is. From a fresh clone of fc6fff8 with an empty `build/`, `make
@@ -95,6 +101,8 @@ it differs.
 | Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | same | signoff goals |
 | Coverage | >= 90% | lines 96.5%, branches 93.8% | same | signoff coverage |
 | Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | same | signoff mutants |
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% | VDD 2.72%, VSS 2.75% | signoff ir |
+| Coverage, mutants | >= 90%; 85% / 70% | 96.5%; 93.3% and 90% | same | signoff coverage, mutants |
 | Cells | about 80,000 planned | 40,414 synthesized, 51,175 placed (C = 4) | 40,851, 51,050 | signoff size |
 
 Power in the workload is 107.7 mW at the typical corner for both releases,
@@ -114,7 +122,7 @@ views with an L-shaped abstract.
   1.1), about half of the 80,000 that the plan estimated. C = 4 is the largest legal value, so it
   stays (`runs/synthesis.rst`).
 * The clock tree's skew over all `clk` sinks is 64.6 ps at SS (64.4 ps for
-  release 1.1), against an aim of 50 ps. The derate between early and late arrivals alone takes
+  release 1.1, 73.3 ps for release 2.0), against an aim of 50 ps. The derate between early and late arrivals alone takes
   about 40 ps of it (`runs/clock-1.rst`).
 * Placed timing before any repair reads -55.5 ps, against an aim of
   -35 ps. The pixel ports' ready path leads it (`runs/route-5.rst`); the
@@ -131,6 +139,15 @@ views with an L-shaped abstract.
   18 mutants of it made by hand were each caught by the `arith` or
   `vectors` run (`runs/bench-eco1.rst`), which the sign-off command does not
   judge.
+* Release 2.0: the clock pin of SRAM `u_line_buffer.lb3` reads 74.4 ps of
+  slew at TT against the plan's 60 ps (listed in `tb/pending`; sign-off's
+  own check judges register clock pins only). A buffer beside the pin
+  fixed the slew in trials but moved the repair after global route enough
+  to break hold or the route margin (`runs/rev2-1.rst`); an ECO on the
+  routed layout was not tried.
+* Release 2.0's route margin and skew sit close to their limits: small
+  changes near the SRAM clocks moved the margin route's tightest edge and
+  the skew by several ps between trials.
 * The ECO's fallback for a pin without access (destroy the named nets'
   wires and route again) has not met a real stop of the router, since none
   occurred.
