@@ -56,7 +56,10 @@ A beat lost on one port inside a frame               The ports stay one beat apa
                                                     beat, so the next frame is exact, also back to back.
 ==================================================  =====================================================
 
-A pair with several wrong flags counts one error. Errors count modulo 2^16.
+A pair with several wrong flags counts one error. In release 2.1 the count
+stops at 65,535 and restarts at 0 when the core takes a register set, which
+wins over errors in that cycle. Releases 1.0 to 2.0 count errors modulo 2^16
+(specification, Error count).
 
 Hold-off
 ~~~~~~~~
@@ -124,6 +127,9 @@ Commit and a frame start close together  The frame uses either the old or the ne
                                          below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
                                          core's counts by one transfer.
+Read of ``STATUS``, then a commit         Release 2.1: the error count restarts at 0 when the core
+                                         takes the set, and the next copy shows the errors after
+                                         that cycle only.
 Packet shorter than seven bytes          No effect at the target. Forwarded as it came.
 Unknown command                          No effect. Forwarded unchanged.
 Read of an unlisted address              The data bytes return as 0.

@@ -365,7 +365,7 @@ Registers
 ===========  ========  ==========  ==========================  =============
 Address      Name      Bits        Field                       Reset
 ===========  ========  ==========  ==========================  =============
-0x00         ID        [31:0]      read only                   0x4151_4501
+0x00         ID        [31:0]      read only                   0x4151_4502
 0x01         FRAME     [10:0]      width in groups             960
                        [25:16]     height in stripes           540
 0x02         C1        [25:0]      luminance constant          428,658
@@ -383,6 +383,10 @@ Address      Name      Bits        Field                       Reset
 Bits outside the fields read as 0 and are ignored on write. Reads of an
 address that isn't listed return 0, and writes to it, to ``ID`` or to
 ``STATUS`` do nothing. The reset values describe a 3840x2160 frame.
+
+``ID`` reads ``0x4151_4502`` in release 2.1 and ``0x4151_4501`` in releases
+1.0 to 2.0, so that software can tell a part whose error count stops and
+restarts (below) from one whose count wraps.
 
 Register transfer
 ~~~~~~~~~~~~~~~~~
@@ -408,6 +412,31 @@ Status (frames read out and pixel port errors) returns the same way: the
 core sends a copy whenever a count changes and whenever the crossing leaves
 reset. ``STATUS`` shows the last copy that arrived, and reads 0 after a ring
 reset until the next one.
+
+Error count
+~~~~~~~~~~~
+
+The pixel port error count, ``STATUS[31:16]``, adds the errors of each
+cycle: one for each port that drops a beat by rule 1, and one for a pair
+with wrong flags by rules 2 and 3. A dropped beat needs a core that waits
+for a frame start and a wrong pair needs one inside a frame, so a cycle adds
+at most 2.
+
+In release 2.1 the count stops at 65,535. The next count is
+``min(count + errors, 65535)``, so 65,533 plus 2 gives 65,535, 65,534 plus
+1 or 2 gives 65,535, and 65,535 stays. The count restarts at 0 in the cycle
+in which the core takes a register set, that is, copies the published set
+into its shadow set: once per transfer after a commit, and once after each
+core reset. The restart wins over errors in that same cycle. Writes to
+``STATUS`` still do nothing, so you read ``STATUS`` and then commit (the same
+set, if nothing changes) to start a new count.
+
+Releases 1.0 to 2.0 count errors modulo 2^16 and restart the count only at a
+core reset. A source that sends no ``tuser`` while the core waits adds 2 a
+cycle and wraps that count in 32,768 cycles (23 us), well inside a frame.
+
+The frames-read-out count, ``STATUS[15:0]``, counts modulo 2^16 in every
+release, since software takes differences of it.
 
 Resets
 ------
