@@ -312,12 +312,15 @@ slice-check: place
 	  --out $(SLICE_REPORT)
 
 # Spare cells of the release 2.0 layout: each cluster's mix and wiring, the
-# reach from every functional cell and the clock leaves near each cluster
+# reach from every functional cell and the clock leaves near each cluster.
+# SPARE_PATCH names the spares that a metal-only change uses.
 SPARE_DEF ?= build/rev2/flow/results/asap7/aqe/base/6_final.def
 SPARE_REPORT ?= build/rev2/checks/spare_report.txt
+SPARE_PATCH ?=
 .PHONY: spare-report
 spare-report:
-	$(PYTHON) scripts/spare_report.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --out $(SPARE_REPORT)
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_DEF) $(addprefix --lef ,$(FLOW_LEFS)) --out $(SPARE_REPORT) \
+	  $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
 # Scan shift through every chain of the final netlist
 SCAN_SHIFT_WORK ?= build/checks/scan_shift

@@ -266,6 +266,14 @@ Input         The DEF and LEFs are read in full, and every clock port is
               found.
 ============  ===============================================================
 
+For a metal-only change, you pass the change's list of used spares with
+``--patch`` (``make spare-report SPARE_PATCH=eco/eco2/spares.txt``). A spare
+that the list names must then be wired as listed, with its other inputs on
+its own tie net and its other outputs open, and every other spare is held to
+the wiring rule above. The report adds the spares left in each cluster and,
+for each role, the reach to the nearest cluster that still holds that role
+free. The list's ``move`` lines are read but not checked.
+
 Clock tree
 ----------
 

@@ -40,10 +40,59 @@ SHOWN = 20
 SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 PHYSICAL_CLASSES = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("CORE", "ANTENNACELL"), ("ENDCAP", None)}
 PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_")
+PATCH_PIN = re.compile(r"^([^=\s]+)=([^=\s]+)$")
+
+
+def plural(count, word):
+    return f"{count} {word}" + ("" if count == 1 else "s")
 
 
 def tie_net(number):
     return f"spare_{number}_tie_lo"
+
+
+def read_patch(path):
+    # Spares that a metal-only change uses, pin by pin
+    listed = {}
+    first_line = {}
+    moves = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        place = f"{path} line {number}"
+        if words[0] == "spare":
+            if len(words) < 3:
+                raise ValueError(f"{place}: a spare line needs an instance and at least one PIN=NET")
+            name = words[1].replace("\\", "")
+            match = SPARE.match(name)
+            if not match:
+                raise ValueError(f"{place}: {name} is not a spare instance (spare_<NNN>_<role>)")
+            if match.group(2) == TIE_ROLE:
+                raise ValueError(f"{place}: {name} holds its cluster's spare inputs low and cannot be used")
+            if name in first_line:
+                raise ValueError(f"{place}: {name} is listed again, first on line {first_line[name]}")
+            pins = {}
+            for word in words[2:]:
+                pair = PATCH_PIN.match(word)
+                if not pair:
+                    raise ValueError(f"{place}: {word} is not PIN=NET")
+                if pair.group(1) in pins:
+                    raise ValueError(f"{place}: pin {pair.group(1)} of {name} is given twice")
+                pins[pair.group(1)] = pair.group(2).replace("\\", "")
+            listed[name] = pins
+            first_line[name] = number
+        elif words[0] == "move":
+            target = words[1].replace("\\", "") if len(words) == 3 else ""
+            instance, _, pin = target.rpartition("/")
+            if not instance or not pin:
+                raise ValueError(f"{place}: a move line is 'move <instance>/<pin> <net>'")
+            if SPARE.match(instance):
+                raise ValueError(f"{place}: {instance} is a spare, its pins go on a spare line")
+            moves.append((instance, pin, words[2].replace("\\", "")))
+        else:
+            raise ValueError(f"{place}: '{words[0]}' starts neither a spare nor a move line")
+    return listed, moves
 
 
 def load_floorplan_reader():
@@ -202,7 +251,7 @@ def percentile(values, share):
     return ordered[rank - 1]
 
 
-def check_cluster(number, members, macros, nets, instance_nets, problems):
+def check_cluster(number, members, macros, nets, instance_nets, problems, listed=None):
     # Mix of the cluster against the table
     roles = {role: component["master"] for role, component in members.items()}
     mix_notes = []
@@ -216,37 +265,56 @@ def check_cluster(number, members, macros, nets, instance_nets, problems):
     for note in mix_notes:
         problems.add("mix", f"cluster {number}: {note}")
 
-    # Wiring of the cluster against the convention
+    # Wiring of the cluster against the convention and the patch list
     wiring_notes = []
     own_net = tie_net(number)
     if own_net not in nets:
-        wiring_notes.append(f"net {own_net} is not in the DEF")
+        wiring_notes.append(("wiring", f"net {own_net} is not in the DEF"))
     for role, component in sorted(members.items()):
         name = component["name"]
-        pins = macros[component["master"]]["pins"]
+        master = component["master"]
+        pins = macros[master]["pins"]
         connected = instance_nets.get(name, {})
+        wanted = listed.get(name, {}) if listed else {}
+        if listed is None:
+            reason = "wiring"
+        else:
+            reason = "listed" if name in listed else "unlisted"
+        notes = []
         for pin, net in sorted(connected.items()):
             if pin not in pins:
-                wiring_notes.append(f"{name} pin {pin} on net {net} is not in the LEF of {component['master']}")
+                notes.append(f"{name} pin {pin} on net {net} is not in the LEF of {master}")
+        for pin in sorted(wanted):
+            if pins.get(pin, {}).get("use", "POWER") in ("POWER", "GROUND"):
+                notes.append(f"{name} pin {pin} of the patch list is no signal pin of {master}")
         for pin_name, pin in sorted(pins.items()):
             if pin["use"] in ("POWER", "GROUND"):
                 continue
             net = connected.get(pin_name)
-            if role == TIE_ROLE and pin["direction"] == "OUTPUT":
+            if pin["direction"] == "OUTPUT":
+                kind = "output"
+            else:
+                kind = "clock" if pin["use"] == "CLOCK" else "input"
+            if pin_name in wanted:
+                if net != wanted[pin_name]:
+                    state = f"on {net}" if net else "open" if kind == "output" else "on no net"
+                    notes.append(f"{name} {kind} {pin_name} is {state}, the patch list gives {wanted[pin_name]}")
+            elif role == TIE_ROLE and pin["direction"] == "OUTPUT":
                 if net != own_net:
-                    wiring_notes.append(f"{name} output {pin_name} drives {net or 'no net'}, not {own_net}")
+                    notes.append(f"{name} output {pin_name} drives {net or 'no net'}, not {own_net}")
             elif pin["direction"] == "OUTPUT":
                 if net is not None:
-                    wiring_notes.append(f"{name} output {pin_name} is on net {net}, it must be open")
+                    notes.append(f"{name} output {pin_name} is on net {net}, it must be open")
             elif net != own_net:
-                kind = "clock" if pin["use"] == "CLOCK" else "input"
-                wiring_notes.append(f"{name} {kind} {pin_name} is on {net or 'no net'}, not {own_net}")
+                notes.append(f"{name} {kind} {pin_name} is on {net or 'no net'}, not {own_net}")
+        wiring_notes += [(reason, note) for note in notes]
     for instance, pin in nets.get(own_net, []):
         match = SPARE.match(instance)
         if instance == "PIN" or not match or match.group(1) != number:
-            wiring_notes.append(f"{own_net} also reaches {instance} {pin}")
-    for note in wiring_notes:
-        problems.add("wiring", f"cluster {number}: {note}")
+            wiring_notes.append(("wiring", f"{own_net} also reaches {instance} {pin}"))
+    for reason, note in wiring_notes:
+        problems.add(reason, f"cluster {number}: {note}")
+    wiring_notes = [note for _, note in wiring_notes]
     return mix_notes, wiring_notes
 
 
@@ -336,10 +404,25 @@ def main():
     parser.add_argument("--out", required=True, help="file for the full report")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE, help="um from a functional cell to its nearest cluster")
     parser.add_argument("--clock", action="append", help="clock port, repeatable (default clk and ring_clk)")
+    parser.add_argument("--patch", help="spares used by a metal-only change (spare and move lines)")
     args = parser.parse_args()
     ports = tuple(args.clock or CLOCK_PORTS)
     problems = Problems()
     lines = []
+
+    # Read the patch list
+    listed = None
+    if args.patch:
+        print(f"spare_report: reading the patch list {args.patch}")
+        try:
+            listed, moves = read_patch(args.patch)
+        except (OSError, UnicodeDecodeError, ValueError) as error:
+            print(f"spare_report: {error}")
+            print("spare_report: FAIL, the patch list could not be read")
+            return 1
+        used_clusters = {SPARE.match(name).group(1) for name in listed}
+        print(f"spare_report: the patch list uses {plural(len(listed), 'spare')} in "
+              f"{plural(len(used_clusters), 'cluster')}, its move lines ({len(moves)}) are not checked here")
 
     # Read the LEFs and the DEF
     print(f"spare_report: reading {len(args.lef)} LEFs")
@@ -413,6 +496,7 @@ def main():
         "",
         f"DEF: {args.def_file}",
         *[f"LEF: {path}" for path in args.lef],
+        *([f"Patch list: {args.patch}"] if args.patch else []),
         f"Limit: every functional cell within {args.max_distance:g} um of a cluster centre",
         f"Expected mix: {len(MIX)} cells per cluster, tie net spare_<NNN>_tie_lo",
         *[f"  {role:<10} {master}" for role, master in MIX.items()],
@@ -425,7 +509,7 @@ def main():
     lines.append(f"Clusters: {len(clusters)}")
     for number in sorted(clusters):
         members = clusters[number]
-        mix_notes, wiring_notes = check_cluster(number, members, macros, nets, instance_nets, problems)
+        mix_notes, wiring_notes = check_cluster(number, members, macros, nets, instance_nets, problems, listed)
         as_expected += not mix_notes and not wiring_notes
         placed = [centre(component) for component in members.values() if component["status"] != "UNPLACED"]
         if placed:
@@ -443,6 +527,8 @@ def main():
     lines.append("")
     if not clusters:
         problems.add("none", "the DEF has no spare cells (no instance named spare_<NNN>_<role>)")
+    for name in sorted(set(listed or ()) - set(components)):
+        problems.add("listed", f"{name} is in the patch list but not in the DEF")
     print(f"spare_report: {len(clusters)} clusters, {as_expected} with the expected mix and wiring")
 
     # Counts and shares
@@ -498,6 +584,55 @@ def main():
             problems.add("input", "the DEF has no placed functional standard cell")
     lines.append("")
 
+    # Spares left after the patch and the reach of every role
+    if listed is not None:
+        lines.append(f"Spares left after the patch list {args.patch}")
+        free_total = used_total = 0
+        for number in sorted(clusters):
+            members = clusters[number]
+            used = [role for role in MIX if role in members and members[role]["name"] in listed]
+            free = [role for role in MIX if role in members and role != TIE_ROLE and role not in used]
+            free_total += len(free)
+            used_total += len(used)
+            lines.append(f"cluster {number}: {len(free)} free ({' '.join(free)})"
+                         + (f", used {' '.join(used)}" if used else ""))
+            if used:
+                print(f"spare_report: cluster {number} uses {' '.join(used)}, {len(free)} spares left")
+        print(f"spare_report: {free_total} spares left free, {used_total} used")
+
+        cell_points = [(component["name"], centre(component)) for component in placed_functional]
+        worst_by_holders = {}
+
+        def worst_reach(holders):
+            # Farthest functional cell from the nearest of these clusters
+            grid = Grid([centres[number] for number in holders], max(args.max_distance, 1.0))
+            worst = (-1.0, "", "")
+            for name, (x, y) in cell_points:
+                distance, index = grid.nearest(x, y)
+                if distance > worst[0] or (distance == worst[0] and name < worst[1]):
+                    worst = (distance, name, holders[index])
+            return worst
+
+        lines += ["", "Reach of every role: the farthest functional cell from the nearest cluster that holds the role free",
+                  f"{'role':<10} {'master':<22} {'free':>5} {'used':>5} {'reach':>9}  worst cell and cluster"]
+        for role, master in MIX.items():
+            if role == TIE_ROLE:
+                continue
+            holders = tuple(number for number in sorted(centres)
+                            if role in clusters[number] and clusters[number][role]["name"] not in listed)
+            used = sum(1 for members in clusters.values() if role in members and members[role]["name"] in listed)
+            if not holders or not cell_points:
+                reach_text = "none free" if not holders else "no placed functional cell"
+                lines.append(f"{role:<10} {master:<22} {len(holders):5d} {used:5d} {'-':>9}  {reach_text}")
+                print(f"spare_report: {role} {len(holders)} free, reach not measured ({reach_text})")
+                continue
+            if holders not in worst_by_holders:
+                worst_by_holders[holders] = worst_reach(holders)
+            distance, name, number = worst_by_holders[holders]
+            lines.append(f"{role:<10} {master:<22} {len(holders):5d} {used:5d} {distance:6.2f} um  {name} to cluster {number}")
+            print(f"spare_report: {role} {len(holders)} free, reach {distance:.2f} um ({name} to cluster {number})")
+        lines.append("")
+
     # Clock leaves near every cluster
     roots, leaves, sinks, gate_feeds, port_nets, others = trace_clocks(ports, components, macros, nets, instance_nets, pin_points)
     registers = {(name, pin) for name, component in components.items() if not SPARE.match(name)
@@ -548,6 +683,8 @@ def main():
         "none": "no spare cells",
         "mix": "a cluster's mix differs from the expected one",
         "wiring": "a cluster's wiring breaks the convention",
+        "listed": "a listed spare is not wired as the patch list gives",
+        "unlisted": "a spare outside the patch list is wired",
         "distance": f"functional cells over {args.max_distance:g} um from a cluster{worst_text}",
         "input": "the input could not be read in full",
     }
