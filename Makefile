@@ -34,6 +34,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/rev2.mk
+include flow/eco2.mk
 
 .PHONY: all lint sim synth equiv signoff-front early signoff FORCE
 all: synth
@@ -286,6 +287,44 @@ rev2-checks: $(ECO1_DIR)/source $(REV2_LAYOUT_STAMP)
 	done; \
 	if [ -n "$$failed" ]; then echo "rev2-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "rev2-checks: $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run of,PASS,) $(words $(REV2_CHECKS)) checks"
+
+# Release 2.1: the release 1.1 sources with the patches of eco/eco2/ on top,
+# in a copy, built as a metal-only change of the routed release 2.0 layout
+# (flow/eco2.mk)
+ECO2_DIR := build/eco2
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_RTL := $(addprefix $(ECO2_DIR)/,$(RTL_FILES))
+ECO2_SYNTH := $(ECO2_DIR)/synth/$(TOP).v
+.PHONY: eco2-source eco2-synth eco2-sim eco2-equiv-synth
+$(ECO2_DIR)/source.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(ECO2_PATCHES),$(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) $(ECO2_PATCHES))
+
+$(ECO2_DIR)/source: $(ECO2_DIR)/source.sha256
+	rm -rf $(ECO2_DIR)/rtl $(ECO2_DIR)/tb
+	mkdir -p $(ECO2_DIR)
+	cp -r rtl tb $(ECO2_DIR)/
+	@set -e; for patch in $(ECO1_PATCHES) $(ECO2_PATCHES); do \
+	  echo "eco2: applying $$patch"; \
+	  patch -d $(ECO2_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	cp $< $@
+
+eco2-source: $(ECO2_DIR)/source
+
+# Synthesis of the patched RTL with the settings of release 2.0, the
+# reference for equivalence
+eco2-synth: $(ECO2_DIR)/source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_DIR)/synth RTL_FILES="$(ECO2_RTL)"
+
+# Bench runs on the patched RTL and bench
+eco2-sim: $(ECO2_DIR)/source
+	$(MAKE) --no-print-directory sim RTL_FILES="$(ECO2_RTL)" BENCH_FILES="$(addprefix $(ECO2_DIR)/,$(BENCH_FILES))" \
+	  BENCH_LIST=$(ECO2_DIR)/sim/bench.f
+
+# The synthesized release 2.1 netlist against its RTL
+eco2-equiv-synth: eco2-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(ECO2_SYNTH) EQUIV_DIR=$(ECO2_DIR)/equiv-synth \
+	  SYNTH_DIR=$(ECO2_DIR)/synth RTL_FILES="$(ECO2_RTL)"
 
 # Tests of the model and of the project's own check scripts
 .PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci
