@@ -214,7 +214,7 @@ REV2_HOLD_CELLS_MAX := 2421
 
 # The release 2.0 flow starts from the release 1.1 netlist
 $(REV2_NETLIST): eco1-synth
-.PHONY: layout-unchanged rev2-floorplan-check rev2-slack-check rev2-equiv-final rev2-scan-rule rev2-hold-cells rev2-checks \
+.PHONY: layout-unchanged rev2-layout-unchanged rev2-floorplan-check rev2-slack-check rev2-equiv-final rev2-scan-rule rev2-hold-cells rev2-checks \
   rev2-handoff rev2-views rev2-signoff-ci
 
 # Release 1.0 still rebuilds to the layout that was signed off, the GDS
@@ -222,6 +222,11 @@ $(REV2_NETLIST): eco1-synth
 layout-unchanged: final
 	$(PYTHON) scripts/layout_digest.py --def $(FLOW_RESULTS)/6_final.def --gds $(FLOW_RESULTS)/6_final.gds \
 	  --digests signoff/aqe.layout.digests
+
+# Release 2.0 likewise, since release 2.1 starts from its routed layout
+rev2-layout-unchanged: $(REV2_LAYOUT_STAMP)
+	$(PYTHON) scripts/layout_digest.py --def $(REV2_LAYOUT_RESULTS)/6_final.def --gds $(REV2_LAYOUT_RESULTS)/6_final.gds \
+	  --digests signoff/aqe_rev2.layout.digests
 
 # Negative slack of the routed release 2.0 layout must stand in the pending list
 rev2-slack-check: $(REV2_FLOW)/stamps/route

@@ -13,7 +13,8 @@ ECO2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REV2_SCRIPTS)/config.mk $(ECO2_SETTINGS)
 
 ECO2_COMMON = $(REV2_COMMON)
-ECO2_PATCH_INPUTS = $(REV2_FLOW)/stamps/final $(ECO2_COMMON) $(ECO2_SPARES) $(ECO2_SCRIPTS)/spare_patch.tcl
+ECO2_PATCH_INPUTS = $(REV2_FLOW)/stamps/final $(ECO2_COMMON) $(ECO2_SPARES) $(ECO2_SCRIPTS)/spare_patch.tcl \
+  $(FLOW_PROJECT)/signoff/aqe_rev2.layout.digests
 ECO2_ROUTE_INPUTS = $(ECO2_FLOW)/stamps/patch $(ECO2_COMMON) $(ECO2_SCRIPTS)/route_listed.tcl \
   $(FLOW_PROJECT)/scripts/eco_nets.py
 ECO2_FINAL_INPUTS = $(ECO2_FLOW)/stamps/route $(ECO2_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
@@ -54,6 +55,8 @@ eco2-spares-write: $(REV2_FLOW)/stamps/final
 eco2-patch: $(ECO2_FLOW)/stamps/patch
 $(ECO2_FLOW)/stamps/patch: $(ECO2_FLOW)/stamps/patch.digest $(REV2_FLOW)/stamps/final
 	@echo "eco2: wiring the spares into the routed release 2.0 layout"
+	python3 $(FLOW_PROJECT)/scripts/layout_digest.py --def $(REV2_RESULTS)/6_final.def --gds $(REV2_RESULTS)/6_final.gds \
+	  --digests $(FLOW_PROJECT)/signoff/aqe_rev2.layout.digests
 	$(MAKE) --no-print-directory eco2-spares
 	@mkdir -p $(ECO2_RESULTS)
 	cp $(REV2_FLOW)/floorplan.mk $(REV2_FLOW)/floorplan.tcl $(ECO2_FLOW)/

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--digests", required=True, help="file of committed digests")
     parser.add_argument("--write", action="store_true", help="write the digests instead of checking them")
+    parser.add_argument("--release", default="1.0", help="release named in the head line that --write gives")
     args = parser.parse_args()
 
     # Hash both files
@@ -64,7 +65,7 @@ def main():
     print(f"layout_digest: GDS {found['gds']} (times cleared)")
 
     if args.write:
-        lines = ["# Digests of the release 1.0 layout, written by scripts/layout_digest.py --write",
+        lines = [f"# Digests of the release {args.release} layout, written by scripts/layout_digest.py --write",
                  f"def {found['def']}", f"gds {found['gds']}"]
         Path(args.digests).write_text("\n".join(lines) + "\n")
         print(f"layout_digest: wrote {args.digests}")
