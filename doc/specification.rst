@@ -438,6 +438,10 @@ cycle and wraps that count in 32,768 cycles (23 us), well inside a frame.
 The frames-read-out count, ``STATUS[15:0]``, counts modulo 2^16 in every
 release, since software takes differences of it.
 
+The reference model gives both counts and the ``ID`` by release
+(``error_count_next``, ``frames_read_next`` and ``register_id`` in
+``model/aqe_model.py``).
+
 Resets
 ------
 

@@ -22,9 +22,16 @@ WEIGHT_MAX = 4095
 OFFSET_MIN = -12
 OFFSET_MAX = 12
 
-# Offset rounding: release 1.0 rounds ties half up, 1.1 half away from zero
-RELEASES = ("1.0", "1.1")
+# Offset rounding: release 1.0 rounds ties half up, later ones half away
+# from zero. Release 2.1 also holds the error count at full scale, restarts
+# it when the core takes a register set, and reads its own ID.
+RELEASES = ("1.0", "1.1", "2.0", "2.1")
 DEFAULT_RELEASE = "1.0"
+HALF_UP_RELEASES = ("1.0",)
+HELD_COUNT_RELEASES = ("2.1",)
+ID_VALUES = {"1.0": 0x4151_4501, "1.1": 0x4151_4501, "2.0": 0x4151_4501, "2.1": 0x4151_4502}
+COUNT_MAX = 0xFFFF
+ERRORS_PER_CYCLE_MAX = 2
 
 
 def clamp(value, low, high):
@@ -336,12 +343,16 @@ def mean_product(weight_sum, product):
     return (weight_sum * product) >> 24
 
 
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+
+
 def round_steps(difference, release=DEFAULT_RELEASE):
-    if release == "1.0":
+    check_release(release)
+    if release in HALF_UP_RELEASES:
         return (difference + 2 ** 12) >> 13
-    if release == "1.1":
-        return (difference + 2 ** 12 - (difference < 0)) >> 13
-    raise ValueError(f"unknown release {release!r}, expected one of {', '.join(RELEASES)}")
+    return (difference + 2 ** 12 - (difference < 0)) >> 13
 
 
 def block_offset(weight, strength, mean, release=DEFAULT_RELEASE):
@@ -352,6 +363,34 @@ def block_offset(weight, strength, mean, release=DEFAULT_RELEASE):
 def block_offsets(registers, weights, release=DEFAULT_RELEASE):
     mean = mean_product(sum(weights), strength_recip(registers))
     return [block_offset(weight, registers.strength, mean, release) for weight in weights]
+
+
+# Status counts
+
+def register_id(release=DEFAULT_RELEASE):
+    check_release(release)
+    return ID_VALUES[release]
+
+
+def error_count_next(count, errors, core_reset=False, set_taken=False, release=DEFAULT_RELEASE):
+    """Pixel port error count after one cycle with the given errors."""
+    check_release(release)
+    if not 0 <= count <= COUNT_MAX:
+        raise ValueError(f"error count {count} is outside 0 to {COUNT_MAX}")
+    if not 0 <= errors <= ERRORS_PER_CYCLE_MAX:
+        raise ValueError(f"{errors} errors in one cycle; at most {ERRORS_PER_CYCLE_MAX} can occur")
+    if release in HELD_COUNT_RELEASES:
+        if core_reset or set_taken:
+            return 0
+        return min(count + errors, COUNT_MAX)
+    if core_reset:
+        return 0
+    return (count + errors) & COUNT_MAX
+
+
+def frames_read_next(count, frames=1):
+    """Frames-read-out count, modulo 2^16 in every release."""
+    return (count + frames) & COUNT_MAX
 
 
 def offset_word(frame_number, offset):

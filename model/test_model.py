@@ -279,6 +279,64 @@ def test_unknown_release_raises():
         model.block_offset(16, 256, 0, "1.2")
 
 
+def test_later_releases_round_as_release_1_1():
+    for difference in range(-20000, 20000, 97):
+        for release in ("2.0", "2.1"):
+            assert model.round_steps(difference, release) == model.round_steps(difference, "1.1")
+
+
+@pytest.mark.parametrize("release, value", [("1.0", 0x41514501), ("1.1", 0x41514501), ("2.0", 0x41514501),
+                                            ("2.1", 0x41514502)])
+def test_register_id_by_release(release, value):
+    assert model.register_id(release) == value
+
+
+# Counts just below full scale, each kind of increment
+HELD_COUNTS = [
+    (65533, 0, 65533), (65533, 1, 65534), (65533, 2, 65535),
+    (65534, 0, 65534), (65534, 1, 65535), (65534, 2, 65535),
+    (65535, 0, 65535), (65535, 1, 65535), (65535, 2, 65535),
+    (0, 2, 2), (100, 1, 101),
+]
+
+
+@pytest.mark.parametrize("count, errors, held", HELD_COUNTS)
+def test_error_count_stops_at_full_scale(count, errors, held):
+    assert model.error_count_next(count, errors, release="2.1") == held
+    assert model.error_count_next(count, errors, release="2.0") == (count + errors) % 65536
+
+
+def test_error_count_restarts_when_a_set_is_taken():
+    for errors in range(3):
+        assert model.error_count_next(65535, errors, set_taken=True, release="2.1") == 0
+        assert model.error_count_next(1234, errors, core_reset=True, release="2.1") == 0
+        assert model.error_count_next(65535, errors, set_taken=True, release="2.0") == (65535 + errors) % 65536
+        assert model.error_count_next(1234, errors, core_reset=True, release="2.0") == 0
+
+
+def test_error_count_after_a_long_run_of_double_drops():
+    old = new = 0
+    for _ in range(40000):
+        old = model.error_count_next(old, 2, release="2.0")
+        new = model.error_count_next(new, 2, release="2.1")
+    assert new == 65535
+    assert old == 80000 % 65536
+
+
+def test_error_count_rejects_impossible_inputs():
+    with pytest.raises(ValueError):
+        model.error_count_next(10, 3, release="2.1")
+    with pytest.raises(ValueError):
+        model.error_count_next(65536, 0, release="2.1")
+    with pytest.raises(ValueError):
+        model.error_count_next(0, 0, release="3.0")
+
+
+def test_frames_read_out_wrap_in_every_release():
+    assert model.frames_read_next(65535) == 0
+    assert model.frames_read_next(7, 3) == 10
+
+
 def test_mean_product_floors():
     assert model.mean_product(-1, 1) == -1
     assert model.mean_product(1, 2 ** 24 - 1) == 0
