@@ -313,3 +313,74 @@ them and ran nothing. The ids below are this review's own.
        simulation read.
      - ``make rev2-scan-rule`` in CI, the shift simulation in
        ``make rev2-checks``
+
+Release 2.1 review
+------------------
+
+The plan for release 2.1, a metal-only change on the routed release 2.0
+layout, was reviewed once by one reviewer, who had the requirements, the
+plan and the released project, read them and ran nothing. The ids below
+are this review's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A spare buffer on the clock pin of ``u_line_buffer.lb3`` makes its
+       slew worse. The pin is 25 fF, and the only spare buffer, BUFx2
+       (LVT), gives about 89 ps of rise transition into 23 fF at TT,
+       against 74.4 ps now and 60 ps planned. Its delay of about 60 ps at
+       TT would move skew past 75 ps and hold on ``lb3``'s 138 inputs past
+       zero.
+     - serious
+     - The item stays open in release 2.1 and goes to the next base
+       layout. ``clock_tree`` is kept in ``[frozen]``, and the clock report
+       of release 2.1 reads the same pending row.
+     - The frozen check and the clock report of ``aqe_eco2``
+   * - M2
+     - A count that stops can never restart. After 32,768 cycles of double
+       drops ``STATUS[31:16]`` reads 65,535 until ``rst_n``, since writes to
+       ``STATUS`` do nothing, and a core reset loses frames in flight.
+     - serious
+     - The count restarts at 0 when the core takes a register set, and the
+       restart wins over errors in that cycle. Software reads ``STATUS``,
+       then commits.
+     - The bench's commit after a full-scale count, also with an error in
+       the commit's cycle
+   * - M3
+     - The goal for rerouted nets came from the ECO's own list, not from
+       sign-off's count. Release 1.1's ECO listed 315 nets and sign-off
+       counted 435, because the router also moves neighbours and clock
+       trunks, and release 2.0's hold at FF is +7.05 ps with six ends under
+       10 ps.
+     - moderate
+     - A goal of at most 200 rerouted nets as sign-off counts them. Clock
+       nets and nets outside the list keep their wires, and the run record
+       lists any other net touched and the six ends at FF in both modes.
+     - The ``nets_rerouted`` goal of ``aqe_eco2`` and ``runs/eco2-1.rst``
+   * - M4
+     - Hand-made mutants would copy sign-off's mutant check. The bench
+       cannot reach inside the design, so each hand-made mutant needs a
+       patched copy and a harness that runs it.
+     - moderate
+     - No hand-made mutants. The bench reads ``STATUS`` exactly at 65,533,
+       65,534 and 65,535 for each kind of increment, and sign-off's own
+       mutants and coverage judge it.
+     - Sign-off's coverage and mutants on ``aqe_eco2``
+   * - M5
+     - The count's patch was described wrongly. Detecting ``count >=
+       65534`` and forcing ones turns 65,534 with no error into 65,535. The
+       release 2.0 adder is truncated to 16 bits, so it has no carry to
+       take, and forced ORs cost two cells a bit, about 42 cells.
+     - minor
+     - The increment is blocked near full scale instead, and the restart
+       rides on the count's reset term. The patch uses 18 spare cells
+       (``eco/eco2/patch.txt``), and equivalence with the release 2.1 RTL
+       proves it.
+     - ``equiv`` and ``rtl`` of ``aqe_eco2``, ``make eco2-equiv-final`` in CI
