@@ -1,4 +1,5 @@
 # Release 2.1: a metal-only patch of the routed release 2.0 layout
+include $(FLOW_PROJECT)/tools/eco2_tools.mk
 
 ECO2_FLOW ?= $(FLOW_PROJECT)/build/eco2/flow
 ECO2_RESULTS = $(ECO2_FLOW)/results/asap7/aqe/base
@@ -12,10 +13,10 @@ ECO2_SETTINGS = WORK_HOME=$(ECO2_FLOW) SYNTH_NETLIST_FILES=$(REV2_NETLIST) SDC_F
 ECO2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(REV2_SCRIPTS)/config.mk $(ECO2_SETTINGS)
 
-ECO2_COMMON = $(REV2_COMMON)
+ECO2_COMMON = $(REV2_COMMON) $(FLOW_PROJECT)/tools/eco2_tools.mk
 ECO2_PATCH_INPUTS = $(REV2_FLOW)/stamps/final $(ECO2_COMMON) $(ECO2_SPARES) $(ECO2_SCRIPTS)/spare_patch.tcl \
   $(FLOW_PROJECT)/signoff/aqe_rev2.layout.digests
-ECO2_ROUTE_INPUTS = $(ECO2_FLOW)/stamps/patch $(ECO2_COMMON) $(ECO2_SCRIPTS)/route_listed.tcl \
+ECO2_ROUTE_INPUTS = $(ECO2_FLOW)/stamps/patch $(ECO2_COMMON) $(ECO2_SCRIPTS)/route_listed.tcl $(ECO2_SCRIPTS)/route_load.tcl \
   $(FLOW_PROJECT)/scripts/eco_nets.py
 ECO2_FINAL_INPUTS = $(ECO2_FLOW)/stamps/route $(ECO2_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 
@@ -65,4 +66,43 @@ $(ECO2_FLOW)/stamps/patch: $(ECO2_FLOW)/stamps/patch.digest $(REV2_FLOW)/stamps/
 	ECO2_SPARES=$(ECO2_SPARES) $(ECO2_FLOW_MAKE) --always-make run \
 	  RUN_SCRIPT=$(ECO2_SCRIPTS)/spare_patch.tcl RUN_LOG_NAME_STEM=eco_patch
 	@grep "^eco:" $(ECO2_LOGS)/eco_patch.log
+	cp $< $@
+
+# The listed nets routed again, globally and in detail, with every other net
+# held as it is, spliced into the patched DEF and compared net by net with
+# it and with release 2.0's routed DEF
+ECO2_ROUTE_DIR = $(ECO2_FLOW)/route
+ECO2_NETS = $(ECO2_RESULTS)/eco_2_nets.txt
+ECO2_COMPARE = python3 $(FLOW_PROJECT)/scripts/eco_nets.py compare --nets $(ECO2_NETS) --lef $(firstword $(FLOW_LEFS))
+eco2-route: $(ECO2_FLOW)/stamps/route
+$(ECO2_FLOW)/stamps/route: $(ECO2_FLOW)/stamps/route.digest $(ECO2_FLOW)/stamps/patch
+	@echo "eco2: routing the $$(wc -l < $(ECO2_NETS)) listed nets"
+	rm -rf $(ECO2_ROUTE_DIR) && mkdir -p $(ECO2_ROUTE_DIR)
+	ECO_ROUTE_DEF=$(ECO2_RESULTS)/eco_2_patch.def ECO_ROUTE_NETS=$(ECO2_NETS) ECO_ROUTE_SDC=$(ECO2_RESULTS)/eco_2_patch.sdc \
+	  ECO_ROUTE_LIBS="$(EQUIV_LIBS)" ECO_ROUTE_LEFS="$(FLOW_LEFS)" PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  ECO_ROUTE_OUT=$(ECO2_ROUTE_DIR)/routed.def ECO_ROUTE_REPORTS=$(ECO2_ROUTE_DIR) ECO_ROUTE_THREADS=4 \
+	  DETAILED_ROUTE_TOOL_ARGS="$(ECO2_ROUTE_TOOL_ARGS)" \
+	  $(LAYOUT_RUN) $(ECO2_SCRIPTS)/route_listed.tcl > $(ECO2_ROUTE_DIR)/eco_route.log 2>&1 \
+	  || { tail -20 $(ECO2_ROUTE_DIR)/eco_route.log; exit 1; }
+	@grep "^eco_route:" $(ECO2_ROUTE_DIR)/eco_route.log
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(ECO2_ROUTE_DIR)/eco_route.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_drc.py $(ECO2_ROUTE_DIR)/eco_route_drc.rpt --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/eco_nets.py splice --eco $(ECO2_RESULTS)/eco_2_patch.def --routed $(ECO2_ROUTE_DIR)/routed.def \
+	  --nets $(ECO2_NETS) --lef $(firstword $(FLOW_LEFS)) --out $(ECO2_RESULTS)/eco_3_route.def
+	$(ECO2_COMPARE) $(ECO2_RESULTS)/eco_2_patch.def $(ECO2_RESULTS)/eco_3_route.def --report $(ECO2_ROUTE_DIR)/compare_patch.tsv
+	$(ECO2_COMPARE) $(REV2_RESULTS)/6_final.def $(ECO2_RESULTS)/eco_3_route.def --report $(ECO2_ROUTE_DIR)/compare_base.tsv
+	ECO_LOAD_LEFS="$(FLOW_LEFS)" ECO_LOAD_DEF=$(ECO2_RESULTS)/eco_3_route.def ECO_LOAD_ODB=$(ECO2_RESULTS)/5_route.odb \
+	  $(LAYOUT_RUN) $(ECO2_SCRIPTS)/route_load.tcl > $(ECO2_ROUTE_DIR)/load.log 2>&1 || { tail -20 $(ECO2_ROUTE_DIR)/load.log; exit 1; }
+	cp $(ECO2_RESULTS)/eco_2_patch.sdc $(ECO2_RESULTS)/5_route.sdc
+	cp $< $@
+
+# Final reports, netlist and GDS by release 2.0's last stage, then the final
+# DEF compared with release 2.0's once more
+eco2-final: $(ECO2_FLOW)/stamps/final
+$(ECO2_FLOW)/stamps/final: $(ECO2_FLOW)/stamps/final.digest $(ECO2_FLOW)/stamps/route
+	@echo "eco2: final reports and GDS"
+	$(ECO2_FLOW_MAKE) do-finish
+	$(ECO2_FLOW_MAKE) do-gds
+	$(ECO2_COMPARE) $(REV2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def --report $(ECO2_FLOW)/compare_final.tsv
+	cp $(REV2_RESULTS)/scan_chains.txt $(REV2_RESULTS)/slice_sites.txt $(ECO2_RESULTS)/
 	cp $< $@
