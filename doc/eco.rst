@@ -229,3 +229,142 @@ layout into ``build/eco1/handoff/``. Its LEF and Liberty are committed under
 ``views/eco1/``, and the ``[[rebuilt]]`` entries of ``aqe_eco1`` compare them
 with each rebuild. ``make handoff`` and ``views/`` stay with release 1.0.
 :doc:`integration` (section Release 1.1) says which views to deliver.
+
+Release 2.1
+-----------
+
+Release 2.1 is a change in the metal layers alone, made on the routed
+layout of release 2.0 (commit 34a01c9). The pixel port error count stops at
+65,535 and restarts when the core takes a register set, and ``ID`` reads
+``0x4151_4502`` (:doc:`specification`, section Error count). No cell is
+added, removed, moved or resized, and the fill stays. The new logic is
+built from the spare cells that release 2.0 placed in clusters over the
+core (:doc:`floorplan`, section Spare cells), and only the nets whose pins
+change are routed again.
+
+Patched sources
+~~~~~~~~~~~~~~~
+
+The patches of ``eco/eco2/`` go on top of those of ``eco/eco1/``:
+
+==================  ===========================================================
+File                Contents
+==================  ===========================================================
+``rtl.patch``       The error count in ``pixel_in.sv`` (held at full scale,
+                    restarted by ``err_restart``), the ``cfg_fetch`` output of
+                    ``cfg_sync.sv`` that drives it, their wiring in
+                    ``aqe.sv``, and the ID in ``reg_file.sv``
+``tb.patch``        The testbench's new cases and its reference of the count
+                    and the ID
+``design.json``     The design description of release 2.1, which names the
+                    patched copy in ``build/eco2/``
+``patch.txt``       The gate-level patch of the release 2.0 netlist, written
+                    by hand, gate by gate
+``spares.txt``      The spare cells that carry it and their connections,
+                    generated from ``patch.txt``
+==================  ===========================================================
+
+``make eco2-source`` builds the copy in ``build/eco2/`` by applying every
+patch of ``eco/eco1/`` and then of ``eco/eco2/``. ``make eco2-synth``
+synthesizes it with the settings of release 2.0 into
+``build/eco2/synth/aqe.v``, the reference for equivalence, and ``make
+eco2-sim`` runs the twelve bench runs on it.
+
+The gate-level patch
+~~~~~~~~~~~~~~~~~~~~
+
+No tool writes a patch onto spare cells, so ``eco/eco2/patch.txt`` holds
+it by hand, in terms of the nets of the release 2.0 netlist. It was found
+by tracing the fan-in of the changed registers and simulating each net of
+it, and equivalence with the release 2.1 RTL proves it. It has three parts,
+18 gates in all:
+
+* The count's increment enters the bit-0 full adder of the count as two
+  active-low terms and one active-high term that is never set with them.
+  Seven gates form ``count[15:1]`` all ones from the incrementer's own
+  group terms and the top four bits. At 65,535 all three terms are blocked,
+  and at 65,534 one term of a double increment is blocked, so the count
+  never wraps (eight more gates). Forcing the sum's bits to ones instead
+  would take about two cells a bit (:doc:`design_review`, M5).
+* The clock gate of the shadow register set is enabled by ``fetch`` or the
+  core reset, and the complement of that enable already exists as a net.
+  One spare buffer drives it onto the 20 reset pins of the count's logic,
+  in place of the core reset, so the restart wins over errors in its cycle
+  as the reset does.
+* The read data's bits 1:0 for address 0 are swapped: a spare inverter
+  with its input on the tie net gives a constant one that takes the
+  address-0 term out of bit 0, and a NAND2 and an inverter put it into
+  bit 1.
+
+``scripts/eco_spares.py`` maps each gate onto a free spare of its kind in
+the cluster nearest the cells that it joins, in file order, and writes
+``eco/eco2/spares.txt``: a ``spare`` line names each used spare and the nets
+of its pins, a ``move`` line an input pin of a release 2.0 cell and the net
+that it moves to. An input that a ``spare`` line does not name stays on its
+cluster's tie net. ``make eco2-spares`` fails when the committed list
+differs from the one that the script gives, and ``make eco2-spares-write``
+writes it again.
+
+Building the change
+~~~~~~~~~~~~~~~~~~~
+
+=========================  =====================================================
+Target                     Stage
+=========================  =====================================================
+``make eco2-patch``        Checks release 2.0's final DEF and GDS against
+                           ``signoff/aqe_rev2.layout.digests``, then wires the
+                           listed spares and moves the listed pins in a copy
+                           of the routed release 2.0 database, and lists the
+                           nets whose pins changed (``eco_2_nets.txt``)
+``make eco2-route``        Routes the listed nets again, globally and in
+                           detail, splices their wiring into the patched DEF
+                           and compares the result net by net with the
+                           patched DEF and with release 2.0's final DEF
+``make eco2-final``        Final reports, netlist and GDS by release 2.0's
+                           last stage, and the comparison once more
+=========================  =====================================================
+
+The router moves neighbouring wires and clock trunks when it routes on a
+routed database, whatever their wire type. ``flow/eco2/route_listed.tcl``
+therefore reads the patched DEF into a session of its own, takes the old
+wiring off the listed nets, and turns every other net into special wiring
+of the same shapes, which the router treats as fixed. The clock trunks'
+wider spacing would be lost that way, so each of their shapes is covered
+by a blockage that carries it while the router runs. The blockages are then
+removed and the wiring is checked again (``eco_route_drc.rpt``); the
+router's own report counts each blockage against the wire under it, so it
+is kept apart. A listed net that still breaks an antenna rule is routed
+again from M3, and the session fails if one is left, if a listed net is
+unrouted or if the cell count changes.
+
+``scripts/eco_nets.py splice`` copies the listed nets' new wiring into the
+patched DEF and leaves every other line as it was. ``scripts/eco_nets.py
+compare`` then reads two DEFs whole and fails on any net outside the list
+whose pins or wiring differ, on any change of the special nets or of the
+M8, V8 and M9 shapes, and on any line that it cannot read. The stage fails
+on an overflow of the global route and on a violation in the wiring check.
+
+Sign-off of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/aqe_eco2.toml`` takes the same locked limits, power sources,
+modes, macros and crossings as release 2.0. Its ``[frozen]`` table compares
+the final layout with release 2.0's routed DEF and keeps ports, pins, pin
+order, outline, the clock tree, the base layers (the same cells in the same
+places, fill included) and the logic, with the wires and vias of M8, V8 and
+M9. ``except`` names the registers whose next state changes,
+``u_pixel_in.err_count*`` and ``u_ring_node.out_data[0]`` and ``[1]``. The
+logic check names no spare cell, since the spares lie inside those
+registers' fan-in.
+
+=============================  ===========================================
+Figure                         Bound
+=============================  ===========================================
+``setup_slack_func_SS_ns``     At least 0.0283 ns, 10 ps below release 2.0
+``power_mw``                   At most 106.97 mW, release 2.0's plus 0.5
+``nets_rerouted``              At most 200, as sign-off counts them
+=============================  ===========================================
+
+``make eco2-checks`` runs the project's checks on release 2.1 as release
+2.0's do, and the spare report reads ``eco/eco2/spares.txt``: every listed
+spare must be wired as listed and every other spare tied.

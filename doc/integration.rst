@@ -513,3 +513,47 @@ are open. A chip-level check of unconnected outputs or of constant nets
 sees them; they drive nothing at the ports. The spare flip-flops' clocks are
 tied, so the clock tree has no spare sinks and the clock figures of this
 guide do not count them.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a change in the metal layers alone: 18
+spare cells of release 2.0 are wired into the logic and 40 nets are routed
+again, while every cell, the fill, the clock tree and the power layers stay
+as release 2.0 placed them (:doc:`eco`, section Release 2.1). Ports, pins,
+pin order, outline, budgets and constraints are those of release 2.0, and
+the LEF abstract of release 2.1 equals that of release 2.0.
+
+Software sees two changes:
+
+==================  ===========================================  ================================================
+Item                Releases 1.0 to 2.0                          Release 2.1
+==================  ===========================================  ================================================
+``ID``              ``0x4151_4501``                              ``0x4151_4502``
+``STATUS[31:16]``   Pixel port errors modulo 2^16, cleared only  Pixel port errors held at 65,535, and restarted
+                    by a core reset                              at 0 whenever the core takes a register set
+``STATUS[15:0]``    Frames read out, modulo 2^16                 The same
+==================  ===========================================  ================================================
+
+To sample the error count, read ``STATUS`` and then commit, with the same
+set if nothing changes. The count then restarts in the cycle in which the
+core takes the set, and errors of that cycle are not counted. Read ``ID``
+first, so that software that relies on the restart can tell a release 2.1
+part from an earlier one, whose count wraps and is not restarted by a
+commit (:doc:`specification`, section Error count).
+
+===========  =====================  ========================  ================  ====================================
+Release      Target                 Built into                Committed in      Built from
+===========  =====================  ========================  ================  ====================================
+2.0          ``make rev2-handoff``  ``build/rev2/handoff/``   ``views/rev2/``   The routed layout of release 2.0
+2.1          ``make eco2-handoff``  ``build/eco2/handoff/``   ``views/eco2/``   The routed layout of release 2.1
+===========  =====================  ========================  ================  ====================================
+
+The timing views and the netlist of release 2.1 differ from those of
+release 2.0, since the patch loads a few nets and adds new paths through the
+spare cells, so take them with the GDS of the release that you integrate.
+Sign-off compares the committed LEF and Liberty of release 2.1 with their
+rebuild in ``aqe_eco2``, and the SHA-256 of ``build/eco2/handoff/aqe.gds``
+must equal the digest of ``6_final.gds`` among the inputs of
+``build/signoff/aqe_eco2/report.json``. Spare cells that release 2.1 does not
+use stay tied as in release 2.0.

@@ -31,6 +31,20 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "fakeram7_2048x39"
 model = ["sim/fakeram7_2048x39.sv"]
 
+# The routed release 2.0 layout that the metal-only patch starts from. The
+# wires and vias of the power layers stay as they are. The logic check names
+# the registers whose next state the patch changes: the error count, whose
+# increment is blocked near full scale and whose reset term takes the
+# restart, and the two read-data bits of the ring node that carry the ID's
+# bits 1:0. It names none of the 18 spares that the patch wires, since they
+# lie inside those registers' fan-in (eco/eco2/spares.txt lists them).
+[frozen]
+start = "build/rev2/flow/results/asap7/aqe/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers", "logic"]
+layers = ["M8", "V8", "M9"]
+except = ["u_pixel_in.err_count*", "u_ring_node.out_data[0]", "u_ring_node.out_data[1]"]
+reason = "Release 2.1 holds the pixel port error count at 65,535 and restarts it when the core takes a register set, and reads ID 0x4151_4502, whose bits 1:0 reach the ring node's out_data[1:0]; the patch on spare cells changes the next state of those registers alone."
+
 # Setup no more than 10 ps below release 2.0 (+38.3 ps at SS)
 [[goal]]
 figure = "setup_slack_func_SS_ns"
