@@ -106,3 +106,11 @@ $(ECO2_FLOW)/stamps/final: $(ECO2_FLOW)/stamps/final.digest $(ECO2_FLOW)/stamps/
 	$(ECO2_COMPARE) $(REV2_RESULTS)/6_final.def $(ECO2_RESULTS)/6_final.def --report $(ECO2_FLOW)/compare_final.tsv
 	cp $(REV2_RESULTS)/scan_chains.txt $(REV2_RESULTS)/slice_sites.txt $(ECO2_RESULTS)/
 	cp $< $@
+
+# Negative slack of the routed release 2.1 layout must stand in the pending list
+.PHONY: eco2-slack-check
+eco2-slack-check: $(ECO2_FLOW)/stamps/final
+	@rm -f $(ECO2_FLOW)/slack_6_final.txt
+	SLACK_SUMMARY=$(ECO2_FLOW)/slack_6_final.txt \
+	  $(ECO2_FLOW_MAKE) --always-make run RUN_SCRIPT=$(ECO2_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_6_final
+	python3 $(FLOW_PROJECT)/scripts/slack_check.py $(ECO2_FLOW)/slack_6_final.txt

@@ -18,6 +18,7 @@ KINDS = {
 }
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "H", "L", "GCLK"}
 NET_PREFIX = "eco2_"
+PASSES = 4
 
 
 class PatchError(Exception):
@@ -36,13 +37,16 @@ def read_patch(path):
             if len(line) < 4 or line[2] not in KINDS:
                 raise PatchError(f"{where}: expected 'gate NAME KIND INPUT...' with KIND one of {', '.join(KINDS)}")
             name, kind, inputs = line[1], line[2], line[3:]
+            anchor = None
+            if inputs and inputs[-1].startswith("@"):
+                anchor = inputs.pop()[1:]
             pins = KINDS[kind][1]
             if len(inputs) != len(pins):
                 raise PatchError(f"{where}: {kind} takes {len(pins)} inputs, not {len(inputs)}")
             if name in names:
                 raise PatchError(f"{where}: gate {name} is defined twice")
             names.add(name)
-            gates.append({"name": name, "kind": kind, "inputs": inputs, "line": where})
+            gates.append({"name": name, "kind": kind, "inputs": inputs, "anchor": anchor, "line": where})
         elif line[0] == "move":
             if len(line) != 3 or "/" not in line[1]:
                 raise PatchError(f"{where}: expected 'move INSTANCE/PIN SOURCE'")
@@ -122,6 +126,9 @@ def main():
         for source in gate["inputs"]:
             if source != "-" and source not in gate_names and source not in drivers:
                 errors.append(f"{gate['line']}: {source} is neither a gate nor a driven net of the layout")
+    for gate in gates:
+        if gate["anchor"] is not None and gate["anchor"] not in components:
+            errors.append(f"{gate['line']}: the anchor {gate['anchor']} is not a cell of the layout")
     for move in moves:
         if (move["instance"], move["pin"]) not in pin_net:
             errors.append(f"{move['line']}: {move['instance']}/{move['pin']} is not a connected pin of the layout")
@@ -134,48 +141,72 @@ def main():
             print(f"eco_spares: FAIL, {error}")
         return 1
 
-    # Place each gate at the nearest cluster to the cells that it joins
-    taken = set()
-    placed = {}
-    lines = []
+    # Place each gate at the cluster nearest the cells that it joins: the
+    # drivers of its inputs and the pins that take its output, which the
+    # first pass knows only for pins of release 2.0 cells. Later passes also
+    # count the spares that read the gate, where the pass before put them.
+    consumers = {gate["name"]: [] for gate in gates}
     for gate in gates:
-        points = []
         for source in gate["inputs"]:
-            if source in placed:
-                points.append(placed[source][1:])
-            elif source != "-":
-                points.append(components[drivers[source]][1:])
-        for move in moves:
-            if move["source"] == gate["name"]:
-                points.append(components[move["instance"]][1:])
-        master, pins, roles = KINDS[gate["kind"]]
-        best = None
-        for cluster_name, cluster in clusters.items():
-            free = [role for role in roles if role in cluster["roles"] and (cluster_name, role) not in taken]
-            if not free:
-                continue
-            if points:
-                distance = sum(math.hypot(cluster["x"] - x, cluster["y"] - y) for x, y in points) / len(points)
-            else:
-                distance = 0.0
-            if best is None or distance < best[0]:
-                best = (distance, cluster_name, free[0])
-        if best is None:
-            print(f"eco_spares: FAIL, no cluster holds a free {gate['kind']} for {gate['name']}")
-            return 1
-        distance, cluster_name, role = best
-        taken.add((cluster_name, role))
-        instance = f"{cluster_name}_{role}"
-        cluster = clusters[cluster_name]
-        placed[gate["name"]] = (instance, cluster["x"], cluster["y"])
-        connections = []
-        for pin, source in zip(pins, gate["inputs"]):
-            if source == "-":
-                continue
-            connections.append(f"{pin}={NET_PREFIX + source if source in gate_names else source}")
-        connections.append(f"Y={NET_PREFIX}{gate['name']}")
-        lines.append(f"spare {instance} {' '.join(connections)}")
-        print(f"eco_spares: {gate['name']:<16} {gate['kind']:<6} {instance:<22} {distance:6.1f} um from what it joins")
+            if source in consumers:
+                consumers[source].append(gate["name"])
+    placed = {}
+    for pass_number in range(PASSES):
+        before = dict(placed)
+        placed = {}
+        taken = set()
+        lines = []
+        report = []
+        for gate in gates:
+            points = []
+            for source in gate["inputs"]:
+                if source in placed:
+                    points.append(placed[source][1:])
+                elif source in before:
+                    points.append(before[source][1:])
+                elif source != "-":
+                    points.append(components[drivers[source]][1:])
+            for move in moves:
+                if move["source"] == gate["name"]:
+                    points.append(components[move["instance"]][1:])
+            for reader in consumers[gate["name"]]:
+                if reader in before:
+                    points.append(before[reader][1:])
+            if gate["anchor"] is not None:
+                points = [components[gate["anchor"]][1:]]
+            master, pins, roles = KINDS[gate["kind"]]
+            best = None
+            for cluster_name, cluster in sorted(clusters.items()):
+                free = [role for role in roles if role in cluster["roles"] and (cluster_name, role) not in taken]
+                if not free:
+                    continue
+                if points:
+                    distance = sum(math.hypot(cluster["x"] - x, cluster["y"] - y) for x, y in points) / len(points)
+                else:
+                    distance = 0.0
+                if best is None or distance < best[0]:
+                    best = (distance, cluster_name, free[0])
+            if best is None:
+                print(f"eco_spares: FAIL, no cluster holds a free {gate['kind']} for {gate['name']}")
+                return 1
+            distance, cluster_name, role = best
+            taken.add((cluster_name, role))
+            instance = f"{cluster_name}_{role}"
+            cluster = clusters[cluster_name]
+            placed[gate["name"]] = (instance, cluster["x"], cluster["y"])
+            connections = []
+            for pin, source in zip(pins, gate["inputs"]):
+                if source == "-":
+                    continue
+                connections.append(f"{pin}={NET_PREFIX + source if source in gate_names else source}")
+            connections.append(f"Y={NET_PREFIX}{gate['name']}")
+            lines.append(f"spare {instance} {' '.join(connections)}")
+            report.append(f"eco_spares: {gate['name']:<16} {gate['kind']:<6} {instance:<22} {distance:6.1f} um from what it joins")
+        if placed == before:
+            break
+    print(f"eco_spares: placement settled after {pass_number + 1} passes")
+    for line in report:
+        print(line)
 
     for move in moves:
         source = NET_PREFIX + move["source"] if move["source"] in gate_names else move["source"]
