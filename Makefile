@@ -97,17 +97,19 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off of releases 1.0, 1.1 and 2.0 from their final layouts, one
-# sign-off at a time
+# Full sign-off of releases 1.0, 1.1, 2.0 and 2.1 from their final layouts,
+# one sign-off at a time
 SIGNOFF_ARGS ?=
 signoff: synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
-    rev2-final rev2-handoff rev2-equiv-final
+    rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-handoff eco2-equiv-final
 	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
 	$(MAKE) clock-report
 	signoff run signoff/aqe_eco1.toml $(SIGNOFF_ARGS)
 	$(MAKE) eco1-checks
 	signoff run signoff/aqe_rev2.toml $(SIGNOFF_ARGS)
 	$(MAKE) rev2-checks
+	signoff run signoff/aqe_eco2.toml $(SIGNOFF_ARGS)
+	$(MAKE) eco2-checks
 
 # Release 1.1: the frozen sources with the ECO's patches applied, in a copy
 ECO1_DIR := build/eco1
@@ -372,12 +374,28 @@ eco2-handoff: $(ECO2_LAYOUT_STAMP)
 eco2-views: $(ECO2_LAYOUT_STAMP)
 	$(MAKE) $(ECO2_AS_FINAL) $(ECO2_HANDOFF_ARGS) views
 
+# The LEF abstract of release 2.1 must equal release 2.0's below its
+# header line, since the change moves no pin and no cell
+.PHONY: eco2-lef-same
+eco2-lef-same: $(ECO2_LAYOUT_STAMP)
+	@tail -n +2 views/rev2/aqe.lef > $(ECO2_DIR)/rev2_lef_body.txt
+	@tail -n +2 $(ECO2_DIR)/handoff/aqe.lef > $(ECO2_DIR)/eco2_lef_body.txt
+	@cmp $(ECO2_DIR)/rev2_lef_body.txt $(ECO2_DIR)/eco2_lef_body.txt \
+	  && echo "eco2-lef-same: PASS, the release 2.1 LEF equals release 2.0's below the header line" \
+	  || { echo "eco2-lef-same: FAIL, the release 2.1 LEF differs from release 2.0's"; exit 1; }
+
+# The spares of the routed release 2.1 layout against the patch's list
+.PHONY: eco2-spare-report
+eco2-spare-report: $(ECO2_LAYOUT_STAMP)
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(ECO2_LAYOUT_RESULTS)/6_final.def \
+	  SPARE_REPORT=$(ECO2_CHECKS_DIR)/spare_report.txt SPARE_PATCH=$(ECO2_SPARES)
+
 # The project's own checks on the release 2.1 layout, by the rules of
 # release 2.0. The spare report reads the patch's list, and the clock
 # report the parasitics of the release 2.1 sign-off run.
 ECO2_CHECKS_DIR := $(ECO2_DIR)/checks
 ECO2_CHECKS := xcheck scan-check xcheck-netlist vt-check slice-check floorplan-check clock-report \
-  spare-report eco2-scan-rule eco2-hold-cells handoff
+  spare-report eco2-scan-rule eco2-hold-cells handoff eco2-lef-same
 ECO2_CHECK_ARGS = $(ECO2_AS_FINAL) $(ECO2_HANDOFF_ARGS) \
   XCHECK_DESIGN=eco/eco2/design.json XCHECK_WORK=$(ECO2_CHECKS_DIR)/xcheck \
   SCAN_SHIFT_WORK=$(ECO2_CHECKS_DIR)/scan_shift SCAN_SHIFT_ARGS="--rule $(REV2_SCAN_RULE)" \

@@ -33,6 +33,12 @@ STEPS = [
     ("release 2.0: scan rule", ["make", "rev2-scan-rule"]),
     ("release 2.0: spare cells", ["make", "spare-report"]),
     ("release 2.0: hold cells", ["make", "rev2-hold-cells"]),
+    ("release 2.1: sign-off of sources and bench", ["make", "eco2-signoff-ci"]),
+    ("release 2.1: metal-only change through detailed route", ["make", "eco2-route"]),
+    ("release 2.0: layout unchanged", ["make", "rev2-layout-unchanged"]),
+    ("release 2.1: slack against the pending list", ["make", "eco2-slack-check"]),
+    ("release 2.1: equivalence of the routed netlist", ["make", "eco2-equiv-final"]),
+    ("release 2.1: spare cells against the patch's list", ["make", "eco2-spare-report"]),
 ]
 
 
