@@ -114,3 +114,16 @@ eco2-slack-check: $(ECO2_FLOW)/stamps/final
 	SLACK_SUMMARY=$(ECO2_FLOW)/slack_6_final.txt \
 	  $(ECO2_FLOW_MAKE) --always-make run RUN_SCRIPT=$(ECO2_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_6_final
 	python3 $(FLOW_PROJECT)/scripts/slack_check.py $(ECO2_FLOW)/slack_6_final.txt
+
+# The spares that release 2.1 uses, drawn over its routed layout
+ECO2_PICTURE ?= $(FLOW_PROJECT)/doc/images/eco2_spares.png
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FLOW)/stamps/final $(FLOW_SCRIPTS)/eco_picture.tcl
+	@mkdir -p $(dir $(ECO2_PICTURE))
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$(ECO2_RESULTS)/6_final.def \
+	  PICTURE_CELLS="$$(awk '$$1 == "spare" {print $$2}' $(ECO2_SPARES) | tr '\n' ' ')" \
+	  PICTURE_PNG=$(ECO2_FLOW)/spares_full.png PICTURE_DRAW=$(ECO2_FLOW)/spares.draw PICTURE_WIDTH=1400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/eco_picture.tcl
+	convert $(ECO2_FLOW)/spares_full.png -fill 'rgba(255,40,40,0.85)' -stroke yellow \
+	  -draw "$$(tr '\n' ' ' < $(ECO2_FLOW)/spares.draw)" -resize 600x -colors 64 $(ECO2_PICTURE)
+	@ls -l $(ECO2_PICTURE)

@@ -9,9 +9,12 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set boxes {}
 foreach inst [$block getInsts] {
-  if {[string match $::env(PICTURE_CELLS) [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach pattern $::env(PICTURE_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      break
+    }
   }
 }
 if {[llength $boxes] == 0} {
