@@ -380,7 +380,7 @@ are this review's own.
        take, and forced ORs cost two cells a bit, about 42 cells.
      - minor
      - The increment is blocked near full scale instead, and the restart
-       rides on the count's reset term. The patch uses 18 spare cells
+       rides on the count's reset term. The patch uses 19 spare cells
        (``eco/eco2/patch.txt``), and equivalence with the release 2.1 RTL
        proves it.
      - ``equiv`` and ``rtl`` of ``aqe_eco2``, ``make eco2-equiv-final`` in CI

@@ -277,15 +277,17 @@ No tool writes a patch onto spare cells, so ``eco/eco2/patch.txt`` holds
 it by hand, in terms of the nets of the release 2.0 netlist. It was found
 by tracing the fan-in of the changed registers and simulating each net of
 it, and equivalence with the release 2.1 RTL proves it. It has three parts,
-18 gates in all:
+19 gates in all:
 
 * The count's increment enters the bit-0 full adder of the count as two
   active-low terms and one active-high term that is never set with them.
-  Seven gates form ``count[15:1]`` all ones from the incrementer's own
-  group terms and the top four bits. At 65,535 all three terms are blocked,
-  and at 65,534 one term of a double increment is blocked, so the count
-  never wraps (eight more gates). Forcing the sum's bits to ones instead
-  would take about two cells a bit (:doc:`design_review`, M5).
+  Eight gates form ``count[15:1]`` all ones from the incrementer's own
+  group terms and the top four bits, in three levels, and an INVx2 drives
+  its complement. At 65,535 all three increment terms are blocked, and at
+  65,534 one term of a double increment is blocked, so the count never
+  wraps (seven more gates, three of them OAI22s beside the adder).
+  Forcing the sum's bits to ones instead would take about two cells a bit
+  (:doc:`design_review`, M5).
 * The clock gate of the shadow register set is enabled by ``fetch`` or the
   core reset, and the complement of that enable already exists as a net.
   One spare buffer drives it onto the 20 reset pins of the count's logic,
@@ -296,8 +298,15 @@ it, and equivalence with the release 2.1 RTL proves it. It has three parts,
   address-0 term out of bit 0, and a NAND2 and an inverter put it into
   bit 1.
 
+The count's term is timing-critical, because it reaches the carry into bit
+15 and the spare clusters stand 6 to 27 um from the adder. A gate line may
+therefore end in ``@CELL``, which places that gate at the cluster nearest
+the named cell alone (``runs/eco2-1.rst`` gives the trials).
+
 ``scripts/eco_spares.py`` maps each gate onto a free spare of its kind in
-the cluster nearest the cells that it joins, in file order, and writes
+the cluster nearest the cells that it joins (the drivers of its inputs, the
+pins that take its output and, from the second pass on, the spares that
+read it), in file order, until the choice settles, and writes
 ``eco/eco2/spares.txt``: a ``spare`` line names each used spare and the nets
 of its pins, a ``move`` line an input pin of a release 2.0 cell and the net
 that it moves to. An input that a ``spare`` line does not name stays on its
@@ -368,3 +377,19 @@ Figure                         Bound
 ``make eco2-checks`` runs the project's checks on release 2.1 as release
 2.0's do, and the spare report reads ``eco/eco2/spares.txt``: every listed
 spare must be wired as listed and every other spare tied.
+
+``make eco2-slack-check`` times the routed layout on wires that the flow
+extracts, since the database comes from the spliced DEF and holds no global
+route, and fails on negative slack that ``tb/pending`` does not list. ``make
+eco2-equiv-final`` proves the final netlist equal to the release 2.1 RTL,
+and ``make eco2-picture`` draws the used spares over the layout
+(``doc/images/eco2_spares.png``). CI signs off the release 2.1 sources and
+bench, builds the change through ``make eco2-route``, checks release 2.0's
+digests, the slack, the equivalence and the spare report. ``make signoff``
+builds and signs off all four configurations and ends with ``make
+eco2-checks``.
+
+``make eco2-handoff`` builds the views of release 2.1 into
+``build/eco2/handoff/``, and ``make eco2-views`` copies the LEF and Liberty
+into ``views/eco2/``. ``make eco2-lef-same`` holds the LEF equal to release
+2.0's below its header line.

@@ -486,7 +486,7 @@ and fewer hold cells (:doc:`floorplan`, sections Spare cells and Release
 2.0). Ports, pins, pin order, outline, budgets and constraints are those of
 release 1.0, so the LEF abstract has the same pins and outline. The cells,
 wires and clock tree are new, so its timing views and netlist differ from
-those of release 1.1, and it is the release for new integration. Releases
+those of release 1.1. Release 2.1 (below) has replaced it for new integration. Releases
 1.0 and 1.1 stay buildable and signed off for a chip that already holds
 them.
 
@@ -517,12 +517,13 @@ guide do not count them.
 Release 2.1
 -----------
 
-Release 2.1 is release 2.0 with a change in the metal layers alone: 18
-spare cells of release 2.0 are wired into the logic and 40 nets are routed
+Release 2.1 is release 2.0 with a change in the metal layers alone: 19
+spare cells of release 2.0 are wired into the logic and 42 nets are routed
 again, while every cell, the fill, the clock tree and the power layers stay
 as release 2.0 placed them (:doc:`eco`, section Release 2.1). Ports, pins,
 pin order, outline, budgets and constraints are those of release 2.0, and
-the LEF abstract of release 2.1 equals that of release 2.0.
+the LEF abstract of release 2.1 equals that of release 2.0. Release 2.1 is
+the release for new integration.
 
 Software sees two changes:
 

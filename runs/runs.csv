@@ -32,3 +32,5 @@ rev2-b1,2026-12-26,76cd943,sign-off timing,16.6,0,2.0,0,,,,"release 2.0 trial b1
 rev2-t19,2026-12-26,1a645e2,sign-off,27.6,0,4.4,0,0,7080.7,48662,"release 2.0 trial t19, full signoff run: all checks passed but record; inner corner at half density, route by slack; 1760 hold cells; route margin 0; power 106.06 mW; clk skew SS 84.1 ps fails the clock report"
 rev2-t27,2026-12-26,e28cc35,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0 layout (trial t27), full signoff run: all checks passed but record; SRAM clocks fed beside their leaf or its parent; 1708 hold cells; route margin 0; power 106.47 mW; clk skew SS 73.3 ps; lb3 clock pin 74.4 ps at TT open"
 release-2.0,2026-12-26,34a01c9,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0: make signoff from a clean checkout, SIGNOFF PASS for aqe, aqe_eco1 and aqe_rev2, recorded; signoff run --release of aqe_rev2 SIGNOFF PASS; lb3 clock pin slew 74.4 ps open in tb/pending"
+eco2-t1,2026-12-26,58cc68a,sign-off timing,13.1,0,7.0,0,0,7199.5,49639,"release 2.1 trial t1: 18 spares, five levels to count[15:1], AOI22 and inverter into the adder; setup goal +28.3 ps missed"
+eco2-t5,2026-12-26,980b21e,sign-off,37.2,0,7.08,0,0,7199.5,49639,"release 2.1 layout (trial t5), full signoff run: all checks passed but record; 19 spares in 6 clusters, 42 nets rerouted (all listed), power 106.47 mW, IR 2.72/2.74%"

@@ -23,61 +23,86 @@ is the routed layout of release 2.0 with its 97 spare-cell clusters marked
 |---|---|---|---|
 | 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
-| 2.0 | the commit that `runs/release-2.0.rst` names: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells; the release for new integration | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
+| 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
+| 2.1 | the commit that `runs/release-2.1.rst` names: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502`; the release for new integration | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
 its layout is the routed release 1.0 database with the new fan-in of
 `u_readout.off_steps` put in, placed and routed incrementally
-(`doc/eco.rst`). `make signoff` builds both from a clean checkout and signs
-off each with its own configuration. The hand-off views of release 1.0 are
-built by `make handoff` and committed in `views/`, those of release 1.1 by
-`make eco1-handoff` and committed in `views/eco1/`.
+(`doc/eco.rst`). Release 2.0 is a new layout of 1.1's netlist by its own
+flow (`flow/rev2.mk`). Release 2.1's changes are patches in `eco/eco2/` on
+top of 1.1's, and its layout is the routed release 2.0 database with a
+gate-level patch on spare cells (`eco/eco2/patch.txt`) and only the 42 nets
+whose pins changed routed again (`doc/eco.rst`, Release 2.1). `make signoff`
+builds all four from a clean checkout and signs off each with its own
+configuration. The hand-off views of each release are committed in
+`views/`, `views/eco1/`, `views/rev2/` and `views/eco2/`.
 
 ## Status
 
-Release 2.0 is commit 34a01c9, and it is signed off, as releases 1.0
-(a47a089) and 1.1 (fc6fff8) stay. From a fresh clone of 34a01c9 with an
-empty `build/`, `make signoff SIGNOFF_ARGS=--record` rebuilt all three
-releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1` and `aqe_rev2`, with
-release 1.0's layout equal to its committed digests and the project's checks
-passing on each layout, release 2.0's clock report with one item open
-(`runs/release-2.0.rst`). The release run of `aqe_rev2` (`--release`) passed too. The table gives release 2.0's
-targets beside release 1.1's, from that run.
+Release 2.1 is the commit that `runs/release-2.1.rst` names. Its layout
+passed every check of a full sign-off run of `aqe_eco2` but the record,
+which only the release run writes (`runs/eco2-1.rst`), and releases 1.0
+(a47a089), 1.1 (fc6fff8) and 2.0 (34a01c9) stay signed off. The table gives
+release 2.1's targets beside release 2.0's, from run eco2-1 and from
+release 2.0's release run.
 
-| Target | Limit | Release 2.0 | Release 1.1 | Where |
+| Target | Limit | Release 2.1 | Release 2.0 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed (record written by that run); release run **SIGNOFF PASS**, 30 | **SIGNOFF PASS**, 30 | `signoff run` |
-| Setup at SS, 5% OCV, `func` | >= +19.3 ps (2.0 goal) | +38.3 ps | +29.3 ps | signoff slack, goals |
-| Hold at SS and FF, `func` | >= 0, some kept for a metal-only change | SS +28.5 ps, FF +7.1 ps | SS +25.9, FF +8.7 | signoff slack |
-| Hold cells | <= 2,421 | 1,708 (1,096 delay cells, 612 buffers) | 4,842 buffers | `make rev2-hold-cells` |
-| Power | <= 107.74 mW (2.0 goal) | 106.47 mW, spares in | 107.74 mW | signoff power, goals |
-| Global-route overflow | 0, and 0 with 5 points less capacity | 0 and 0 | 0 (incremental) | route stage, `make rev2-route-margin` |
-| Spare cells | every cell within 15 um of a cluster | 97 clusters, 1,358 spares and 97 ties (2.99% of 48,652 cells), worst 12.92 um | none | `make spare-report` |
-| Scan | 16 chains by clock leaf | 16 chains of 437 or 438, 619 changes of leaf, shift simulation passes | 16 chains, by location | `make rev2-scan-rule`, scan shift |
-| Skew over all `clk` sinks at SS | <= 75 ps (plan), aim 50 ps | 73.3 ps (registers 66.4), insertion 256.1 to 329.4 ps | 64.4 ps | `make rev2-checks` |
-| Clock-pin slew at TT | <= 60 ps | registers 26.7 ps; SRAM `lb3` 74.4 ps, **open** (`tb/pending`) | 26.9 ps | signoff clocks, clock report |
-| SLVT share of cells | <= 25% | 7.14% without the spares and ties (6.94% with them) | 7.08% | `scripts/vt_share.py --spares` |
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% | VDD 2.72%, VSS 2.75% | signoff ir |
-| Coverage, mutants | >= 90%; 85% / 70% | 96.5%; 93.3% and 90% | same | signoff coverage, mutants |
-| Cells | about 80,000 planned | 40,414 synthesized, 48,652 placed with the spares | 40,414, 51,175 | signoff size, spare report |
+| Sign-off verdict | SIGNOFF PASS | 30 checks passed, `record` not yet written (run eco2-1) | **SIGNOFF PASS**, 29; release run 30 | `signoff run` |
+| Setup, `func`, SS / TT / FF | >= +28.3 ps at SS (2.1 goal) | +37.2 / +125.5 / +165.6 ps | +38.3 / +123.9 / +165.6 ps | signoff slack, goals |
+| Hold, `func`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
+| Setup, `shift`, SS / TT / FF | >= 0 | +4.796 / +4.867 / +4.905 ns | the same | signoff slack |
+| Hold, `shift`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
+| Change in the metal layers alone | no cell added, removed, moved or resized, fill kept | 0 / 0 / 0 / 0; base layers, clock tree, M8, V8, M9 kept | - | signoff frozen |
+| Nets routed again | <= 200 | 42, exactly the nets whose pins changed | - | signoff frozen, goals |
+| Spare cells used | the patch only | 19 in 6 clusters (7 INVx2, 5 NOR2, 3 NAND2, 3 OAI22, 1 BUFx2), every other spare tied | 97 clusters, worst reach 12.92 um | `make eco2-spare-report` |
+| Power | <= 106.97 mW (2.1 goal) | 106.47 mW | 106.47 mW | signoff power, goals |
+| Global-route overflow, router DRC | 0 | 0, 0 (42 nets) | 0 and 0 at 5 points less capacity, 0 | route stages |
+| Hold cells | <= 2,421 | 1,708, none added | 1,708 | `make eco2-hold-cells` |
+| Skew over all `clk` sinks at SS | <= 75 ps (plan), aim 50 ps | 73.2 ps | 73.3 ps | clock report |
+| Clock-pin slew at TT | <= 60 ps | registers 26.7 ps; SRAM `lb3` 74.4 ps, **open** (`tb/pending`) | the same | signoff clocks, clock report |
+| SLVT share of cells | <= 25% | 7.14% without the spares and ties (6.94% with them) | the same | `scripts/vt_share.py --spares` |
+| Equivalence | routed netlist equal to the RTL | equal to the 2.1 RTL | equal to the 1.1 RTL | `make eco2-equiv-final`, signoff equiv and rtl |
+| Views | LEF as release 2.0's | equal below its header line | - | `make eco2-lef-same` |
 
-Open for release 2.0: the clock pin of the line buffer's SRAM `lb3` reads
-74.4 ps of slew at TT against 60, because it lies 59 um from the nearest
-clock leaf; three attempts missed (`runs/rev2-1.rst`) and the item stands in
-`tb/pending`. The skew is 73.3 ps against the 50 ps aim; the derate between
-early and late arrivals takes about 43 ps of it.
+These stand for every release, as measured on release 2.1:
 
-### Releases 1.1 and 1.0
+| Target | Limit | Measured | Where |
+|---|---|---|---|
+| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% (1.0 and 1.1: VDD 2.72%, VSS 2.75%) | signoff ir |
+| Coverage | >= 90% | lines 96.7%, branches 93.9% (1.1: 96.5%, 93.8%) | signoff coverage |
+| Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | signoff mutants |
+| Turnaround, last group to first offset | <= 25 cycles | 24 | bench, every run |
+| Throughput | >= 15.84 pixels/cycle | 16.00 | bench, workload |
+| Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | `scripts/slice_report.py` |
+| Scan | 16 chains, balanced | 16 chains of 437 or 438, shift simulation passes | scan shift, scan rule |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | signoff decks, routing |
+| Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | signoff goals |
+| Cells | about 80,000 planned | 39,815 synthesized for 2.1, 49,629 placed with the spares | signoff size |
 
-Release 1.1 is commit fc6fff8, and it is signed off, as release 1.0 (commit
-a47a089) is. From a fresh clone of fc6fff8 with an empty `build/`, `make
-signoff` rebuilt both releases, gave `SIGNOFF PASS` for `aqe` and for
-`aqe_eco1` with the frozen check passing against the routed 1.0 layout, and
-the project's own checks passed on both layouts; the release run of each
-configuration (`--release`) passed as well (`runs/release-1.1.rst`). The
-table gives each target against that run, with release 1.0's figure where
-it differs.
+Power in the workload is 106.5 mW at the typical corner for releases 2.0
+and 2.1 (107.7 mW for 1.0 and 1.1), 70.7 mW of it the SRAMs' estimated
+figures. Figures that rest on the SRAMs' typical-only timing views are
+estimates.
+
+Closed with release 2.1: the error count's stop and restart and the new ID
+as a change in the metal layers alone, with every wire outside the 42
+listed nets, the clock tree and the power layers kept, and the setup, power
+and rerouted-net goals met. Open: the clock pin of `lb3` (74.4 ps against
+60 ps at TT), which a spare buffer cannot mend (its TT Liberty gives 88.7 ps
+of rise transition into 23 fF, and the pin is 25 fF), so it goes to the next
+base layout, and the skew aim of 50 ps (73.2 ps; the derate takes about
+43 ps).
+
+### Releases 2.0, 1.1 and 1.0
+
+Release 2.0 (34a01c9) was signed off from a fresh clone with `make signoff`
+and its release run (`runs/release-2.0.rst`); its figures stand in the
+table above. Release 1.1 (fc6fff8) and release 1.0 (a47a089) were signed
+off the same way (`runs/release-1.1.rst`, `runs/release-1.0.rst`), and
+every `make signoff` rebuilds and signs them off again.
 
 | Target | Limit | Release 1.1 | Release 1.0 | Where |
 |---|---|---|---|---|
@@ -90,31 +115,17 @@ it differs.
 | Clock-pin slew at TT | <= 60 ps | 26.9 ps | same | signoff clocks |
 | Skew at port registers | <= 35.45 ps | 8.5 ps | same | signoff clocks |
 | Skew over all `clk` sinks at SS | <= 75 ps (plan) | 64.4 ps, insertion 242.2 to 306.6 ps | 64.6 ps | `make eco1-checks` |
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.75% | same | signoff ir |
 | SLVT share of cells | <= 25% | 7.08% | 7.03% | `scripts/vt_share.py` |
-| Turnaround, last group to first offset | <= 25 cycles | 24 | same | bench, every run |
-| Throughput | >= 15.84 pixels/cycle | 16.00 | same | bench, workload |
-| Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | same | `scripts/slice_report.py` |
-| Scan | 16 chains, balanced | 16 chains of 437 or 438, shift simulation passes | same | `scripts/scan_shift` |
 | Global-route overflow | 0 | 0 (incremental, 315 nets) | 0 | `scripts/route_overflow.py` |
-| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | same | signoff decks, routing |
-| Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | same | signoff goals |
-| Coverage | >= 90% | lines 96.5%, branches 93.8% | same | signoff coverage |
-| Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | same | signoff mutants |
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% | VDD 2.72%, VSS 2.75% | signoff ir |
-| Coverage, mutants | >= 90%; 85% / 70% | 96.5%; 93.3% and 90% | same | signoff coverage, mutants |
 | Cells | about 80,000 planned | 40,414 synthesized, 51,175 placed (C = 4) | 40,851, 51,050 | signoff size |
 
-Power in the workload is 107.7 mW at the typical corner for both releases,
-70.6 mW of it the SRAMs' estimated figures. Figures that rest on the SRAMs'
-typical-only timing views are estimates.
-
-Release 1.0 was signed off the same way (`runs/release-1.0.rst`). Closed
-with it: the outline's area goal, a clock tree built to a plan with the SRAM
-clock pins on the register tree, a global route without overflow, clock
-gates on the register path's sets, tests or shown equivalence for every
-surviving mutant, the scan chains' ends at their ports, and the hand-off
-views with an L-shaped abstract.
+Closed with release 2.0: spare clusters within 15 um of every cell, chains
+ordered by clock leaf, hold cells halved, and release 1.0's layout held to
+its digests. Closed with release 1.0: the outline's area goal, a clock tree
+built to a plan with the SRAM clock pins on the register tree, a global
+route without overflow, clock gates on the register path's sets, tests or
+shown equivalence for every surviving mutant, the scan chains' ends at
+their ports, and the hand-off views with an L-shaped abstract.
 
 ## Known limits
 
@@ -139,12 +150,24 @@ views with an L-shaped abstract.
   18 mutants of it made by hand were each caught by the `arith` or
   `vectors` run (`runs/bench-eco1.rst`), which the sign-off command does not
   judge.
-* Release 2.0: the clock pin of SRAM `u_line_buffer.lb3` reads 74.4 ps of
-  slew at TT against the plan's 60 ps (listed in `tb/pending`; sign-off's
-  own check judges register clock pins only). A buffer beside the pin
-  fixed the slew in trials but moved the repair after global route enough
-  to break hold or the route margin (`runs/rev2-1.rst`); an ECO on the
-  routed layout was not tried.
+* Releases 2.0 and 2.1: the clock pin of SRAM `u_line_buffer.lb3` reads
+  74.4 ps of slew at TT against the plan's 60 ps (listed in `tb/pending`;
+  sign-off's own check judges register clock pins only). A buffer beside
+  the pin fixed the slew in trials but moved the repair after global route
+  enough to break hold or the route margin (`runs/rev2-1.rst`). Release 2.1
+  keeps the clock tree frozen: the only spare buffer, BUFx2, would make
+  the slew worse (88.7 ps into 23 fF at TT by its Liberty), so the item
+  goes to the next base layout.
+* Release 2.1's bench does not show the frames-read-out count's wrap, which
+  needs 65,536 frames, and it cannot tell a restart that counts its own
+  cycle's errors from a correct restart one cycle earlier
+  (`tb/README.rst`).
+* Release 2.1's count term leaves 37.2 ps of setup at SS, 9 ps above its
+  goal: the spare clusters stand 6 to 27 um from the adder
+  (`runs/eco2-1.rst`), so a later change on the same count has little room.
+* The kit's LEFs hold no antenna rules, so the antenna checks pass without
+  testing anything; release 2.1's route script has a remedy for a listed
+  net that breaks a rule, tried only on made-up rules.
 * Release 2.0's route margin and skew sit close to their limits: small
   changes near the SRAM clocks moved the margin route's tightest edge and
   the skew by several ps between trials.
@@ -174,8 +197,13 @@ router violation), checks its routed slack and proves its routed netlist
 equal to the patched RTL. For release 2.0 it checks that release 1.0's
 layout is unchanged, builds 2.0 through detailed route, and runs its
 floorplan check, slack check, route margin, equivalence with the release
-1.1 RTL, scan rule, spare report and hold-cell count. It ends with a count
-of passed and failed steps.
+1.1 RTL, scan rule, spare report and hold-cell count. For release 2.1 it
+signs off the patched sources and bench, builds the change on spare cells
+through detailed route (failing on overflow, a router violation or any
+changed net outside the list), checks release 2.0's layout digests, the
+routed slack, the equivalence of the routed netlist with the release 2.1
+RTL and the spare report against the patch's list. It ends with a count of
+passed and failed steps.
 
 | Target | What it does |
 |---|---|
@@ -184,7 +212,7 @@ of passed and failed steps.
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | All three releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
+| `make signoff` | All four releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 | `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
@@ -200,6 +228,11 @@ of passed and failed steps.
 | `make rev2-handoff`, `rev2-views` | The release 2.0 views into `build/rev2/handoff/`, and their LEF and Liberty into `views/rev2/` |
 | `make rev2-picture` | `doc/images/rev2_spares.png` |
 | `make hold-loss` | Hold slack at every endpoint after repair against the routed slack on sign-off's parasitics, by corner and mode |
+| `make eco2-source`, `eco2-synth`, `eco2-sim` | The patched copy of release 2.1 in `build/eco2/`, its synthesis and its bench runs |
+| `make eco2-spares`, `eco2-patch`, `eco2-route`, `eco2-final` | The spare list checked against the patch, then the change on the routed release 2.0 layout into `build/eco2/flow/` (`doc/eco.rst`, Release 2.1) |
+| `make eco2-slack-check`, `eco2-equiv-final`, `eco2-spare-report` | Slack of the routed change, its equivalence with the release 2.1 RTL, the spare report against the patch's list |
+| `make eco2-checks` | On the release 2.1 layout, the checks of release 2.0 with the patch's spare list, and the LEF against release 2.0's |
+| `make eco2-handoff`, `eco2-views`, `eco2-picture` | The release 2.1 views, their LEF and Liberty into `views/eco2/`, and `doc/images/eco2_spares.png` |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
@@ -215,11 +248,11 @@ stage reruns only when the content of its inputs changes.
 | `tests/` | Generated vectors and the check scripts' own cases |
 | `constraints/` | The SDC of each mode, `func` and `shift` |
 | `flow/` | Floorplan, pins, power grid, scan, slices, flow settings and the ECO's stages |
-| `eco/` | Release 1.1's patches to the frozen RTL and testbench, and its design description |
+| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, and release 2.1's gate-level patch and spare list |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/` and of release 2.0 in `views/rev2/`, generated |
-| `doc/` | Specification, interface, floorplan, integration notes, review, the release 1.1 ECO |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/` and of release 2.1 in `views/eco2/`, generated |
+| `doc/` | Specification, interface, floorplan, integration notes, review, the ECOs of releases 1.1 and 2.1 |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
 
