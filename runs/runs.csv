@@ -34,3 +34,4 @@ rev2-t27,2026-12-26,e28cc35,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0 la
 release-2.0,2026-12-26,34a01c9,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0: make signoff from a clean checkout, SIGNOFF PASS for aqe, aqe_eco1 and aqe_rev2, recorded; signoff run --release of aqe_rev2 SIGNOFF PASS; lb3 clock pin slew 74.4 ps open in tb/pending"
 eco2-t1,2026-12-26,58cc68a,sign-off timing,13.1,0,7.0,0,0,7199.5,49639,"release 2.1 trial t1: 18 spares, five levels to count[15:1], AOI22 and inverter into the adder; setup goal +28.3 ps missed"
 eco2-t5,2026-12-26,980b21e,sign-off,37.2,0,7.08,0,0,7199.5,49639,"release 2.1 layout (trial t5), full signoff run: all checks passed but record; 19 spares in 6 clusters, 42 nets rerouted (all listed), power 106.47 mW, IR 2.72/2.74%"
+release-2.1,2026-12-26,916fd4b,sign-off,37.2,0,7.08,0,0,7199.5,49639,"release 2.1: make signoff from a clean checkout, SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2 and aqe_eco2, recorded; signoff run --release of aqe_eco2 SIGNOFF PASS (31), lock pass; 42 nets rerouted; lb3 clock pin slew 74.4 ps open in tb/pending"

@@ -29,6 +29,21 @@ aqe_eco1,setup_slack_ns,0.029268
 aqe_eco1,synth_cells,40414
 aqe_eco1,timed_endpoints,29432
 aqe_eco1,wire_length_um,387160
+aqe_eco2,bench_pixels_per_cycle,16
+aqe_eco2,bench_turnaround_cycles,24
+aqe_eco2,cell_area_um2,7199.52
+aqe_eco2,core_area_um2,53916.8
+aqe_eco2,die_area_um2,55941.7
+aqe_eco2,excepted_endpoints,544
+aqe_eco2,exceptions,14
+aqe_eco2,hold_slack_ns,0.00708
+aqe_eco2,max_delays_ns,7.773
+aqe_eco2,period_ns,0.709
+aqe_eco2,power_mw,106.474
+aqe_eco2,setup_slack_ns,0.037222
+aqe_eco2,synth_cells,39805
+aqe_eco2,timed_endpoints,29432
+aqe_eco2,wire_length_um,387398
 aqe_rev2,bench_pixels_per_cycle,16
 aqe_rev2,bench_turnaround_cycles,24
 aqe_rev2,cell_area_um2,7199.52

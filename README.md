@@ -15,7 +15,10 @@ The left picture is the routed layout of release 1.0 (commit a47a089).
 Release 1.1 is the same layout with 228 cells added and 103 removed in the
 south band under the readout (`runs/eco1-1.rst` shows them). The right one
 is the routed layout of release 2.0 with its 97 spare-cell clusters marked
-(`make rev2-picture`, on the layout of `runs/release-2.0.rst`).
+(`make rev2-picture`, on the layout of `runs/release-2.0.rst`). Release 2.1
+wires 19 of those spares into the logic, in six clusters around the pixel
+port's error count and the ring's read data; `doc/images/eco2_spares.png`
+marks them (`make eco2-picture`, on the layout of `runs/release-2.1.rst`).
 
 ## Releases
 
@@ -24,7 +27,7 @@ is the routed layout of release 2.0 with its 97 spare-cell clusters marked
 | 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
-| 2.1 | the commit that `runs/release-2.1.rst` names: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502`; the release for new integration | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
+| 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502`; the release for new integration | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -41,16 +44,20 @@ configuration. The hand-off views of each release are committed in
 
 ## Status
 
-Release 2.1 is the commit that `runs/release-2.1.rst` names. Its layout
-passed every check of a full sign-off run of `aqe_eco2` but the record,
-which only the release run writes (`runs/eco2-1.rst`), and releases 1.0
-(a47a089), 1.1 (fc6fff8) and 2.0 (34a01c9) stay signed off. The table gives
-release 2.1's targets beside release 2.0's, from run eco2-1 and from
-release 2.0's release run.
+Release 2.1 is commit 916fd4b, and it is signed off, as releases 1.0
+(a47a089), 1.1 (fc6fff8) and 2.0 (34a01c9) stay. From a fresh clone of
+916fd4b with an empty `build/`, `make signoff SIGNOFF_ARGS=--record`
+rebuilt all four releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1`,
+`aqe_rev2` and `aqe_eco2`, with release 1.0's and 2.0's layouts equal to
+their committed digests and the project's checks passing on each layout,
+the clock reports of 2.0 and 2.1 with one item open. The release run of
+`aqe_eco2` (`--release`) passed, and so did `signoff lock`
+(`runs/release-2.1.rst`). The table gives release 2.1's targets beside
+release 2.0's, from those runs.
 
 | Target | Limit | Release 2.1 | Release 2.0 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | 30 checks passed, `record` not yet written (run eco2-1) | **SIGNOFF PASS**, 29; release run 30 | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 (lock read N/A in that clone); release run **SIGNOFF PASS**, 31 with lock and record | **SIGNOFF PASS**, 29; release run 30 | `signoff run` |
 | Setup, `func`, SS / TT / FF | >= +28.3 ps at SS (2.1 goal) | +37.2 / +125.5 / +165.6 ps | +38.3 / +123.9 / +165.6 ps | signoff slack, goals |
 | Hold, `func`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
 | Setup, `shift`, SS / TT / FF | >= 0 | +4.796 / +4.867 / +4.905 ns | the same | signoff slack |
