@@ -42,15 +42,15 @@ counters. The ports never resynchronize inside a frame.
 ==================================================  =====================================================
 Case                                                Outcome
 ==================================================  =====================================================
-``tuser`` on one port only, while waiting            The beat without ``tuser`` is dropped (one error).
+``tuser`` on one port only, while waiting           The beat without ``tuser`` is dropped (one error).
                                                     The ``tuser`` beat waits for its partner.
 ``tuser`` on both, while waiting                    Group 0 of a new frame
-``tuser`` on one port inside a frame                 One error for the pair. The ``tuser`` beat is used
+``tuser`` on one port inside a frame                One error for the pair. The ``tuser`` beat is used
                                                     as data but stays at the head of its port; only the
                                                     other port's beat is consumed.
-``tuser`` on both ports inside a frame               One error for the pair. Both are consumed as data.
-``tlast`` missing, extra, or on one port only        One error for the pair. The pair is data.
-A beat lost on one port inside a frame               The ports stay one beat apart to the end of the
+``tuser`` on both ports inside a frame              One error for the pair. Both are consumed as data.
+``tlast`` missing, extra, or on one port only       One error for the pair. The pair is data.
+A beat lost on one port inside a frame              The ports stay one beat apart to the end of the
                                                     frame (its offsets are wrong, errors count). The
                                                     port that ran ahead holds the next frame's first
                                                     beat, so the next frame is exact, also back to back.
@@ -127,7 +127,7 @@ Commit and a frame start close together  The frame uses either the old or the ne
                                          below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
                                          core's counts by one transfer.
-Read of ``STATUS``, then a commit         Release 2.1: the error count restarts at 0 when the core
+Read of ``STATUS``, then a commit        Release 2.1: the error count restarts at 0 when the core
                                          takes the set, and the next copy shows the errors after
                                          that cycle only.
 Packet shorter than seven bytes          No effect at the target. Forwarded as it came.

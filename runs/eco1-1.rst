@@ -107,7 +107,7 @@ SLVT share of cells        7.03%           7.08%
 ``clk`` skew at SS         64.6 ps         64.4 ps
 Power                      107.74 mW       107.74 mW
 Mutants, all / control     28/30, 18/20    28/30, 18/20
-Coverage, lines / branches 96.5% / 93.8%   96.5% / 93.8%
+Coverage, lines, branches  96.5%, 93.8%    96.5%, 93.8%
 =========================  ==============  ==============
 
 The worst path of the design is untouched, so the worst slack stays within
