@@ -100,4 +100,6 @@ steps in 22 minutes 12 seconds in a clean clone with an empty HOME, among
 them release 2.1's sign-off of sources and bench, its change through
 detailed route, release 2.0's digests, the slack check, the equivalence of
 its routed netlist with the release 2.1 RTL and the spare report against
-the patch's list.
+the patch's list. A second dry run, of commit 932ac6e (the release commit
+with the tests of the spare mapping and these records), passed the same 31
+steps in 21 minutes 15 seconds.
