@@ -6,6 +6,9 @@ include $(FLOW_PROJECT)/tools/rev2_tools.mk
 # Release 2.0's options: hold repair pads only the ends that miss the margin
 REV3_HOLD_REPAIR_ARGS ?= $(REV2_HOLD_REPAIR_ARGS)
 
-REV3_TOOL_VARS = HOLD_REPAIR_ARGS="$(REV3_HOLD_REPAIR_ARGS)"
+# The tree builder's options: release 1.0's skew limit
+REV3_CTS_TOOL_ARGS ?= $(CTS_TOOL_ARGS)
+
+REV3_TOOL_VARS = HOLD_REPAIR_ARGS="$(REV3_HOLD_REPAIR_ARGS)" CTS_TOOL_ARGS="$(REV3_CTS_TOOL_ARGS)"
 
 endif
