@@ -35,6 +35,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/rev2.mk
 include flow/eco2.mk
+include flow/rev3.mk
 
 .PHONY: all lint sim synth equiv signoff-front early signoff FORCE
 all: synth
@@ -97,11 +98,12 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off of releases 1.0, 1.1, 2.0 and 2.1 from their final layouts,
-# one sign-off at a time
+# Full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 3.0 from their final
+# layouts, one sign-off at a time
 SIGNOFF_ARGS ?=
 signoff: synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
-    rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-handoff eco2-equiv-final
+    rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-layout-unchanged eco2-handoff \
+    eco2-equiv-final rev3-final rev3-handoff rev3-equiv-final
 	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
 	$(MAKE) clock-report
 	signoff run signoff/aqe_eco1.toml $(SIGNOFF_ARGS)
@@ -110,6 +112,8 @@ signoff: synth final layout-unchanged own-checks handoff equiv-final eco1-final 
 	$(MAKE) rev2-checks
 	signoff run signoff/aqe_eco2.toml $(SIGNOFF_ARGS)
 	$(MAKE) eco2-checks
+	signoff run signoff/aqe_rev3.toml $(SIGNOFF_ARGS)
+	$(MAKE) rev3-checks
 
 # Release 1.1: the frozen sources with the ECO's patches applied, in a copy
 ECO1_DIR := build/eco1
@@ -374,6 +378,12 @@ eco2-handoff: $(ECO2_LAYOUT_STAMP)
 eco2-views: $(ECO2_LAYOUT_STAMP)
 	$(MAKE) $(ECO2_AS_FINAL) $(ECO2_HANDOFF_ARGS) views
 
+# Release 2.1 likewise, since its layout stays signed off beside release 3.0
+.PHONY: eco2-layout-unchanged
+eco2-layout-unchanged: $(ECO2_LAYOUT_STAMP)
+	$(PYTHON) scripts/layout_digest.py --def $(ECO2_LAYOUT_RESULTS)/6_final.def --gds $(ECO2_LAYOUT_RESULTS)/6_final.gds \
+	  --digests signoff/aqe_eco2.layout.digests
+
 # The LEF abstract of release 2.1 must equal release 2.0's below its
 # header line, since the change moves no pin and no cell
 .PHONY: eco2-lef-same
@@ -415,6 +425,145 @@ eco2-checks: $(ECO2_DIR)/source $(ECO2_LAYOUT_STAMP)
 	done; \
 	if [ -n "$$failed" ]; then echo "eco2-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "eco2-checks: $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run of,PASS,) $(words $(ECO2_CHECKS)) checks"
+
+# Release 3.0: a 1.5 GHz speed grade of release 2.1 on a new base layout.
+# Its sources are release 2.1's with any patch of eco/rev3/ on top, in a
+# copy, and its design description (eco/rev3/design.json) clocks the bench
+# and every period of its build at 666 ps.
+REV3_DIR := build/rev3
+REV3_DESIGN := eco/rev3/design.json
+REV3_PATCHES := $(sort $(wildcard eco/rev3/*.patch))
+REV3_RTL := $(addprefix $(REV3_DIR)/,$(RTL_FILES))
+REV3_SYNTH := $(REV3_DIR)/synth/$(TOP).v
+REV3_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(REV3_DESIGN)"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
+.PHONY: rev3-source rev3-synth rev3-sim rev3-equiv-synth rev3-signoff-ci rev3-signoff-front
+$(REV3_DIR)/source.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(ECO2_PATCHES) $(REV3_PATCHES),$(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(REV3_PATCHES))
+
+$(REV3_DIR)/source: $(REV3_DIR)/source.sha256
+	rm -rf $(REV3_DIR)/rtl $(REV3_DIR)/tb
+	mkdir -p $(REV3_DIR)
+	cp -r rtl tb $(REV3_DIR)/
+	@set -e; for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(REV3_PATCHES); do \
+	  echo "rev3: applying $$patch"; \
+	  patch -d $(REV3_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	cp $< $@
+
+rev3-source: $(REV3_DIR)/source
+
+# Synthesis of the release 3.0 sources for 666 ps with release 2.0's settings
+rev3-synth: $(REV3_DIR)/source
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)" FUNC_SDC=constraints/aqe_rev3_func.sdc
+
+# Bench runs on the release 3.0 sources at the description's period
+rev3-sim: $(REV3_DIR)/source
+	$(MAKE) --no-print-directory sim RTL_FILES="$(REV3_RTL)" BENCH_FILES="$(addprefix $(REV3_DIR)/,$(BENCH_FILES))" \
+	  BENCH_LIST=$(REV3_DIR)/sim/bench.f CORE_PERIOD_NS=$(REV3_PERIOD_NS)
+
+# The synthesized release 3.0 netlist against its RTL
+rev3-equiv-synth: rev3-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_SYNTH) EQUIV_DIR=$(REV3_DIR)/equiv-synth \
+	  SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)"
+
+# The release 3.0 flow starts from its own synthesized netlist
+$(REV3_NETLIST): rev3-synth
+
+# Sign-off of the sources and bench of release 3.0, as CI runs it
+rev3-signoff-ci: $(REV3_DIR)/source
+	signoff run signoff/aqe_rev3.toml --only lock,design,bench --out build/signoff-rev3-ci
+
+# Sign-off of the release 3.0 sources, bench, mutants and coverage
+rev3-signoff-front: $(REV3_DIR)/source
+	signoff run signoff/aqe_rev3.toml --only lock,design,bench,mutants,coverage --out build/signoff-rev3-front
+
+# Release 3.0 layout (flow/rev3.mk). Its stages own their folder, as for
+# release 2.0.
+REV3_LAYOUT_DIR := $(abspath $(REV3_FLOW))
+REV3_LAYOUT_RESULTS := $(REV3_LAYOUT_DIR)/results/asap7/aqe/base
+REV3_LAYOUT_STAMP = $(REV3_FLOW)/stamps/final
+REV3_AS_FINAL = --no-print-directory FLOW_BUILD=$(REV3_LAYOUT_DIR) FINAL_NETLIST=$(REV3_LAYOUT_RESULTS)/6_final.v \
+  FLOW_SDC=$(REV3_SDC) FUNC_SDC=constraints/aqe_rev3_func.sdc \
+  $(foreach stage,floorplan place cts route final,-o $(REV3_LAYOUT_DIR)/stamps/$(stage))
+.PHONY: rev3-equiv-final rev3-slack-check rev3-floorplan-check rev3-scan-rule rev3-hold-cells rev3-spare-report \
+  rev3-handoff rev3-views rev3-lef-same rev3-checks
+
+# Equivalence of the routed release 3.0 netlist with its RTL
+rev3-equiv-final: $(REV3_LAYOUT_STAMP) rev3-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_LAYOUT_RESULTS)/6_final.v EQUIV_DIR=$(REV3_DIR)/equiv-final \
+	  SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)"
+
+# Negative slack of the routed release 3.0 layout must stand in the pending list
+rev3-slack-check: $(REV3_FLOW)/stamps/route
+	$(MAKE) $(REV3_AS_FINAL) slack-report SLACK_STAGE=5_route
+	$(PYTHON) scripts/slack_check.py $(REV3_LAYOUT_DIR)/slack_5_route.txt
+
+# Floorplan targets held against the placed release 3.0 layout
+rev3-floorplan-check: $(REV3_FLOW)/stamps/place
+	$(MAKE) $(REV3_AS_FINAL) floorplan-check FLOORPLAN_CHECK_DEF=$(REV3_LAYOUT_RESULTS)/3_place.def \
+	  FLOORPLAN_CHECK_PLAN=$(REV3_LAYOUT_DIR)/floorplan.tcl
+
+# The chains against release 2.0's scan rule, which release 3.0 keeps
+rev3-scan-rule: $(REV3_LAYOUT_STAMP)
+	$(PYTHON) scripts/scan_rule.py --rule $(REV2_SCAN_RULE) --chains $(REV3_LAYOUT_RESULTS)/scan_chains.txt \
+	  --def $(REV3_LAYOUT_RESULTS)/6_final.def
+
+# Cells that hold repair put in, against release 2.0's bound
+rev3-hold-cells: $(REV3_LAYOUT_STAMP)
+	$(PYTHON) scripts/hold_cells.py $(REV3_LAYOUT_RESULTS)/6_final.v --max $(REV2_HOLD_CELLS_MAX)
+
+# Spare clusters of the routed release 3.0 layout
+rev3-spare-report: $(REV3_LAYOUT_STAMP)
+	$(MAKE) --no-print-directory spare-report SPARE_DEF=$(REV3_LAYOUT_RESULTS)/6_final.def \
+	  SPARE_REPORT=$(REV3_DIR)/checks/spare_report.txt
+
+# Hand-off views of release 3.0, by the rules of release 1.0, with its own
+# functional constraints
+REV3_HANDOFF_DIR := $(abspath $(REV3_DIR)/handoff)
+REV3_HANDOFF_ARGS = HANDOFF_DIR=$(REV3_HANDOFF_DIR) HANDOFF_COMMITTED=$(abspath views/rev3) \
+  HANDOFF_SDCS="$(REV3_HANDOFF_DIR)/aqe_rev3_func.sdc $(REV3_HANDOFF_DIR)/aqe_shift.sdc" \
+  HANDOFF_MORE_INPUTS="$(addprefix $(REV3_LAYOUT_RESULTS)/6_final.,odb def gds v sdc)" \
+  HANDOFF_HEADER="generated by 'make rev3-handoff' from the routed layout of release 3.0, copied to views/rev3/ by 'make rev3-views'; do not edit"
+rev3-handoff: $(REV3_LAYOUT_STAMP)
+	$(MAKE) $(REV3_AS_FINAL) $(REV3_HANDOFF_ARGS) handoff
+
+rev3-views: $(REV3_LAYOUT_STAMP)
+	$(MAKE) $(REV3_AS_FINAL) $(REV3_HANDOFF_ARGS) views
+
+# The LEF abstract of release 3.0 must equal release 2.1's below its header
+# line, since the outline, pins and pad straps stay
+rev3-lef-same: $(REV3_LAYOUT_STAMP)
+	@mkdir -p $(REV3_DIR)/checks
+	@tail -n +2 views/eco2/aqe.lef > $(REV3_DIR)/checks/eco2_lef_body.txt
+	@tail -n +2 $(REV3_HANDOFF_DIR)/aqe.lef > $(REV3_DIR)/checks/rev3_lef_body.txt
+	@cmp $(REV3_DIR)/checks/eco2_lef_body.txt $(REV3_DIR)/checks/rev3_lef_body.txt \
+	  && echo "rev3-lef-same: PASS, the release 3.0 LEF equals release 2.1's below the header line" \
+	  || { echo "rev3-lef-same: FAIL, the release 3.0 LEF differs from release 2.1's"; exit 1; }
+
+# The project's own checks on the release 3.0 layout, by the rules of
+# release 2.0. The clock report reads the parasitics of the release 3.0
+# sign-off run and no pending list, so every clock pin must meet its slew.
+REV3_CHECKS_DIR := $(REV3_DIR)/checks
+REV3_CHECKS := xcheck scan-check xcheck-netlist vt-check slice-check floorplan-check clock-report \
+  spare-report rev3-scan-rule rev3-hold-cells rev3-route-margin handoff rev3-lef-same
+REV3_CHECK_ARGS = $(REV3_AS_FINAL) $(REV3_HANDOFF_ARGS) \
+  XCHECK_DESIGN=$(REV3_DESIGN) XCHECK_WORK=$(REV3_CHECKS_DIR)/xcheck \
+  SCAN_SHIFT_WORK=$(REV3_CHECKS_DIR)/scan_shift SCAN_SHIFT_ARGS="--rule $(REV2_SCAN_RULE)" \
+  XCHECK_NETLIST=$(REV3_LAYOUT_RESULTS)/6_final.v XCHECK_NETLIST_WORK=$(REV3_CHECKS_DIR)/xcheck_netlist \
+  VT_ARGS="--spares '$(REV2_SPARES)'" \
+  SLICE_DEF=$(REV3_LAYOUT_RESULTS)/6_final.def SLICE_REPORT=$(REV3_CHECKS_DIR)/slice_report.txt \
+  FLOORPLAN_CHECK_DEF=$(REV3_LAYOUT_RESULTS)/6_final.def FLOORPLAN_CHECK_PLAN=$(REV3_LAYOUT_DIR)/floorplan.tcl \
+  CLOCK_SPEF_DIR=build/signoff/aqe_rev3/parasitics CLOCK_REPORT_OUT=$(REV3_CHECKS_DIR)/clock_report.txt \
+  CLOCK_REPORT_PENDING= \
+  SPARE_DEF=$(REV3_LAYOUT_RESULTS)/6_final.def SPARE_REPORT=$(REV3_CHECKS_DIR)/spare_report.txt
+rev3-checks: $(REV3_DIR)/source $(REV3_LAYOUT_STAMP)
+	@mkdir -p $(REV3_CHECKS_DIR)
+	@failed=""; for check in $(REV3_CHECKS); do \
+	  echo "rev3-checks: $$check"; \
+	  $(MAKE) $(REV3_CHECK_ARGS) $$check || { echo "rev3-checks: $$check FAILED"; failed="$$failed $$check"; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rev3-checks: FAIL,$$failed"; exit 1; fi; \
+	echo "rev3-checks: $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run of,PASS,) $(words $(REV3_CHECKS)) checks"
 
 # Tests of the model and of the project's own check scripts
 .PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci
@@ -533,5 +682,12 @@ hold-loss:
 # The project's own checks on the final layout
 own-checks: scan-check vt-check slice-check floorplan-check xcheck
 
+# CI in two lanes side by side, the releases up to 2.1 and release 3.0, so
+# that at most two flows run at once, each at its own thread count. Each
+# lane's output is shown whole when it ends.
+.PHONY: ci-lane-earlier ci-lane-rev3
 ci:
-	$(PYTHON) scripts/ci_steps.py
+	$(MAKE) -j2 -Otarget --no-print-directory ci-lane-earlier ci-lane-rev3
+
+ci-lane-earlier ci-lane-rev3: ci-lane-%:
+	$(PYTHON) scripts/ci_steps.py --lane $*
