@@ -1,13 +1,16 @@
 #!/usr/bin/env python3
 # CI step runner
 
+import argparse
+import os
 import subprocess
 import sys
 import time
 
 # Each step is a make target; later steps still run after a failure, so one
-# run shows every broken stage
-STEPS = [
+# run shows every broken stage. The releases up to 2.1 form one lane, since
+# each reads the one before, and release 3.0 the other.
+EARLIER_STEPS = [
     ("script tests", ["make", "test-scripts"]),
     ("lint", ["make", "lint"]),
     ("sign-off of sources, bench and mutants", ["make", "signoff-front"]),
@@ -39,26 +42,52 @@ STEPS = [
     ("release 2.1: slack against the pending list", ["make", "eco2-slack-check"]),
     ("release 2.1: equivalence of the routed netlist", ["make", "eco2-equiv-final"]),
     ("release 2.1: spare cells against the patch's list", ["make", "eco2-spare-report"]),
+    ("release 2.1: layout unchanged", ["make", "eco2-layout-unchanged"]),
 ]
+
+REV3_STEPS = [
+    ("release 3.0: sign-off of sources and bench", ["make", "rev3-signoff-ci"]),
+    ("release 3.0: synthesis", ["make", "rev3-synth"]),
+    ("release 3.0: layout through detailed route", ["make", "rev3-route"]),
+    ("release 3.0: floorplan targets", ["make", "rev3-floorplan-check"]),
+    ("release 3.0: slack against the pending list", ["make", "rev3-slack-check"]),
+    ("release 3.0: route margin", ["make", "rev3-route-margin"]),
+    ("release 3.0: equivalence of the routed netlist", ["make", "rev3-equiv-final"]),
+    ("release 3.0: scan rule", ["make", "rev3-scan-rule"]),
+    ("release 3.0: spare cells", ["make", "rev3-spare-report"]),
+    ("release 3.0: hold cells", ["make", "rev3-hold-cells"]),
+]
+
+LANES = {"earlier": EARLIER_STEPS, "rev3": REV3_STEPS}
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Run the CI steps of one lane, or of every lane in turn")
+    parser.add_argument("--lane", choices=sorted(LANES), help="the lane to run")
+    args = parser.parse_args()
+    steps = LANES[args.lane] if args.lane else EARLIER_STEPS + REV3_STEPS
+    lane = f"[{args.lane}]" if args.lane else ""
+
+    # The lanes run side by side under one make -j2. Each step's make runs
+    # alone in its lane, outside the jobserver, so that a flow's own make
+    # never runs two of its stages at once.
+    environment = {key: value for key, value in os.environ.items() if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     passed = 0
     failed = []
-    for name, command in STEPS:
-        print(f"ci: {name}: {' '.join(command)}", flush=True)
+    for name, command in steps:
+        print(f"ci{lane}: {name}: {' '.join(command)}", flush=True)
         start = time.time()
-        result = subprocess.run(command)
+        result = subprocess.run(command, env=environment)
         seconds = time.time() - start
         if result.returncode == 0:
             passed += 1
-            print(f"ci: {name}: passed in {seconds:.0f} s", flush=True)
+            print(f"ci{lane}: {name}: passed in {seconds:.0f} s", flush=True)
         else:
             failed.append(name)
-            print(f"ci: {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
+            print(f"ci{lane}: {name}: FAILED (exit {result.returncode}) in {seconds:.0f} s", flush=True)
     for name in failed:
-        print(f"ci: failed step: {name}")
-    print(f"{passed} passed, {len(failed)} failed")
+        print(f"ci{lane}: failed step: {name}")
+    print(f"ci{lane}: {passed} passed, {len(failed)} failed")
     return 1 if failed else 0
 
 
