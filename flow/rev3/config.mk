@@ -45,3 +45,8 @@ export SRAM_PIN_DRIVER = BUFx6f_ASAP7_75t_SL
 # notch.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0
 export POST_GLOBAL_ROUTE_TCL = $(REV3_FLOW_DIR)/post_global_route.tcl
+# Hold uncertainty at the SRAMs' clock pins in the hold repair after global
+# route, in ps: the constraints' 8 ps and what their data pins lose to
+# routing, 10 ps, and 30 ps on the weight map's shared write data
+export SRAM_HOLD_UNCERTAINTY = 18
+export WEIGHT_MAP_HOLD_UNCERTAINTY = 38
