@@ -384,3 +384,93 @@ are this review's own.
        (``eco/eco2/patch.txt``), and equivalence with the release 2.1 RTL
        proves it.
      - ``equiv`` and ``rtl`` of ``aqe_eco2``, ``make eco2-equiv-final`` in CI
+
+Release 3.0 review
+------------------
+
+The plan for release 3.0, the 1.5 GHz speed grade of release 2.1 on a new
+base layout, was reviewed once by one reviewer, who had the requirements,
+the plan, the locked limits and the released project. The ids below are
+this review's own. The runs that cover them belong to the sign-off of
+release 3.0, and the README gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Release 3.0 would run its bench and workload at 709 ps. The locked
+       design description of release 2.1 has ``clk`` at 0.709 ns, and
+       sign-off clocks every bench run at that period. The power check
+       needs the SDC's 666 ps within 1% and finds it 6.5% off, so power and
+       the drop fail, and ``pixels_per_ns`` would read 16.00 / 0.709 =
+       22.57, under the goal of 23.76.
+     - serious
+     - Release 3.0 has a design description of its own,
+       ``eco/rev3/design.json``, with ``clk`` at 0.666 ns as period and
+       target, and ``make rev3-sim`` takes its period from it.
+     - Sign-off of ``aqe_rev3`` with ``--only lock,design,bench`` in CI,
+       and the power check and the goals in the release run
+   * - F2
+     - The plan claimed to close the skew aim of 50 ps. The skew of release
+       2.0, 73.3 ps, is about 30 ps of spread in the late arrivals and about
+       40 ps of derate on about 290 ps of insertion. A skew of 50 ps leaves
+       about 20 ps for the derate, which needs about 140 ps of insertion at
+       SS.
+     - moderate
+     - The claim is dropped. 75 ps stays the check and 50 ps the aim, and
+       the specification states the insertion that the aim needs.
+     - The clock report of release 3.0 (``make rev3-checks``)
+   * - F3
+     - The power ceiling and the drop limit disagree. Scaled with power, VSS
+       reads 2.74 x 113.3 / 106.47 = 2.92%, above the aim of 2.85%, and
+       2.74 x 117 / 106.47 = 3.01% at the ceiling, above the limit of 3%.
+     - moderate
+     - Finer straps over CA0 and CA1 from the first trial, with an aim of
+       2.85% at the power of release 3.0.
+     - The drop on the first routed trial and in the release run
+   * - F4
+     - The chains of the CI fallback are not independent. Releases 2.0 and
+       2.1 read the synthesized netlist of release 1.1, and release 3.0
+       reads the patched sources of release 2.1, so separate makes race on
+       the same folders. The thread count enters the stage digests, so
+       another count reruns releases 1.0 and 2.0, and three flows at 6
+       threads need 18 of the 15 cores.
+     - moderate
+     - One ``make -j`` with explicit prerequisites, at most two flows at
+       once, and each release at a pinned thread count of its own. The CI
+       steps of release 3.0 are timed on the first trial.
+     - The CI record of the first release 3.0 commit
+   * - F5
+     - Two named risks with one stage in hand. The turnaround is 24 of 25
+       cycles, and the window unit's first square and the partial products
+       of the weight sum both lie on the path from a frame's last group to
+       its first offset. A stage for each gives 26 cycles.
+     - moderate
+     - At most one stage is added on that path. The other risk must close
+       in the layout.
+     - ``FIGURE turnaround_cycles`` in every sign-off run, and the locked
+       goal of 25 cycles
+   * - F6
+     - A pending bench row cannot be released. A bench row in the pending
+       list gives ``SIGNOFF OPEN``, and ``--release`` allows nothing open.
+     - moderate
+     - A change to the RTL keeps every cycle count that the specification
+       states, and the locked testbench passes unchanged.
+     - The release run of ``aqe_rev3``
+   * - F7
+     - Three figures that follow from the period were wrong or unexplained.
+       The crossings' ``set_max_delay`` is one core period and stood at
+       709 ps (2,709 ps on the ring reset). The SRAM powers were rounded up
+       without saying so (3.5 x 1.5 / 1.41 = 3.72, locked as 3.73). The
+       frame time at 666 ps is 345.3 us.
+     - minor
+     - The constraints change the period and the bounds derived from it,
+       the rounding is stated, and the frame time is corrected.
+     - The derivation of the release 3.0 constraints in the specification
+       (section Speed grades) and ``constraints/aqe_rev3_func.sdc``

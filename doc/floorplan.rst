@@ -515,3 +515,132 @@ The count is checked against 2,421, half of release 1.0's, by
 ``make rev2-hold-cells`` (``scripts/hold_cells.py``), in CI and in
 ``make rev2-checks``. The SRAM inputs now lead: their views ask 50 ps of
 hold at every corner and do not get faster at FF while the logic does.
+
+Release 3.0
+-----------
+
+Release 3.0 places and routes release 2.1's netlist, synthesized again for
+666 ps, with ``flow/rev3.mk``. Its settings, ``flow/rev3/config.mk``,
+include those of release 2.0 and override only what they name, and a hook
+whose step differs has its own copy in ``flow/rev3/``. No file that release
+1.0 or 2.0 reads changes. The outline, pins, bumps, SRAM sites, taps, spare
+scheme, scan rule and hold plan are release 2.0's. The trials behind each
+setting are in ``runs/rev3-1.rst``.
+
+============================  =================================  ====================================================
+Flow variable                 Script in ``flow/rev3/``           Work
+============================  =================================  ====================================================
+``PDN_TCL``                   ``pdn.tcl``                        Release 1.0's grid, with finer straps over CA0 and
+                                                                 CA1.
+``POST_PDN_TCL``              ``post_pdn.tcl``                   Grid check, slices (``slice_place.tcl``), spare
+                                                                 clusters, and the partial blockages at the inner
+                                                                 corner and in front of the line-buffer pins
+                                                                 (``pin_keepout.tcl``).
+``POST_CTS_TCL``              ``post_cts.tcl``                   The ``clk`` tree's buffers swapped for SLVT, SRAM
+                                                                 clocks (``cts_sram_clocks.tcl``), chains ordered by
+                                                                 clock leaf, setup repair, hold repair.
+``POST_GLOBAL_ROUTE_TCL``     ``post_global_route.tcl``          Slew repair, setup repair to 20 ps, hold repair with
+                                                                 18 ps of hold uncertainty at the SRAMs, slew repair,
+                                                                 hold repair again, slew repair.
+============================  =================================  ====================================================
+
+===========================  ====================================================================
+Target                       Does
+===========================  ====================================================================
+``rev3-floorplan`` to        The stages into ``build/rev3/flow/``; the route stage fails on
+``rev3-final``               global-route overflow.
+``rev3-groute``              Global route of the current tree stage, for trials judged before
+                             detailed routing.
+``rev3-route-margin``        Global route of the routed placement again with every layer 5 points
+                             narrower; fails on overflow.
+``rev3-floorplan-check``     The floorplan check on the placed release 3.0 layout.
+``rev3-picture``             ``doc/images/rev3_routed.png``, the routed layout.
+===========================  ====================================================================
+
+Power grid of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst static drop of releases 2.0 and 2.1 lay at the supply pins of the
+column accumulator CA1 itself, 19.2 mV on VSS against 12.6 mV in the cells
+beside it. At 1.5 GHz the SRAMs' assumed powers and the cells' power rise
+by about 6%, which would have put VSS near 3%. The two accumulators
+therefore get a grid of their own:
+
+=====  ===========  ==========  ===========================================
+Layer  Width (um)   Pitch (um)  Against the rest of the grid
+=====  ===========  ==========  ===========================================
+M5     0.12         0.675       Half the other SRAMs' pitch
+M6     0.288        1.35        Half the core's pitch, joined to M7
+M7     0.544        2.7         A quarter of the core's pitch, joined to M8
+=====  ===========  ==========  ===========================================
+
+The core's M7 straps cross each accumulator only twice, and with the finer
+M5 and M6 straps alone CA1 still read 21.0 mV on VDD (3.00%) on a routed
+trial. With the M7 straps it read 13.3 mV on VDD and 18.0 mV on VSS. The
+straps take most of M5 to M7 over the two macros, and the global route's
+tightest area lies over CA0 on several trials, at up to 101% of what
+detailed routing can fill, without overflow.
+
+Placement of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist at 666 ps has about 1,200 more cells than at 709 ps, and its
+repair adds more buffers. With release 2.0's placement the global route
+kept one or two edges over capacity, in three places:
+
+* **Inner corner.** The window unit's slice column runs south past the
+  corner, between the weight map and the notch, with its adders and the
+  repair's buffers around it. The corner's blockage (``CORNER_KEEPOUT``)
+  now reaches 10 um west of the corner, 6 um below and 24 um above it, at a
+  tenth of the density.
+* **Line-buffer pins.** Each line-buffer SRAM brings about 270 pins to its
+  west edge on M4. A strip 3 um wide in front of that edge is placed at
+  half density (``LINE_BUFFER_KEEPOUT``). Without it, the route overflowed
+  at ``lb1``'s pins on the first trial and in the pin channel by CA0 with 5
+  points less capacity.
+* **Statistics array.** The stage-1 block, where the pixel data cross east,
+  overflowed with 5 points less capacity. Its sub-columns now stand five
+  flip-flop widths apart instead of four (``STAT_SUBCOLUMN_PITCH``), which
+  widens the block by a quarter. Stage 3 then starts 1.3 um past the point
+  that the script aims at, still inside the core, and the slices stay on
+  their sites.
+
+Global routing goes by congestion alone (``-critical_nets_percentage 0``).
+Routed by slack, the wires that the router keeps short hug the notch, and
+with 5 points less capacity the inner corner kept one edge over capacity
+on every placement tried.
+
+Clock tree of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder builds the tree from the same LVT buffers and settings as
+release 2.0, and the hook then swaps every buffer of the ``clk`` tree,
+behind the clock gates too, for its SLVT twin. The tree's structure and
+balance stay, and every level gets faster alike. The ring clock's tree stays
+LVT. With LVT buffers the tree had 10 levels and 323 to 334 ps of latency at
+SS on the tree's own estimate, against 9 levels and 299 to 312 ps in
+release 2.0.
+
+The SRAM clocks hang on the register tree as in release 2.0. An SRAM more
+than 30 um from its nearest leaf (``SRAM_FEED_REACH``) now gets a BUFx6f
+of its own 3 um from its clock pin (``SRAM_PIN_DRIVER``), and the buffer
+that feeds it may be fed one level further up the tree, whichever comes
+closer to the arrival at the leaf's registers. In release 2.0 the buffer
+beside the leaf's parent drove the whole wire, and ``lb3``'s pin read
+74.4 ps of transition at TT against 60.
+
+On the release layout, with sign-off's parasitics (``make rev3-checks``):
+
+=========================  ======================  ======================
+Figure (routed)            Release 2.1             Release 3.0
+=========================  ======================  ======================
+Skew, all clk pins, SS     73.2 ps                 54.6 ps
+Insertion, SS              256.2 to 329.4 ps       230.9 to 285.5 ps
+Skew at TT                 53.2 ps                 44.1 ps
+Worst clock-pin slew, TT   74.4 ps (``lb3``)       34.8 ps (a register)
+SRAM clock pins, TT        up to 74.4 ps           20.2 to 31.9 ps
+=========================  ======================  ======================
+
+The skew aim of 50 ps is still missed. The derate between early and late
+arrivals takes about 30 ps of the 54.6 ps at 285 ps of insertion.
+

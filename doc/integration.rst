@@ -558,3 +558,72 @@ rebuild in ``aqe_eco2``, and the SHA-256 of ``build/eco2/handoff/aqe.gds``
 must equal the digest of ``6_final.gds`` among the inputs of
 ``build/signoff/aqe_eco2/report.json``. Spare cells that release 2.1 does not
 use stay tied as in release 2.0.
+
+Release 3.0
+-----------
+
+Release 3.0 is a faster speed grade of release 2.1. It has the function and
+footprint of release 2.1 and is closed at 666 ps (1.5 GHz) at SS, 0.63 V
+and 100 C, on a new base layout (:doc:`specification`, section Speed
+grades). The outline, the pins, their order and the bump points stay, so
+your chip floorplan takes release 3.0 in place of release 2.1 unchanged.
+The LEF abstract equals that of release 2.1 below its header line. Releases
+1.0 to 2.1 stay buildable and signed off beside it.
+
+Every cell, wire and clock buffer is laid out again, so the timing views,
+the netlist and the SPEF of release 3.0 are its own. Its functional constraints,
+``constraints/aqe_rev3_func.sdc``, differ from those of release 2.1 only in
+the core period and the bounds derived from it, and ``make rev3-handoff``
+copies them into the hand-off with the ``shift`` constraints, which are
+unchanged. Every port budget keeps its value in absolute time. Time the
+macro with the views and constraints of release 3.0, since those of release
+2.1 hold 709 ps.
+
+===========  =====================  ========================  ================  ====================================
+Release      Target                 Built into                Committed in      Built from
+===========  =====================  ========================  ================  ====================================
+2.1          ``make eco2-handoff``  ``build/eco2/handoff/``   ``views/eco2/``   The routed layout of release 2.1
+3.0          ``make rev3-handoff``  ``build/rev3/handoff/``   ``views/rev3/``   The routed layout of release 3.0
+===========  =====================  ========================  ================  ====================================
+
+``make rev3-views`` copies the LEF and the SS, TT and FF Liberty views into
+``views/rev3/``. Sign-off compares them with their rebuild in ``aqe_rev3``.
+Deliver them only from the layout that passed that sign-off: the SHA-256 of
+``build/rev3/handoff/aqe.gds`` must equal the digest of ``6_final.gds``
+among the inputs of ``build/signoff/aqe_rev3/report.json``.
+
+Software sees no change. ``ID`` still reads ``0x4151_4502``, and ``STATUS``
+and the error count behave as in release 2.1. The speed grade is a part
+number outside the block, and no register of ``aqe`` shows it.
+
+The power grid of release 3.0 adds finer M5 and M6 straps over the column
+accumulators CA0 and CA1, inside the macro. The bump pattern and the feed
+points given in section Power above stay as they are.
+
+The table gives the targets of release 3.0 beside those of release 2.1.
+The other requirements are those of release 2.1, among them the derates,
+the clock uncertainties, hold at SS and FF in both modes and scan shift at
+100 MHz. The README gives the figures of the release run of each.
+
+.. table:: Targets of release 3.0 beside release 2.1
+
+   ========================================  ==========================  ====================================================
+   Target                                    Release 2.1                 Release 3.0
+   ========================================  ==========================  ====================================================
+   ``clk`` in ``func``                       709 ps (1.41 GHz)           666 ps (1.5 GHz)
+   Crossings, ``clk`` and ``ring_clk``       709 ps                      666 ps
+   ``ring_rst_n`` into the core              2,709 ps                    2,666 ps
+   Test ports and ``rst_n``, outside         355 ps                      333 ps, half the period
+   ``rst_n`` and ``scan_in`` into the ring   4,355 ps                    4,333 ps
+   Pixel rate at ``C = 4``                   22.57 Gpixel/s              At least 23.76 pixels per ns
+   Turnaround                                At most 25 cycles           At most 25 cycles (16.65 ns)
+   Workload power, ``func`` at TT            At most 106.97 mW           At most 117 mW
+   ``fakeram7_2048x39``, drop analysis       4.0 mW                      4.26 mW
+   ``fakeram_256x128``, drop analysis        3.5 mW                      3.73 mW
+   ``fakeram7_64x28``, drop analysis         0.6 mW                      0.64 mW
+   Static drop per rail                      At most 3%                  At most 3%, aim 2.85%
+   Clock-pin transition at TT                At most 60 ps, ``lb3``      At most 60 ps on every pin of the tree, the SRAMs'
+                                             left open at 74.4 ps        included
+   Skew, all ``clk`` sinks at SS             At most 75 ps, aim 50 ps    At most 75 ps, aim 50 ps, with the insertion delay
+                                                                         beside it
+   ========================================  ==========================  ====================================================

@@ -56,10 +56,10 @@ A beat lost on one port inside a frame              The ports stay one beat apar
                                                     beat, so the next frame is exact, also back to back.
 ==================================================  =====================================================
 
-A pair with several wrong flags counts one error. In release 2.1 the count
-stops at 65,535 and restarts at 0 when the core takes a register set, which
-wins over errors in that cycle. Releases 1.0 to 2.0 count errors modulo 2^16
-(specification, Error count).
+A pair with several wrong flags counts one error. In releases 2.1 and 3.0
+the count stops at 65,535 and restarts at 0 when the core takes a register
+set, which wins over errors in that cycle. Releases 1.0 to 2.0 count errors
+modulo 2^16 (specification, Error count).
 
 Hold-off
 ~~~~~~~~
@@ -127,9 +127,9 @@ Commit and a frame start close together  The frame uses either the old or the ne
                                          below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
                                          core's counts by one transfer.
-Read of ``STATUS``, then a commit        Release 2.1: the error count restarts at 0 when the core
-                                         takes the set, and the next copy shows the errors after
-                                         that cycle only.
+Read of ``STATUS``, then a commit        Releases 2.1 and 3.0: the error count restarts at 0 when
+                                         the core takes the set, and the next copy shows the errors
+                                         after that cycle only.
 Packet shorter than seven bytes          No effect at the target. Forwarded as it came.
 Unknown command                          No effect. Forwarded unchanged.
 Read of an unlisted address              The data bytes return as 0.
@@ -140,9 +140,9 @@ Commit against a frame start
 
 The core copies its shadow set into a frame's registers when it accepts the
 frame's first group. A commit reaches the shadow set within 4 cycles of
-``ring_clk`` plus 8 of ``clk`` (22 ns at the nominal clocks) after the edge
-that takes the commit packet's byte 6, when no transfer is running, and
-within twice that when one is.
+``ring_clk`` plus 8 of ``clk`` (22 ns with ``clk`` at 709 ps, 21 ns at
+666 ps) after the edge that takes the commit packet's byte 6, when no
+transfer is running, and within twice that when one is.
 
 * A frame whose first group is accepted before that edge uses the old set.
 * A frame whose first group is accepted after that window uses the new set.

@@ -10,9 +10,11 @@ control. The ASIC carries two instances, one per encoder cluster, built from
 one GDS.
 
 The block is one flat macro, ``aqe``, on ASAP7. The core clock ``clk`` runs
-at 1.41 GHz (709 ps at SS, 0.63 V, 100 C). A register ring on its own clock
-``ring_clk`` (250 MHz, asynchronous to ``clk``) configures it. The design
-holds ten SRAMs and about 80,000 cells.
+at 1.41 GHz (709 ps at SS, 0.63 V, 100 C) in releases 1.0 to 2.1, and at
+1.5 GHz (666 ps) in release 3.0, a faster speed grade of the same block (see
+`Speed grades`_). A register ring on its own clock ``ring_clk`` (250 MHz,
+asynchronous to ``clk``) configures it. The design holds ten SRAMs and about
+80,000 cells.
 
 This document is the specification that the RTL, the reference model in
 ``model/`` and the testbench are written from. The behaviour at the ports
@@ -47,7 +49,7 @@ Ports
 =====================  =====  ============  ==========================================================
 Port                   Dir    Clock         Use
 =====================  =====  ============  ==========================================================
-``clk``                in                   Core clock, 709 ps
+``clk``                in                   Core clock, 709 ps (666 ps in release 3.0)
 ``rst_n``              in     async         Core reset, active low
 ``ring_clk``           in                   Ring clock, 4.0 ns
 ``ring_rst_n``         in     async         Ring reset, active low
@@ -384,9 +386,9 @@ Bits outside the fields read as 0 and are ignored on write. Reads of an
 address that isn't listed return 0, and writes to it, to ``ID`` or to
 ``STATUS`` do nothing. The reset values describe a 3840x2160 frame.
 
-``ID`` reads ``0x4151_4502`` in release 2.1 and ``0x4151_4501`` in releases
-1.0 to 2.0, so that software can tell a part whose error count stops and
-restarts (below) from one whose count wraps.
+``ID`` reads ``0x4151_4502`` in releases 2.1 and 3.0 and ``0x4151_4501`` in
+releases 1.0 to 2.0, so that software can tell a part whose error count
+stops and restarts (below) from one whose count wraps.
 
 Register transfer
 ~~~~~~~~~~~~~~~~~
@@ -422,7 +424,7 @@ with wrong flags by rules 2 and 3. A dropped beat needs a core that waits
 for a frame start and a wrong pair needs one inside a frame, so a cycle adds
 at most 2.
 
-In release 2.1 the count stops at 65,535. The next count is
+In releases 2.1 and 3.0 the count stops at 65,535. The next count is
 ``min(count + errors, 65535)``, so 65,533 plus 2 gives 65,535, 65,534 plus
 1 or 2 gives 65,535, and 65,535 stays. The count restarts at 0 in the cycle
 in which the core takes a register set, that is, copies the published set
@@ -484,8 +486,9 @@ Throughput and latency
 ----------------------
 
 At ``C = 4`` the core takes one group (16 pixel pairs) per cycle. A
-3840x2160 frame takes 518,400 cycles, 368 us at 1.41 GHz, which serves 8
-streams of 4Kp60 within 2.7 ms of a 16.7 ms frame time.
+3840x2160 frame takes 518,400 cycles, so one frame of each of 8 streams of
+4Kp60 takes less than 3 ms of a 16.7 ms frame time at either speed grade.
+`Speed grades`_ gives the pixel rate and the frame time of each.
 
 The turnaround is counted from the rising edge that accepts a frame's last
 group to the first cycle in which ``qp_tvalid`` is high with the frame's
@@ -519,6 +522,138 @@ nothing either. Below ``C = 4`` the input adds ``4/C - 1`` cycles.
 The table counts register stages. The turnaround also counts the cycle in
 which ``qp_tvalid`` is first high, so the 23 stages read as 24 cycles, one
 inside the limit.
+
+Speed grades
+------------
+
+Release 3.0 is a faster speed grade of release 2.1. It has the same
+function, registers and footprint, and it is closed at 666 ps (1.5 GHz) at
+SS, 0.63 V and 100 C on a new base layout. Every cycle count in this
+specification holds for both grades, with the one exception that `Layout
+and RTL`_ allows, and the reference model's release 2.1 entries apply to
+release 3.0. Software cannot tell the two apart, since ``ID`` reads
+``0x4151_4502`` in both. The speed grade is a part number outside the
+block.
+
+The pixel rate at ``C = 4`` is 16 pixels a cycle divided by the period.
+Sign-off holds release 3.0 to at least 23.76 pixels per ns, measured as
+``bench_pixels_per_cycle / period_ns``, which is the throughput goal of
+15.84 pixels a cycle at 1.5 GHz. The inside budget of a port path, the
+time left to the path inside the macro, is the period less the outside
+budget and the 21 ps of setup uncertainty. The ring ports are timed on
+``ring_clk``, so their inside budget does not change. The offset port keeps
+the least, and ``qp_tready`` into the readout's last-word logic has been the
+worst path of an earlier layout.
+
+.. table:: Figures by speed grade
+
+   ============================================  ===================  ===================
+   Figure                                        709 ps, releases     666 ps, release 3.0
+                                                 1.0 to 2.1
+   ============================================  ===================  ===================
+   Core clock                                    1.41 GHz             1.5 GHz
+   Pixel rate, 16 pixels a cycle                 22.57 Gpixel/s       24.02 Gpixel/s
+   3840x2160 frame, 518,400 cycles               367.5 us             345.3 us
+   Turnaround, 24 cycles of at most 25           17.02 of 17.73 ns    15.98 of 16.65 ns
+   Inside budget, pixel ports (285 ps outside)   709 - 285 - 21 =     666 - 285 - 21 =
+                                                 403 ps               360 ps
+   Inside budget, offset port (355 ps outside)   709 - 355 - 21 =     666 - 355 - 21 =
+                                                 333 ps               290 ps
+   Inside budget, ring ports (1.8 ns outside)    4000 - 1800 - 21 =   The same
+                                                 2,179 ps
+   ============================================  ===================  ===================
+
+Constraints
+~~~~~~~~~~~
+
+The functional constraints of release 3.0 (``constraints/aqe_rev3_func.sdc``)
+differ from those of releases 1.0 to 2.1 (``constraints/aqe_func.sdc``) only
+in the core period and the bounds derived from it. A path between ``clk``
+and ``ring_clk`` ends at a synchronizer's first stage or at a register that
+loads a held word, and it is bounded by one core period without clock
+latency, which keeps the bits of a word within one cycle of each other. The
+ring reset also enters the core's reset synchronizer, and that path gets its
+outside budget of 2 ns plus one core period. The test ports and the core
+reset have an outside budget of half the core period (355 ps at 709 ps, 333
+ps at 666 ps), and the core reset and ``scan_in`` enter the ring domain with
+that budget plus one ring period.
+
+=========================================  =========================  ========  ========
+Bound, without clock latency               Derivation                 709 ps    666 ps
+=========================================  =========================  ========  ========
+``clk`` to ``ring_clk``, and back          One core period            709 ps    666 ps
+``ring_rst_n`` into the core               2 ns and one core period   2,709 ps  2,666 ps
+Test ports and ``rst_n``, outside          Half a core period         355 ps    333 ps
+``rst_n`` and ``scan_in`` into the ring    4 ns and half a core       4,355 ps  4,333 ps
+                                           period
+=========================================  =========================  ========  ========
+
+Everything else is kept in absolute time for both grades: the 5% derate on
+cells and wires early and late (10% on the SRAMs), 21 ps of setup and 8 ps
+of hold uncertainty, ``ring_clk`` at 4 ns (250 MHz), and the outside budgets
+of 285 ps on the pixel ports, 355 ps on the offset port and 1.8 ns on the
+ring ports. Hold must be met at SS and FF in both modes. The shift mode
+keeps ``constraints/aqe_shift.sdc``, with both clocks at 10 ns (100 MHz).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The workload's power at TT must be at most 117 mW in release 3.0. Release
+2.1 draws 106.47 mW at 709 ps, which scales with the clock to
+106.47 x 709 / 666 = 113.3 mW, and 3.7 mW is allowed on top for faster
+cells, more repair and a stronger clock tree.
+
+The drop analysis gives each SRAM a fixed power on top of what its view
+gives. These estimates scale with the access rate by 1.5 / 1.41 and are
+rounded up:
+
+====================  ============  ===========================
+SRAM                  709 ps        666 ps
+====================  ============  ===========================
+``fakeram7_2048x39``  4.0 mW        4.26 mW
+``fakeram_256x128``   3.5 mW        3.73 mW (3.72 rounded up)
+``fakeram7_64x28``    0.6 mW        0.64 mW
+====================  ============  ===========================
+
+Release 2.0 has 2.72% of static drop on VDD and 2.74% on VSS, worst at the
+supply pins of the column accumulator CA1 itself, on the south edge. Scaled
+with power, VSS would reach about 2.92% at 113.3 mW and 3.01% at 117 mW,
+against the limit of 3% per rail. Release 3.0 therefore gives CA0 and CA1
+finer straps from the first layout on. Their M5 straps stand at 0.675 um,
+half the pitch of the other SRAMs', and M6 straps of their own at 1.35 um,
+half the core grid's pitch, join them to M7. The aim is 2.85% per rail.
+
+Clock tree
+~~~~~~~~~~
+
+Every clock pin of the tree must see at most 60 ps of transition at TT,
+the pins of the ten SRAMs included. Releases 2.0 and 2.1 left the pin of
+``u_line_buffer.lb3`` at 74.4 ps. The skew over all ``clk`` sinks at SS must
+be at most 75 ps, with an aim of 50 ps, and the clock report gives the
+insertion delay beside it. The 5% derate on early and late arrivals takes
+about 40 ps of the 73 ps of skew in release 2.0, at about 290 ps of
+insertion. A skew of 50 ps leaves about 20 ps for the derate, which needs
+about 140 ps of insertion at SS.
+
+Layout and RTL
+~~~~~~~~~~~~~~
+
+Spare cells, scan and hold repair follow release 2.0. Every functional cell
+lies within 15 um of a spare cluster. The 16 scan chains hold 437 or 438
+flip-flops each, ordered by clock leaf, with a lockup latch wherever the
+clock changes along a chain. The layout holds at most 2,421 hold cells. The
+SLVT cells stay at most 25% of all cells, and the slice registers within one
+row of their sites.
+
+Release 3.0 is built from the sources of release 2.1, and a change to its
+RTL for timing is a patch in ``eco/rev3/``. Such a change must keep every
+cycle count that this specification states, so that the locked testbench
+passes unchanged. The only exception is one register stage on the path from
+a frame's last group to its first offset. It would use the turnaround's
+cycle in hand, and it would then be added for release 3.0 to the budget in
+`Throughput and latency`_. The window unit's first square and the partial
+products of the weight sum both lie on that path. At most one of them gets
+a stage, and the other must close in the layout.
 
 Memories
 --------
