@@ -5,20 +5,24 @@ transcoding ASIC. It compares every source frame with the encoder's
 temporally prefiltered copy, scores the structural similarity of each 8x8
 window, averages the scores of each 32x32 block and streams a QP offset and a
 Lagrange multiplier scale per block to rate control when the frame ends. It
-is one flat ASAP7 macro, `aqe`, clocked at 1.41 GHz (709 ps at SS, 0.63 V,
-100 C), with ten SRAMs, on an L-shaped outline whose missing northeast
-quarter holds the lookahead motion-search block.
+is one flat ASAP7 macro, `aqe`, with ten SRAMs, on an L-shaped outline whose
+missing northeast quarter holds the lookahead motion-search block. Releases
+1.0 to 2.1 are clocked at 1.41 GHz (709 ps at SS, 0.63 V, 100 C), and
+release 3.0 is a 1.5 GHz speed grade (666 ps) of release 2.1 on a new base
+layout, which takes release 2.1's place in a chip's floorplan unchanged.
 
-<img src="doc/images/routed.png" width="320" alt="Routed aqe on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
+<img src="doc/images/rev3_routed.png" width="320" alt="Routed release 3.0 on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
 
-The left picture is the routed layout of release 1.0 (commit a47a089).
-Release 1.1 is the same layout with 228 cells added and 103 removed in the
-south band under the readout (`runs/eco1-1.rst` shows them). The right one
-is the routed layout of release 2.0 with its 97 spare-cell clusters marked
-(`make rev2-picture`, on the layout of `runs/release-2.0.rst`). Release 2.1
-wires 19 of those spares into the logic, in six clusters around the pixel
-port's error count and the ring's read data; `doc/images/eco2_spares.png`
-marks them (`make eco2-picture`, on the layout of `runs/release-2.1.rst`).
+The left picture is the routed layout of release 3.0 (`make rev3-picture`,
+on the layout of `runs/release-3.0.rst`). The right one is the routed layout
+of release 2.0 with its 97 spare-cell clusters marked (`make rev2-picture`,
+on the layout of `runs/release-2.0.rst`). Release 2.1 wires 19 of those
+spares into the logic, in six clusters around the pixel port's error count
+and the ring's read data; `doc/images/eco2_spares.png` marks them
+(`make eco2-picture`, on the layout of `runs/release-2.1.rst`). The routed
+layout of release 1.0 (commit a47a089) is `doc/images/routed.png`, and
+release 1.1 is the same layout with 228 cells added and 103 removed in the
+south band under the readout (`runs/eco1-1.rst` shows them).
 
 ## Releases
 
@@ -27,7 +31,8 @@ marks them (`make eco2-picture`, on the layout of `runs/release-2.1.rst`).
 | 1.0 | commit a47a089, offsets rounded half up | `signoff/aqe.toml` | `runs/release-1.0.rst` |
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
-| 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502`; the release for new integration | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
+| 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
+| 3.0 | the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps; the release for new integration | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -37,77 +42,98 @@ its layout is the routed release 1.0 database with the new fan-in of
 flow (`flow/rev2.mk`). Release 2.1's changes are patches in `eco/eco2/` on
 top of 1.1's, and its layout is the routed release 2.0 database with a
 gate-level patch on spare cells (`eco/eco2/patch.txt`) and only the 42 nets
-whose pins changed routed again (`doc/eco.rst`, Release 2.1). `make signoff`
-builds all four from a clean checkout and signs off each with its own
+whose pins changed routed again (`doc/eco.rst`, Release 2.1). Release 3.0
+is release 2.1's sources synthesized again for 666 ps with their own design
+description (`eco/rev3/design.json`) and constraints
+(`constraints/aqe_rev3_func.sdc`), laid out by its own flow
+(`flow/rev3.mk`, `doc/floorplan.rst`, Release 3.0). `make signoff` builds
+all five from a clean checkout and signs off each with its own
 configuration. The hand-off views of each release are committed in
-`views/`, `views/eco1/`, `views/rev2/` and `views/eco2/`.
+`views/`, `views/eco1/`, `views/rev2/`, `views/eco2/` and `views/rev3/`.
 
 ## Status
 
-Release 2.1 is commit 916fd4b, and it is signed off, as releases 1.0
-(a47a089), 1.1 (fc6fff8) and 2.0 (34a01c9) stay. From a fresh clone of
-916fd4b with an empty `build/`, `make signoff SIGNOFF_ARGS=--record`
-rebuilt all four releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1`,
-`aqe_rev2` and `aqe_eco2`, with release 1.0's and 2.0's layouts equal to
-their committed digests and the project's checks passing on each layout,
-the clock reports of 2.0 and 2.1 with one item open. The release run of
-`aqe_eco2` (`--release`) passed, and so did `signoff lock`
-(`runs/release-2.1.rst`). The table gives release 2.1's targets beside
-release 2.0's, from those runs.
+Release 3.0 is the layout of `runs/rev3-1.rst`, and releases 1.0 (a47a089),
+1.1 (fc6fff8), 2.0 (34a01c9) and 2.1 (916fd4b) stay signed off beside it.
+`signoff run signoff/aqe_rev3.toml` on release 3.0 passed 30 checks, with
+`record` failing only until a release run records the figures, and
+`make rev3-checks` passed. The table gives release 3.0's targets beside
+release 2.1's, from those runs and release 2.1's release run.
 
-| Target | Limit | Release 2.1 | Release 2.0 | Where |
+| Target | Limit | Release 3.0 | Release 2.1 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 (lock read N/A in that clone); release run **SIGNOFF PASS**, 31 with lock and record | **SIGNOFF PASS**, 29; release run 30 | `signoff run` |
-| Setup, `func`, SS / TT / FF | >= +28.3 ps at SS (2.1 goal) | +37.2 / +125.5 / +165.6 ps | +38.3 / +123.9 / +165.6 ps | signoff slack, goals |
-| Hold, `func`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
-| Setup, `shift`, SS / TT / FF | >= 0 | +4.796 / +4.867 / +4.905 ns | the same | signoff slack |
-| Hold, `shift`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
-| Change in the metal layers alone | no cell added, removed, moved or resized, fill kept | 0 / 0 / 0 / 0; base layers, clock tree, M8, V8, M9 kept | - | signoff frozen |
-| Nets routed again | <= 200 | 42, exactly the nets whose pins changed | - | signoff frozen, goals |
-| Spare cells used | the patch only | 19 in 6 clusters (7 INVx2, 5 NOR2, 3 NAND2, 3 OAI22, 1 BUFx2), every other spare tied | 97 clusters, worst reach 12.92 um | `make eco2-spare-report` |
-| Power | <= 106.97 mW (2.1 goal) | 106.47 mW | 106.47 mW | signoff power, goals |
-| Global-route overflow, router DRC | 0 | 0, 0 (42 nets) | 0 and 0 at 5 points less capacity, 0 | route stages |
-| Hold cells | <= 2,421 | 1,708, none added | 1,708 | `make eco2-hold-cells` |
-| Skew over all `clk` sinks at SS | <= 75 ps (plan), aim 50 ps | 73.2 ps | 73.3 ps | clock report |
-| Clock-pin slew at TT | <= 60 ps | registers 26.7 ps; SRAM `lb3` 74.4 ps, **open** (`tb/pending`) | the same | signoff clocks, clock report |
-| SLVT share of cells | <= 25% | 7.14% without the spares and ties (6.94% with them) | the same | `scripts/vt_share.py --spares` |
-| Equivalence | routed netlist equal to the RTL | equal to the 2.1 RTL | equal to the 1.1 RTL | `make eco2-equiv-final`, signoff equiv and rtl |
-| Views | LEF as release 2.0's | equal below its header line | - | `make eco2-lef-same` |
+| Sign-off verdict | SIGNOFF PASS | 30 passed, `record` not yet recorded | **SIGNOFF PASS**, 29; release run 31 | `signoff run` |
+| Core clock | 666 ps (3.0), 709 ps (2.1) at SS | 666 ps, 1.5 GHz | 709 ps, 1.41 GHz | design description, SDC |
+| Setup, `func`, SS / TT / FF | >= 0, aim +10 ps at SS (3.0) | +28.1 / +116.3 / +152.4 ps | +37.2 / +125.5 / +165.6 ps | signoff slack |
+| Hold, `func`, SS / TT / FF | >= 0, aim +5 ps at FF (3.0) | +27.6 / +16.3 / +8.15 ps | +28.5 / +17.2 / +7.08 ps | signoff slack |
+| Setup, `shift`, SS / TT / FF | >= 0 | +4.864 / +4.919 / +4.937 ns | +4.796 / +4.867 / +4.905 ns | signoff slack |
+| Hold, `shift`, SS / TT / FF | >= 0 | +27.6 / +16.3 / +8.15 ps | +28.5 / +17.2 / +7.08 ps | signoff slack |
+| Pixel rate | >= 23.76 pixels/ns (3.0) | 24.02 (16.00 pixels a cycle) | 22.57 | signoff goals |
+| Power, workload at TT | <= 117 mW (3.0), <= 106.97 mW (2.1) | 109.24 mW | 106.47 mW | signoff power, goals |
+| Static IR drop per rail | <= 3%, aim 2.85% (3.0) | VDD 1.90% (13.3 mV), VSS 2.56% (17.9 mV, at CA1's pins) | VDD 2.72%, VSS 2.74% | signoff ir |
+| SLVT share of cells | <= 25% | 9.39% without the spares and ties (9.12% with them) | 7.14% (6.94%) | `scripts/vt_share.py --spares` |
+| Skew over all `clk` sinks at SS | <= 75 ps, aim 50 ps | 54.6 ps, insertion 230.9 to 285.5 ps | 73.2 ps, insertion 256.2 to 329.4 ps | clock report |
+| Clock-pin slew at TT | <= 60 ps, every pin | registers 34.8 ps; SRAMs 20.2 to 31.9 ps (`lb3` 27.3 ps) | registers 26.7 ps; SRAM `lb3` 74.4 ps, open | signoff clocks, clock report |
+| Hold cells | <= 2,421 | 1,623 | 1,708 | `make rev3-hold-cells` |
+| Spare cells | every functional cell within 15 um of a cluster | 97 clusters, worst 12.96 um | 97 clusters, 19 spares used | spare report |
+| Global-route overflow | 0, also at 5 points less capacity | 0 and 0 | 0 (42 nets routed again) | route stage, `make rev3-route-margin` |
+| Equivalence | routed netlist equal to the RTL | equal to the 2.1 RTL | equal to the 2.1 RTL | `make rev3-equiv-final`, signoff equiv and rtl |
+| Frozen against 2.1 | ports, pins, pin order, outline | kept | - | signoff frozen |
+| Views | LEF as release 2.1's | equal below its header line | equal to 2.0's | `make rev3-lef-same` |
 
-These stand for every release, as measured on release 2.1:
+These stand for every release, as measured on release 3.0 unless named:
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Static IR drop per rail | <= 3% | VDD 2.72%, VSS 2.74% (1.0 and 1.1: VDD 2.72%, VSS 2.75%) | signoff ir |
-| Coverage | >= 90% | lines 96.7%, branches 93.9% (1.1: 96.5%, 93.8%) | signoff coverage |
+| Coverage | >= 90% | lines 96.6%, branches 93.8% (2.1: 96.7%, 93.9%) | signoff coverage |
 | Mutants | 85% / 70% | 93.3% (28 of 30), control 90% (18 of 20) | signoff mutants |
-| Turnaround, last group to first offset | <= 25 cycles | 24 | bench, every run |
+| Turnaround, last group to first offset | <= 25 cycles | 24 (15.98 ns at 666 ps) | bench, every run |
 | Throughput | >= 15.84 pixels/cycle | 16.00 | bench, workload |
 | Slice registers off their site | <= 1 row | 0.00 rows, 3,045 bits | `scripts/slice_report.py` |
 | Scan | 16 chains, balanced | 16 chains of 437 or 438, shift simulation passes | scan shift, scan rule |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | signoff decks, routing |
 | Die area (bounding box) | <= 55,942 um2 | 55,941.7 um2 | signoff goals |
-| Cells | about 80,000 planned | 39,815 synthesized for 2.1, 49,629 placed with the spares | signoff size |
+| Cells | about 80,000 planned | 41,041 synthesized for 3.0 (39,815 for 2.1), 50,650 placed with the spares | signoff size |
 
-Power in the workload is 106.5 mW at the typical corner for releases 2.0
-and 2.1 (107.7 mW for 1.0 and 1.1), 70.7 mW of it the SRAMs' estimated
-figures. Figures that rest on the SRAMs' typical-only timing views are
-estimates.
+Power in the workload is 109.2 mW at the typical corner for release 3.0
+(106.5 mW for releases 2.0 and 2.1, 107.7 mW for 1.0 and 1.1), 75.2 mW of
+it the SRAMs' estimated figures. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
 
-Closed with release 2.1: the error count's stop and restart and the new ID
-as a change in the metal layers alone, with every wire outside the 42
-listed nets, the clock tree and the power layers kept, and the setup, power
-and rerouted-net goals met. Open: the clock pin of `lb3` (74.4 ps against
-60 ps at TT), which a spare buffer cannot mend (its TT Liberty gives 88.7 ps
-of rise transition into 23 fF, and the pin is 25 fF), so it goes to the next
-base layout, and the skew aim of 50 ps (73.2 ps; the derate takes about
-43 ps).
+Closed with release 3.0: 666 ps at SS on a new base layout with release
+2.1's outline, pins, order and LEF; every clock pin of the tree under 60 ps
+at TT, the ten SRAMs' included, with no pending row; skew and insertion
+below release 2.1's (an SLVT tree); the drop under 2.85% on both rails
+with finer straps over CA0 and CA1; a global route without overflow also at
+5 points less capacity; hold at FF above 5 ps and setup at SS above 10 ps,
+with no change to the RTL. Open: the skew aim of 50 ps (54.6 ps), and
+the items of release 2.1 that the RTL carries (Known limits).
 
-### Releases 2.0, 1.1 and 1.0
+### Releases 2.1 and 2.0
 
-Release 2.0 (34a01c9) was signed off from a fresh clone with `make signoff`
-and its release run (`runs/release-2.0.rst`); its figures stand in the
-table above. Release 1.1 (fc6fff8) and release 1.0 (a47a089) were signed
+Release 2.1 (916fd4b) was signed off from a fresh clone with
+`make signoff SIGNOFF_ARGS=--record`, which gave `SIGNOFF PASS` for
+`aqe`, `aqe_eco1`, `aqe_rev2` and `aqe_eco2`, and with its release run
+(`runs/release-2.1.rst`); release 2.0 (34a01c9) likewise
+(`runs/release-2.0.rst`). Every `make signoff` rebuilds and signs off both
+again, and holds their layouts to committed digests.
+
+| Target | Limit | Release 2.1 | Release 2.0 | Where |
+|---|---|---|---|---|
+| Setup, `func`, SS / TT / FF | >= +28.3 ps at SS (2.1 goal) | +37.2 / +125.5 / +165.6 ps | +38.3 / +123.9 / +165.6 ps | signoff slack, goals |
+| Hold, `func` and `shift`, SS / TT / FF | >= 0 | +28.5 / +17.2 / +7.08 ps | +28.5 / +17.2 / +7.05 ps | signoff slack |
+| Change in the metal layers alone | no cell added, removed, moved or resized, fill kept | 0 / 0 / 0 / 0; base layers, clock tree, M8, V8, M9 kept | - | signoff frozen |
+| Nets routed again | <= 200 | 42, exactly the nets whose pins changed | - | signoff frozen, goals |
+| Spare cells used | the patch only | 19 in 6 clusters (7 INVx2, 5 NOR2, 3 NAND2, 3 OAI22, 1 BUFx2), every other spare tied | 97 clusters, worst reach 12.92 um | `make eco2-spare-report` |
+| Power | <= 106.97 mW (2.1 goal) | 106.47 mW | 106.47 mW | signoff power, goals |
+| Static IR drop | <= 3% | VDD 2.72%, VSS 2.74% | the same | signoff ir |
+| Skew over all `clk` sinks at SS | <= 75 ps, aim 50 ps | 73.2 ps | 73.3 ps | clock report |
+| Clock-pin slew at TT | <= 60 ps | SRAM `lb3` 74.4 ps, open (`tb/pending`) | the same | clock report |
+| Coverage, mutants | 90%, 85% / 70% | lines 96.7%, branches 93.9%; 28 of 30, 18 of 20 | - | signoff coverage, mutants |
+
+### Releases 1.1 and 1.0
+
+Release 1.1 (fc6fff8) and release 1.0 (a47a089) were signed
 off the same way (`runs/release-1.1.rst`, `runs/release-1.0.rst`), and
 every `make signoff` rebuilds and signs them off again.
 
@@ -163,8 +189,20 @@ their ports, and the hand-off views with an L-shaped abstract.
   the pin fixed the slew in trials but moved the repair after global route
   enough to break hold or the route margin (`runs/rev2-1.rst`). Release 2.1
   keeps the clock tree frozen: the only spare buffer, BUFx2, would make
-  the slew worse (88.7 ps into 23 fF at TT by its Liberty), so the item
-  goes to the next base layout.
+  the slew worse (88.7 ps into 23 fF at TT by its Liberty). Release 3.0
+  closes it with a driver beside each far SRAM's pin; the row stays in
+  `tb/pending` for releases 2.0 and 2.1.
+* Release 3.0's clock skew is 54.6 ps at SS against the aim of 50 ps,
+  which would need about 140 ps of insertion (`doc/design_review.rst`, F2).
+* Release 3.0's global route goes by congestion alone; routed by slack, the
+  route with 5 points less capacity overflowed by one track at the inner
+  corner on every placement tried (`runs/rev3-1.rst`). Its trials were
+  single draws of placement.
+* Release 3.0's hold repair at global route allows 30 ps more at the
+  weight map's write data, whose estimated wire delay to the far macro was
+  30 ps above the routed one; the margin rests on that one measured loss.
+* The SLVT share rose to 9.4% in release 3.0, about 500 cells of it the
+  `clk` tree's buffers.
 * Release 2.1's bench does not show the frames-read-out count's wrap, which
   needs 65,536 frames, and it cannot tell a restart that counts its own
   cycle's errors from a correct restart one cycle earlier
@@ -177,7 +215,8 @@ their ports, and the hand-off views with an L-shaped abstract.
   net that breaks a rule, tried only on made-up rules.
 * Release 2.0's route margin and skew sit close to their limits: small
   changes near the SRAM clocks moved the margin route's tightest edge and
-  the skew by several ps between trials.
+  the skew by several ps between trials. Release 3.0's trials moved the
+  tightest edge between the inner corner, the statistics array and CA0.
 * The ECO's fallback for a pin without access (destroy the named nets'
   wires and route again) has not met a real stop of the router, since none
   occurred.
@@ -209,8 +248,14 @@ signs off the patched sources and bench, builds the change on spare cells
 through detailed route (failing on overflow, a router violation or any
 changed net outside the list), checks release 2.0's layout digests, the
 routed slack, the equivalence of the routed netlist with the release 2.1
-RTL and the spare report against the patch's list. It ends with a count of
-passed and failed steps.
+RTL and the spare report against the patch's list, and checks release
+2.1's layout digests. For release 3.0, in a second lane that runs beside
+the first under one `make -j2`, it signs off the sources and bench at
+666 ps, synthesizes them, builds the layout through detailed route, and
+runs its floorplan check, slack check against `tb/pending`, route margin,
+equivalence with the RTL, scan rule, spare report and hold-cell count. Each
+lane ends with a count of passed and failed steps, and its output is shown
+whole when it ends.
 
 | Target | What it does |
 |---|---|
@@ -219,7 +264,7 @@ passed and failed steps.
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | All four releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
+| `make signoff` | All five releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 | `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
@@ -240,6 +285,11 @@ passed and failed steps.
 | `make eco2-slack-check`, `eco2-equiv-final`, `eco2-spare-report` | Slack of the routed change, its equivalence with the release 2.1 RTL, the spare report against the patch's list |
 | `make eco2-checks` | On the release 2.1 layout, the checks of release 2.0 with the patch's spare list, and the LEF against release 2.0's |
 | `make eco2-handoff`, `eco2-views`, `eco2-picture` | The release 2.1 views, their LEF and Liberty into `views/eco2/`, and `doc/images/eco2_spares.png` |
+| `make eco2-layout-unchanged` | Release 2.1's final DEF and GDS against `signoff/aqe_eco2.layout.digests` |
+| `make rev3-source`, `rev3-synth`, `rev3-sim` | Release 3.0's copy of the 2.1 sources in `build/rev3/`, its synthesis for 666 ps and its bench runs at 666 ps |
+| `make rev3-final`, `rev3-route-margin`, `rev3-picture` | Release 3.0's layout stages into `build/rev3/flow/` (`doc/floorplan.rst`, Release 3.0), its route with 5 points less capacity, and `doc/images/rev3_routed.png` |
+| `make rev3-checks` | On the release 3.0 layout: the checks of release 2.0, the clock report with no pending row, the route margin and the LEF against release 2.1's |
+| `make rev3-handoff`, `rev3-views`, `rev3-equiv-final` | The release 3.0 views, their LEF and Liberty into `views/rev3/`, and the routed netlist's equivalence with the RTL |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
@@ -253,12 +303,12 @@ stage reruns only when the content of its inputs changes.
 | `tb/` | The self-checking testbench, its runs and the list of open sign-off items |
 | `model/` | The bit-exact reference model and the vector generator |
 | `tests/` | Generated vectors and the check scripts' own cases |
-| `constraints/` | The SDC of each mode, `func` and `shift` |
+| `constraints/` | The SDC of each mode, `func` and `shift`, and release 3.0's `func` at 666 ps |
 | `flow/` | Floorplan, pins, power grid, scan, slices, flow settings and the ECO's stages |
-| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, and release 2.1's gate-level patch and spare list |
+| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, release 2.1's gate-level patch and spare list, and release 3.0's design description |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/` and of release 2.1 in `views/eco2/`, generated |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/`, of release 2.1 in `views/eco2/` and of release 3.0 in `views/rev3/`, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review, the ECOs of releases 1.1 and 2.1 |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
