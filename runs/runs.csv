@@ -35,3 +35,9 @@ release-2.0,2026-12-26,34a01c9,sign-off,38.3,0,7.1,0,0,7199.5,49639,"release 2.0
 eco2-t1,2026-12-26,58cc68a,sign-off timing,13.1,0,7.0,0,0,7199.5,49639,"release 2.1 trial t1: 18 spares, five levels to count[15:1], AOI22 and inverter into the adder; setup goal +28.3 ps missed"
 eco2-t5,2026-12-26,980b21e,sign-off,37.2,0,7.08,0,0,7199.5,49639,"release 2.1 layout (trial t5), full signoff run: all checks passed but record; 19 spares in 6 clusters, 42 nets rerouted (all listed), power 106.47 mW, IR 2.72/2.74%"
 release-2.1,2026-12-26,916fd4b,sign-off,37.2,0,7.08,0,0,7199.5,49639,"release 2.1: make signoff from a clean checkout, SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2 and aqe_eco2, recorded; signoff run --release of aqe_eco2 SIGNOFF PASS (31), lock pass; 42 nets rerouted; lb3 clock pin slew 74.4 ps open in tb/pending"
+rev3-synth-1,2026-12-26,e31feac,synthesis,,,,,,,41041,"release 2.1 RTL synthesized for 666 ps with release 2.0's settings; estimate misses 666 ps by 44 ps"
+rev3-t1,2026-12-26,842ff87,global route,12.5,0,-8.7,0,,,,"release 3.0 first trial: release 2.0 flow at 666 ps with the CA straps; placed (ideal clocks) 417 failing ends, worst -247.0 ps in u_pixel_in, none after the tree; hold undone by the slew repair at global route"
+rev3-D,2026-12-26,842ff87,sign-off timing,9.7,0,4.2,0,0,,,"release 3.0 trial D: corner blockage 10 6 16 10, SRAM pin drivers, second hold repair; drop 3.00% (VDD at CA1); latency 310 ps; route margin 1 edge over"
+rev3-K,2026-12-26,842ff87,sign-off timing,36.9,0,6.5,1,0,,,"release 3.0 trial K: D with the clk tree swapped to SLVT and M7 straps over CA0 and CA1; drop 2.57%, latency 254 ps, power 110.50 mW; one edge over after the repair at global route"
+rev3-P,2026-12-26,842ff87,sign-off,27.4,0,2.0,0,0,7315.0,50520,"release 3.0 trial P: stat-array sub-columns 5 widths apart, corner 10 6 24 10, global route by congestion; route margin 0; full signoff all passed but record; hold at FF on the weight map's write data"
+rev3-R,2026-12-26,47a39bf,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0 layout (trial R): hold uncertainty 18 ps at SRAM clock pins and 38 ps at the weight map's in the repair at global route; full signoff 30 passed, record not yet written; power 109.24 mW, IR 2.56%, skew 54.6 ps, 1623 hold cells, rev3-checks pass"
