@@ -452,9 +452,13 @@ $(REV3_DIR)/source: $(REV3_DIR)/source.sha256
 
 rev3-source: $(REV3_DIR)/source
 
-# Synthesis of the release 3.0 sources for 666 ps with release 2.0's settings
+# Synthesis of the release 3.0 sources for 666 ps with release 2.0's settings.
+# Every make below that reaches the synthesis folder passes the same
+# settings: with another constraints file its stamp would change, and the
+# netlist would be synthesized again at that file's period.
+REV3_SYNTH_ARGS = SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)" FUNC_SDC=constraints/aqe_rev3_func.sdc
 rev3-synth: $(REV3_DIR)/source
-	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)" FUNC_SDC=constraints/aqe_rev3_func.sdc
+	$(MAKE) --no-print-directory synth $(REV3_SYNTH_ARGS)
 
 # Bench runs on the release 3.0 sources at the description's period
 rev3-sim: $(REV3_DIR)/source
@@ -463,8 +467,7 @@ rev3-sim: $(REV3_DIR)/source
 
 # The synthesized release 3.0 netlist against its RTL
 rev3-equiv-synth: rev3-synth
-	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_SYNTH) EQUIV_DIR=$(REV3_DIR)/equiv-synth \
-	  SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)"
+	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_SYNTH) EQUIV_DIR=$(REV3_DIR)/equiv-synth $(REV3_SYNTH_ARGS)
 
 # The release 3.0 flow starts from its own synthesized netlist
 $(REV3_NETLIST): rev3-synth
@@ -491,7 +494,7 @@ REV3_AS_FINAL = --no-print-directory FLOW_BUILD=$(REV3_LAYOUT_DIR) FINAL_NETLIST
 # Equivalence of the routed release 3.0 netlist with its RTL
 rev3-equiv-final: $(REV3_LAYOUT_STAMP) rev3-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_LAYOUT_RESULTS)/6_final.v EQUIV_DIR=$(REV3_DIR)/equiv-final \
-	  SYNTH_DIR=$(REV3_DIR)/synth RTL_FILES="$(REV3_RTL)"
+	  $(REV3_SYNTH_ARGS)
 
 # Negative slack of the routed release 3.0 layout must stand in the pending list
 rev3-slack-check: $(REV3_FLOW)/stamps/route
