@@ -41,3 +41,4 @@ rev3-D,2026-12-26,842ff87,sign-off timing,9.7,0,4.2,0,0,,,"release 3.0 trial D: 
 rev3-K,2026-12-26,842ff87,sign-off timing,36.9,0,6.5,1,0,,,"release 3.0 trial K: D with the clk tree swapped to SLVT and M7 straps over CA0 and CA1; drop 2.57%, latency 254 ps, power 110.50 mW; one edge over after the repair at global route"
 rev3-P,2026-12-26,842ff87,sign-off,27.4,0,2.0,0,0,7315.0,50520,"release 3.0 trial P: stat-array sub-columns 5 widths apart, corner 10 6 24 10, global route by congestion; route margin 0; full signoff all passed but record; hold at FF on the weight map's write data"
 rev3-R,2026-12-26,47a39bf,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0 layout (trial R): hold uncertainty 18 ps at SRAM clock pins and 38 ps at the weight map's in the repair at global route; full signoff 30 passed, record not yet written; power 109.24 mW, IR 2.56%, skew 54.6 ps, 1623 hold cells, rev3-checks pass"
+release-3.0,2026-12-26,9047372,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0: make signoff from a fresh clone of 10039d9 gave SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2 and aqe_eco2 and FAIL for aqe_rev3 on equiv (synthesis redone at 709 ps by the equivalence target); fixed in 9047372; in that clone aqe_rev3 --record SIGNOFF PASS (30), rev3-checks pass, --release SIGNOFF PASS (31), lock pass"

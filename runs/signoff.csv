@@ -59,3 +59,19 @@ aqe_rev2,setup_slack_ns,0.038338
 aqe_rev2,synth_cells,40414
 aqe_rev2,timed_endpoints,29432
 aqe_rev2,wire_length_um,387106
+aqe_rev3,bench_pixels_per_cycle,16
+aqe_rev3,bench_turnaround_cycles,24
+aqe_rev3,cell_area_um2,7324.03
+aqe_rev3,core_area_um2,53916.8
+aqe_rev3,die_area_um2,55941.7
+aqe_rev3,excepted_endpoints,544
+aqe_rev3,exceptions,14
+aqe_rev3,hold_slack_ns,0.008146
+aqe_rev3,max_delays_ns,7.665
+aqe_rev3,period_ns,0.666
+aqe_rev3,pixels_per_ns,24.024
+aqe_rev3,power_mw,109.245
+aqe_rev3,setup_slack_ns,0.028082
+aqe_rev3,synth_cells,41041
+aqe_rev3,timed_endpoints,29432
+aqe_rev3,wire_length_um,388218

@@ -32,7 +32,7 @@ south band under the readout (`runs/eco1-1.rst` shows them).
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
 | 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
-| 3.0 | the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps; the release for new integration | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
+| 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps; the release for new integration | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -53,16 +53,26 @@ configuration. The hand-off views of each release are committed in
 
 ## Status
 
-Release 3.0 is the layout of `runs/rev3-1.rst`, and releases 1.0 (a47a089),
-1.1 (fc6fff8), 2.0 (34a01c9) and 2.1 (916fd4b) stay signed off beside it.
-`signoff run signoff/aqe_rev3.toml` on release 3.0 passed 30 checks, with
-`record` failing only until a release run records the figures, and
-`make rev3-checks` passed. The table gives release 3.0's targets beside
-release 2.1's, from those runs and release 2.1's release run.
+Release 3.0 is commit 9047372, and it is signed off, as releases 1.0
+(a47a089), 1.1 (fc6fff8), 2.0 (34a01c9) and 2.1 (916fd4b) stay. From a
+fresh clone of 10039d9 beside the locked files, `make signoff
+SIGNOFF_ARGS=--record` rebuilt all five releases and gave `SIGNOFF PASS`
+for `aqe`, `aqe_eco1`, `aqe_rev2` and `aqe_eco2`, with the layouts of 1.0,
+2.0 and 2.1 equal to their digests and their checks passing, and
+`SIGNOFF FAIL` for `aqe_rev3` on `equiv` alone: the equivalence target had
+synthesized release 3.0 again at 709 ps after its layout. Commit 9047372
+fixes that target. In the same clone at 9047372, with the 666 ps netlist
+synthesized again (equal to the layout's), `signoff run
+signoff/aqe_rev3.toml --record` gave `SIGNOFF PASS` (30), `make
+rev3-checks` passed its 13 checks, and the release run of `aqe_rev3`
+(`--release`) and `signoff lock` passed (`runs/release-3.0.rst`). A whole
+`make signoff` from a fresh clone of 9047372 has not been run. The table
+gives release 3.0's targets beside release 2.1's, from those runs and
+release 2.1's release run.
 
 | Target | Limit | Release 3.0 | Release 2.1 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | 30 passed, `record` not yet recorded | **SIGNOFF PASS**, 29; release run 31 | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30; release run **SIGNOFF PASS**, 31 with lock and record | **SIGNOFF PASS**, 29; release run 31 | `signoff run` |
 | Core clock | 666 ps (3.0), 709 ps (2.1) at SS | 666 ps, 1.5 GHz | 709 ps, 1.41 GHz | design description, SDC |
 | Setup, `func`, SS / TT / FF | >= 0, aim +10 ps at SS (3.0) | +28.1 / +116.3 / +152.4 ps | +37.2 / +125.5 / +165.6 ps | signoff slack |
 | Hold, `func`, SS / TT / FF | >= 0, aim +5 ps at FF (3.0) | +27.6 / +16.3 / +8.15 ps | +28.5 / +17.2 / +7.08 ps | signoff slack |
@@ -203,6 +213,10 @@ their ports, and the hand-off views with an L-shaped abstract.
   30 ps above the routed one; the margin rests on that one measured loss.
 * The SLVT share rose to 9.4% in release 3.0, about 500 cells of it the
   `clk` tree's buffers.
+* Release 3.0's sign-off at its release commit ran in a clone that had run
+  the whole `make signoff` at the commit before it, whose only code change
+  is the fix to release 3.0's equivalence target; a whole `make signoff`
+  from a fresh clone of 9047372 has not been run (`runs/release-3.0.rst`).
 * Release 2.1's bench does not show the frames-read-out count's wrap, which
   needs 65,536 frames, and it cannot tell a restart that counts its own
   cycle's errors from a correct restart one cycle earlier
@@ -255,7 +269,8 @@ the first under one `make -j2`, it signs off the sources and bench at
 runs its floorplan check, slack check against `tb/pending`, route margin,
 equivalence with the RTL, scan rule, spare report and hold-cell count. Each
 lane ends with a count of passed and failed steps, and its output is shown
-whole when it ends.
+whole when it ends. A dry run in a clean clone took 15 minutes 20 seconds
+(`runs/release-3.0.rst`).
 
 | Target | What it does |
 |---|---|
