@@ -36,6 +36,7 @@ include flow/eco.mk
 include flow/rev2.mk
 include flow/eco2.mk
 include flow/rev3.mk
+include flow/lp.mk
 
 .PHONY: all lint sim synth equiv signoff-front early signoff FORCE
 all: synth
@@ -567,6 +568,95 @@ rev3-checks: $(REV3_DIR)/source $(REV3_LAYOUT_STAMP)
 	done; \
 	if [ -n "$$failed" ]; then echo "rev3-checks: FAIL,$$failed"; exit 1; fi; \
 	echo "rev3-checks: $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run of,PASS,) $(words $(REV3_CHECKS)) checks"
+
+# Release 3.1: a low-power stepping of release 3.0 on a new base layout.
+# Its sources are release 2.1's with the patches of eco/lp/ on top, in a
+# copy, and its design description (eco/lp/design.json) clocks the bench and
+# every period of its build at 666 ps, as for release 3.0.
+LP_DIR := build/lp
+LP_DESIGN := eco/lp/design.json
+LP_PATCHES := $(sort $(wildcard eco/lp/*.patch))
+LP_RTL := $(addprefix $(LP_DIR)/,$(RTL_FILES))
+LP_SYNTH := $(LP_DIR)/synth/$(TOP).v
+LP_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(LP_DESIGN)"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
+.PHONY: lp-source lp-synth lp-sim lp-equiv-synth lp-signoff-ci lp-signoff-front lp-gate-check
+$(LP_DIR)/source.sha256: FORCE
+	$(call content_stamp,$(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES),$(RTL_FILES) $(BENCH_FILES) $(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES))
+
+$(LP_DIR)/source: $(LP_DIR)/source.sha256
+	rm -rf $(LP_DIR)/rtl $(LP_DIR)/tb
+	mkdir -p $(LP_DIR)
+	cp -r rtl tb $(LP_DIR)/
+	@set -e; for patch in $(ECO1_PATCHES) $(ECO2_PATCHES) $(LP_PATCHES); do \
+	  echo "lp: applying $$patch"; \
+	  patch -d $(LP_DIR) -p1 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	cp $< $@
+
+lp-source: $(LP_DIR)/source
+
+# Synthesis of the release 3.1 sources for 666 ps with release 3.0's
+# constraints. Every make that reaches the synthesis folder passes the same
+# settings.
+LP_SYNTH_ARGS = SYNTH_DIR=$(LP_DIR)/synth RTL_FILES="$(LP_RTL)" FUNC_SDC=constraints/aqe_rev3_func.sdc
+lp-synth: $(LP_DIR)/source
+	$(MAKE) --no-print-directory synth $(LP_SYNTH_ARGS)
+
+# Bench runs on the release 3.1 sources at the description's period
+lp-sim: $(LP_DIR)/source
+	$(MAKE) --no-print-directory sim RTL_FILES="$(LP_RTL)" BENCH_FILES="$(addprefix $(LP_DIR)/,$(BENCH_FILES))" \
+	  BENCH_LIST=$(LP_DIR)/sim/bench.f CORE_PERIOD_NS=$(LP_PERIOD_NS)
+
+# The synthesized release 3.1 netlist against its RTL
+lp-equiv-synth: lp-synth
+	$(MAKE) --no-print-directory equiv NETLIST=$(LP_SYNTH) EQUIV_DIR=$(LP_DIR)/equiv-synth $(LP_SYNTH_ARGS)
+
+# Sign-off of the sources and bench of release 3.1, as CI runs it
+lp-signoff-ci: $(LP_DIR)/source
+	signoff run signoff/aqe_lp.toml --only lock,design,bench --out build/signoff-lp-ci
+
+# Sign-off of the release 3.1 sources, bench, mutants and coverage
+lp-signoff-front: $(LP_DIR)/source
+	signoff run signoff/aqe_lp.toml --only lock,design,bench,mutants,coverage --out build/signoff-lp-front
+
+# A bench run that must fail, with BENCH_EXPECT in its log
+.PHONY: bench-expect-fail
+bench-expect-fail: $(BENCH_LIST)
+	@echo "bench-expect-fail: $(BENCH_TOP) $(BENCH_ARGS), expecting '$(BENCH_EXPECT)'"
+	@if $(call run_bench,$(BENCH_ARGS),$(SIM_DIR)expect_fail.log); then \
+	  echo "bench-expect-fail: FAIL, the run passed"; exit 1; fi; \
+	grep -m3 "$(BENCH_EXPECT)" $(SIM_DIR)expect_fail.log \
+	  || { echo "bench-expect-fail: FAIL, the run failed without the expected message"; exit 1; }; \
+	echo "bench-expect-fail: PASS, the run failed on the expected message"
+
+# The SRAM wrappers' gate assertion on wrong enables: each case of
+# tests/cases/lp_wrong_enable drops part of a gate enable in a copy of the
+# release 3.1 sources, and its bench run must fail on the assertion
+LP_GATE_CHECK_DIR := $(LP_DIR)/gate_check
+LP_WRONG_ENABLES := block_stage:vectors line_buffer:linebuf
+lp-gate-check: $(LP_DIR)/source
+	@failed=""; for case in $(LP_WRONG_ENABLES); do \
+	  unit=$${case%%:*}; test=$${case##*:}; dir=$(LP_GATE_CHECK_DIR)/$$unit; \
+	  echo "lp-gate-check: $$unit without part of its enable, +test=$$test"; \
+	  rm -rf $$dir && mkdir -p $$dir && cp -r $(LP_DIR)/rtl $(LP_DIR)/tb $$dir/ \
+	    && patch -d $$dir -p1 --no-backup-if-mismatch --quiet < tests/cases/lp_wrong_enable/$$unit.patch \
+	    && $(MAKE) --no-print-directory bench-expect-fail RTL_FILES="$(addprefix $$dir/,$(RTL_FILES))" \
+	      BENCH_FILES="$(addprefix $$dir/,$(BENCH_FILES))" BENCH_LIST=$$dir/sim/bench.f CORE_PERIOD_NS=$(LP_PERIOD_NS) \
+	      BENCH_ARGS=+test=$$test BENCH_EXPECT="with the clock gate closed" \
+	    || failed="$$failed $$unit"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lp-gate-check: FAIL,$$failed"; exit 1; fi; \
+	echo "lp-gate-check: PASS, $(words $(LP_WRONG_ENABLES)) wrong enables caught by the assertion"
+
+# Power of a signed-off layout by group of cells, with the SRAMs' clock and
+# chip-enable activity. The sign-off configuration is read for power.macro_mw
+# together with the files that it includes.
+POWER_TABLE_CONFIG ?= aqe_lp
+POWER_TABLE_OUT = $(LP_DIR)/checks/power_table_$(POWER_TABLE_CONFIG)
+.PHONY: lp-power-table
+lp-power-table:
+	$(PYTHON) scripts/power_table.py --signoff build/signoff/$(POWER_TABLE_CONFIG) \
+	  --power-toml signoff/$(POWER_TABLE_CONFIG).toml --out $(POWER_TABLE_OUT).txt --json $(POWER_TABLE_OUT).json
 
 # Tests of the model and of the project's own check scripts
 .PHONY: test-scripts flow-ci early-placed slack-check slice-check scan-check vt-check own-checks ci

@@ -1,0 +1,17 @@
+# Bauru-AQE release 3.1 layout settings (low-power stepping), over those of
+# release 3.0
+
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../rev3/config.mk)
+export LP_FLOW_DIR := $(FLOW_DIR)/lp
+
+# ---- Clock tree (doc/floorplan.rst, Release 3.1) ----
+# Each SRAM's clock gate is taken off the tree before it is built, placed
+# beside the SRAM's clock pin and hung back on the register tree afterwards,
+# fed from far enough up that the SRAM keeps release 3.0's arrival
+export PRE_CTS_TCL = $(LP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(LP_FLOW_DIR)/post_cts.tcl
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
+
+# Threshold of the clk tree's buffers after the tree is built: SL as in
+# release 3.0, or L to keep the builder's LVT buffers
+export CLOCK_TREE_VT = SL
