@@ -1,6 +1,14 @@
 --- a/rtl/aqe.sv
 +++ b/rtl/aqe.sv
-@@ -215,6 +215,8 @@
+@@ -165,6 +165,7 @@
+     .qp_block_done  (qp_block_done),
+     .qp_frame_done  (qp_frame_done),
+     .err_restart    (cfg_fetch),
++    .shadow_load    (cfg_fetch),
+     .grp_valid      (grp_valid),
+     .grp_src        (grp_src),
+     .grp_flt        (grp_flt),
+@@ -215,6 +216,8 @@
    logic        sc_window;
    logic [11:0] sc_score;
    grp_tag_t    sc_tag;
@@ -9,7 +17,7 @@
  
    window_unit u_window_unit (
      .clk       (clk),
-@@ -227,8 +229,10 @@
+@@ -227,8 +230,10 @@
      .frame_cfg (frame_cfg),
      .sc_valid  (sc_valid),
      .sc_window (sc_window),
@@ -22,7 +30,7 @@
    );
  
    // Block weights and the weight map's writes
-@@ -238,6 +242,9 @@
+@@ -238,6 +243,9 @@
    logic        wm_wr_buf;
    logic [11:0] wm_wr_addr;
    logic [38:0] wm_wr_data;
@@ -32,7 +40,7 @@
    logic [38:0] pack_data;
    logic        frm_done;
    logic [26:0] frm_wsum;
-@@ -249,7 +256,9 @@
+@@ -249,7 +257,9 @@
      .sc_valid    (sc_valid),
      .sc_window   (sc_window),
      .sc_score    (sc_score),
@@ -43,7 +51,7 @@
      .frame_cfg   (frame_cfg),
      .frm_start   (frm_start),
      .frm_cfg     (frm_cfg),
-@@ -257,6 +266,9 @@
+@@ -257,6 +267,9 @@
      .wm_wr_buf   (wm_wr_buf),
      .wm_wr_addr  (wm_wr_addr),
      .wm_wr_data  (wm_wr_data),
@@ -53,7 +61,7 @@
      .pack_data   (pack_data),
      .frm_done    (frm_done),
      .frm_wsum    (frm_wsum)
-@@ -273,6 +285,9 @@
+@@ -273,6 +286,9 @@
      .wm_wr_buf     (wm_wr_buf),
      .wm_wr_addr    (wm_wr_addr),
      .wm_wr_data    (wm_wr_data),
@@ -245,6 +253,74 @@
      .we    (macro_we[3]),
      .addr  (macro_address[3]),
      .wdata (macro_wdata[3]),
+--- a/rtl/pixel_in.sv
++++ b/rtl/pixel_in.sv
+@@ -25,6 +25,7 @@
+   input  logic         qp_block_done,
+   input  logic         qp_frame_done,
+   input  logic         err_restart,
++  input  logic         shadow_load,
+ 
+   output logic         grp_valid,
+   output logic [159:0] grp_src,
+@@ -98,16 +99,53 @@
+   always_ff @(posedge clk) begin
+     if (reset) begin
+       prepared_valid <= 1'b0;
+-      prepared_groups <= '0;
+-      prepared_blocks <= '0;
+-      prepared_cfg <= '0;
+       size_changed_late <= 1'b1;
+     end else begin
+       prepared_valid <= cfg_valid;
++      size_changed_late <= size_changed;
++    end
++  end
++
++  // The shadow set changes only at a fetch or a reset, so the prepared set
++  // is clocked only in the cycle after one and the counts a cycle later
++  logic prepare_open;
++  logic count_open;
++  logic prepared_clk;
++  logic count_clk;
++
++  always_ff @(posedge clk) begin
++    prepare_open <= shadow_load | reset;
++    count_open   <= prepare_open | reset;
++  end
++
++  clock_gate u_prepared_gate (
++    .clk         (clk),
++    .enable      (prepare_open | reset),
++    .test_enable (scan_en),
++    .gclk        (prepared_clk)
++  );
++
++  clock_gate u_count_gate (
++    .clk         (clk),
++    .enable      (count_open | reset),
++    .test_enable (scan_en),
++    .gclk        (count_clk)
++  );
++
++  always_ff @(posedge prepared_clk) begin
++    if (reset)
++      prepared_cfg <= '0;
++    else
+       prepared_cfg <= clamped_cfg;
++  end
++
++  always_ff @(posedge count_clk) begin
++    if (reset) begin
++      prepared_groups <= '0;
++      prepared_blocks <= '0;
++    end else begin
+       prepared_groups <= prepared_cfg.width * prepared_cfg.height;
+       prepared_blocks <= 8'((prepared_cfg.width + 11'd7) >> 3) * 7'((prepared_cfg.height + 10'd7) >> 3);
+-      size_changed_late <= size_changed;
+     end
+   end
+ 
 --- a/rtl/readout.sv
 +++ b/rtl/readout.sv
 @@ -12,6 +12,9 @@
