@@ -9,7 +9,8 @@ import time
 
 # Each step is a make target; later steps still run after a failure, so one
 # run shows every broken stage. The releases up to 2.1 form one lane, since
-# each reads the one before, and release 3.0 the other.
+# each reads the one before, and releases 3.0 and 3.1 the other, one after
+# the other, so that no more than two flows run at once.
 EARLIER_STEPS = [
     ("script tests", ["make", "test-scripts"]),
     ("lint", ["make", "lint"]),
@@ -56,6 +57,18 @@ REV3_STEPS = [
     ("release 3.0: scan rule", ["make", "rev3-scan-rule"]),
     ("release 3.0: spare cells", ["make", "rev3-spare-report"]),
     ("release 3.0: hold cells", ["make", "rev3-hold-cells"]),
+    ("release 3.0: layout unchanged", ["make", "rev3-layout-unchanged"]),
+    ("release 3.1: sign-off of sources and bench", ["make", "lp-signoff-ci"]),
+    ("release 3.1: gate assertion on wrong enables", ["make", "lp-gate-check"]),
+    ("release 3.1: synthesis", ["make", "lp-synth"]),
+    ("release 3.1: layout through detailed route", ["make", "lp-route"]),
+    ("release 3.1: floorplan targets", ["make", "lp-floorplan-check"]),
+    ("release 3.1: slack against the pending list", ["make", "lp-slack-check"]),
+    ("release 3.1: route margin", ["make", "lp-route-margin"]),
+    ("release 3.1: equivalence of the routed netlist", ["make", "lp-equiv-final"]),
+    ("release 3.1: scan rule", ["make", "lp-scan-rule"]),
+    ("release 3.1: spare cells", ["make", "lp-spare-report"]),
+    ("release 3.1: hold cells", ["make", "lp-hold-cells"]),
 ]
 
 LANES = {"earlier": EARLIER_STEPS, "rev3": REV3_STEPS}

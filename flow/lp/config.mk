@@ -15,3 +15,7 @@ export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 # Threshold of the clk tree's buffers after the tree is built: SL as in
 # release 3.0, or L to keep the builder's LVT buffers
 export CLOCK_TREE_VT = SL
+
+# Share of SLVT cells that the repair after the tree may keep, before the
+# repair at global route returns more of them
+export SLVT_SHARE = 0.245

@@ -70,11 +70,10 @@ unset_dont_use $slvt_cells
 repair_timing -setup -setup_margin $::env(SLVT_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -skip_buffer_removal
 set_dont_use $slvt_cells
 
-# Hold the SLVT cells to the leakage budget's quarter, with a little margin,
-# by returning those with the most slack to LVT, then mend what that broke
-# without SLVT
+# Hold the SLVT cells to SLVT_SHARE of the cells by returning those with the
+# most slack to LVT, then mend what that broke without SLVT
 source $::env(FLOW_DIR)/slvt_budget.tcl
-slvt_budget 0.245
+slvt_budget $::env(SLVT_SHARE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 report_worst_slack -max -digits 1
