@@ -16,6 +16,7 @@ export SRAM_GATE_CELL = ICGx4_ASAP7_75t_L
 # release 3.0, or L to keep the builder's LVT buffers
 export CLOCK_TREE_VT = SL
 
-# Share of SLVT cells that the repair after the tree may keep, before the
-# repair at global route returns more of them
-export SLVT_SHARE = 0.245
+# Share of SLVT cells that the repair after the tree may keep. Release 3.0
+# kept 24.5% there and ended at 9.39% without spares; with the same share,
+# the first release 3.1 layout ended at 15.76%.
+export SLVT_SHARE = 0.085
