@@ -723,13 +723,27 @@ lp-lef-same: $(LP_LAYOUT_STAMP)
 	  && echo "lp-lef-same: PASS, the release 3.1 LEF equals release 3.0's below the header line" \
 	  || { echo "lp-lef-same: FAIL, the release 3.1 LEF differs from release 3.0's"; exit 1; }
 
+# Each SRAM's clock pin behind a gate of its own, arriving within the
+# registers' span at SS, on the parasitics that sign-off extracted
+SRAM_CLOCKS_DEF ?= $(LP_LAYOUT_RESULTS)/6_final.def
+SRAM_CLOCKS_SPEF_DIR ?= build/signoff/aqe_lp/parasitics
+SRAM_CLOCKS_OUT ?= $(LP_DIR)/checks/sram_clocks.txt
+.PHONY: lp-sram-clocks
+lp-sram-clocks:
+	@mkdir -p $(dir $(SRAM_CLOCKS_OUT))
+	CLOCK_REPORT_SETUP=flow/clock_report_setup.tcl CLOCK_REPORT_DEF=$(SRAM_CLOCKS_DEF) \
+	  CLOCK_REPORT_SDC=constraints/aqe_rev3_func.sdc CLOCK_REPORT_SPEF_DIR=$(SRAM_CLOCKS_SPEF_DIR) \
+	  SRAM_CLOCKS_FILE=$(SRAM_CLOCKS_OUT) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit scripts/sram_clocks.tcl
+
 # The project's own checks on the release 3.1 layout: release 3.0's, the
-# power table and the gate assertion's failing runs. The clock report and
-# the power table read the release 3.1 sign-off run, and the clock report no
-# pending list, so every clock pin must meet its slew.
+# power table, the gate assertion's failing runs and the SRAM gates. The
+# clock report, the SRAM gates and the power table read the release 3.1
+# sign-off run, and the clock report no pending list, so every clock pin
+# must meet its slew.
 LP_CHECKS_DIR := $(LP_DIR)/checks
 LP_CHECKS := xcheck scan-check xcheck-netlist vt-check slice-check floorplan-check clock-report \
-  spare-report lp-scan-rule lp-hold-cells lp-route-margin handoff lp-lef-same lp-power-table lp-gate-check
+  spare-report lp-scan-rule lp-hold-cells lp-route-margin handoff lp-lef-same lp-power-table lp-gate-check \
+  lp-sram-clocks
 LP_CHECK_ARGS = $(LP_AS_FINAL) $(LP_HANDOFF_ARGS) \
   XCHECK_DESIGN=$(LP_DESIGN) XCHECK_WORK=$(LP_CHECKS_DIR)/xcheck \
   SCAN_SHIFT_WORK=$(LP_CHECKS_DIR)/scan_shift SCAN_SHIFT_ARGS="--rule $(REV2_SCAN_RULE)" \
