@@ -20,9 +20,3 @@ export CLOCK_TREE_VT = SL
 # kept 24.5% there and ended at 9.39% without spares; with the same share,
 # the first release 3.1 layout ended at 15.76%.
 export SLVT_SHARE = 0.085
-
-# ---- Inner corner of the L ----
-# Release 3.0's blockage reaching 8 um below the corner instead of 6. With
-# 6, the first adopted layout's global route kept one M2 edge over capacity
-# 2.5 um below the corner with every layer 5 points narrower.
-export CORNER_KEEPOUT = 10 8 24 10
