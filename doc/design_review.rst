@@ -474,3 +474,91 @@ release 3.0, and the README gives their results.
        the rounding is stated, and the frame time is corrected.
      - The derivation of the release 3.0 constraints in the specification
        (section Speed grades) and ``constraints/aqe_rev3_func.sdc``
+
+Release 3.1 review
+------------------
+
+The plan for release 3.1, the low-power stepping of release 3.0 on a new
+base layout, was reviewed once by one reviewer, who had the requirements,
+the plan, the locked limits and the released project. The review found the
+power split, the SRAM views' clock-pin energy, the access rates and the
+saving of about 31 mW sound. L5 was found in writing the plan. The runs
+that cover these findings belong to the sign-off of release 3.1, and the
+README gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The SRAM clock hooks would cut the new gates out. Release 3.0's
+       hook before the tree takes every macro's ``clk`` pin off its net,
+       which is the gate's output once a gate stands in front, and its SRAM
+       clock hook then stops on a pin that no clock port feeds. Pointed
+       back at ``clk``, it would hang each SRAM on the tree past its gate.
+       Those hooks are in the tree-stage digests of releases 1.0, 2.0 and
+       3.0.
+     - serious
+     - Release 3.1 has hooks of its own in ``flow/lp/``. ``pre_cts.tcl``
+       finds each gate that clocks one SRAM, places it beside the SRAM's
+       clock pin and takes only the gate's clock input off the tree, and
+       ``cts_sram_clocks.tcl`` feeds that input from the register tree. The
+       hooks of releases 1.0 to 3.0 are unchanged.
+     - Equivalence of the routed netlist with its RTL in CI
+       (``make lp-equiv-final``), the layout digests of releases 1.0, 2.0,
+       2.1 and 3.0 in ``make signoff`` and CI, and the power of the release
+       run of ``aqe_lp``
+   * - L2
+     - The gate's delay is not in the tree plan. An ICGx4 into the SRAM's
+       25.5 fF takes 55 to 64 ps at SS, so a near SRAM fed from its leaf's
+       net would arrive that much later and push the skew past 75 ps, and
+       the delayed SRAMs' inputs would lose about 31 ps of hold at FF.
+     - serious
+     - The tree hook tries a feed buffer on the input net of the leaf
+       nearest the gate and of each of its four ancestors, at every buffer
+       size, and keeps the one that brings the SRAM's pin closest to the
+       mean arrival at that leaf's registers.
+     - The clock report of release 3.1 (``make lp-checks``), with each
+       SRAM's arrival behind its gate, hold at FF in sign-off, and the
+       hold-cell count
+   * - L3
+     - An enable equal to the chip enable falls on the line buffer's
+       near-critical class. The gate's setup falls about 59 ps before the
+       SRAM's pin, and the line buffer's chip enable comes from the
+       queue-head logic, whose class kept 48.2 ps in release 3.0.
+     - serious
+     - Each gate takes its enable from a flip-flop in the SRAM wrapper,
+       loaded a cycle early with the chip enable that the registers'
+       next state gives. That state tells the chip enable exactly for all
+       ten SRAMs, so outside reset no enable is wider than its chip
+       enable.
+     - The gate enables as a class of their own in ``runs/lp-1.rst``, and
+       setup at SS in sign-off
+   * - L4
+     - The plan named a path that does not exist, and its standard-cell
+       step would create one. ``qp_tready`` reaches only ``out_free``,
+       which loads the output word, its last flag and both valid bits, and
+       gating them would take about 90 ps from a path that kept 43.4 ps.
+     - serious
+     - The registers that ``qp_tready`` loads stay ungated, the frame count
+       among them, and the specification's table of ungated registers
+       gives that reason.
+     - The ``qp_tready`` input class in ``runs/lp-1.rst``, and setup at SS
+       in sign-off
+   * - L5
+     - A gated SRAM hides a use of stale read data. The SRAM models make
+       read data unknown after an idle cycle, but with the clock gated no
+       edge comes on an idle cycle and the read data holds. A gate closed
+       on a cycle with the chip enable high would lose an access.
+     - moderate
+     - An assertion in each SRAM wrapper fails whenever the chip enable is
+       high at a clock edge while the gate is closed. The consumers of read
+       data are release 3.0's.
+     - The assertion in every bench run of release 3.1, and
+       ``make lp-gate-check``, whose two wrong enables must each make a
+       bench run fail on it (``runs/lp-1.rst``)

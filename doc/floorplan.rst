@@ -644,3 +644,88 @@ SRAM clock pins, TT        up to 74.4 ps           20.2 to 31.9 ps
 The skew aim of 50 ps is still missed. The derate between early and late
 arrivals takes about 30 ps of the 54.6 ps at 285 ps of insertion.
 
+
+Release 3.1
+-----------
+
+Release 3.1 places and routes its own netlist, release 2.1's RTL with the
+patches of ``eco/lp/`` synthesized for 666 ps, with ``flow/lp.mk``. Its
+settings, ``flow/lp/config.mk``, include those of release 3.0 and override
+only what they name, and the hooks whose step differs have their own copy
+in ``flow/lp/``. No file that releases 1.0 to 3.0 read changes. The outline,
+pins, bumps, SRAM sites, slice sites, the straps over CA0 and CA1, the spare
+scheme, the scan rule and the hold plan are release 3.0's. The trials behind
+each setting are in ``runs/lp-1.rst``.
+
+============================  =================================  ====================================================
+Flow variable                 Script in ``flow/lp/``             Work
+============================  =================================  ====================================================
+``PRE_CTS_TCL``               ``pre_cts.tcl``                    Each SRAM's clock gate placed beside its clock pin
+                                                                 with its enable flip-flop, and taken off the clock
+                                                                 net; the other gates moved to their registers.
+``POST_CTS_TCL``              ``post_cts.tcl``                   The ``clk`` tree's buffers swapped for
+                                                                 ``CLOCK_TREE_VT`` (SLVT), the SRAM gates fed from
+                                                                 the tree (``cts_sram_clocks.tcl``), chains ordered by
+                                                                 clock leaf, setup repair, SLVT kept to
+                                                                 ``SLVT_SHARE`` (8.5%), hold repair.
+============================  =================================  ====================================================
+
+``CORNER_KEEPOUT`` reaches 8 um below the inner corner instead of release
+3.0's 6 um. With 6 um, the first adopted layout's global route kept one M2
+edge over capacity 2.5 um below the corner with every layer 5 points
+narrower.
+
+================================  ====================================================================
+Target                            Does
+================================  ====================================================================
+``lp-floorplan`` to ``lp-final``  The stages into ``build/lp/flow/``; the route stage fails on
+                                  global-route overflow.
+``lp-groute``                     Global route of the current tree stage, for trials.
+``lp-route-margin``               Global route of the routed placement again with every layer 5 points
+                                  narrower; fails on overflow.
+``lp-sram-clocks``                Each SRAM behind a gate of its own, arriving within the registers'
+                                  span at SS, on sign-off's parasitics.
+``lp-picture``                    ``doc/images/lp_routed.png``, the routed layout.
+================================  ====================================================================
+
+Clock tree of release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register tree is built as in release 3.0 and swapped to SLVT. Before
+the tree is built, the hook finds each clock gate whose output drives one
+SRAM's clock pin alone, gives it the ICGx4 of ``SRAM_GATE_CELL``, places it
+just outside the SRAM's 3 um halo level with the pin, puts its enable
+flip-flop on the row below, and takes only the gate's clock input off the
+net. The tree builder therefore never sees the SRAMs, and each gate stays
+wired to its SRAM.
+
+After the tree, each gate is fed by a buffer of its own. The hook finds the
+leaf buffer nearest the gate and tries the buffer on the input net of that
+leaf and of each of its four ancestors, at every size of the tree's buffer
+list, with the buffer beside the tree buffer that drives that net. It keeps
+the feed and size that bring the SRAM's pin closest to the mean arrival at
+the leaf's registers. The gate adds about 60 ps at SS, so every gate is fed
+at least one level above its leaf, and the wire from the feed buffer to the
+gate hangs on the new buffer, not on the tree.
+
+On the release layout, with sign-off's parasitics (``make lp-checks``):
+
+=========================  ======================  ======================
+Figure (routed)            Release 3.0             Release 3.1
+=========================  ======================  ======================
+Skew, all clk pins, SS     54.6 ps                 68.8 ps
+Insertion, SS              230.9 to 285.5 ps       205.4 to 274.2 ps
+Skew at TT                 44.1 ps                 57.2 ps
+SRAM pins, late at SS      235.5 to 279.6 ps       240.9 to 256.8 ps
+SRAM clock pins, TT        20.2 to 31.9 ps         41.1 to 44.7 ps
+Worst clock-pin slew, TT   34.8 ps (a register)    44.7 ps (``g_wm[0]``)
+clk tree buffers, levels   298, 9                  339, 8
+=========================  ======================  ======================
+
+Each SRAM's pin arrives within release 3.0's span and inside the
+registers' span. The gate, an ICGx4 into the pin's 25 fF, makes
+the SRAM pins' slew about 12 ps slower than release 3.0's buffers, still
+well under 60 ps. The skew aim of 50 ps is missed by more than in release
+3.0, and the tree's depth follows the placement: a placement with the
+corner's blockage 2 um deeper drew 11 levels and 77.0 ps of skew
+(``runs/lp-1.rst``, trial 11).

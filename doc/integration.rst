@@ -627,3 +627,44 @@ the clock uncertainties, hold at SS and FF in both modes and scan shift at
    Skew, all ``clk`` sinks at SS             At most 75 ps, aim 50 ps    At most 75 ps, aim 50 ps, with the insertion delay
                                                                          beside it
    ========================================  ==========================  ====================================================
+
+Release 3.1
+-----------
+
+Release 3.1 is a low-power stepping of release 3.0 (:doc:`specification`,
+section Low-power stepping). It has the function, speed grade, outline,
+pins, pin order and bump points of release 3.0, and its LEF abstract equals
+that of release 3.0 below its header line, so your chip floorplan takes
+release 3.1 in place of release 3.0 unchanged. Releases 1.0 to 3.0 stay
+buildable and signed off beside it.
+
+Each SRAM is clocked through a gate of its own inside the macro, and every
+cell and wire is laid out again, so the timing views, the netlist and the
+SPEF of release 3.1 are its own. Its constraints are release 3.0's
+(``constraints/aqe_rev3_func.sdc`` and ``constraints/aqe_shift.sdc``), and
+``make lp-handoff`` copies them into the hand-off. Time the macro with the
+views of release 3.1, and budget its power at release 3.1's workload figure,
+which the README gives beside release 3.0's.
+
+===========  ===================  ======================  ==============  ==================================
+Release      Target               Built into              Committed in    Built from
+===========  ===================  ======================  ==============  ==================================
+3.1          ``make lp-handoff``  ``build/lp/handoff/``   ``views/lp/``   The routed layout of release 3.1
+===========  ===================  ======================  ==============  ==================================
+
+``make lp-views`` copies the LEF and the SS, TT and FF Liberty views into
+``views/lp/``. Sign-off compares them with their rebuild in ``aqe_lp``.
+Deliver them only from the layout that passed that sign-off: the SHA-256 of
+``build/lp/handoff/aqe.gds`` must equal the digest of ``6_final.gds`` among
+the inputs of ``build/signoff/aqe_lp/report.json``.
+
+Software sees no change. ``ID`` still reads ``0x4151_4502``, and no
+register of ``aqe`` shows the stepping. The power figure of release 3.1
+rests on the SRAM views' clock-pin energy, which has no condition on the
+chip enable. If your memories cost less on an unselected cycle than these
+views say, the gates save less, and the SRAMs' assumed powers for the drop
+analysis stay as the limits give them in either case.
+
+The targets of release 3.0 stand for release 3.1, with one more: the
+workload's power at TT must be at most 88.0 mW, with an aim of 84 mW,
+against 117 mW for release 3.0.

@@ -655,6 +655,131 @@ cycle in hand, and it would then be added for release 3.0 to the budget in
 products of the weight sum both lie on that path. At most one of them gets
 a stage, and the other must close in the layout.
 
+Low-power stepping
+------------------
+
+Release 3.1 is release 3.0 with its power recovered. It has the same
+function, cycle counts, speed grade (666 ps at SS, 0.63 V and 100 C),
+outline, pins, pin order and LEF, on a new base layout, so a chip's
+floorplan takes release 3.1 in place of release 3.0 unchanged. ``ID`` still
+reads ``0x4151_4502``, and software sees no change.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Power is the workload's power at TT from sign-off, with each SRAM's assumed
+power from the limits added whatever its activity. Each SRAM's timing view
+charges 1.345 pJ on its clock pin at every rising and every falling edge,
+with no condition on the chip enable, so a clocked SRAM costs 4.04 mW at
+1.5 GHz whether it is selected or not. The workload selects the column
+accumulators in 10.8% of the cycles, ``lb0`` and ``lb2`` in 98.8%,
+``g_wm[0]`` and ``g_wm[2]`` in 0.5%, and never ``lb1``, ``lb3``, ``g_wm[1]``
+or ``g_wm[3]``, because its frames are narrower than 512 columns and its
+weight maps shorter than 2,048 words. ``make lp-power-table`` splits
+sign-off's per-instance power by group:
+
+=======================================  ============  ============
+Group, mW                                Release 3.0   Release 3.1
+=======================================  ============  ============
+SRAM views                               41.91         10.37
+of which the ten clock pins              40.39         8.91
+SRAM assumed powers (limits)             33.24         33.24
+Clock buffers                            5.41          4.78
+Clock gates                              0.20          0.26
+Registers                                12.51         12.08
+Hold cells                               0.59          0.51
+Combinational cells                      15.39         16.58
+Spares and ties                          0.00          0.00
+**Total**                                **109.24**    **77.82**
+=======================================  ============  ============
+
+The saving is measured on the views' clock-pin energy, which has no
+condition on the chip enable. A memory whose unselected cycles cost less
+than this view says would save less from its gate, and the SRAM figures of
+both releases are estimates. The standard-cell leakage is 0.08 mW of the
+total in release 3.1, so the threshold of a cell matters for its internal
+and switching power, not for its leakage.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each of the ten SRAM wrappers holds a clock gate (``clock_gate``, with its
+test enable on ``scan_en``) in front of the macro's clock pin, and a
+flip-flop that opens it. The parent unit computes the chip enable that the
+next cycle will give from the next state of its registers and drives it
+into the wrapper's ``ce_next`` input, and the flip-flop loads it a cycle
+ahead. Outside reset the gate is therefore open for exactly the cycles in
+which the chip enable is high. Reset opens every gate.
+
+====================  ===========================================================
+SRAMs                 Next-cycle select
+====================  ===========================================================
+``g_ca[0..1]``        A read from the window unit's last pipeline stage, which
+                      the score register loads next, and a write from this
+                      cycle's column end
+``lb0`` to ``lb3``    A read from the request that the line buffer takes next,
+                      and a write from the queue counts and queue heads that
+                      this cycle's pushes and pops leave
+``g_wm[0..3]``        A write from the block stage's write flag, buffer and word
+                      address as they will stand, and a read from the readout's
+                      next fetch, buffer and address
+====================  ===========================================================
+
+Each SRAM still sees its chip enable, write enable, address and data as in
+release 3.0, and no cycle count changes. A gated SRAM holds its read data
+through an idle cycle, where a clocked one would give unknown data. Every
+consumer of read data is release 3.0's and uses it only after a read. An
+assertion in each wrapper fails whenever the chip enable is high at a clock
+edge while the gate is closed.
+
+In the layout each gate stands beside its SRAM's clock pin, just outside
+the SRAM's halo, as the SRAM's last clock driver, and its enable flip-flop
+stands on the row below it. The gate is fed from the register tree by a
+buffer of its own, taken from far enough up the tree that the SRAM's pin
+arrives with the registers of the nearest leaf (:doc:`floorplan`). The
+enable flip-flop is clocked from the register tree, so its path to the
+gate's enable has most of a cycle.
+
+Registers on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 also clocks the pixel port's prepared register set (141 bits)
+and its group and block counts (34 bits) through two gates, since the
+shadow set that they follow changes only at a fetch or a reset. The
+prepared set is clocked in the cycle after one, and the counts a cycle
+later. In release 3.0 these registers drew 0.33 mW on the free clock. Of
+the 7,014 flip-flops of release 3.1, 395 are clocked straight from ``clk``
+or ``ring_clk``:
+
+==========================  ==========  =====  =======
+Unit                        Flip-flops  Gated  Ungated
+==========================  ==========  =====  =======
+``u_pixel_in``              1,422       1,349  73
+``u_stat_array``            1,526       1,521  5
+``u_line_buffer``           562         536    26
+``u_window_unit``           1,519       1,509  10
+``u_block_stage``           236         227    9
+``u_readout``               1,162       1,054  108
+``u_ring_node``             74          0      74
+``u_reg_file``              283         281    2
+``u_cfg_sync``              222         142    80
+Four ``reset_sync``         8           0      8
+**Total**                   **7,014**   6,619  **395**
+==========================  ==========  =====  =======
+
+The ten gate-enable flip-flops and the two flags that open the prepared
+set's gates are among the ungated ones, since they decide the gates. The
+registers that ``qp_tready`` loads through ``out_free`` stay on the free
+clock: the output word, its last flag, both valid bits and the frame count.
+A gate's clock leads its registers by about 60 ps and its enable must settle
+earlier than a flip-flop's data, so gating them would take about 90 ps from
+the offset port's input path, which keeps 29 ps at global route against its
+fixed outside budget of 355 ps. All 395 ungated flip-flops draw 0.60 mW
+together in the workload of release 3.1, and no group of them more than
+0.06 mW (``status_hold``, ``spare_data`` and ``out_data``), so another
+gate and its enable would save little. The other groups of the table of
+release 1.0 keep their reasons.
+
 Memories
 --------
 

@@ -37,9 +37,8 @@ was built from, the layout's stages stayed up to date (their digests hold
 the netlist's content), and ``make rev3-equiv-final`` ran without
 synthesizing again. ``signoff run signoff/aqe_rev3.toml --record`` and
 ``make rev3-checks`` then ran there, and the release run
-(``--release``) after them. A whole ``make signoff`` from a fresh clone of
-9047372 was not run within the session; the four earlier releases' parts
-of it depend on no file that the fix changed.
+(``--release``) after them. The whole ``make signoff`` from a fresh clone
+of 9047372 ran later, as the next section gives.
 
 Every layout of the run equals the one signed off in the working checkout:
 release 3.0's final DEF and routed netlist are equal byte for byte to those
@@ -130,3 +129,38 @@ the same 42 steps in 32 minutes 22 seconds; it ran beside the sign-off and
 checks of ``aqe_rev3`` in the release clone, which shared the cores, and
 its release 3.0 lane took 11 minutes 19 seconds and the other lane 32
 minutes.
+
+The whole run at 9047372
+------------------------
+
+Commit 9047372 was cloned afresh beside the locked files, with ``build/``
+an empty folder, and ``make signoff SIGNOFF_ARGS=--record`` rebuilt all
+five releases and signed off each. It took 161 minutes 53 seconds, beside
+release 3.1's trials on the same cores. Every configuration passed, every
+check passed, and the layouts of releases 1.0, 2.0 and 2.1 equalled their
+digests. Release 3.0's final DEF and GDS equalled those of the working
+checkout, whose digests are now committed in
+``signoff/aqe_rev3.layout.digests``, and the 16 recorded figures of each
+configuration equalled the committed rows of ``runs/signoff.csv``.
+Closing lines::
+
+    layout_digest: PASS, the layout equals the committed one
+    SIGNOFF PASS aqe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS aqe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    eco1-checks: PASS, 8 checks
+    SIGNOFF PASS aqe_rev2: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    rev2-checks: PASS, 11 checks
+    SIGNOFF PASS aqe_eco2: 30 passed; not applicable: antenna, levels, faults, record
+    eco2-checks: PASS, 12 checks
+    figures: bench_pixels_per_cycle=16 bench_turnaround_cycles=24 synth_cells=41041
+      die_area_um2=55942 core_area_um2=53917 cell_area_um2=7324 wire_length_um=3.8822e+05
+      power_mw=109.24 period_ns=0.666 setup_slack_ns=0.028082 hold_slack_ns=0.008146
+      timed_endpoints=29432 exceptions=14 excepted_endpoints=544 max_delays_ns=7.665
+      pixels_per_ns=24.024
+    SIGNOFF PASS aqe_rev3: 30 passed; not applicable: antenna, levels, faults, record
+    rev3-checks: PASS, 13 checks
+    real    161m53.384s
+
+``scripts/power_table.py``, which ``make lp-power-table`` runs, gave the
+same table from this run's sign-off folder of ``aqe_rev3`` as from the
+working checkout's, figure for figure (``runs/lp-1.rst``).
