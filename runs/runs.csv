@@ -42,3 +42,11 @@ rev3-K,2026-12-26,842ff87,sign-off timing,36.9,0,6.5,1,0,,,"release 3.0 trial K:
 rev3-P,2026-12-26,842ff87,sign-off,27.4,0,2.0,0,0,7315.0,50520,"release 3.0 trial P: stat-array sub-columns 5 widths apart, corner 10 6 24 10, global route by congestion; route margin 0; full signoff all passed but record; hold at FF on the weight map's write data"
 rev3-R,2026-12-26,47a39bf,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0 layout (trial R): hold uncertainty 18 ps at SRAM clock pins and 38 ps at the weight map's in the repair at global route; full signoff 30 passed, record not yet written; power 109.24 mW, IR 2.56%, skew 54.6 ps, 1623 hold cells, rev3-checks pass"
 release-3.0,2026-12-26,9047372,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0: make signoff from a fresh clone of 10039d9 gave SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2 and aqe_eco2 and FAIL for aqe_rev3 on equiv (synthesis redone at 709 ps by the equivalence target); fixed in 9047372; in that clone aqe_rev3 --record SIGNOFF PASS (30), rev3-checks pass, --release SIGNOFF PASS (31), lock pass"
+release-3.0-whole,2026-12-27,9047372,sign-off,28.1,0,8.15,0,0,7324.0,50650,"release 3.0: make signoff SIGNOFF_ARGS=--record from a fresh clone of 9047372 with an empty build folder: SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2, aqe_eco2 and aqe_rev3, every check passing, layouts equal to their digests, 162 min"
+synth-lp-1,2026-12-27,96ae3c8,synthesis,-53,-546,,,,,41274,"release 3.1 sources with the SRAM gates, 666 ps; 7012 flip-flops"
+lp-1,2026-12-27,96ae3c8,sign-off,10.5,0,8.3,0,0,7356.1,,"release 3.1 trial 1: SRAM gates on release 3.0's flow; power 78.46 mW; 2243 hold cells; SLVT 15.76% without spares; 29 passed, rebuilt and record failed"
+lp-2,2026-12-27,96ae3c8,sign-off timing,6.3,0,6.9,0,0,,,"release 3.1 trial 2: trial 1 with the clk tree left LVT; power 77.63 mW; 2407 hold cells"
+lp-3,2026-12-27,0c00e11,sign-off timing,14.5,0,5.9,0,0,,,"release 3.1 trial 3: trial 1 with SLVT kept to 9% after the tree; power 77.87 mW; SLVT 5.61%"
+synth-lp-4,2026-12-27,86762d5,synthesis,-68,,,,,,40563,"release 3.1 sources with the prepared set gated; 7014 flip-flops"
+lp-4,2026-12-27,b3a8b52,sign-off,14.9,0,8.7,0,0,7591.5,53003,"release 3.1 trial 4, adopted: prepared set gated, SLVT kept to 8.5%; power 77.82 mW; IR 1.24%; skew 68.8 ps; 1422 hold cells; SLVT 3.79%; 30 passed, record not yet written; route margin 1 M2 edge over"
+lp-11,2026-12-27,64c2e9d,sign-off timing,26.9,0,7.7,0,0,,,"release 3.1 trial 11: corner blockage 10 8 24 10; power 78.61 mW; route margin clear; 11-level tree, skew 77.0 ps over 75; 1630 hold cells; routed estimate -14.5 ps at g_wm[3]"
