@@ -523,9 +523,10 @@ README gives their results.
        nearest the gate and of each of its four ancestors, at every buffer
        size, and keeps the one that brings the SRAM's pin closest to the
        mean arrival at that leaf's registers.
-     - The clock report of release 3.1 (``make lp-checks``), with each
-       SRAM's arrival behind its gate, hold at FF in sign-off, and the
-       hold-cell count
+     - The clock report of release 3.1 and ``make lp-sram-clocks`` (both in
+       ``make lp-checks``), which gives each SRAM's arrival behind its gate
+       and fails on an SRAM not driven by a gate of its own, hold at FF in
+       sign-off, and the hold-cell count
    * - L3
      - An enable equal to the chip enable falls on the line buffer's
        near-critical class. The gate's setup falls about 59 ps before the
