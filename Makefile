@@ -613,6 +613,9 @@ lp-sim: $(LP_DIR)/source
 lp-equiv-synth: lp-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(LP_SYNTH) EQUIV_DIR=$(LP_DIR)/equiv-synth $(LP_SYNTH_ARGS)
 
+# The release 3.1 flow starts from its own synthesized netlist
+$(LP_NETLIST): lp-synth
+
 # Sign-off of the sources and bench of release 3.1, as CI runs it
 lp-signoff-ci: $(LP_DIR)/source
 	signoff run signoff/aqe_lp.toml --only lock,design,bench --out build/signoff-lp-ci
