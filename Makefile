@@ -99,24 +99,27 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off of releases 1.0, 1.1, 2.0, 2.1 and 3.0 from their final
-# layouts, one sign-off at a time
+# Full sign-off of releases 1.0 to 3.1 from their final layouts. The
+# layouts, views and equivalence proofs are built one at a time, since
+# several releases read the same synthesis folders; the six sign-offs and
+# the checks after each then run SIGNOFF_JOBS at a time (default one).
 SIGNOFF_ARGS ?=
-signoff: synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
-    rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-layout-unchanged eco2-handoff \
-    eco2-equiv-final rev3-final rev3-layout-unchanged rev3-handoff rev3-equiv-final lp-final lp-handoff lp-equiv-final
-	signoff run signoff/aqe.toml $(SIGNOFF_ARGS)
-	$(MAKE) clock-report
-	signoff run signoff/aqe_eco1.toml $(SIGNOFF_ARGS)
-	$(MAKE) eco1-checks
-	signoff run signoff/aqe_rev2.toml $(SIGNOFF_ARGS)
-	$(MAKE) rev2-checks
-	signoff run signoff/aqe_eco2.toml $(SIGNOFF_ARGS)
-	$(MAKE) eco2-checks
-	signoff run signoff/aqe_rev3.toml $(SIGNOFF_ARGS)
-	$(MAKE) rev3-checks
-	signoff run signoff/aqe_lp.toml $(SIGNOFF_ARGS)
-	$(MAKE) lp-checks
+SIGNOFF_JOBS ?= 1
+SIGNOFF_LAYOUTS := synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
+  rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-layout-unchanged eco2-handoff \
+  eco2-equiv-final rev3-final rev3-layout-unchanged rev3-handoff rev3-equiv-final lp-final lp-handoff lp-equiv-final
+SIGNOFF_CONFIGS := aqe:clock-report aqe_eco1:eco1-checks aqe_rev2:rev2-checks aqe_eco2:eco2-checks \
+  aqe_rev3:rev3-checks aqe_lp:lp-checks
+.PHONY: signoff signoff-layouts $(foreach entry,$(SIGNOFF_CONFIGS),signoff-$(firstword $(subst :, ,$(entry))))
+signoff:
+	$(MAKE) -j1 signoff-layouts
+	$(MAKE) -j$(SIGNOFF_JOBS) -Otarget $(foreach entry,$(SIGNOFF_CONFIGS),signoff-$(firstword $(subst :, ,$(entry))))
+
+signoff-layouts: $(SIGNOFF_LAYOUTS)
+
+$(foreach entry,$(SIGNOFF_CONFIGS),signoff-$(firstword $(subst :, ,$(entry)))): signoff-%:
+	signoff run signoff/$*.toml $(SIGNOFF_ARGS)
+	$(MAKE) -j1 $(lastword $(subst :, ,$(filter $*:%,$(SIGNOFF_CONFIGS))))
 
 # Release 1.1: the frozen sources with the ECO's patches applied, in a copy
 ECO1_DIR := build/eco1
