@@ -44,6 +44,22 @@ aqe_eco2,setup_slack_ns,0.037222
 aqe_eco2,synth_cells,39805
 aqe_eco2,timed_endpoints,29432
 aqe_eco2,wire_length_um,387398
+aqe_lp,bench_pixels_per_cycle,16
+aqe_lp,bench_turnaround_cycles,24
+aqe_lp,cell_area_um2,7591.5
+aqe_lp,core_area_um2,53916.8
+aqe_lp,die_area_um2,55941.7
+aqe_lp,excepted_endpoints,544
+aqe_lp,exceptions,14
+aqe_lp,hold_slack_ns,0.0087
+aqe_lp,max_delays_ns,7.665
+aqe_lp,period_ns,0.666
+aqe_lp,pixels_per_ns,24.024
+aqe_lp,power_mw,77.8174
+aqe_lp,setup_slack_ns,0.014888
+aqe_lp,synth_cells,40563
+aqe_lp,timed_endpoints,29504
+aqe_lp,wire_length_um,387006
 aqe_rev2,bench_pixels_per_cycle,16
 aqe_rev2,bench_turnaround_cycles,24
 aqe_rev2,cell_area_um2,7199.52
