@@ -103,6 +103,8 @@ equiv-final: final synth
 # layouts, views and equivalence proofs are built one at a time, since
 # several releases read the same synthesis folders; the six sign-offs and
 # the checks after each then run SIGNOFF_JOBS at a time (default one).
+# Three at a time, beside another sign-off, ran out of the machine's 47 GB
+# of memory.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 1
 SIGNOFF_LAYOUTS := synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
