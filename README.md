@@ -10,11 +10,17 @@ missing northeast quarter holds the lookahead motion-search block. Releases
 1.0 to 2.1 are clocked at 1.41 GHz (709 ps at SS, 0.63 V, 100 C), and
 release 3.0 is a 1.5 GHz speed grade (666 ps) of release 2.1 on a new base
 layout, which takes release 2.1's place in a chip's floorplan unchanged.
+Release 3.1 is a low-power stepping of release 3.0: each SRAM is clocked
+through a gate of its own while it is selected, which takes the workload's
+power from 109.2 to 77.8 mW, on a new base layout that takes release 3.0's
+place unchanged.
 
-<img src="doc/images/rev3_routed.png" width="320" alt="Routed release 3.0 on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
+<img src="doc/images/lp_routed.png" width="320" alt="Routed release 3.1 on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
 
-The left picture is the routed layout of release 3.0 (`make rev3-picture`,
-on the layout of `runs/release-3.0.rst`). The right one is the routed layout
+The left picture is the routed layout of release 3.1 (`make lp-picture`,
+on the layout of `runs/release-3.1.rst`); release 3.0's is
+`doc/images/rev3_routed.png` (`make rev3-picture`, on the layout of
+`runs/release-3.0.rst`). The right one is the routed layout
 of release 2.0 with its 97 spare-cell clusters marked (`make rev2-picture`,
 on the layout of `runs/release-2.0.rst`). Release 2.1 wires 19 of those
 spares into the logic, in six clusters around the pixel port's error count
@@ -32,7 +38,8 @@ south band under the readout (`runs/eco1-1.rst` shows them).
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
 | 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
-| 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps; the release for new integration | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
+| 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
+| 3.1 | layout of commit 11957f5, not yet released: the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; its sign-off passes, its whole release run is still to do | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -46,15 +53,77 @@ whose pins changed routed again (`doc/eco.rst`, Release 2.1). Release 3.0
 is release 2.1's sources synthesized again for 666 ps with their own design
 description (`eco/rev3/design.json`) and constraints
 (`constraints/aqe_rev3_func.sdc`), laid out by its own flow
-(`flow/rev3.mk`, `doc/floorplan.rst`, Release 3.0). `make signoff` builds
-all five from a clean checkout and signs off each with its own
-configuration. The hand-off views of each release are committed in
-`views/`, `views/eco1/`, `views/rev2/`, `views/eco2/` and `views/rev3/`.
+(`flow/rev3.mk`, `doc/floorplan.rst`, Release 3.0). Release 3.1 is release
+2.1's sources with the patch of `eco/lp/` on top (the SRAM gates and the
+gates of the pixel port's prepared set), synthesized for 666 ps with its
+own design description (`eco/lp/design.json`) and release 3.0's
+constraints, and laid out by its own flow (`flow/lp.mk`,
+`doc/floorplan.rst`, Release 3.1). `make signoff` builds all six from a
+clean checkout and signs off each with its own configuration. The hand-off
+views of each release are committed in `views/`, `views/eco1/`,
+`views/rev2/`, `views/eco2/`, `views/rev3/` and `views/lp/`.
 
 ## Status
 
-Release 3.0 is commit 9047372, and it is signed off, as releases 1.0
-(a47a089), 1.1 (fc6fff8), 2.0 (34a01c9) and 2.1 (916fd4b) stay. From a
+Releases 1.0 (a47a089), 1.1 (fc6fff8), 2.0 (34a01c9), 2.1 (916fd4b) and
+3.0 (9047372) are signed off. Release 3.1's layout (commit 11957f5) passes
+its sign-off in the working checkout (`signoff run signoff/aqe_lp.toml
+--record`: `SIGNOFF PASS`, 30), but it is not released: the whole `make
+signoff` from a fresh clone stopped first on a missing rule for release
+3.1's netlist (fixed in 82f0e49), and its later sign-offs, three at a time,
+ran out of memory (`runs/release-3.1.rst`). The table gives release 3.1's
+targets beside release 3.0's, from the sign-off of the release 3.1 layout
+and release 3.0's release run.
+
+| Target | Limit | Release 3.1 | Release 3.0 | Where |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30, with `--record`; release run in the working checkout **SIGNOFF PASS**, 31, record 18 of 18, with `signoff lock`; whole `make signoff` from a fresh clone not passed yet | **SIGNOFF PASS**, 30; release run 31 | `signoff run` |
+| Power, workload at TT | <= 88.0 mW, aim 84 (3.1); <= 117 mW | **77.82 mW** | 109.24 mW | signoff power, goals |
+| of it: SRAM views, clock pins | - | 10.37 mW, 8.91 mW of it clock pins | 41.91 mW, 40.39 mW | `make lp-power-table` |
+| of it: SRAMs' assumed powers | fixed by the limits | 33.24 mW | 33.24 mW | limits |
+| of it: clock buffers, clock gates | - | 4.78 mW, 0.26 mW | 5.41 mW, 0.20 mW | `make lp-power-table` |
+| of it: registers, combinational | - | 12.08 mW, 16.58 mW | 12.51 mW, 15.39 mW | `make lp-power-table` |
+| of it: hold cells, spares and ties | - | 0.51 mW, 0.00 mW | 0.59 mW, 0.00 mW | `make lp-power-table` |
+| Setup, `func`, SS / TT / FF | >= 0, aim +10 ps at SS | +14.9 / +112.3 / +149.3 ps | +28.1 / +116.3 / +152.4 ps | signoff slack |
+| Hold, `func`, SS / TT / FF | >= 0, aim +5 ps at FF | +23.3 / +14.8 / +8.70 ps | +27.6 / +16.3 / +8.15 ps | signoff slack |
+| Setup, `shift`, SS / TT / FF | >= 0 | +4.904 / +4.923 / +4.935 ns | +4.864 / +4.919 / +4.937 ns | signoff slack |
+| Hold, `shift`, SS / TT / FF | >= 0 | +23.3 / +14.8 / +8.70 ps | +27.6 / +16.3 / +8.15 ps | signoff slack |
+| Static IR drop per rail | <= 3% | VDD 1.24% (8.68 mV), VSS 1.17% (8.20 mV) | VDD 1.90%, VSS 2.56% | signoff ir |
+| SLVT share of cells | <= 25%, and <= 9.39% without spares (3.1) | 3.79% without the spares and ties (3.68% with them) | 9.39% (9.12%) | `scripts/vt_share.py --spares` |
+| Skew over all `clk` sinks at SS | <= 75 ps, aim 50 ps | 68.8 ps, insertion 205.4 to 274.2 ps | 54.6 ps, 230.9 to 285.5 ps | clock report |
+| SRAM arrival at SS | within the registers' span | 240.9 to 256.8 ps behind their gates | 235.5 to 279.6 ps | `make lp-sram-clocks` |
+| Clock-pin slew at TT | <= 60 ps, every pin | SRAMs 41.1 to 44.7 ps (`g_wm[0]` worst); registers 33.3 ps | SRAMs 20.2 to 31.9 ps; registers 34.8 ps | clock report, signoff clocks |
+| Hold cells | <= 2,421 | 1,422 | 1,623 | `make lp-hold-cells` |
+| Spare cells | every functional cell within 15 um of a cluster | 97 clusters, worst 12.85 um | 97 clusters, worst 12.96 um | spare report |
+| Global-route overflow | 0, also at 5 points less capacity | 0; **1 M2 edge** at 5 points less (pending) | 0 and 0 | route stage, `make lp-route-margin` |
+| Turnaround | <= 25 cycles | 24 | 24 | bench |
+| Equivalence | routed netlist equal to the RTL | equal to the 3.1 RTL | equal to the 2.1 RTL | `make lp-equiv-final`, signoff equiv and rtl |
+| Frozen against 3.0 | ports, pins, pin order, outline | kept | - | signoff frozen |
+| Views | LEF as release 3.0's | equal below its header line | equal to 2.1's | `make lp-lef-same` |
+| Coverage, mutants | >= 90%; 85% / 70% | lines 96.7%, branches 94.0%; 90.0%, control 95.0% | 96.6%, 93.8%; 93.3%, 90% | signoff coverage, mutants |
+
+Closed in release 3.1's layout: workload power of 77.82 mW against the goal of
+88.0 mW and the aim of 84 mW, with every SRAM behind its own gate and an
+assertion in each SRAM wrapper that fails on a closed gate (seen to fail on
+two wrong enables, `make lp-gate-check`); the pixel port's prepared set off
+the free clock; fewer hold cells (1,422) and SLVT cells (3.79%) than
+release 3.0; every clock pin under 60 ps; setup at SS above +10 ps and hold
+at FF above +5 ps. Open: the skew aim of 50 ps (68.8 ps, above release 3.0's
+54.6 ps); the global route with 5 points less capacity keeps one M2 edge
+over capacity below the inner corner, and the routed slack on the router's
+estimate reads -2.2 ps at `g_wm[3]`'s address (sign-off +14.9 ps), both in
+`tb/pending`; the power recovery by sizing down, which changed no cell in
+the flow (`runs/lp-1.rst`); and the whole `make signoff` of the six
+releases from a fresh clone, which has to pass before release 3.1 is
+released.
+
+### Release 3.0
+
+Release 3.0 is commit 9047372, signed off. From a whole `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of 9047372 with an empty `build/`
+(162 minutes, beside other runs), all five releases gave `SIGNOFF PASS`,
+with their checks passing and the layouts of 1.0, 2.0 and 2.1 equal to
+their digests (`runs/release-3.0.rst`). Before that, from a
 fresh clone of 10039d9 beside the locked files, `make signoff
 SIGNOFF_ARGS=--record` rebuilt all five releases and gave `SIGNOFF PASS`
 for `aqe`, `aqe_eco1`, `aqe_rev2` and `aqe_eco2`, with the layouts of 1.0,
@@ -65,9 +134,8 @@ fixes that target. In the same clone at 9047372, with the 666 ps netlist
 synthesized again (equal to the layout's), `signoff run
 signoff/aqe_rev3.toml --record` gave `SIGNOFF PASS` (30), `make
 rev3-checks` passed its 13 checks, and the release run of `aqe_rev3`
-(`--release`) and `signoff lock` passed (`runs/release-3.0.rst`). A whole
-`make signoff` from a fresh clone of 9047372 has not been run. The table
-gives release 3.0's targets beside release 2.1's, from those runs and
+(`--release`) and `signoff lock` passed (`runs/release-3.0.rst`). The
+table gives release 3.0's targets beside release 2.1's, from those runs and
 release 2.1's release run.
 
 | Target | Limit | Release 3.0 | Release 2.1 | Where |
@@ -213,10 +281,23 @@ their ports, and the hand-off views with an L-shaped abstract.
   30 ps above the routed one; the margin rests on that one measured loss.
 * The SLVT share rose to 9.4% in release 3.0, about 500 cells of it the
   `clk` tree's buffers.
-* Release 3.0's sign-off at its release commit ran in a clone that had run
-  the whole `make signoff` at the commit before it, whose only code change
-  is the fix to release 3.0's equivalence target; a whole `make signoff`
-  from a fresh clone of 9047372 has not been run (`runs/release-3.0.rst`).
+* Release 3.1's skew is 68.8 ps at SS, above release 3.0's 54.6 ps and
+  the aim of 50 ps. The clock tree's depth follows the placement: another
+  placement of the same netlist drew 11 levels and 77.0 ps
+  (`runs/lp-1.rst`).
+* Release 3.1's global route with every layer 5 points narrower keeps one
+  M2 edge over capacity 2.5 um below the inner corner. The blockages that
+  cleared it gave a deeper tree or overflowed elsewhere (`runs/lp-1.rst`,
+  trials 10 to 15), so it stands in `tb/pending` (`route_overflow`).
+* Release 3.1's routed slack on the router's estimate reads -2.2 ps at the
+  address pins of weight-map SRAM `g_wm[3]`, where sign-off on the
+  extracted wires gives +14.9 ps at worst; it stands in `tb/pending`
+  (`flow_setup_slack`). Both rows are release 3.1's, and the checks of
+  releases 1.0 to 3.0 pass without them.
+* Release 3.1's power saving rests on the SRAM views' clock-pin energy,
+  which has no condition on the chip enable; a memory whose unselected
+  cycles cost less would save less. The layout tool's power recovery by
+  slack changed no cell inside the flow, so sizing down was not used.
 * Release 2.1's bench does not show the frames-read-out count's wrap, which
   needs 65,536 frames, and it cannot tell a restart that counts its own
   cycle's errors from a correct restart one cycle earlier
@@ -267,10 +348,13 @@ RTL and the spare report against the patch's list, and checks release
 the first under one `make -j2`, it signs off the sources and bench at
 666 ps, synthesizes them, builds the layout through detailed route, and
 runs its floorplan check, slack check against `tb/pending`, route margin,
-equivalence with the RTL, scan rule, spare report and hold-cell count. Each
-lane ends with a count of passed and failed steps, and its output is shown
-whole when it ends. A dry run in a clean clone took 15 minutes 20 seconds
-(`runs/release-3.0.rst`).
+equivalence with the RTL, scan rule, spare report and hold-cell count, and
+checks release 3.0's layout digests. Release 3.1 follows in the same lane:
+sign-off of its sources and bench, the gate assertion's wrong-enable runs,
+synthesis, the layout through detailed route, and the same checks as
+release 3.0. Each lane ends with a count of passed and failed steps, and
+its output is shown whole when it ends. A dry run in a clean clone took
+23 minutes 9 seconds (`runs/release-3.1.rst`).
 
 | Target | What it does |
 |---|---|
@@ -279,7 +363,7 @@ whole when it ends. A dry run in a clean clone took 15 minutes 20 seconds
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | All five releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
+| `make signoff` | All six releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 | `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
@@ -305,6 +389,14 @@ whole when it ends. A dry run in a clean clone took 15 minutes 20 seconds
 | `make rev3-final`, `rev3-route-margin`, `rev3-picture` | Release 3.0's layout stages into `build/rev3/flow/` (`doc/floorplan.rst`, Release 3.0), its route with 5 points less capacity, and `doc/images/rev3_routed.png` |
 | `make rev3-checks` | On the release 3.0 layout: the checks of release 2.0, the clock report with no pending row, the route margin and the LEF against release 2.1's |
 | `make rev3-handoff`, `rev3-views`, `rev3-equiv-final` | The release 3.0 views, their LEF and Liberty into `views/rev3/`, and the routed netlist's equivalence with the RTL |
+| `make rev3-layout-unchanged` | Release 3.0's final DEF and GDS against `signoff/aqe_rev3.layout.digests` |
+| `make lp-source`, `lp-synth`, `lp-sim` | Release 3.1's copy of the 2.1 sources with `eco/lp/rtl.patch` in `build/lp/`, its synthesis for 666 ps and its bench runs |
+| `make lp-gate-check` | Two wrong SRAM gate enables (`tests/cases/lp_wrong_enable/`), each of whose bench runs must fail on the wrapper assertion |
+| `make lp-final`, `lp-route-margin`, `lp-picture` | Release 3.1's layout stages into `build/lp/flow/` (`doc/floorplan.rst`, Release 3.1), its route with 5 points less capacity, and `doc/images/lp_routed.png` |
+| `make lp-power-table` | Power by group and each SRAM's clock and chip-enable activity from a sign-off run (`POWER_TABLE_CONFIG=aqe_lp` or `aqe_rev3`) |
+| `make lp-sram-clocks` | Each SRAM behind a gate of its own, its arrival at SS and slew at TT |
+| `make lp-checks` | On the release 3.1 layout: the checks of release 3.0, the LEF against release 3.0's, the power table, the wrong-enable runs and the SRAM gates |
+| `make lp-handoff`, `lp-views`, `lp-equiv-final` | The release 3.1 views, their LEF and Liberty into `views/lp/`, and the routed netlist's equivalence with the RTL |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
@@ -320,10 +412,10 @@ stage reruns only when the content of its inputs changes.
 | `tests/` | Generated vectors and the check scripts' own cases |
 | `constraints/` | The SDC of each mode, `func` and `shift`, and release 3.0's `func` at 666 ps |
 | `flow/` | Floorplan, pins, power grid, scan, slices, flow settings and the ECO's stages |
-| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, release 2.1's gate-level patch and spare list, and release 3.0's design description |
+| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, release 2.1's gate-level patch and spare list, release 3.0's design description, and release 3.1's patch and design description |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/`, of release 2.1 in `views/eco2/` and of release 3.0 in `views/rev3/`, generated |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/`, of release 2.1 in `views/eco2/`, of release 3.0 in `views/rev3/` and of release 3.1 in `views/lp/`, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review, the ECOs of releases 1.1 and 2.1 |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
