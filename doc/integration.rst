@@ -636,7 +636,9 @@ section Low-power stepping). It has the function, speed grade, outline,
 pins, pin order and bump points of release 3.0, and its LEF abstract equals
 that of release 3.0 below its header line, so your chip floorplan takes
 release 3.1 in place of release 3.0 unchanged. Releases 1.0 to 3.0 stay
-buildable and signed off beside it.
+buildable and signed off beside it. Release 3.1 is commit b4ac2f9, and it
+takes the place of releases 2.1 and 3.0 as the release for new
+integration.
 
 Each SRAM is clocked through a gate of its own inside the macro, and every
 cell and wire is laid out again, so the timing views, the netlist and the

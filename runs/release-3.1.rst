@@ -6,10 +6,11 @@ Release 3.1 of ``aqe`` is the low-power stepping of release 3.0: release
 through a gate of its own and the pixel port's prepared set is gated,
 synthesized for 666 ps and laid out again by ``flow/lp.mk`` inside release
 3.0's outline, with its pins, pin order, bumps and LEF (``runs/lp-1.rst``).
-Its layout and views are those of commit 11957f5, and later commits change
-only the build of an empty folder, the sign-off target and the records.
-The whole ``make signoff`` of the six releases from a fresh clone has not
-passed yet, as the runs below show, so release 3.1 is not released.
+Release 3.1 is commit b4ac2f9. Its layout and views are those of commit
+11957f5; the commits from 11957f5 to b4ac2f9 change only the build of an
+empty folder, the sign-off target and the records. The whole ``make
+signoff`` of the six releases from a fresh clone of b4ac2f9 passed, and the
+release run of ``aqe_lp`` passed in that clone, as the sections below give.
 
 Sign-off of the release 3.1 layout
 ----------------------------------
@@ -56,8 +57,8 @@ nothing open, and ``signoff lock`` passed::
     SIGNOFF PASS aqe_lp: 31 passed; not applicable: antenna, levels, faults
     LOCK PASS
 
-The fresh clone
----------------
+The first fresh clones
+----------------------
 
 Commit 11957f5 was cloned afresh beside the locked files, with ``build/``
 an empty folder, and ``make signoff SIGNOFF_ARGS=--record`` started. It
@@ -99,9 +100,85 @@ narrowed route one edge over, both passed as listed in ``tb/pending``.
 Commits after 4021c91 add the rule for release 3.1's netlist, which CI's
 order of steps never needed, the sign-off target's jobs and records.
 
-Still to run
-------------
+The whole run at b4ac2f9
+-----------------------
 
-* ``make signoff`` from a fresh clone with an empty ``build/``, one
-  sign-off at a time, for all six configurations (about two hours on this
-  machine when nothing else runs).
+Commit b4ac2f9 was cloned afresh beside the locked files, with ``build/``
+an empty folder, and ``make signoff SIGNOFF_ARGS=--record`` (one sign-off at
+a time, the default) rebuilt all six releases from the RTL to the GDS,
+built the hand-off views of each, proved each routed netlist equal to its
+RTL, signed off each configuration and ran the project's checks on each
+layout. Nothing else ran on the machine. It took 122 minutes (2:02:11): 25
+minutes for the layouts, views and proofs, and the rest for the six
+sign-offs and their checks. Its largest process held 9.6 GB, and the
+machine's memory in use peaked at 20.4 GB, during the layouts.
+
+Every configuration passed, every check passed, and the layouts of
+releases 1.0, 2.0, 2.1 and 3.0 equalled their committed digests. Release
+3.1's final DEF and GDS equalled those of the working checkout (trial 4's
+digests), every LEF and Liberty view of the six releases equalled the
+committed one in ``views/``, and the 16 recorded figures of each
+configuration equalled the committed rows of ``runs/signoff.csv`` (the
+clone's copy was unchanged after ``--record``). Closing lines, in the
+log's order; the five digest lines come from the layout builds before
+the sign-offs: release 1.0, release 2.0, release 2.0 again as the base
+that release 2.1's patch starts from, release 2.1 and release 3.0::
+
+    layout_digest: PASS, the layout equals the committed one
+    layout_digest: PASS, the layout equals the committed one
+    layout_digest: PASS, the layout equals the committed one
+    layout_digest: PASS, the layout equals the committed one
+    layout_digest: PASS, the layout equals the committed one
+    SIGNOFF PASS aqe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS aqe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    eco1-checks: PASS, 8 checks
+    SIGNOFF PASS aqe_rev2: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    rev2-checks: PASS, 11 checks
+    SIGNOFF PASS aqe_eco2: 30 passed; not applicable: antenna, levels, faults, record
+    eco2-checks: PASS, 12 checks
+    SIGNOFF PASS aqe_rev3: 30 passed; not applicable: antenna, levels, faults, record
+    rev3-checks: PASS, 13 checks
+    figures: bench_pixels_per_cycle=16 bench_turnaround_cycles=24 synth_cells=40563
+      die_area_um2=55942 core_area_um2=53917 cell_area_um2=7591.5 wire_length_um=3.8701e+05
+      power_mw=77.817 period_ns=0.666 setup_slack_ns=0.014888 hold_slack_ns=0.0087
+      timed_endpoints=29504 exceptions=14 excepted_endpoints=544 max_delays_ns=7.665
+      pixels_per_ns=24.024
+    SIGNOFF PASS aqe_lp: 30 passed; not applicable: antenna, levels, faults, record
+    vt_share: 1455 spare and tie cells; without them SLVT 1953 of 51548 cells, 3.79%
+    clk        slow       all           6623      205.4      274.2      68.8
+    hold_cells: 1422 hold cells of 53013 instances, limit 2421
+    route_overflow: overflow listed as route_overflow in /work/rel31/tb/pending
+    power_table: views 44.577 mW, assumed SRAM power 33.240 mW, together 77.817 mW against sign-off's 77.817 mW
+    lp-gate-check: PASS, 2 wrong enables caught by the assertion
+    sram_clocks: PASS, 10 SRAMs each behind a gate of its own
+    lp-checks: PASS, 16 checks
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:02:11
+
+The release run of ``aqe_lp`` then ran in the same clone, in its own
+output folder (``signoff run signoff/aqe_lp.toml --release --out
+build/signoff-lp-release``, 15 minutes), and ``signoff lock`` after it::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  frozen       4 of 4 items passed, 161 s
+    PASS  equiv        6 of 6 items passed, 327 s
+    PASS  power        4 of 4 items passed, 704 s
+    PASS  ir           2 of 2 items passed, 838 s
+    PASS  mutants      2 of 2 items passed, 917 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS aqe_lp: 31 passed; not applicable: antenna, levels, faults
+    pass files: 0 of 32 locked files are missing or changed
+    pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+
+Still open
+----------
+
+The items that release 3.1 leaves open are the README's (Status and Known
+limits): the skew aim of 50 ps (68.8 ps), the one M2 edge over capacity in
+the global route with 5 points less capacity (``route_overflow``), the
+routed slack on the router's estimate (-2.2 ps, ``flow_setup_slack``), the
+power recovery by sizing down, which changed no cell in the flow, and the
+trials' single placement draws (``runs/lp-1.rst``).

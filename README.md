@@ -38,8 +38,8 @@ south band under the readout (`runs/eco1-1.rst` shows them).
 | 1.1 | commit fc6fff8, offsets rounded half away from zero, built as a functional ECO on the routed layout of release 1.0 | `signoff/aqe_eco1.toml` | `runs/release-1.1.rst`, `runs/eco1-1.rst` |
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
 | 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
-| 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps; the release for new integration until 3.1 is released | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
-| 3.1 | layout of commit 11957f5, not yet released: the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; its sign-off passes, its whole release run is still to do | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
+| 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
+| 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; the release for new integration | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -65,19 +65,23 @@ views of each release are committed in `views/`, `views/eco1/`,
 
 ## Status
 
-Releases 1.0 (a47a089), 1.1 (fc6fff8), 2.0 (34a01c9), 2.1 (916fd4b) and
-3.0 (9047372) are signed off. Release 3.1's layout (commit 11957f5) passes
-its sign-off in the working checkout (`signoff run signoff/aqe_lp.toml
---record`: `SIGNOFF PASS`, 30), but it is not released: the whole `make
-signoff` from a fresh clone stopped first on a missing rule for release
-3.1's netlist (fixed in 82f0e49), and its later sign-offs, three at a time,
-ran out of memory (`runs/release-3.1.rst`). The table gives release 3.1's
-targets beside release 3.0's, from the sign-off of the release 3.1 layout
-and release 3.0's release run.
+Releases 1.0 (a47a089), 1.1 (fc6fff8), 2.0 (34a01c9), 2.1 (916fd4b),
+3.0 (9047372) and 3.1 (b4ac2f9) are signed off. From a fresh clone of
+b4ac2f9 with an empty `build/`, `make signoff SIGNOFF_ARGS=--record`
+rebuilt all six releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1`,
+`aqe_rev2`, `aqe_eco2`, `aqe_rev3` and `aqe_lp`, with every project check
+passing and the layouts of 1.0, 2.0, 2.1 and 3.0 equal to their digests
+(122 minutes, one sign-off at a time). In that clone `signoff run
+signoff/aqe_lp.toml --release` gave `SIGNOFF PASS` (31, record 18 of 18)
+and `signoff lock` passed (`runs/release-3.1.rst`). Release 3.1's layout
+and views are those of commit 11957f5; the later commits up to b4ac2f9
+change only the build of an empty folder, the sign-off target and the
+records. The table gives release 3.1's targets beside release 3.0's, from
+the release runs of both.
 
 | Target | Limit | Release 3.1 | Release 3.0 | Where |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30, with `--record`; release run in the working checkout **SIGNOFF PASS**, 31, record 18 of 18, with `signoff lock`; whole `make signoff` from a fresh clone not passed yet | **SIGNOFF PASS**, 30; release run 31 | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30, with `--record`, in the whole `make signoff` from a fresh clone; release run **SIGNOFF PASS**, 31, record 18 of 18, with `signoff lock` | **SIGNOFF PASS**, 30; release run 31 | `signoff run` |
 | Power, workload at TT | <= 88.0 mW, aim 84 (3.1); <= 117 mW | **77.82 mW** | 109.24 mW | signoff power, goals |
 | of it: SRAM views, clock pins | - | 10.37 mW, 8.91 mW of it clock pins | 41.91 mW, 40.39 mW | `make lp-power-table` |
 | of it: SRAMs' assumed powers | fixed by the limits | 33.24 mW | 33.24 mW | limits |
@@ -102,7 +106,7 @@ and release 3.0's release run.
 | Views | LEF as release 3.0's | equal below its header line | equal to 2.1's | `make lp-lef-same` |
 | Coverage, mutants | >= 90%; 85% / 70% | lines 96.7%, branches 94.0%; 90.0%, control 95.0% | 96.6%, 93.8%; 93.3%, 90% | signoff coverage, mutants |
 
-Closed in release 3.1's layout: workload power of 77.82 mW against the goal of
+Closed in release 3.1: workload power of 77.82 mW against the goal of
 88.0 mW and the aim of 84 mW, with every SRAM behind its own gate and an
 assertion in each SRAM wrapper that fails on a closed gate (seen to fail on
 two wrong enables, `make lp-gate-check`); the pixel port's prepared set off
@@ -112,10 +116,8 @@ at FF above +5 ps. Open: the skew aim of 50 ps (68.8 ps, above release 3.0's
 54.6 ps); the global route with 5 points less capacity keeps one M2 edge
 over capacity below the inner corner, and the routed slack on the router's
 estimate reads -2.2 ps at `g_wm[3]`'s address (sign-off +14.9 ps), both in
-`tb/pending`; the power recovery by sizing down, which changed no cell in
-the flow (`runs/lp-1.rst`); and the whole `make signoff` of the six
-releases from a fresh clone, which has to pass before release 3.1 is
-released.
+`tb/pending`; and the power recovery by sizing down, which changed no
+cell in the flow (`runs/lp-1.rst`).
 
 ### Release 3.0
 
