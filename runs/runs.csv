@@ -50,3 +50,4 @@ lp-3,2026-12-27,0c00e11,sign-off timing,14.5,0,5.9,0,0,,,"release 3.1 trial 3: t
 synth-lp-4,2026-12-27,86762d5,synthesis,-68,,,,,,40563,"release 3.1 sources with the prepared set gated; 7014 flip-flops"
 lp-4,2026-12-27,b3a8b52,sign-off,14.9,0,8.7,0,0,7591.5,53003,"release 3.1 trial 4, adopted: prepared set gated, SLVT kept to 8.5%; power 77.82 mW; IR 1.24%; skew 68.8 ps; 1422 hold cells; SLVT 3.79%; 30 passed, record not yet written; route margin 1 M2 edge over"
 lp-11,2026-12-27,64c2e9d,sign-off timing,26.9,0,7.7,0,0,,,"release 3.1 trial 11: corner blockage 10 8 24 10; power 78.61 mW; route margin clear; 11-level tree, skew 77.0 ps over 75; 1630 hold cells; routed estimate -14.5 ps at g_wm[3]"
+release-3.1,2026-12-27,b4ac2f9,sign-off,14.9,0,8.7,0,0,7591.5,53003,"release 3.1: make signoff SIGNOFF_ARGS=--record from a fresh clone of b4ac2f9 with an empty build folder: SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2, aqe_eco2, aqe_rev3 and aqe_lp, every check passing, layouts of 1.0 to 3.0 equal to their digests, 3.1 equal to trial 4, 122 min one sign-off at a time; aqe_lp --release SIGNOFF PASS (31, record 18 of 18), lock pass"
