@@ -100,6 +100,15 @@ narrowed route one edge over, both passed as listed in ``tb/pending``.
 Commits after 4021c91 add the rule for release 3.1's netlist, which CI's
 order of steps never needed, the sign-off target's jobs and records.
 
+A CI dry run of commit 849f0b1 (release 3.1 with its release records) in
+a clean clone with an empty HOME passed 54 of 54 steps in 21 minutes 33
+seconds: the lane of releases 1.0 to 2.1 summed 1,289 seconds over its 32
+steps and the lane of releases 3.0 and 3.1 747 seconds over its 22, side
+by side under one ``make -j2``. Release 3.1's eleven steps took 389
+seconds (sign-off of sources and bench 88 s, the wrong-enable runs 2 s,
+synthesis 19 s, layout through detailed route 211 s, equivalence 43 s,
+the rest 26 s).
+
 The whole run at b4ac2f9
 -----------------------
 

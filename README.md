@@ -355,8 +355,9 @@ checks release 3.0's layout digests. Release 3.1 follows in the same lane:
 sign-off of its sources and bench, the gate assertion's wrong-enable runs,
 synthesis, the layout through detailed route, and the same checks as
 release 3.0. Each lane ends with a count of passed and failed steps, and
-its output is shown whole when it ends. A dry run in a clean clone took
-23 minutes 9 seconds (`runs/release-3.1.rst`).
+its output is shown whole when it ends. A dry run of the release 3.1
+records (849f0b1) in a clean clone took 21 minutes 33 seconds
+(`runs/release-3.1.rst`).
 
 | Target | What it does |
 |---|---|
