@@ -110,7 +110,7 @@ synthesis 19 s, layout through detailed route 211 s, equivalence 43 s,
 the rest 26 s).
 
 The whole run at b4ac2f9
------------------------
+------------------------
 
 Commit b4ac2f9 was cloned afresh beside the locked files, with ``build/``
 an empty folder, and ``make signoff SIGNOFF_ARGS=--record`` (one sign-off at
