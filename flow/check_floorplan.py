@@ -55,14 +55,22 @@ def read_lef_sizes(paths):
 
 def read_floorplan(path):
     text = Path(path).read_text()
-    values = dict(re.findall(r"set ::floorplan_(\w+) (\S+)", text))
+    values = dict(re.findall(r"set ::floorplan_(\w+) (\{[^}]*\}|\S+)", text))
     sites = re.findall(r"\{(\w+) (\S+) (\S+) (\w+)\}", text)
-    return {
-        "side": float(values["side"]),
-        "half": float(values["half"]),
+    plan = {
         "margin": float(values["margin"]),
         "sites": [(master, float(x), float(y), orient) for master, x, y, orient in sites],
+        "utilization": UTILIZATION_RANGE,
     }
+    if "corner" in values:
+        # An L given by its legs, with its own utilization rule
+        plan["width"], plan["height"] = (float(word) for word in values["extent"].strip("{}").split())
+        plan["corner_x"], plan["corner_y"] = (float(word) for word in values["corner"].strip("{}").split())
+        plan["utilization"] = tuple(float(word) for word in values["utilization_rule"].strip("{}").split())
+    else:
+        plan["width"] = plan["height"] = float(values["side"])
+        plan["corner_x"] = plan["corner_y"] = float(values["half"])
+    return plan
 
 
 def read_make_settings(path):
@@ -148,23 +156,31 @@ def component_box(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def in_notch(box, half):
-    return box[2] > half + TOLERANCE and box[3] > half + TOLERANCE
+def in_notch(box, plan):
+    return box[2] > plan["corner_x"] + TOLERANCE and box[3] > plan["corner_y"] + TOLERANCE
 
 
-def l_area(side, margin):
-    return (side - 2 * margin) ** 2 - (side / 2) ** 2
+def l_area(plan):
+    margin = plan["margin"]
+    return ((plan["width"] - 2 * margin) * (plan["height"] - 2 * margin)
+            - (plan["width"] - plan["corner_x"]) * (plan["height"] - plan["corner_y"]))
 
 
 def check_outline(report, design, plan):
-    side = plan["side"]
-    half = plan["half"]
-    expected = [(0, 0), (side, 0), (side, half), (half, half), (half, side), (0, side)]
+    width = plan["width"]
+    height = plan["height"]
+    corner_x = plan["corner_x"]
+    corner_y = plan["corner_y"]
+    expected = [(0, 0), (width, 0), (width, corner_y), (corner_x, corner_y), (corner_x, height), (0, height)]
     die = design["die"]
     problems = []
     if sorted(die) != sorted((round(x, 3), round(y, 3)) for x, y in expected):
-        problems.append(f"die {die} is not the L of side {side}")
-    report.check(f"outline is the L of side {side:.2f} um", problems)
+        problems.append(f"die {die} is not the L of {width} x {height} um with its corner at {corner_x} {corner_y}")
+    if width == height and corner_x == corner_y == width / 2:
+        report.check(f"outline is the L of side {width:.2f} um", problems)
+    else:
+        report.check(f"outline is the L of {width:.2f} x {height:.2f} um with its inner corner at "
+                     f"{corner_x:.2f} {corner_y:.2f} um", problems)
 
 
 def check_utilization(report, design, plan, sizes):
@@ -179,9 +195,9 @@ def check_utilization(report, design, plan, sizes):
             macros += width * height
         else:
             cells += width * height
-    core = l_area(plan["side"], plan["margin"])
+    core = l_area(plan)
     utilization = (cells + macros) / core
-    low, high = UTILIZATION_RANGE
+    low, high = plan["utilization"]
     problems = []
     if not low <= utilization <= high:
         problems.append(f"utilization {utilization:.1%} is outside {low:.0%} to {high:.0%}")
@@ -190,7 +206,6 @@ def check_utilization(report, design, plan, sizes):
 
 
 def check_keepouts(report, design, plan, sizes, halo):
-    half = plan["half"]
     problems = []
     unplaced = [c["name"] for c in design["components"] if c["status"] == "UNPLACED"]
     problems += [f"{name} is not placed" for name in unplaced]
@@ -200,17 +215,17 @@ def check_keepouts(report, design, plan, sizes, halo):
         if component["status"] == "UNPLACED":
             continue
         box = component_box(component, sizes)
-        if in_notch(box, half):
+        if in_notch(box, plan):
             problems.append(f"{component['name']} lies in the notch at {box[0]:.2f} {box[1]:.2f}")
         if sizes[component["master"]][2] == "BLOCK":
             macros.append((component["name"], box))
         else:
             cells.append((component["name"], box))
     for pin in design["pins"]:
-        if pin.get("box") and in_notch(pin["box"], half):
+        if pin.get("box") and in_notch(pin["box"], plan):
             problems.append(f"pin {pin['name']} lies in the notch")
     for wire in design["wires"]:
-        if in_notch(wire["box"], half):
+        if in_notch(wire["box"], plan):
             problems.append(f"{wire['net']} wire on {wire['layer']} lies in the notch")
             break
     report.check("nothing in the notch", problems)
@@ -232,7 +247,8 @@ def check_keepouts(report, design, plan, sizes, halo):
 
 
 def check_macros(report, design, plan, sizes):
-    half = plan["half"]
+    corner_x = plan["corner_x"]
+    corner_y = plan["corner_y"]
     margin = plan["margin"]
     by_master = {}
     for component in design["components"]:
@@ -263,7 +279,7 @@ def check_macros(report, design, plan, sizes):
         problems.append(f"orientations west to east {[c['orient'] for c in weight_map]}, want MY R0 MY R0")
     boxes = [component_box(c, sizes) for c in weight_map]
     for box in boxes:
-        if abs(box[1] - margin) > TOLERANCE or box[2] > half - margin + TOLERANCE:
+        if abs(box[1] - margin) > TOLERANCE or box[2] > corner_x - margin + TOLERANCE:
             problems.append(f"weight-map macro at {box[0]:.2f} {box[1]:.2f} is off the west leg's south edge")
     for index in (0, 2):
         if index + 1 < len(boxes) and boxes[index + 1][0] - boxes[index][2] < WEIGHT_MAP_CHANNEL - TOLERANCE:
@@ -273,50 +289,55 @@ def check_macros(report, design, plan, sizes):
     # Line buffer: tops against the notch edge, pins to the west
     problems = []
     line_buffer = sorted(by_master.get("fakeram_256x128", []), key=lambda c: c["x"])
-    previous_east = half - margin
+    previous_east = corner_x - margin
     for component in line_buffer:
         box = component_box(component, sizes)
         if component["orient"] != "N":
             problems.append(f"{component['name']} is {component['orient']}, its pins must face west")
-        if abs(box[3] - (half - margin)) > 0.05:
-            problems.append(f"{component['name']} top at {box[3]:.2f}, notch edge at {half - margin:.2f}")
+        if abs(box[3] - (corner_y - margin)) > 0.05:
+            problems.append(f"{component['name']} top at {box[3]:.2f}, notch edge at {corner_y - margin:.2f}")
         if box[0] - previous_east < PIN_CHANNEL - TOLERANCE:
             problems.append(f"{component['name']} has {box[0] - previous_east:.2f} um for its pins")
         previous_east = box[2]
     report.check("line buffer against the notch, pins west", problems)
 
     problems = []
-    lowest_buffer = min((component_box(c, sizes)[1] for c in line_buffer), default=half)
+    lowest_buffer = min((component_box(c, sizes)[1] for c in line_buffer), default=corner_y)
     for component in by_master.get("fakeram7_64x28", []):
         box = component_box(component, sizes)
         if component["orient"] != "N":
             problems.append(f"{component['name']} is {component['orient']}, its pins must face west")
-        if abs(box[1] - margin) > TOLERANCE or box[3] > lowest_buffer or box[0] < half - 20.0:
+        if abs(box[1] - margin) > TOLERANCE or box[3] > lowest_buffer or box[0] < corner_x - 20.0:
             problems.append(f"{component['name']} at {box[0]:.2f} {box[1]:.2f} is outside the south band")
     report.check("column accumulators in the south band", problems)
 
 
 def pin_edge(pin, plan):
     left, bottom, right, top = pin["box"]
-    side = plan["side"]
-    half = plan["half"]
+    corner_x = plan["corner_x"]
+    corner_y = plan["corner_y"]
     if left <= TOLERANCE:
         return "west"
     if bottom <= TOLERANCE:
         return "south"
-    if abs(right - side) <= TOLERANCE and top <= half + TOLERANCE:
+    if abs(right - plan["width"]) <= TOLERANCE and top <= corner_y + TOLERANCE:
         return "east"
-    if abs(top - side) <= TOLERANCE and right <= half + TOLERANCE:
+    if abs(top - plan["height"]) <= TOLERANCE and right <= corner_x + TOLERANCE:
         return "north"
-    if abs(right - half) <= TOLERANCE or abs(left - half) <= TOLERANCE:
+    if abs(right - corner_x) <= TOLERANCE or abs(left - corner_x) <= TOLERANCE:
         return "notch"
-    if abs(top - half) <= TOLERANCE or abs(bottom - half) <= TOLERANCE:
+    if abs(top - corner_y) <= TOLERANCE or abs(bottom - corner_y) <= TOLERANCE:
         return "notch"
     return "inside"
 
 
+def centroid_x(plan):
+    box = plan["width"] * plan["height"]
+    notch = (plan["width"] - plan["corner_x"]) * (plan["height"] - plan["corner_y"])
+    return (box * plan["width"] / 2 - notch * (plan["corner_x"] + plan["width"]) / 2) / (box - notch)
+
+
 def check_pins(report, design, plan, sizes):
-    side = plan["side"]
     pins = [pin for pin in design["pins"] if pin["use"] not in ("POWER", "GROUND")]
     problems = []
     for pin in pins:
@@ -370,9 +391,9 @@ def check_pins(report, design, plan, sizes):
     # South edge order: clock and reset, offset stream and ring, then scan
     problems = []
     south = {pin["name"]: pin["x"] for pin in placed if pin["edge"] == "south"}
-    centroid = 5 * side / 12
+    centroid = centroid_x(plan)
     for name in ("clk", "rst_n"):
-        if name in south and abs(south[name] - centroid) > 0.05 * side:
+        if name in south and abs(south[name] - centroid) > 0.05 * plan["width"]:
             problems.append(f"{name} at x {south[name]:.2f}, the L's centroid at {centroid:.2f}")
     offset = [x for name, x in south.items() if name.startswith("qp_")]
     scan = [x for name, x in south.items() if name.startswith("scan_")]

@@ -68,6 +68,19 @@ def core_area(side):
     return (side - 2 * CORE_MARGIN) ** 2 - (side / 2) ** 2
 
 
+def l_core_area(width, height, corner_x, corner_y):
+    # An L of bounding box width x height with its inner corner at
+    # (corner_x, corner_y), less the core margin on every edge
+    return ((width - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN)
+            - (width - corner_x) * (height - corner_y))
+
+
+def l_centroid_x(width, height, corner_x, corner_y):
+    box = width * height
+    notch = (width - corner_x) * (height - corner_y)
+    return (box * width / 2 - notch * (corner_x + width) / 2) / (box - notch)
+
+
 def side_for(area, utilization):
     low = 50.0
     high = 2000.0
@@ -89,46 +102,55 @@ def strap_centres(origin, limit, first):
     return centres
 
 
-def in_core(x, y, side):
-    half = side / 2
+def in_core(x, y, layout):
     low = CORE_MARGIN
-    if x < low or y < low or x > side - low or y > side - low:
+    if x < low or y < low or x > layout["width"] - low or y > layout["height"] - low:
         return False
-    return not (x > half - low and y > half - low)
+    return not (x > layout["corner_x"] - low and y > layout["corner_y"] - low)
 
 
-def bump_sources(side):
-    # VSS straps come first in each pitch, VDD one width and spacing later
-    half = side / 2
+def bump_sources(layout):
+    # VSS straps come first in each pitch, VDD one width and spacing later.
+    # The bump array stands where it stood for the requirements' L, relative
+    # to the notch's inner corner: its centres move with the corner, while
+    # the mesh stays anchored to the block's origin, so the source points are
+    # the crossings of this mesh's straps under each bump that lies wholly
+    # inside the core.
+    width = layout["width"]
+    height = layout["height"]
+    shift_x, shift_y = layout["bump_shift"]
     step = MESH_WIDTH + MESH_SPACING
     offsets = {"VSS": 0.0, "VDD": step}
     bump_origin = {"VDD": BUMP_OFFSET, "VSS": 2 * BUMP_OFFSET}
     sources = {}
+    pads = {}
     for net, first in offsets.items():
-        columns = strap_centres(CORE_MARGIN, side - CORE_MARGIN, first)
-        rows = strap_centres(CORE_MARGIN, side - CORE_MARGIN, first)
+        columns = strap_centres(CORE_MARGIN, width - CORE_MARGIN, first)
+        rows = strap_centres(CORE_MARGIN, height - CORE_MARGIN, first)
         points = []
-        centre_y = bump_origin[net]
-        while centre_y < side:
-            centre_x = bump_origin[net]
-            while centre_x < side:
+        pads[net] = []
+        centre_y = bump_origin[net] + shift_y
+        while centre_y < height:
+            centre_x = bump_origin[net] + shift_x
+            while centre_x < width:
                 corners = [(centre_x + dx, centre_y + dy)
                            for dx in (-PAD_SIZE / 2, PAD_SIZE / 2)
                            for dy in (-PAD_SIZE / 2, PAD_SIZE / 2)]
-                if all(in_core(x, y, side) for x, y in corners):
+                if all(in_core(x, y, layout) for x, y in corners):
+                    pads[net].append((round(centre_x, 3), round(centre_y, 3)))
                     for x in columns:
                         if abs(x - centre_x) > PAD_SIZE / 2:
                             continue
                         for y in rows:
                             if abs(y - centre_y) > PAD_SIZE / 2:
                                 continue
-                            if x > half - CORE_MARGIN and y > half - CORE_MARGIN:
+                            if x > layout["corner_x"] - CORE_MARGIN and y > layout["corner_y"] - CORE_MARGIN:
                                 continue
                             points.append((round(x, 3), round(y, 3)))
                 centre_x += BUMP_PITCH
             centre_y += BUMP_PITCH
         sources[net] = points
-    return sources
+    return sources, pads
 
 
 def plan(cell_area, macro_area, utilization, frozen_side):
@@ -145,12 +167,40 @@ def plan(cell_area, macro_area, utilization, frozen_side):
         "margin": margin,
         "core": core_area(side),
         "die": side * side - half * half,
+        "width": side,
+        "height": side,
+        "corner_x": half,
+        "corner_y": half,
+        "bump_shift": (0.0, 0.0),
+        "legs": False,
+    }
+
+
+def plan_legs(west, south, notch, bump_corner):
+    # An L given by its legs: the west leg's width, the south leg's height
+    # and the notch's side. The notch stands at the northeast.
+    width = west + notch
+    height = south + notch
+    margin = CORE_MARGIN
+    return {
+        "needed": 0.0,
+        "derived": 0.0,
+        "side": max(width, height),
+        "half": 0.0,
+        "margin": margin,
+        "core": l_core_area(width, height, west, south),
+        "die": width * height - notch * notch,
+        "width": width,
+        "height": height,
+        "corner_x": west,
+        "corner_y": south,
+        "notch": notch,
+        "bump_shift": (west - bump_corner[0], south - bump_corner[1]),
+        "legs": True,
     }
 
 
 def macro_sites(layout, sizes):
-    side = layout["side"]
-    half = layout["half"]
     margin = layout["margin"]
     sites = []
 
@@ -164,9 +214,9 @@ def macro_sites(layout, sizes):
 
     # Line buffer, tops against the notch, pins to the west
     width, height, _ = sizes["fakeram_256x128"]
-    first = half + 15.0
-    last = side - margin - width
-    top = snap_down(half - margin - height, M4_PITCH)
+    first = layout["corner_x"] + 15.0
+    last = layout["width"] - margin - width
+    top = snap_down(layout["corner_y"] - margin - height, M4_PITCH)
     for index in range(4):
         x = first + (last - first) * index / 3
         sites.append(("fakeram_256x128", snap_down(x, SITE_WIDTH), top, "R0"))
@@ -174,7 +224,7 @@ def macro_sites(layout, sizes):
     # Column accumulators, flush with the south edge
     width = sizes["fakeram7_64x28"][0]
     for index in range(2):
-        x = half + 40.0 + index * (width + PIN_CHANNEL)
+        x = layout["corner_x"] + 40.0 + index * (width + PIN_CHANNEL)
         sites.append(("fakeram7_64x28", snap_down(x, SITE_WIDTH), margin, "R0"))
     return sites
 
@@ -187,9 +237,13 @@ def write_outputs(args, layout, sizes, sources):
     side = layout["side"]
     half = layout["half"]
     margin = layout["margin"]
-    die = [(0, 0), (side, 0), (side, half), (half, half), (half, side), (0, side)]
-    core = [(margin, margin), (side - margin, margin), (side - margin, half - margin),
-            (half - margin, half - margin), (half - margin, side - margin), (margin, side - margin)]
+    width = layout["width"]
+    height = layout["height"]
+    corner_x = layout["corner_x"]
+    corner_y = layout["corner_y"]
+    die = [(0, 0), (width, 0), (width, corner_y), (corner_x, corner_y), (corner_x, height), (0, height)]
+    core = [(margin, margin), (width - margin, margin), (width - margin, corner_y - margin),
+            (corner_x - margin, corner_y - margin), (corner_x - margin, height - margin), (margin, height - margin)]
 
     Path(args.out_mk).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out_mk).write_text(
@@ -198,25 +252,43 @@ def write_outputs(args, layout, sizes, sources):
         f"export CORE_AREA = {polygon(core)}\n")
 
     wm_height = sizes["fakeram7_2048x39"][1]
-    lines = [
-        "# Generated floorplan figures",
-        f"set ::floorplan_side {side:.3f}",
-        f"set ::floorplan_half {half:.3f}",
-        f"set ::floorplan_margin {margin:.3f}",
-        "set ::floorplan_macro_sites {",
-    ]
+    if layout["legs"]:
+        # clk near the x of the L's centroid, the rest of the south ports
+        # over the same 55 um as before
+        south_low = snap_down(l_centroid_x(width, height, corner_x, corner_y), M4_PITCH)
+        south_pins = (south_low, south_low + 55.0)
+        lines = [
+            "# Generated floorplan figures",
+            f"set ::floorplan_extent {{{width:.3f} {height:.3f}}}",
+            f"set ::floorplan_corner {{{corner_x:.3f} {corner_y:.3f}}}",
+            f"set ::floorplan_notch {layout['notch']:.3f}",
+            f"set ::floorplan_utilization_rule {{{args.utilization_rule[0]:.2f} {args.utilization_rule[1]:.2f}}}",
+            f"set ::floorplan_margin {margin:.3f}",
+            "set ::floorplan_macro_sites {",
+        ]
+    else:
+        south_pins = (half - 15.0, half + 40.0)
+        lines = [
+            "# Generated floorplan figures",
+            f"set ::floorplan_side {side:.3f}",
+            f"set ::floorplan_half {half:.3f}",
+            f"set ::floorplan_margin {margin:.3f}",
+            "set ::floorplan_macro_sites {",
+        ]
     for master, x, y, orient in macro_sites(layout, sizes):
         lines.append(f"  {{{master} {x:.3f} {y:.3f} {orient}}}")
     lines += [
         "}",
-        f"set ::floorplan_west_pins {{{snap_up(margin + wm_height + 3.0, M4_PITCH):.3f} {side - margin - 0.5:.3f}}}",
-        f"set ::floorplan_south_pins {{{half - 15.0:.3f} {half + 40.0:.3f}}}",
+        f"set ::floorplan_west_pins {{{snap_up(margin + wm_height + 3.0, M4_PITCH):.3f} {height - margin - 0.5:.3f}}}",
+        f"set ::floorplan_south_pins {{{south_pins[0]:.3f} {south_pins[1]:.3f}}}",
         f"set ::floorplan_mesh {{{MESH_WIDTH} {MESH_SPACING} {MESH_PITCH} {MESH_OFFSET}}}",
         "",
     ]
     Path(args.out_tcl).write_text("\n".join(lines))
 
     toml = ["# Bauru-AQE power sources", "", "[power]"]
+    if layout["legs"]:
+        toml[0] += ", generated by flow/floorplan.py from the bumps over the L; do not edit"
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in sources[net])
         toml.append(f"sources.{net} = [{entries}]")
@@ -230,6 +302,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.63)
     parser.add_argument("--side", type=float, default=0.0, help="frozen side in um, 0 to derive")
+    parser.add_argument("--legs", type=float, nargs=2, metavar=("WEST", "SOUTH"),
+                        help="the west leg's width and the south leg's height in um, in place of --side")
+    parser.add_argument("--notch", type=float, default=0.0, help="the notch's side in um, with --legs")
+    parser.add_argument("--bump-corner", type=float, nargs=2, default=(0.0, 0.0), metavar=("X", "Y"),
+                        help="with --legs, the inner corner of the L for which the bump array was laid out")
+    parser.add_argument("--utilization-rule", type=float, nargs=2, default=(0.60, 0.72), metavar=("LOW", "HIGH"),
+                        help="with --legs, the utilization range over the L core that the floorplan check holds")
+    parser.add_argument("--pads", help="with --legs, a file that lists the bumps inside the core")
     parser.add_argument("--out-tcl", required=True)
     parser.add_argument("--out-mk", required=True)
     parser.add_argument("--power-toml", required=True)
@@ -250,19 +330,37 @@ def main():
     if macros != 10:
         sys.exit(f"floorplan: expected 10 SRAM macros in {args.netlist}, found {macros}")
 
-    layout = plan(cell_area, macro_area, args.utilization, args.side)
-    if layout["half"] - CORE_MARGIN < 106.0:
-        sys.exit(f"floorplan: side {layout['side']:.2f} um leaves the west leg too narrow for the weight map")
-    sources = bump_sources(layout["side"])
+    if args.legs:
+        if args.side or args.notch <= 0.0:
+            sys.exit("floorplan: --legs needs --notch and no --side")
+        layout = plan_legs(args.legs[0], args.legs[1], args.notch, args.bump_corner)
+    else:
+        layout = plan(cell_area, macro_area, args.utilization, args.side)
+    if layout["corner_x"] - CORE_MARGIN < 106.0:
+        sys.exit(f"floorplan: the west leg of {layout['corner_x']:.2f} um is too narrow for the weight map")
+    sources, pads = bump_sources(layout)
     write_outputs(args, layout, sizes, sources)
+    if args.pads:
+        rows = ["# Bumps wholly inside the L core: net, centre x and y in um, source points"]
+        for net in ("VDD", "VSS"):
+            for x, y in pads[net]:
+                inside = sum(1 for px, py in sources[net]
+                             if abs(px - x) <= PAD_SIZE / 2 and abs(py - y) <= PAD_SIZE / 2)
+                rows.append(f"{net} {x:.3f} {y:.3f} {inside}")
+        Path(args.pads).write_text("\n".join(rows) + "\n")
 
     print(f"floorplan: {sum(counts.values())} instances, cell area {cell_area:.1f} um2, "
           f"macro area {macro_area:.1f} um2")
-    print(f"floorplan: side {layout['derived']:.2f} um derived at {args.utilization:.0%} "
-          f"over the L core, {layout['side']:.2f} um used")
+    if layout["legs"]:
+        print(f"floorplan: legs {layout['corner_x']:.2f} um west and {layout['corner_y']:.2f} um south, "
+              f"notch {layout['notch']:.2f} um, bounding box {layout['width']:.2f} x {layout['height']:.2f} um")
+    else:
+        print(f"floorplan: side {layout['derived']:.2f} um derived at {args.utilization:.0%} "
+              f"over the L core, {layout['side']:.2f} um used")
     print(f"floorplan: die {layout['die']:.1f} um2, core {layout['core']:.1f} um2, "
           f"utilization {(cell_area + macro_area) / layout['core']:.1%}")
-    print(f"floorplan: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS source points")
+    print(f"floorplan: {len(sources['VDD'])} VDD and {len(sources['VSS'])} VSS source points "
+          f"under {len(pads['VDD'])} VDD and {len(pads['VSS'])} VSS bumps")
 
 
 if __name__ == "__main__":

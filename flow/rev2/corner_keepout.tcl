@@ -20,6 +20,11 @@ namespace eval corner_keepout {
   set inset [expr {[$core xMin] - [$die xMin]}]
   set corner_x [expr {([$die xMin] + [$die xMax]) / 2 - $inset}]
   set corner_y [expr {([$die yMin] + [$die yMax]) / 2 - $inset}]
+  # An L given by its legs names its inner corner (flow/floorplan.py --legs)
+  if {[info exists ::floorplan_corner]} {
+    set corner_x [expr {[$die xMin] + round([lindex $::floorplan_corner 0] * $dbu) - $inset}]
+    set corner_y [expr {[$die yMin] + round([lindex $::floorplan_corner 1] * $dbu) - $inset}]
+  }
   set x1 [expr {$corner_x - round($west * $dbu)}]
   set y1 [expr {$corner_y - round($south * $dbu)}]
   set y2 [expr {$corner_y + round($north * $dbu)}]

@@ -12,6 +12,11 @@ set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / double($dbu)}]
 set notch_x [expr {$die_x + $side / 2.0}]
 set notch_y [expr {$die_y + $side / 2.0}]
+# An L given by its legs names its inner corner (flow/floorplan.py --legs)
+if {[info exists ::floorplan_corner]} {
+  set notch_x [expr {$die_x + [lindex $::floorplan_corner 0]}]
+  set notch_y [expr {$die_y + [lindex $::floorplan_corner 1]}]
+}
 
 # Window unit region, between the weight map and the line buffer, with room
 # for the line buffer's pin channel. Without macros, fixed fractions of the
@@ -60,6 +65,9 @@ puts [format "slice_place: window unit between x %.1f and %.1f um, south to y %.
 # west edge to the notch. Stage 1 holds two thirds of the array's bits, so
 # it starts early and takes the widest share of the band.
 set stat_columns {0 0.10 1 0.33 2 0.78 3 0.95}
+if {[info exists ::env(STAT_COLUMNS)]} {
+  set stat_columns $::env(STAT_COLUMNS)
+}
 
 # Registers without a stage number in their name
 set stage_by_prefix {
@@ -378,9 +386,64 @@ foreach entry [dict get $registers u_window_unit] {
   set key [format "%s %s %04d" $base [join $element .] $bit]
   dict lappend by_stage $stage [list $key $inst]
 }
+
+# Bands of equal height, or with WINDOW_BANDS = sites, bands whose rows hold
+# each stage's share of the window's sites. The rows beside the notch are
+# narrower than those below its corner, so equal heights crowd the stages
+# there when the corridor narrows.
+set band_edges [dict create]
+if {[info exists ::env(WINDOW_BANDS)] && $::env(WINDOW_BANDS) eq "sites"} {
+  set band_rows {}
+  set total_width 0
+  foreach y [lreverse $row_ys] {
+    if {$y < round($window_south * $dbu) || $y + $row_height > round($window_north * $dbu)} {
+      continue
+    }
+    set east $window_east
+    if {$y + $row_height > $notch_y * $dbu} {
+      set east [expr {$notch_x - $notch_margin}]
+    }
+    set width 0
+    foreach segment [dict get $rows $y] {
+      set west_end [expr {max(round($window_west * $dbu), [lindex $segment 0])}]
+      set east_end [expr {min(round($east * $dbu), [lindex $segment 1])}]
+      set width [expr {$width + max(0, $east_end - $west_end)}]
+    }
+    lappend band_rows [list $y $width]
+    set total_width [expr {$total_width + $width}]
+  }
+  set total_members 0
+  dict for {stage members} $by_stage {
+    incr total_members [llength $members]
+  }
+  set north [expr {round($window_north * $dbu)}]
+  set used 0
+  set index 0
+  set reached 0
+  foreach stage [lsort -integer [dict keys $by_stage]] {
+    set used [expr {$used + [llength [dict get $by_stage $stage]]}]
+    set goal [expr {double($total_width) * $used / $total_members}]
+    set south $north
+    while {$index < [llength $band_rows]} {
+      lassign [lindex $band_rows $index] y width
+      set reached [expr {$reached + $width}]
+      incr index
+      set south $y
+      if {$reached >= $goal - 1} {
+        break
+      }
+    }
+    dict set band_edges $stage [list $north $south]
+    puts [format "slice_place: window stage %d from y %.2f to %.2f um" $stage [expr {$north / double($dbu)}] [expr {$south / double($dbu)}]]
+    set north $south
+  }
+}
 dict for {stage members} $by_stage {
   set band_north [expr {round(($window_north - $stage * $stage_height) * $dbu)}]
   set band_south [expr {round(($window_north - ($stage + 1) * $stage_height) * $dbu)}]
+  if {[dict exists $band_edges $stage]} {
+    lassign [dict get $band_edges $stage] band_north band_south
+  }
   set members [lsort -dictionary -index 0 $members]
   foreach pitch [list $flop_pitch [expr {$widest + $widest / 2}] $widest] {
     set slots {}

@@ -138,7 +138,8 @@ def utilization_of(components, capsys):
     module = floorplan_check()
     sizes = {"SRAM": [10.0, 10.0, "BLOCK"], "NAND2x1_ASAP7_75t_L": [9.5, 10.0, "CORE"],
              "DECAPx10_ASAP7_75t_R": [10.0, 10.0, "CORE"], "FILLER_ASAP7_75t_SL": [5.0, 10.0, "CORE"]}
-    plan = {"side": 20.0, "margin": 0.0}
+    plan = {"width": 20.0, "height": 20.0, "corner_x": 10.0, "corner_y": 10.0, "margin": 0.0,
+            "utilization": module.UTILIZATION_RANGE}
     report = module.Report()
     module.check_utilization(report, {"components": [{"master": name} for name in components]}, plan, sizes)
     return report.failures, capsys.readouterr().out
@@ -173,3 +174,55 @@ def test_vt_share_fails_when_no_spare_matches():
                   "--spares", "^spare_[0-9]+_"])
     assert result.returncode == 1
     assert "no instance matches the spare pattern" in result.stdout
+
+
+def outline(name):
+    return run([sys.executable, "scripts/outline_check.py", str(CASES / "outline" / name),
+                "--max-area", "37760", "--min-notch", "118.26", "--max-box", "51746"])
+
+
+def test_outline_passes_equal_legs():
+    result = outline("equal_legs.def")
+    assert result.returncode == 0
+    assert "outline 37452.8 um2" in result.stdout
+    assert "notch 118.260 x 118.260 um" in result.stdout
+    assert result.stdout.rstrip().endswith("outline_check: PASS")
+
+
+def test_outline_fails_narrow_notch():
+    result = outline("narrow_notch.def")
+    assert result.returncode == 1
+    assert "the notch of 113.400 x 113.400 um is under 118.260 um" in result.stdout
+    assert "the L of 38578.7 um2 is over 37760.0 um2" in result.stdout
+    assert result.stdout.rstrip().endswith("outline_check: FAIL")
+
+
+def test_outline_fails_old_outline():
+    result = outline("release_3_1.def")
+    assert result.returncode == 1
+    assert "the bounding box of 55941.7 um2 is over 51746.0 um2" in result.stdout
+
+
+def test_outline_fails_without_notch():
+    result = outline("square.def")
+    assert result.returncode == 1
+    assert "not an L with its notch at the northeast" in result.stdout
+
+
+def lef_pin_order(name):
+    return run([sys.executable, "scripts/lef_pin_order.py", "--reference", str(CASES / "lef_pin_order" / "reference.lef"),
+                "--lef", str(CASES / "lef_pin_order" / name)])
+
+
+def test_lef_pin_order_passes_moved_edges():
+    result = lef_pin_order("smaller.lef")
+    assert result.returncode == 0
+    assert "west edge, 4 pins in the reference's order" in result.stdout
+    assert result.stdout.rstrip().endswith("lef_pin_order: PASS, 7 signal pins")
+
+
+def test_lef_pin_order_fails_swapped_pins():
+    result = lef_pin_order("swapped.lef")
+    assert result.returncode == 1
+    assert "the order along the west edge differs" in result.stdout
+    assert result.stdout.rstrip().endswith("lef_pin_order: FAIL, 7 signal pins")
