@@ -3,7 +3,12 @@
 # Load the slow corner through the hold scripts' loader
 set ::env(HOLD_CORNERS) slow
 set ::env(HOLD_LAYOUT) $::env(CLASSES_DB)
+# CLASSES_FLOW_DIR names a release's flow folder whose set_rc.tcl the
+# estimate takes, flow/ by default
 set ::env(HOLD_FLOW_DIR) [file normalize [file join [file dirname [info script]] .. flow]]
+if {[info exists ::env(CLASSES_FLOW_DIR)]} {
+  set ::env(HOLD_FLOW_DIR) [file normalize $::env(CLASSES_FLOW_DIR)]
+}
 source [file join [file dirname [info script]] hold_design.tcl]
 
 # Estimate wires from the placement or the global route
