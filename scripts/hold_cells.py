@@ -7,6 +7,8 @@ import pathlib
 import re
 import sys
 
+from repo_paths import shown
+
 # A cell instance: master, instance name (plain or escaped), open parenthesis
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
@@ -37,7 +39,7 @@ def main():
     parser.add_argument("--max", type=int, required=True, help="most hold cells allowed")
     args = parser.parse_args()
 
-    print(f"hold_cells: reading {args.netlist}")
+    print(f"hold_cells: reading {shown(args.netlist)}")
     try:
         masters, instances = count_hold_cells(args.netlist)
     except (OSError, ValueError) as error:

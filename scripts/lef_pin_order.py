@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from repo_paths import shown
+
 TOLERANCE = 0.001
 
 
@@ -55,7 +57,7 @@ def main():
     parser.add_argument("--lef", required=True)
     args = parser.parse_args()
 
-    print(f"lef_pin_order: {args.lef} against {args.reference}")
+    print(f"lef_pin_order: {shown(args.lef)} against {shown(args.reference)}")
     try:
         reference = read_lef(args.reference)
         pins = read_lef(args.lef)

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from repo_paths import shown
+
 TOLERANCE = 0.001
 
 
@@ -59,7 +61,7 @@ def main():
     parser.add_argument("--max-box", type=float, help="largest bounding box, um2")
     args = parser.parse_args()
 
-    print(f"outline_check: reading {args.def_file}")
+    print(f"outline_check: reading {shown(args.def_file)}")
     try:
         points = read_outline(args.def_file)
     except (OSError, ValueError) as error:

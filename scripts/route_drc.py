@@ -7,6 +7,8 @@ import pathlib
 import re
 import sys
 
+from repo_paths import shown
+
 VIOLATION = re.compile(r"^violation type:\s*(.*)$")
 PENDING_KEY = "route_drc"
 
@@ -27,9 +29,9 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     args = parser.parse_args()
 
-    print(f"route_drc: reading {args.report}")
+    print(f"route_drc: reading {shown(args.report)}")
     if not args.report.is_file():
-        print(f"route_drc: FAIL, no report at {args.report}")
+        print(f"route_drc: FAIL, no report at {shown(args.report)}")
         return 1
     kinds = collections.Counter()
     for line in args.report.read_text(errors="replace").splitlines():
@@ -41,7 +43,7 @@ def main():
     total = sum(kinds.values())
     print(f"route_drc: {total} violations")
     if total and listed(args.pending):
-        print(f"route_drc: violations listed as {PENDING_KEY} in {args.pending}")
+        print(f"route_drc: violations listed as {PENDING_KEY} in {shown(args.pending)}")
         total = 0
     print("route_drc: FAIL" if total else "route_drc: PASS")
     return 1 if total else 0

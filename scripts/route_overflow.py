@@ -6,6 +6,8 @@ import pathlib
 import re
 import sys
 
+from repo_paths import shown
+
 TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$")
 REPORT_ARG = re.compile(r"-congestion_report_file\s+(\S+)")
 VIOLATION = re.compile(r"^violation type:")
@@ -38,9 +40,9 @@ def main():
     parser.add_argument("--pending", type=pathlib.Path, default=pathlib.Path("tb/pending"))
     args = parser.parse_args()
 
-    print(f"route_overflow: reading {args.log}")
+    print(f"route_overflow: reading {shown(args.log)}")
     if not args.log.is_file():
-        print(f"route_overflow: FAIL, no log at {args.log}")
+        print(f"route_overflow: FAIL, no log at {shown(args.log)}")
         return 1
     try:
         totals, reports = read_log(args.log)
@@ -69,7 +71,7 @@ def main():
         failed |= count > 0
 
     if failed and listed(args.pending):
-        print(f"route_overflow: overflow listed as {PENDING_KEY} in {args.pending}")
+        print(f"route_overflow: overflow listed as {PENDING_KEY} in {shown(args.pending)}")
         failed = False
     print("route_overflow: FAIL" if failed else "route_overflow: PASS")
     return 1 if failed else 0

@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from repo_paths import shown
+
 ROOT = Path(__file__).resolve().parent.parent
 SCAN_MASTER = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 FIRST_STAGE = re.compile(r"^(.*[./])stage1((?:\[[0-9]+\])*)(\$.*)?$")
@@ -99,7 +101,7 @@ def main():
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"scan_rule: FAIL, the check could not run: {error}")
         return 1
-    print(f"scan_rule: {len(chains)} chains in {args.chains}, rule {args.rule}")
+    print(f"scan_rule: {len(chains)} chains in {shown(args.chains)}, rule {shown(args.rule)}")
 
     problems = []
     masters = {component["name"]: component["master"] for component in components}

@@ -6,6 +6,8 @@ import pathlib
 import re
 import sys
 
+from repo_paths import shown
+
 # The own keys in the pending list that may excuse a negative slack
 KEYS = {"setup_wns_ps": "flow_setup_slack", "hold_wns_ps": "flow_hold_slack"}
 
@@ -54,7 +56,7 @@ def main():
         if kind in KEYS and value < 0:
             key = KEYS[kind]
             if key in listed:
-                print(f"slack_check: negative, listed as {key} in {args.pending}")
+                print(f"slack_check: negative, listed as {key} in {shown(args.pending)}")
             else:
                 print(f"slack_check: negative and not listed ({key})")
                 failures += 1

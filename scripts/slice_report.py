@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from repo_paths import shown
+
 UNITS = ("u_stat_array", "u_window_unit")
 LIMIT_ROWS = 1.0
 
@@ -60,7 +62,7 @@ def main():
     parser.add_argument("--out", help="file for the full table")
     args = parser.parse_args()
 
-    print(f"slice_report: reading {args.sites} and {args.def_file}")
+    print(f"slice_report: reading {shown(args.sites)} and {shown(args.def_file)}")
     try:
         sites = read_sites(args.sites)
         cells, row_height = read_def(args.def_file)
@@ -100,7 +102,7 @@ def main():
         lines.append(f"{name:<64} {site_x:9.3f} {site_y:9.3f} {x:9.3f} {y:9.3f} {rows_off:6.2f}")
     if args.out:
         Path(args.out).write_text("\n".join(lines) + "\n")
-        print(f"slice_report: table of {len(table)} register bits in {args.out}")
+        print(f"slice_report: table of {len(table)} register bits in {shown(args.out)}")
     else:
         print("\n".join(lines))
 

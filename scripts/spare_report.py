@@ -9,6 +9,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from repo_paths import shown
 from ungated_flops import GATE, REPEATER
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -413,7 +414,7 @@ def main():
     # Read the patch list
     listed = None
     if args.patch:
-        print(f"spare_report: reading the patch list {args.patch}")
+        print(f"spare_report: reading the patch list {shown(args.patch)}")
         try:
             listed, moves = read_patch(args.patch)
         except (OSError, UnicodeDecodeError, ValueError) as error:
@@ -430,7 +431,7 @@ def main():
         floorplan = load_floorplan_reader()
         sizes = floorplan.read_lef_sizes(args.lef)
         macros = read_lef_pins(args.lef)
-        print(f"spare_report: reading {args.def_file}")
+        print(f"spare_report: reading {shown(args.def_file)}")
         design = floorplan.read_def(args.def_file)
         text = Path(args.def_file).read_text()
         nets = read_nets(text)
@@ -586,7 +587,7 @@ def main():
 
     # Spares left after the patch and the reach of every role
     if listed is not None:
-        lines.append(f"Spares left after the patch list {args.patch}")
+        lines.append(f"Spares left after the patch list {shown(args.patch)}")
         free_total = used_total = 0
         for number in sorted(clusters):
             members = clusters[number]
@@ -700,7 +701,7 @@ def main():
     lines.append(verdict)
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"spare_report: report in {args.out}")
+    print(f"spare_report: report in {shown(args.out)}")
     print(f"spare_report: {verdict}")
     return 1 if problems else 0
 
