@@ -9,8 +9,8 @@ import time
 
 # Each step is a make target; later steps still run after a failure, so one
 # run shows every broken stage. The releases up to 2.1 form one lane, since
-# each reads the one before, and releases 3.0 and 3.1 the other, one after
-# the other, so that no more than two flows run at once.
+# each reads the one before, and releases 3.0, 3.1 and 4.0 the other, one
+# after the other, so that no more than two flows run at once.
 EARLIER_STEPS = [
     ("script tests", ["make", "test-scripts"]),
     ("lint", ["make", "lint"]),
@@ -69,6 +69,18 @@ REV3_STEPS = [
     ("release 3.1: scan rule", ["make", "lp-scan-rule"]),
     ("release 3.1: spare cells", ["make", "lp-spare-report"]),
     ("release 3.1: hold cells", ["make", "lp-hold-cells"]),
+    ("release 3.1: layout unchanged", ["make", "lp-layout-unchanged"]),
+    ("release 4.0: sign-off of sources and bench", ["make", "rev4-signoff-ci"]),
+    ("release 4.0: layout through detailed route", ["make", "rev4-route"]),
+    ("release 4.0: floorplan targets", ["make", "rev4-floorplan-check"]),
+    ("release 4.0: slack of the routed layout", ["make", "rev4-slack-check"]),
+    ("release 4.0: route margin", ["make", "rev4-route-margin"]),
+    ("release 4.0: equivalence of the routed netlist", ["make", "rev4-equiv-final"]),
+    ("release 4.0: outline", ["make", "rev4-outline"]),
+    ("release 4.0: clock tree levels", ["make", "rev4-clock-levels"]),
+    ("release 4.0: scan rule", ["make", "rev4-scan-rule"]),
+    ("release 4.0: spare cells", ["make", "rev4-spare-report"]),
+    ("release 4.0: hold cells", ["make", "rev4-hold-cells"]),
 ]
 
 LANES = {"earlier": EARLIER_STEPS, "rev3": REV3_STEPS}
