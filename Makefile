@@ -101,9 +101,9 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off of releases 1.0 to 3.1 from their final layouts. The
+# Full sign-off of releases 1.0 to 4.0 from their final layouts. The
 # layouts, views and equivalence proofs are built one at a time, since
-# several releases read the same synthesis folders; the six sign-offs and
+# several releases read the same synthesis folders; the seven sign-offs and
 # the checks after each then run SIGNOFF_JOBS at a time (default one).
 # Three at a time, beside another sign-off, ran out of the machine's 47 GB
 # of memory.
@@ -111,9 +111,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 1
 SIGNOFF_LAYOUTS := synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
   rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-layout-unchanged eco2-handoff \
-  eco2-equiv-final rev3-final rev3-layout-unchanged rev3-handoff rev3-equiv-final lp-final lp-handoff lp-equiv-final
+  eco2-equiv-final rev3-final rev3-layout-unchanged rev3-handoff rev3-equiv-final lp-final lp-layout-unchanged \
+  lp-handoff lp-equiv-final rev4-final rev4-handoff rev4-equiv-final
 SIGNOFF_CONFIGS := aqe:clock-report aqe_eco1:eco1-checks aqe_rev2:rev2-checks aqe_eco2:eco2-checks \
-  aqe_rev3:rev3-checks aqe_lp:lp-checks
+  aqe_rev3:rev3-checks aqe_lp:lp-checks aqe_rev4:rev4-checks
 .PHONY: signoff signoff-layouts $(foreach entry,$(SIGNOFF_CONFIGS),signoff-$(firstword $(subst :, ,$(entry))))
 signoff:
 	$(MAKE) -j1 signoff-layouts

@@ -33,7 +33,8 @@ REV4_PLACE_INPUTS = $(REV4_FLOW)/stamps/floorplan $(REV4_COMMON) $(FLOW_SCRIPTS)
 REV4_CTS_INPUTS = $(REV4_FLOW)/stamps/place $(REV4_COMMON) $(CTS_BALANCE_TCL) \
   $(FLOW_SCRIPTS)/slvt_budget.tcl $(FLOW_SCRIPTS)/rev2/scan_order.tcl \
   $(addprefix $(REV4_LP_SCRIPTS)/,pre_cts.tcl post_cts.tcl cts_sram_clocks.tcl)
-REV4_ROUTE_INPUTS = $(REV4_FLOW)/stamps/cts $(REV4_COMMON) $(REV4_REV3_SCRIPTS)/post_global_route.tcl
+REV4_ROUTE_INPUTS = $(REV4_FLOW)/stamps/cts $(REV4_COMMON) $(REV4_REV3_SCRIPTS)/post_global_route.tcl \
+  $(REV4_SCRIPTS)/post_detail_route.tcl
 REV4_FINAL_INPUTS = $(REV4_FLOW)/stamps/route $(REV4_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 
 # Stage digests, as for release 1.0

@@ -30,3 +30,11 @@ export LAYER_PARASITICS_FILE = $(REV4_FLOW_DIR)/set_rc.tcl
 # gives those SRAM pins 8 + 28 ps; the other SRAMs' 8 + 10 ps now covers
 # their 9.4 ps.
 export WEIGHT_MAP_HOLD_UNCERTAINTY = 36
+
+# ---- After detailed routing ----
+# An SRAM whose clock lands within SRAM_ARRIVAL_MARGIN ps of either end of
+# the registers' span at SS, on the routed wires, has its gate's feed
+# buffer stepped one threshold slower or faster. The first adopted layout
+# put lb2 2.0 ps before the earliest register at sign-off.
+export POST_DETAIL_ROUTE_TCL = $(REV4_FLOW_DIR)/post_detail_route.tcl
+export SRAM_ARRIVAL_MARGIN = 2
