@@ -563,3 +563,90 @@ README gives their results.
      - The assertion in every bench run of release 3.1, and
        ``make lp-gate-check``, whose two wrong enables must each make a
        bench run fail on it (``runs/lp-1.rst``)
+
+Release 4.0 review
+------------------
+
+The plan for release 4.0, release 3.1 on a smaller L with the notch kept at
+118.26 um, was reviewed once by one reviewer, who had the requirements, the
+plan and the released project. The review found the L at equal legs of
+108.54 um (37,452.8 um², 89.3% of release 3.1's), the corridor and strip
+widths, the pixel pins' span and the count of pads inside the L sound. The
+runs that cover these findings belong to the sign-off of release 4.0, and
+``runs/rev4-1.rst`` and the README give their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The corridor at the inner corner cannot meet the route aims as
+       planned. The weight map's 90.36 um is fixed, so every um taken from
+       the west leg comes out of the corridor: 11.9 um of rows at equal
+       legs against 21.6 um in release 3.1, whose corridor already kept
+       one edge over capacity with 5 points less.
+     - serious
+     - Two arrangements went through global route at full capacity and at
+       5 points less before the outline was chosen: equal legs and a west
+       leg of 113.4 um with a south leg of 104.76 um. The wider west leg
+       was taken, and the route margin falls under the three-attempt rule.
+     - The first trials' routes by region in ``runs/rev4-1.rst``, the
+       route stage's overflow check, ``make rev4-route-margin``, and the
+       ``route_overflow`` row of ``tb/pending``
+   * - R4-2
+     - The plan's cell density on the free rows was wrong. The core's whole
+       loss comes out of the free rows, so the cells go from 37.5% to about
+       48% of them, and release 3.1's placement density and keepouts had
+       headroom that release 4.0 lacks.
+     - moderate
+     - The density and keepouts were set against each region's cells in
+       release 3.1 over its rows in release 4.0 (:doc:`floorplan`, Release
+       4.0), and cells swell for the route at 0.7 of capacity.
+     - The density by region of the first trial and of the adopted layout
+       in ``runs/rev4-1.rst``, and the floorplan check's utilization rule
+       of 70% to 82%
+   * - R4-3
+     - The estimate's correction would count the weight map's gap twice.
+       The hold repair carries 38 ps of uncertainty at the weight map's
+       inputs and 18 ps at the other SRAMs' because of the estimate's gap,
+       and a correction that kept them would pad the weight map's shared
+       nets, which carry the worst setup class.
+     - serious
+     - ``make rc-correlation`` compares the estimate with sign-off's
+       extraction by class. The layer values were fitted to the extraction
+       (``flow/rev4/set_rc.tcl``), and in the same change the weight map's
+       uncertainty came down to 36 ps by the 2 ps that the fit removes
+       there. The rest of its gap is the global route's M3 trunks that
+       routing lays on M7.
+     - The correlation tables before and after in ``runs/rev4-1.rst``,
+       ``make rev4-slack-check`` with no pending row, and hold at FF and
+       setup at SS in sign-off
+   * - R4-4
+     - Feed points moved with the pads fall off the M9 straps. The mesh is
+       anchored to the block's origin, so a point of release 3.1 moved by
+       the legs' change misses its strap by about 1.7 um.
+     - moderate
+     - The bumps keep their places relative to the notch's inner corner,
+       and ``floorplan.py`` writes the crossings of release 4.0's own M9
+       straps under each bump (``make rev4-power-sources``).
+     - The floorplan check's feed-point rule on release 4.0, and ``ir`` in
+       sign-off of ``aqe_rev4``
+   * - R4-5
+     - The outline departs from the requirements, and the shared scripts
+       assumed the old L, placing the notch at half the side. At a side of
+       226.8 um they would draw a 113.4 um notch and an L over the cap,
+       while the goal on the bounding box still passed.
+     - moderate
+     - The specification states the departure as the derivative's purpose.
+       The notch is a figure of the floorplan script, the slice placement,
+       the corner's blockage and the floorplan check, whose default is the
+       requirements' L, and ``make rev4-outline`` reads the L and the notch
+       from the routed DEF.
+     - ``make rev4-outline`` (seen to fail on an L with a 113.4 um notch,
+       ``tests/cases/checks/outline/``), and the layout digests of
+       releases 1.0 to 3.1 in ``make signoff`` and CI

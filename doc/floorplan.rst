@@ -670,10 +670,11 @@ Flow variable                 Script in ``flow/lp/``             Work
                                                                  ``SLVT_SHARE`` (8.5%), hold repair.
 ============================  =================================  ====================================================
 
-``CORNER_KEEPOUT`` reaches 8 um below the inner corner instead of release
-3.0's 6 um. With 6 um, the first adopted layout's global route kept one M2
-edge over capacity 2.5 um below the corner with every layer 5 points
-narrower.
+``CORNER_KEEPOUT`` stays release 3.0's, 6 um below the inner corner. The
+adopted layout's global route keeps one M2 edge over capacity 2.5 um below
+the corner with every layer 5 points narrower. A blockage reaching 8 um
+below cleared that edge, but its placement drew an 11-level tree with
+77.0 ps of skew (``runs/lp-1.rst``, trial 11), so it was not kept.
 
 ================================  ====================================================================
 Target                            Does
@@ -729,3 +730,178 @@ well under 60 ps. The skew aim of 50 ps is missed by more than in release
 3.0, and the tree's depth follows the placement: a placement with the
 corner's blockage 2 um deeper drew 11 levels and 77.0 ps of skew
 (``runs/lp-1.rst``, trial 11).
+
+
+Release 4.0
+-----------
+
+Release 4.0 places and routes release 3.1's netlist on a smaller L with
+``flow/rev4.mk``. The notch keeps the lookahead block's 118.26 um at the
+northeast, and the west and south legs narrow, so that the chip gets about
+4,200 um² back from each instance while the notch and the L's northeast
+corner stay where they are. Its settings, ``flow/rev4/config.mk``, include
+those of release 3.1 and override only what they name. The floorplan
+script, the slice placement, the corner's blockage and the floorplan check
+take the L from its legs and notch (``floorplan.py --legs --notch``), and
+they draw the requirements' L of side ``S`` when given only ``S``, so the
+layouts of releases 1.0 to 3.1 stay equal to their digests. The trials
+behind each setting are in ``runs/rev4-1.rst``.
+
+.. image:: images/rev4_routed.png
+   :width: 400
+   :alt: Routed release 4.0 on its smaller L
+
+The picture is the routed layout of release 4.0 (``make rev4-picture``)
+from the build recorded in ``runs/rev4-1.rst``.
+
+Outline of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The weight map's 90.36 um is fixed, so every um taken from the west leg
+comes out of the corridor between the weight map and the notch. Two
+arrangements went through global route before the outline was chosen. At
+equal legs of 108.54 um the corridor keeps 11.9 um of rows and its route
+overflowed on 46 edges, 181 with 5 points less capacity. A west leg of
+113.4 um and a south leg of 104.76 um keep 16.7 um of rows in the corridor
+and 16.4 um in the strip under the line buffer, and that route overflowed
+on one edge, 41 with 5 points less. Release 4.0 takes the wider west leg.
+
+============================  ==========================  ==========================
+Figure                        Release 3.1                 Release 4.0
+============================  ==========================  ==========================
+West leg, south leg           118.26 um, 118.26 um        113.40 um, 104.76 um
+Notch                         118.26 x 118.26 um          118.26 x 118.26 um
+Bounding box                  236.52 x 236.52 um          231.66 x 223.02 um
+Bounding box area             55,941.7 um²                51,664.8 um²
+L                             41,956.3 um²                37,679.4 um² (89.8%)
+L core                        39,931.4 um²                35,733.8 um²
+Rows free of SRAMs and halos  20,217 um²                  16,019 um²
+Corridor rows                 21.6 um                     16.7 um
+North band above the          65.6 um                     52.1 um
+weight map
+Strip under the line buffer   29.9 um                     16.4 um
+============================  ==========================  ==========================
+
+The die is ``(0, 0), (231.66, 0), (231.66, 104.76), (113.4, 104.76),
+(113.4, 223.02), (0, 223.02)``, and the core the same L 2.16 um inside it.
+Both legs are multiples of the 0.27 um row and the 0.054 um site. The SRAMs
+keep their places against the south edge and the notch: the weight map at
+x 2.16 to 92.53, the line buffer at x 128.36, 156.49, 184.63 and 212.76
+with its tops 2.16 um under the notch edge, and CA0 and CA1 at x 153.36 and
+177.98 on the south edge.
+
+Placement density by region
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs and their halos keep their area, so the core's whole loss of
+4,198 um² comes out of the free rows, and the standard cells fill about 45%
+of them after routing against 37.5% in release 3.1. The table sets release
+3.1's placed cells in each region against release 4.0's rows. The regions
+are those of ``scripts/route_regions.py``.
+
+================  ==================  ==============  ================  ==================
+Region            3.1 cells (um²)     4.0 rows (um²)  3.1 cells on      4.0 placed
+                                                      4.0 rows
+================  ==================  ==============  ================  ==================
+Inner corner      121.9               400             30.5%             30.3%
+Corridor          583.5               1,139           51.2%             49.7%
+North band        2,861.2             5,465           52.4%             53.9%
+Strip             1,355.4             1,648           82.3%             50.1%
+Line buffer       1,794.1             4,652           38.6%             49.4%
+================  ==================  ==============  ================  ==================
+
+The placement density stays 0.55. It lies above release 3.1's cells on
+every region's new rows except the strip's, and no density could keep the
+strip's logic there, so about 530 um² of the block stage, readout and ring
+moves up beside the line buffer. The corner's blockage (10% within 10 um
+west, 6 um below and 24 um above the corner) and the line buffer's pin
+strips (50%) keep their figures, since the corner region holds release
+3.1's share. What changes is where cells swell for the route: at 0.7 of
+capacity (``GLOBAL_PLACEMENT_ARGS``) instead of 0.8, which cleared the
+north band's six or seven overflowing edges.
+
+The floorplan check holds the utilization over the L core to 70% to 82% for
+release 4.0 (``REV4_UTILIZATION_RULE``), where releases 1.0 to 3.1 hold
+60% to 72%. The first trial placed 73.3% over the L core, and the range
+runs from 3 points under it to 9 over it, as 60% to 72% does about the
+starting 63%. The routed layout reads 74.7%.
+
+Pins, bumps and feed points of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ports keep their edges, layers and order. The 328 pixel pins run from
+y 171.79 to 220.36 um on the west edge, 48.6 um, at least three M4 tracks
+(0.144 um) apart; 47.1 um is the least that three tracks need. The south
+pins run from x 94.76 to 149.77 um, with ``clk`` first at 94.76 um, 0.03
+um from the x of the L's centroid (94.79 um). ``make rev4-lef-ports``
+holds the abstract to release 3.1's ports, edges, layers and order.
+
+The chip's bumps do not move with the block. Each one stays where it lay
+relative to the notch's inner corner, which moves from (118.26, 118.26) to
+(113.4, 104.76), so in the block's frame the bump array moves 4.86 um west
+and 13.5 um south. The mesh stays anchored to the block's origin, so the
+feed points are the crossings of release 4.0's own M9 straps of each net
+under each 16 um bump, four a bump. Sixteen VDD and twelve VSS bumps lie
+wholly inside the L core, as in release 3.1, and ``floorplan.py`` writes
+their 64 and 48 feed points into ``signoff/aqe_rev4.power.toml``
+(``make rev4-power-sources``). The straps over CA0 and CA1 stay.
+
+===========  ==================================  ==================================
+Net          Bump centres (um)                   Feed points
+===========  ==================================  ==================================
+VDD          x 20.14 + 50i, y 11.5 + 50j         64, on straps at x and y 8.16 + 8k
+VSS          x 45.14 + 50i, y 36.5 + 50j         48, on straps at x and y 4.16 + 8k
+===========  ==================================  ==================================
+
+Layer parasitics of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's estimate after global route takes M2 to M7 from
+``flow/rev4/set_rc.tcl``, fitted to sign-off's extraction of release 3.1's
+routed layout (``make rc-correlation``). The platform's values read 15 to
+20% more capacitance than the extraction on every class of net, and the
+weight map's shared write data lose most of their remaining gap where the
+global route lays their trunks on M3 and routing lays them on M7. The hold
+repair after global route gives the weight map's inputs 36 ps of hold
+uncertainty (``WEIGHT_MAP_HOLD_UNCERTAINTY``) instead of 38, since the fit
+takes 2 ps of the estimate's gap there, and the other SRAMs keep 18 ps.
+
+Clock tree of release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built and swapped to SLVT as in release 3.1, with each SRAM
+behind its own gate. The tree builder chooses its own levels, and release
+3.1's depth followed the placement, from 8 to 11 levels. Release 4.0 plans
+9 levels from the ``clk`` port to the deepest register, and ``make
+rev4-clock-levels`` fails a layout whose deepest register lies at any other
+depth, so a placement that draws a deeper tree stops in CI.
+
+=====  ==================================================================
+Level  Cells
+=====  ==================================================================
+0      The root, a BUFx24 at the port on the south edge
+1, 2   The trunk to the L's three regions (three buffers)
+3 - 6  Branches, with 53 of the tree's 55 clock gates (two more at level 7)
+7, 8   265 and 145 leaf buffers, each leaf driving up to about 30 sinks
+=====  ==================================================================
+
+Of the 6,623 ``clk`` sinks, 3,812 lie 8 levels down and 2,802 lie 9 levels
+down. A leaf cluster of at most 30 sinks within 50 um
+(``-sink_clustering_size 30 -sink_clustering_max_diameter 50``) drew 11
+levels on one trial and 9 on another, with slack 29 ps worse at global route
+on the same placement, so the builder's own clusters stay.
+
+================================  ====================================================================
+Target                            Does
+================================  ====================================================================
+``rev4-floorplan`` to             The stages into ``build/rev4/flow/``; the route stage fails on any
+``rev4-final``                    global-route overflow, whatever the pending list holds.
+``rev4-groute``                   Global route of the current tree stage, for trials.
+``rev4-route-margin``             Global route of the routed placement again with every layer 5 points
+                                  narrower.
+``rev4-power-sources``            ``signoff/aqe_rev4.power.toml`` from the legs and the bumps.
+``rev4-outline``                  The routed DEF's L at most 37,760 um², the notch at least 118.26 um
+                                  and the bounding box at most 51,746 um².
+``rev4-clock-levels``             The tree's depth against the plan of 9 levels.
+``rev4-picture``                  ``doc/images/rev4_routed.png``, the routed layout.
+================================  ====================================================================

@@ -670,3 +670,81 @@ analysis stay as the limits give them in either case.
 The targets of release 3.0 stand for release 3.1, with one more: the
 workload's power at TT must be at most 88.0 mW, with an aim of 84 mW,
 against 117 mW for release 3.0.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.1 on a smaller L, for a chip floorplan that takes
+about 4,200 um² back from each instance while the lookahead motion-search
+block keeps its slot (:doc:`specification`, section Smaller outline). It has
+the function, speed grade, ports, port order on each edge, SRAMs and power
+targets of release 3.1. Releases 1.0 to 3.1 stay buildable and signed off
+beside it, and release 3.1 stays the release for chips that keep the
+present floorplan.
+
+.. table:: Outline of release 4.0, in its own frame
+
+   =====================  ==================================================================
+   Item                   Extent
+   =====================  ==================================================================
+   Die                    (0, 0), (231.66, 0), (231.66, 104.76), (113.4, 104.76),
+                          (113.4, 223.02), (0, 223.02)
+   Bounding box           231.66 x 223.02, 51,664.8 um², of which the L covers 37,679.4 um²
+   Core                   The same L, 2.16 um inside the die edge
+   Notch                  x 113.4 to 231.66 and y 104.76 to 223.02, 118.26 um square
+   =====================  ==================================================================
+
+Place the notch and the L's northeast corner where release 3.1 has them.
+The west edge then moves 4.86 um east and the south edge 13.5 um north, and
+a point at (x, y) in release 4.0's frame lies at (x + 4.86, y + 13.5) in
+release 3.1's. Every pin keeps its edge, its layer and its place in the
+order along the edge, so your wiring to the block keeps its order, and no
+pin lies on a notch edge. ``make rev4-lef-ports`` holds the abstract to
+release 3.1's ports, edges, layers and order. Neighbouring pixel pins stand
+0.144 or 0.192 um apart.
+
+.. table:: Pin centres of release 4.0, in its own frame, in um
+
+   ===================================  =====  ==================
+   Pins                                 Edge   Along the edge
+   ===================================  =====  ==================
+   Handshakes                           West   y 171.804 to 172.812
+   Pixel 0                              West   y 173.004 to 175.788
+   Pixel ``k``, 1 to 14                 West   about 2.97 um a pixel
+   Pixel 15                             West   y 217.548 to 220.380
+   ``clk``, ``rst_n``                   South  x 94.764, 95.340
+   Offset stream                        South  x 96.540 to 116.892
+   Ring                                 South  x 118.044 to 129.420
+   Scan                                 South  x 130.620 to 149.772
+   ===================================  =====  ==================
+
+``clk`` lands 0.03 um from the x of the L's centroid (94.79 um). Your chip's
+bumps stay where they are, so in release 4.0's frame the bump centres move
+4.86 um west and 13.5 um south: VDD at (20.14 + 50i, 11.5 + 50j) um and VSS
+at (45.14 + 50i, 36.5 + 50j) um. The block takes its supply from the 16 VDD
+and 12 VSS bumps that lie wholly over its core, as release 3.1 does, at the
+crossings of its own M9 straps under each bump (64 and 48 feed points,
+``signoff/aqe_rev4.power.toml``). The 3% drop limit holds for that pattern.
+
+===========  =====================  ========================  ===============  ==================================
+Release      Target                 Built into                Committed in     Built from
+===========  =====================  ========================  ===============  ==================================
+4.0          ``make rev4-handoff``  ``build/rev4/handoff/``   ``views/rev4/``  The routed layout of release 4.0
+===========  =====================  ========================  ===============  ==================================
+
+The LEF, Liberty, netlist and SPEF of release 4.0 are its own, and its
+constraints are release 3.0's (``constraints/aqe_rev3_func.sdc`` and
+``constraints/aqe_shift.sdc``). ``make rev4-views`` copies the LEF and the
+SS, TT and FF Liberty views into ``views/rev4/``, and sign-off compares
+them with their rebuild in ``aqe_rev4``. Deliver them only from the layout
+that passed that sign-off: the SHA-256 of ``build/rev4/handoff/aqe.gds``
+must equal the digest of ``6_final.gds`` among the inputs of
+``build/signoff/aqe_rev4/report.json``. Time the macro with these views and
+budget its power at release 4.0's workload figure, which the README gives
+beside release 3.1's.
+
+Software sees no change. ``ID`` still reads ``0x4151_4502``, and no
+register of ``aqe`` shows the outline. The targets of release 3.1 stand for
+release 4.0, with two more: the L must be at most 37,760 um² with the notch
+at least 118.26 um square (``make rev4-outline``), and the bounding box at
+most 51,746 um².

@@ -780,6 +780,49 @@ together in the workload of release 3.1, and no group of them more than
 gate and its enable would save little. The other groups of the table of
 release 1.0 keep their reasons.
 
+Smaller outline
+---------------
+
+Release 4.0 is release 3.1 on a smaller L. It has the same function,
+registers, speed grade (666 ps at SS, 0.63 V, 100 C), ports, pin order on
+each edge, SRAMs and power targets, and software sees no change: ``ID``
+still reads ``0x4151_4502`` and no register shows the outline. Every cycle
+count of release 3.1 holds.
+
+The chip's next floorplan needs about 4,200 um² back from each instance
+while the lookahead motion-search block keeps its slot. The notch therefore
+stays 118.26 x 118.26 um at the northeast, and the L's two legs narrow.
+This L is no longer the square less its northeast quarter that `Floorplan`_
+describes: the notch keeps the lookahead block's side and becomes about 51%
+of the bounding box's width. That departure is the purpose of the
+derivative, and releases 1.0 to 3.1 keep the square's L.
+
+.. table:: Outline of release 4.0
+
+   ============================  =============================  =============================
+   Figure                        Release 3.1                    Release 4.0
+   ============================  =============================  =============================
+   West leg, south leg           118.26 um, 118.26 um           113.40 um, 104.76 um
+   Notch at the northeast        118.26 x 118.26 um             118.26 x 118.26 um
+   Bounding box                  236.52 x 236.52 um             231.66 x 223.02 um
+   L, at most 37,760 um² in 4.0  41,956.3 um²                   37,679.4 um²
+   ============================  =============================  =============================
+
+In the chip the notch and the L's northeast corner stay where they are, so
+the block's west edge moves 4.86 um east and its south edge 13.5 um north.
+Each pin keeps its edge, layer and place in the order along that edge, and
+its coordinates in the block's frame are new. The chip's supply bumps stay
+where they are too, and the block takes its supply from the 16 VDD and 12
+VSS bumps that lie wholly over its core, as release 3.1 does.
+
+The weight map stays at the southwest, the line buffer under the notch
+with its pins facing west, the column accumulators on the south edge and
+the slices east of the pixel pins. The corridor between the weight map and
+the notch, through which the window unit and the line buffer's data turn
+south, narrows from 21.6 um of rows to 16.7 um, and the strip under the
+line buffer from 29.9 um to 16.4 um. :doc:`floorplan` (Release 4.0) derives
+these figures.
+
 Memories
 --------
 

@@ -13,11 +13,16 @@ layout, which takes release 2.1's place in a chip's floorplan unchanged.
 Release 3.1 is a low-power stepping of release 3.0: each SRAM is clocked
 through a gate of its own while it is selected, which takes the workload's
 power from 109.2 to 77.8 mW, on a new base layout that takes release 3.0's
-place unchanged.
+place unchanged. Release 4.0 is release 3.1 on a smaller L: the notch keeps
+the lookahead block's 118.26 um and the legs narrow, which gives the chip
+10.2% of the L back (37,679 against 41,956 um²) at the same speed, power
+targets and pin order.
 
-<img src="doc/images/lp_routed.png" width="320" alt="Routed release 3.1 on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
+<img src="doc/images/rev4_routed.png" width="320" alt="Routed release 4.0 on its smaller L"> <img src="doc/images/lp_routed.png" width="320" alt="Routed release 3.1 on its L-shaped outline"> <img src="doc/images/rev2_spares.png" width="320" alt="Spare-cell clusters over the routed release 2.0 layout">
 
-The left picture is the routed layout of release 3.1 (`make lp-picture`,
+The left picture is the routed layout of release 4.0 (`make rev4-picture`,
+on the layout of `runs/rev4-1.rst`, drawn at the scale of its own bounding
+box). The middle one is the routed layout of release 3.1 (`make lp-picture`,
 on the layout of `runs/release-3.1.rst`); release 3.0's is
 `doc/images/rev3_routed.png` (`make rev3-picture`, on the layout of
 `runs/release-3.0.rst`). The right one is the routed layout
@@ -39,7 +44,8 @@ south band under the readout (`runs/eco1-1.rst` shows them).
 | 2.0 | commit 34a01c9: the function of 1.1 on a new layout with spare cells, chains ordered by clock leaf and 1,708 hold cells | `signoff/aqe_rev2.toml` | `runs/release-2.0.rst`, `runs/rev2-1.rst` |
 | 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
 | 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
-| 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; the release for new integration | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
+| 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; the release for chips that keep the present floorplan | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
+| 4.0 | not yet released: 3.1 on a smaller L of 37,679 um² (west leg 113.4 um, south leg 104.76 um, notch 118.26 um), with 3.1's ports and pin order on each edge | `signoff/aqe_rev4.toml` | `runs/rev4-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -58,10 +64,14 @@ description (`eco/rev3/design.json`) and constraints
 gates of the pixel port's prepared set), synthesized for 666 ps with its
 own design description (`eco/lp/design.json`) and release 3.0's
 constraints, and laid out by its own flow (`flow/lp.mk`,
-`doc/floorplan.rst`, Release 3.1). `make signoff` builds all six from a
-clean checkout and signs off each with its own configuration. The hand-off
-views of each release are committed in `views/`, `views/eco1/`,
-`views/rev2/`, `views/eco2/`, `views/rev3/` and `views/lp/`.
+`doc/floorplan.rst`, Release 3.1). Release 4.0 lays out release 3.1's
+netlist on a smaller L by its own flow (`flow/rev4.mk`,
+`doc/floorplan.rst`, Release 4.0), with its own design description
+(`eco/rev4/design.json`) and power sources (`signoff/aqe_rev4.power.toml`).
+`make signoff` builds all seven from a clean checkout and signs off each
+with its own configuration. The hand-off views of each release are
+committed in `views/`, `views/eco1/`, `views/rev2/`, `views/eco2/`,
+`views/rev3/`, `views/lp/` and `views/rev4/`.
 
 ## Status
 
@@ -118,6 +128,52 @@ over capacity below the inner corner, and the routed slack on the router's
 estimate reads -2.2 ps at `g_wm[3]`'s address (sign-off +14.9 ps), both in
 `tb/pending`; and the power recovery by sizing down, which changed no
 cell in the flow (`runs/lp-1.rst`).
+
+### Release 4.0
+
+Release 4.0 is built and signed off on its own, but not yet released: the
+whole `make signoff` from a fresh clone and the release run are still to
+come. On the layout of `runs/rev4-1.rst`, `signoff run
+signoff/aqe_rev4.toml` passed 30 checks and failed only `record`, before
+its row was written, and `make rev4-checks` passed all 18 checks. The
+table gives its targets beside release 3.1's.
+
+| Target | Limit | Release 4.0 | Release 3.1 | Where |
+|---|---|---|---|---|
+| L, notch | <= 37,760 um², notch >= 118.26 um | **37,679.4 um²**, notch 118.26 x 118.26 um | 41,956.3 um², 118.26 um | `make rev4-outline` |
+| Bounding box | <= 51,746 um² (4.0) | **51,664.8 um²** (231.66 x 223.02 um) | 55,941.7 um² | signoff goals |
+| Utilization over the L core, cells on free rows | 70% to 82% (4.0); 60% to 72% | 74.7%, cells 45.1% of the free rows | 67.8%, 37.5% | floorplan check |
+| Power, workload at TT | <= 88.0 mW, aim <= 77.8 mW (4.0) | **77.14 mW** | 77.82 mW | signoff power, goals |
+| of it: SRAM views, assumed SRAM powers | - | 10.33 mW, 33.24 mW | 10.37 mW, 33.24 mW | `make rev4-power-table` |
+| of it: clock buffers, clock gates | - | 5.53 mW, 0.17 mW | 4.78 mW, 0.26 mW | `make rev4-power-table` |
+| of it: registers, combinational, hold cells | - | 12.17 mW, 15.18 mW, 0.52 mW | 12.08 mW, 16.58 mW, 0.51 mW | `make rev4-power-table` |
+| Setup, `func`, SS / TT / FF | >= 0, aim +10 ps at SS | +10.0 / +103.3 / +139.0 ps | +14.9 / +112.3 / +149.3 ps | signoff slack |
+| Hold, `func`, SS / TT / FF | >= 0, aim +5 ps at FF | +29.5 / +17.6 / +10.4 ps | +23.3 / +14.8 / +8.70 ps | signoff slack |
+| Setup, `shift`, SS / TT / FF | >= 0 | +4.886 / +4.927 / +4.939 ns | +4.904 / +4.923 / +4.935 ns | signoff slack |
+| Hold, `shift`, SS / TT / FF | >= 0 | +29.5 / +17.6 / +10.4 ps | +23.3 / +14.8 / +8.70 ps | signoff slack |
+| Static IR drop per rail | <= 3% | VDD 1.21% (8.46 mV), VSS 1.31% (9.17 mV), 16 VDD and 12 VSS bumps | VDD 1.24%, VSS 1.17% | signoff ir |
+| SLVT share of cells | <= 25%, and <= 9.39% without spares | 6.40% without the spares and ties (6.24% with them) | 3.79% (3.68%) | `scripts/vt_share.py --spares` |
+| Skew over all `clk` sinks at SS | <= 75 ps, aim 50 ps | 69.9 ps, insertion 219.4 to 289.3 ps | 68.8 ps, 205.4 to 274.2 ps | clock report |
+| Tree depth | the plan of 9 levels (4.0) | 9 | 8 | `make rev4-clock-levels` |
+| SRAM arrival at SS | within the registers' span (254.1 to 289.3 ps late) | 258.2 to 273.5 ps behind their gates | 240.9 to 256.8 ps | `make rev4-sram-clocks` |
+| Clock-pin slew at TT | <= 60 ps, every pin | SRAMs 41.6 to 48.5 ps (`g_wm[0]` worst), registers under 41.6 ps | SRAMs 41.1 to 44.7 ps, registers 33.3 ps | clock report |
+| Hold cells | <= 2,421 | 1,532 | 1,422 | `make rev4-hold-cells` |
+| Spare cells | every functional cell within 15 um of a cluster | 80 clusters, worst 12.20 um | 97 clusters, worst 12.85 um | spare report |
+| Global-route overflow | 0, also at 5 points less capacity | 0; **16 edges** at 5 points less (pending) | 0; 1 M2 edge (pending) | route stage, `make rev4-route-margin` |
+| Routed slack on the flow's estimate | no pending row (4.0) | +3.8 ps at SS | -2.2 ps (pending) | `make rev4-slack-check` |
+| Turnaround | <= 25 cycles | 24 | 24 | bench |
+| Equivalence | routed netlist equal to the RTL | equal to the 3.1 RTL | equal to the 3.1 RTL | `make rev4-equiv-final`, signoff equiv and rtl |
+| Frozen against 3.1 | ports, pin order | kept | - | signoff frozen |
+| Views | LEF with 3.1's ports, edges, layers and order | kept | LEF as 3.0's | `make rev4-lef-ports` |
+
+Closed in release 4.0: the L at 89.8% of release 3.1's with the notch
+kept; power under release 3.1's; setup at SS at +10.0 ps and hold at FF at
++10.4 ps; every clock pin under 60 ps and every SRAM inside the registers'
+span; the tree held to its planned 9 levels; no pending row for the flow's
+own slack, with the estimate corrected against sign-off's extraction
+(`runs/rev4-1.rst`). Open: the route with 5 points less capacity keeps 16
+edges over capacity (`tb/pending`); the skew aim of 50 ps (69.9 ps); the
+estimate's residual gap on release 4.0's own layout; and the release run.
 
 ### Release 3.0
 
@@ -300,6 +356,24 @@ their ports, and the hand-off views with an L-shaped abstract.
   which has no condition on the chip enable; a memory whose unselected
   cycles cost less would save less. The layout tool's power recovery by
   slack changed no cell inside the flow, so sizing down was not used.
+* Release 4.0's global route with every layer 5 points narrower keeps 16
+  edges over capacity, 8 at the inner corner, 7 in the north band and 1 in
+  the corridor; the flow's own route has none. Three different attempts and
+  two more missed (`runs/rev4-1.rst`), so it stands in `tb/pending`
+  (`route_overflow`).
+* Release 4.0's layer values are fitted to the extraction of release 3.1's
+  layout. On release 4.0's own layout the estimate reads the worst setup
+  end 9.3 ps below the extraction, and at the line buffer and accumulators
+  it overstates hold at FF by up to 13.4 ps against the 10 ps that the hold
+  repair allows for. The weight map's shared write data keep up to 27 ps of
+  the estimate's hold gap, where the global route runs their trunks on M3
+  and routing on M7.
+* Release 4.0 meets the +10 ps setup aim at SS by 0.03 ps on one placement
+  draw. The power recovery by sizing down is left out of its flow: it gives
+  all slack above its margin away (`runs/rev4-1.rst`).
+* The tree builder chooses its own depth. Release 4.0 holds it to a plan of
+  9 levels by a check, so a placement that draws another depth fails the
+  build rather than being caught later.
 * Release 2.1's bench does not show the frames-read-out count's wrap, which
   needs 65,536 frames, and it cannot tell a restart that counts its own
   cycle's errors from a correct restart one cycle earlier
@@ -354,7 +428,12 @@ equivalence with the RTL, scan rule, spare report and hold-cell count, and
 checks release 3.0's layout digests. Release 3.1 follows in the same lane:
 sign-off of its sources and bench, the gate assertion's wrong-enable runs,
 synthesis, the layout through detailed route, and the same checks as
-release 3.0. Each lane ends with a count of passed and failed steps, and
+release 3.0, and checks release 3.1's layout digests. Release 4.0 follows:
+sign-off of its sources and bench, its layout through detailed route, its
+floorplan check, the routed slack on its own estimate with no pending row,
+the route margin, equivalence with the release 3.1 RTL, the outline, the
+tree's depth against its plan, scan rule, spare report and hold-cell
+count. Each lane ends with a count of passed and failed steps, and
 its output is shown whole when it ends. A dry run of the release 3.1
 records (849f0b1) in a clean clone took 21 minutes 33 seconds
 (`runs/release-3.1.rst`).
@@ -366,7 +445,7 @@ records (849f0b1) in a clean clone took 21 minutes 33 seconds
 | `make floorplan`, `place`, `cts`, `route`, `final` | The layout stages into `build/flow/` |
 | `make equiv` | Equivalence of a netlist (`NETLIST=`) with the RTL |
 | `make own-checks` | Scan shift, SLVT share, slice displacement, floorplan check, four-state check |
-| `make signoff` | All six releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
+| `make signoff` | All seven releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC into `build/handoff/` |
 | `make views` | The same LEF and Liberty copied into `views/`, where sign-off compares them with a rebuild |
 | `make eco1-source`, `eco1-synth`, `eco1-sim` | The patched copy of release 1.1 in `build/eco1/`, its synthesis and its bench runs |
@@ -400,6 +479,13 @@ records (849f0b1) in a clean clone took 21 minutes 33 seconds
 | `make lp-sram-clocks` | Each SRAM behind a gate of its own, its arrival at SS and slew at TT |
 | `make lp-checks` | On the release 3.1 layout: the checks of release 3.0, the LEF against release 3.0's, the power table, the wrong-enable runs and the SRAM gates |
 | `make lp-handoff`, `lp-views`, `lp-equiv-final` | The release 3.1 views, their LEF and Liberty into `views/lp/`, and the routed netlist's equivalence with the RTL |
+| `make lp-layout-unchanged` | Release 3.1's final DEF and GDS against `signoff/aqe_lp.layout.digests` |
+| `make rev4-final`, `rev4-groute`, `rev4-route-margin`, `rev4-picture` | Release 4.0's layout stages into `build/rev4/flow/` (`doc/floorplan.rst`, Release 4.0), the global route alone for trials, the route with 5 points less capacity, and `doc/images/rev4_routed.png` |
+| `make rev4-power-sources` | `signoff/aqe_rev4.power.toml` from release 4.0's legs and the chip's bumps |
+| `make rev4-outline`, `rev4-clock-levels`, `rev4-lef-ports` | The routed L's area, notch and bounding box; the tree's depth against the plan of 9; the LEF's ports, edges, layers and order against release 3.1's |
+| `make rev4-checks` | On the release 4.0 layout: the checks of release 3.1 with the LEF held to 3.1's pin order, the outline, the tree's depth, the power table, the wrong-enable runs and the SRAM gates |
+| `make rev4-handoff`, `rev4-views`, `rev4-equiv-final`, `rev4-slack-check` | The release 4.0 views, their LEF and Liberty into `views/rev4/`, the routed netlist's equivalence with the 3.1 RTL, and the routed slack on release 4.0's own estimate |
+| `make rc-correlation`, `rc-correlation-before` | The router's wire estimate against sign-off's extraction by class of net, with release 4.0's layer values or the platform's (`RC_LAYOUT_ODB`, `RC_SPEF_DIR`, `RC_LAYERS`) |
 
 Make `build/` a link to a folder on a large disk before the first run. Every
 stage reruns only when the content of its inputs changes.
@@ -415,10 +501,10 @@ stage reruns only when the content of its inputs changes.
 | `tests/` | Generated vectors and the check scripts' own cases |
 | `constraints/` | The SDC of each mode, `func` and `shift`, and release 3.0's `func` at 666 ps |
 | `flow/` | Floorplan, pins, power grid, scan, slices, flow settings and the ECO's stages |
-| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, release 2.1's gate-level patch and spare list, release 3.0's design description, and release 3.1's patch and design description |
+| `eco/` | Release 1.1's and release 2.1's patches to the frozen RTL and testbench, their design descriptions, release 2.1's gate-level patch and spare list, release 3.0's design description, release 3.1's patch and design description, and release 4.0's design description |
 | `scripts/` | The project's own checks and table generators |
 | `signoff/` | Sign-off configurations and the locked limits |
-| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/`, of release 2.1 in `views/eco2/`, of release 3.0 in `views/rev3/` and of release 3.1 in `views/lp/`, generated |
+| `views/` | The committed LEF abstract and the SS, TT and FF timing views of release 1.0, of release 1.1 in `views/eco1/`, of release 2.0 in `views/rev2/`, of release 2.1 in `views/eco2/`, of release 3.0 in `views/rev3/`, of release 3.1 in `views/lp/` and of release 4.0 in `views/rev4/`, generated |
 | `doc/` | Specification, interface, floorplan, integration notes, review, the ECOs of releases 1.1 and 2.1 |
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
