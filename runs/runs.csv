@@ -51,3 +51,8 @@ synth-lp-4,2026-12-27,86762d5,synthesis,-68,,,,,,40563,"release 3.1 sources with
 lp-4,2026-12-27,b3a8b52,sign-off,14.9,0,8.7,0,0,7591.5,53003,"release 3.1 trial 4, adopted: prepared set gated, SLVT kept to 8.5%; power 77.82 mW; IR 1.24%; skew 68.8 ps; 1422 hold cells; SLVT 3.79%; 30 passed, record not yet written; route margin 1 M2 edge over"
 lp-11,2026-12-27,64c2e9d,sign-off timing,26.9,0,7.7,0,0,,,"release 3.1 trial 11: corner blockage 10 8 24 10; power 78.61 mW; route margin clear; 11-level tree, skew 77.0 ps over 75; 1630 hold cells; routed estimate -14.5 ps at g_wm[3]"
 release-3.1,2026-12-27,b4ac2f9,sign-off,14.9,0,8.7,0,0,7591.5,53003,"release 3.1: make signoff SIGNOFF_ARGS=--record from a fresh clone of b4ac2f9 with an empty build folder: SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2, aqe_eco2, aqe_rev3 and aqe_lp, every check passing, layouts of 1.0 to 3.0 equal to their digests, 3.1 equal to trial 4, 122 min one sign-off at a time; aqe_lp --release SIGNOFF PASS (31, record 18 of 18), lock pass"
+rev4-A,2026-12-27,e517c97,global route,-35.8,,,181,,,,"release 4.0 trial A: equal legs 108.54 um, 3.1's settings; flow's route 34 edges over after repair (corridor 20), 181 with 5 points less; platform layer values; see rev4-1.rst"
+rev4-B,2026-12-27,e517c97,global route,2.4,,,41,,,,"release 4.0 trial B: west leg 113.4 um, south 104.76 um, 3.1's settings; flow's route 1 edge at the inner corner, 41 with 5 points less (corridor 29); platform layer values; outline adopted"
+rev4-G,2026-12-27,e517c97,sign-off timing,8.2,0,10.1,9,0,7510.2,52534,"release 4.0 trial G: B, swelling at 0.7, fitted layers, leaf clusters of 30 within 50 um; 11-level tree; power 78.35 mW; IR 1.37%"
+rev4-J,2026-12-27,e517c97,sign-off timing,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 trial J: B, swelling at 0.7, fitted layers, hold uncertainty 36 ps at the weight map; 9-level tree; power 77.14 mW; IR 1.31%; lb2 2.0 ps before the registers' span"
+rev4-1,2026-12-27,b455eb4,sign-off,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 adopted: trial J with the SRAM arrival step after routing (lb2, g_ca[1] feeds on RVT); 30 passed, record not yet written; rev4-checks 18 of 18; power 77.14 mW; IR VDD 1.21% VSS 1.31%; skew 69.9 ps; 1532 hold cells; SLVT 6.40%; route margin 16 edges over"

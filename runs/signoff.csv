@@ -91,3 +91,19 @@ aqe_rev3,setup_slack_ns,0.028082
 aqe_rev3,synth_cells,41041
 aqe_rev3,timed_endpoints,29432
 aqe_rev3,wire_length_um,388218
+aqe_rev4,bench_pixels_per_cycle,16
+aqe_rev4,bench_turnaround_cycles,24
+aqe_rev4,cell_area_um2,7219.83
+aqe_rev4,core_area_um2,49719.3
+aqe_rev4,die_area_um2,51664.8
+aqe_rev4,excepted_endpoints,544
+aqe_rev4,exceptions,14
+aqe_rev4,hold_slack_ns,0.01039
+aqe_rev4,max_delays_ns,7.665
+aqe_rev4,period_ns,0.666
+aqe_rev4,pixels_per_ns,24.024
+aqe_rev4,power_mw,77.1411
+aqe_rev4,setup_slack_ns,0.01
+aqe_rev4,synth_cells,40563
+aqe_rev4,timed_endpoints,29504
+aqe_rev4,wire_length_um,391440
