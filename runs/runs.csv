@@ -56,3 +56,4 @@ rev4-B,2026-12-27,e517c97,global route,2.4,,,41,,,,"release 4.0 trial B: west le
 rev4-G,2026-12-27,e517c97,sign-off timing,8.2,0,10.1,9,0,7510.2,52534,"release 4.0 trial G: B, swelling at 0.7, fitted layers, leaf clusters of 30 within 50 um; 11-level tree; power 78.35 mW; IR 1.37%"
 rev4-J,2026-12-27,e517c97,sign-off timing,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 trial J: B, swelling at 0.7, fitted layers, hold uncertainty 36 ps at the weight map; 9-level tree; power 77.14 mW; IR 1.31%; lb2 2.0 ps before the registers' span"
 rev4-1,2026-12-27,b455eb4,sign-off,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 adopted: trial J with the SRAM arrival step after routing (lb2, g_ca[1] feeds on RVT); 30 passed, record not yet written; rev4-checks 18 of 18; power 77.14 mW; IR VDD 1.21% VSS 1.31%; skew 69.9 ps; 1532 hold cells; SLVT 6.40%; route margin 16 edges over"
+release-4.0,2026-12-27,c635c28,sign-off,10.0,0,10.4,16,0,7219.8,50009,"release 4.0: make signoff SIGNOFF_ARGS=--record from a fresh clone of c635c28 with an empty build folder: SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2, aqe_eco2, aqe_rev3, aqe_lp and aqe_rev4, every check passing, layouts of 1.0 to 3.1 equal to their digests, 171 min one sign-off at a time; aqe_rev4 --release SIGNOFF PASS (31, record 18 of 18) and lock pass in the working checkout at c635c28"

@@ -45,7 +45,7 @@ south band under the readout (`runs/eco1-1.rst` shows them).
 | 2.1 | commit 916fd4b: 2.0's layout with a change in the metal layers alone, 19 spares wired in; the error count stops at 65,535 and restarts at a commit, ID `0x4151_4502` | `signoff/aqe_eco2.toml` | `runs/release-2.1.rst`, `runs/eco2-1.rst` |
 | 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
 | 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; the release for chips that keep the present floorplan | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
-| 4.0 | not yet released: 3.1 on a smaller L of 37,679 um² (west leg 113.4 um, south leg 104.76 um, notch 118.26 um), with 3.1's ports and pin order on each edge | `signoff/aqe_rev4.toml` | `runs/rev4-1.rst` |
+| 4.0 | commit c635c28: 3.1 on a smaller L of 37,679 um² (west leg 113.4 um, south leg 104.76 um, notch 118.26 um), with 3.1's ports and pin order on each edge; the release for chips that take the smaller slot | `signoff/aqe_rev4.toml` | `runs/release-4.0.rst`, `runs/rev4-1.rst` |
 
 Release 1.0's RTL and testbench stay frozen in `rtl/` and `tb/`. Release
 1.1's changes are patches in `eco/eco1/` that make applies to a copy, and
@@ -76,7 +76,8 @@ committed in `views/`, `views/eco1/`, `views/rev2/`, `views/eco2/`,
 ## Status
 
 Releases 1.0 (a47a089), 1.1 (fc6fff8), 2.0 (34a01c9), 2.1 (916fd4b),
-3.0 (9047372) and 3.1 (b4ac2f9) are signed off. From a fresh clone of
+3.0 (9047372), 3.1 (b4ac2f9) and 4.0 (c635c28) are signed off; release
+4.0's run is given under its own heading below. From a fresh clone of
 b4ac2f9 with an empty `build/`, `make signoff SIGNOFF_ARGS=--record`
 rebuilt all six releases and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1`,
 `aqe_rev2`, `aqe_eco2`, `aqe_rev3` and `aqe_lp`, with every project check
@@ -131,12 +132,17 @@ cell in the flow (`runs/lp-1.rst`).
 
 ### Release 4.0
 
-Release 4.0 is built and signed off on its own, but not yet released: the
-whole `make signoff` from a fresh clone and the release run are still to
-come. On the layout of `runs/rev4-1.rst`, `signoff run
-signoff/aqe_rev4.toml` passed 30 checks and failed only `record`, before
-its row was written, and `make rev4-checks` passed all 18 checks. The
-table gives its targets beside release 3.1's.
+Release 4.0 is commit c635c28. In the working checkout at that commit,
+`signoff run signoff/aqe_rev4.toml --record` gave `SIGNOFF PASS` (30),
+`make rev4-checks` passed all 18 checks, the release run `signoff run
+signoff/aqe_rev4.toml --release` gave `SIGNOFF PASS` (31, record 18 of 18)
+and `signoff lock` passed. From a fresh clone of c635c28 with an empty
+`build/`, `make signoff SIGNOFF_ARGS=--record` rebuilt all seven releases
+and gave `SIGNOFF PASS` for `aqe`, `aqe_eco1`, `aqe_rev2`, `aqe_eco2`,
+`aqe_rev3`, `aqe_lp` and `aqe_rev4`, with every project check passing and
+the layouts of 1.0, 2.0, 2.1, 3.0 and 3.1 equal to their digests (171
+minutes, one sign-off at a time). The table gives release 4.0's
+targets beside release 3.1's (`runs/release-4.0.rst`).
 
 | Target | Limit | Release 4.0 | Release 3.1 | Where |
 |---|---|---|---|---|
@@ -172,8 +178,8 @@ kept; power under release 3.1's; setup at SS at +10.0 ps and hold at FF at
 span; the tree held to its planned 9 levels; no pending row for the flow's
 own slack, with the estimate corrected against sign-off's extraction
 (`runs/rev4-1.rst`). Open: the route with 5 points less capacity keeps 16
-edges over capacity (`tb/pending`); the skew aim of 50 ps (69.9 ps); the
-estimate's residual gap on release 4.0's own layout; and the release run.
+edges over capacity (`tb/pending`); the skew aim of 50 ps (69.9 ps); and
+the estimate's residual gap on release 4.0's own layout.
 
 ### Release 3.0
 
