@@ -15,16 +15,17 @@ aac97d6.
 What was run
 ------------
 
-Both targets ran on the released layouts in the shared build folder::
+Both targets ran on the released layouts in the working checkout's build
+folder. The paths are the targets' defaults, written out::
 
     make hold-breakdown \
-      HOLD_CTS_DB=/var/cache/aqe/build/flow/results/asap7/aqe/base/4_1_cts.odb \
-      HOLD_GRT_DB=/var/cache/aqe/build/flow/results/asap7/aqe/base/5_1_grt.odb
+      HOLD_CTS_DB=build/flow/results/asap7/aqe/base/4_1_cts.odb \
+      HOLD_GRT_DB=build/flow/results/asap7/aqe/base/5_1_grt.odb
     make hold-loss \
-      HOLD_CTS_DB=/var/cache/aqe/build/flow/results/asap7/aqe/base/4_1_cts.odb \
-      HOLD_GRT_DB=/var/cache/aqe/build/flow/results/asap7/aqe/base/5_1_grt.odb \
-      HOLD_FINAL_DEF=/var/cache/aqe/build/eco1/flow/results/asap7/aqe/base/6_final.def \
-      HOLD_SPEF_DIR=/var/cache/aqe/build/signoff/aqe_eco1/parasitics
+      HOLD_CTS_DB=build/flow/results/asap7/aqe/base/4_1_cts.odb \
+      HOLD_GRT_DB=build/flow/results/asap7/aqe/base/5_1_grt.odb \
+      HOLD_FINAL_DEF=build/eco1/flow/results/asap7/aqe/base/6_final.def \
+      HOLD_SPEF_DIR=build/signoff/aqe_eco1/parasitics
 
 Every session runs in the layout tool (``$(LAYOUT_RUN)``) with the kit's SS
 libraries as the slow corner and FF as the fast one, the SRAMs' single view

@@ -131,7 +131,9 @@ configuration equalled the committed rows of ``runs/signoff.csv`` (the
 clone's copy was unchanged after ``--record``). Closing lines, in the
 log's order; the five digest lines come from the layout builds before
 the sign-offs: release 1.0, release 2.0, release 2.0 again as the base
-that release 2.1's patch starts from, release 2.1 and release 3.0::
+that release 2.1's patch starts from, release 2.1 and release 3.0. The
+clone printed the route margin's line with its own absolute path to
+``tb/pending``, which is shown here relative::
 
     layout_digest: PASS, the layout equals the committed one
     layout_digest: PASS, the layout equals the committed one
@@ -156,7 +158,7 @@ that release 2.1's patch starts from, release 2.1 and release 3.0::
     vt_share: 1455 spare and tie cells; without them SLVT 1953 of 51548 cells, 3.79%
     clk        slow       all           6623      205.4      274.2      68.8
     hold_cells: 1422 hold cells of 53013 instances, limit 2421
-    route_overflow: overflow listed as route_overflow in /work/rel31/tb/pending
+    route_overflow: overflow listed as route_overflow in tb/pending
     power_table: views 44.577 mW, assumed SRAM power 33.240 mW, together 77.817 mW against sign-off's 77.817 mW
     lp-gate-check: PASS, 2 wrong enables caught by the assertion
     sram_clocks: PASS, 10 SRAMs each behind a gate of its own
@@ -182,12 +184,96 @@ build/signoff-lp-release``, 15 minutes), and ``signoff lock`` after it::
     pass pending: 0 pending rows are not on the locked list
     LOCK PASS
 
+Figures of the hand-off table
+-----------------------------
+
+The README's table of release 3.1's targets (Targets and results) takes
+its figures from the lines above and from the lines below. These lines of ``make lp-checks`` in
+the whole run at b4ac2f9 give the slice placement, scan shift, spare
+reach, the SRAM clocks and the flow's own global route (``make
+lp-final``)::
+
+    route_overflow: congestion table 1 totals 0
+    scan_shift: 16 chains of 437 to 438 flip-flops, 1 lockup latches
+    scan_shift: 16 chains, longest 438, shifting 1378 cycles
+    scan_shift: PASS
+    slice_report: 3045 register bits, worst 0.00 rows (u_stat_array.pass[0]$_SDFFE_PP0P_), 0 over 1 row
+    spare_report: 97 clusters, 97 with the expected mix and wiring
+    spare_report: distance to the nearest cluster: 51548 cells, worst _53149_ at 12.85 um from cluster 021, ...
+    Registers of clk: 6613, late arrival at SS 239.3 to 274.2 ps
+    SRAM                                 SS (ps)   gate in   TT slew
+    u_block_stage.g_ca\[0\].u_ca.u_macro   251.2     193.8      41.8
+    u_block_stage.g_ca\[1\].u_ca.u_macro   256.8     197.3      41.9
+    u_line_buffer.lb0.u_macro             251.9     192.7      42.0
+    u_line_buffer.lb1.u_macro             251.2     192.7      41.1
+    u_line_buffer.lb2.u_macro             247.7     181.0      41.8
+    u_line_buffer.lb3.u_macro             245.1     180.4      41.6
+    u_readout.g_wm\[0\].u_wm.u_macro       240.9     173.3      44.7
+    u_readout.g_wm\[1\].u_wm.u_macro       255.6     193.0      43.4
+    u_readout.g_wm\[2\].u_wm.u_macro       251.6     191.6      43.5
+    u_readout.g_wm\[3\].u_wm.u_macro       253.3     193.2      43.0
+
+The SRAM table is shown without its column of clock-pin drivers, each of
+which is the SRAM's own clock gate. The equivalence proof of the routed
+netlist against the release 3.1 RTL (``make lp-equiv-final``) in the same
+run ended with the verdict EQUIVALENT.
+
+The clone of b4ac2f9 was removed before its sign-off reports were read
+item by item, so the items below come from sign-off's report of
+``aqe_lp`` in the whole run at c635c28 (``runs/release-4.0.rst``), which
+rebuilt release 3.1's layout equal to its digests and gave the same 16
+recorded figures. They are printed as check, item and text, with the
+folders of the mutants' table and the deck's markers and the ends of the
+port registers' texts left out. The last line holds four of the report's
+figures::
+
+    slack     setup/func/SS              0.014888 ns (at least 0), u_block_stage.write_valid$_SDFF_PP0_/QN to u_readout.g_wm[3].u_wm.u_macro/addr_in[1]
+    slack     output_setup/func/SS       0.097544 ns (at least 0), u_core_reset_sync.stage2$_DFF_P_/QN to qp_tvalid
+    slack     hold/func/SS               0.023324 ns (at least 0), u_readout.g_bank[0].bank_strength[3]$_DFFE_PP_/QN to u_readout.spare_valid$_SDFF_PP0_/SI
+    slack     setup/func/TT              0.11234 ns (at least 0), qp_tready to u_readout.frames[10]$_SDFFE_PP0P_/D
+    slack     hold/func/TT               0.014839 ns (at least 0), u_readout.g_bank[0].bank_strength[3]$_DFFE_PP_/QN to u_readout.spare_valid$_SDFF_PP0_/SI
+    slack     setup/func/FF              0.14932 ns (at least 0), qp_tready to u_readout.frames[10]$_SDFFE_PP0P_/D
+    slack     hold/func/FF               0.0087 ns (at least 0), pix_flt_tuser to u_pixel_in.g_port[1].g_slot[1].stored[161]$_DFF_P_/D
+    slack     output_hold/func/FF        0.041323 ns (at least 0), u_block_stage.col_block$_DFF_P_/QN to scan_out[4]
+    slack     setup/shift/SS             4.9043 ns (at least 0), u_reg_file.pub_cfg[96]$_SDFF_PP0_/QN to scan_lockup_0_0/D
+    slack     hold/shift/SS              0.023324 ns (at least 0), u_readout.g_bank[0].bank_strength[3]$_DFFE_PP_/QN to u_readout.spare_valid$_SDFF_PP0_/SI
+    slack     setup/shift/TT             4.9234 ns (at least 0), u_reg_file.pub_cfg[96]$_SDFF_PP0_/QN to scan_lockup_0_0/D
+    slack     hold/shift/TT              0.014839 ns (at least 0), u_readout.g_bank[0].bank_strength[3]$_DFFE_PP_/QN to u_readout.spare_valid$_SDFF_PP0_/SI
+    slack     setup/shift/FF             4.9351 ns (at least 0), u_reg_file.pub_cfg[96]$_SDFF_PP0_/QN to scan_lockup_0_0/D
+    slack     hold/shift/FF              0.0087 ns (at least 0), pix_flt_tuser to u_pixel_in.g_port[1].g_slot[1].stored[161]$_DFF_P_/D
+    clocks    port_skew/func/SS/ring_clk 0.0017772 ns (at most 0.2), ...; 0 of 92 port registers over
+    clocks    port_skew/func/SS/clk      0.018804 ns (at most 0.0333), ...; 0 of 742 port registers over
+    clocks    slew/func/TT               33.284 ps (at most 60), u_window_unit.stage1_column_x[14]$_DFF_P_/CLK; 0 of 7015 pins over
+    ir        drop/VDD                   1.2401 % (at most 3), 8.68 mV at u_line_buffer.lb2.u_macro (197.846, 73.968)
+    ir        drop/VSS                   1.1709 % (at most 3), 8.2 mV at u_line_buffer.lb0.u_macro (141.578, 73.968)
+    power     total                      77.82 mW on the run test=workload, mode func, corner TT
+    routing   rules                      0 violations
+    drc       deck                       ran 258 rules
+    lvs       opens                      0 of 55973 nets open
+    coverage  lines                      96.748 % (at least 90), 1190 of 1230 covered
+    coverage  branches                   94.037 % (at least 90), 615 of 654 covered
+    mutants   all                        90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+    mutants   control                    95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 2 set aside)
+    rtl       outputs                    45 of 45 outputs proved equal to the RTL
+    rtl       random                     0 differences from the RTL in 64 random runs of 20000 cycles
+    figures   bench_pixels_per_cycle=16 bench_turnaround_cycles=24 pixels_per_ns=24.024 die_area_um2=55941.7
+
+Release 4.0's outline check, run by hand on the final DEF of release 3.1
+from the whole run at c635c28 (its digest equal to
+``signoff/aqe_lp.layout.digests``) with release 3.1's own bounds
+(``--max-area 41957 --min-notch 118.26 --max-box 55942``), gives the
+outline that the README compares with release 4.0's::
+
+    outline_check: 6 vertices, bounding box 236.520 x 236.520 um (55941.7 um2), outline 41956.3 um2
+    outline_check: notch 118.260 x 118.260 um, legs 118.260 um west and 118.260 um south
+    outline_check: PASS
+
 Still open
 ----------
 
-The items that release 3.1 leaves open are the README's (Status and Known
-limits): the skew aim of 50 ps (68.8 ps), the one M2 edge over capacity in
-the global route with 5 points less capacity (``route_overflow``), the
+The items that release 3.1 leaves open are those of the README (Closed
+and open items, Known limits): the skew aim of 50 ps (68.8 ps), the one M2
+edge over capacity in the global route with 5 points less capacity (``route_overflow``), the
 routed slack on the router's estimate (-2.2 ps, ``flow_setup_slack``), the
 power recovery by sizing down, which changed no cell in the flow, and the
 trials' single placement draws (``runs/lp-1.rst``).
