@@ -392,7 +392,8 @@ The plan for release 3.0, the 1.5 GHz speed grade of release 2.1 on a new
 base layout, was reviewed once by one reviewer, who had the requirements,
 the plan, the locked limits and the released project. The ids below are
 this review's own. The runs that cover them belong to the sign-off of
-release 3.0, and the README gives their results.
+release 3.0, and the document Releases (Release 3.0) gives their
+results.
 
 .. list-table::
    :header-rows: 1
@@ -484,7 +485,7 @@ the plan, the locked limits and the released project. The review found the
 power split, the SRAM views' clock-pin energy, the access rates and the
 saving of about 31 mW sound. L5 was found in writing the plan. The runs
 that cover these findings belong to the sign-off of release 3.1, and the
-README gives their results.
+document Releases (Release 3.1) gives their results.
 
 .. list-table::
    :header-rows: 1
@@ -573,7 +574,8 @@ plan and the released project. The review found the L at equal legs of
 108.54 um (37,452.8 um², 89.3% of release 3.1's), the corridor and strip
 widths, the pixel pins' span and the count of pads inside the L sound. The
 runs that cover these findings belong to the sign-off of release 4.0, and
-``runs/rev4-1.rst`` and the README give their results.
+``runs/rev4-1.rst``, the README (Targets and results) and the document
+Releases (Release 4.0) give their results.
 
 .. list-table::
    :header-rows: 1

@@ -603,7 +603,8 @@ points given in section Power above stay as they are.
 The table gives the targets of release 3.0 beside those of release 2.1.
 The other requirements are those of release 2.1, among them the derates,
 the clock uncertainties, hold at SS and FF in both modes and scan shift at
-100 MHz. The README gives the figures of the release run of each.
+100 MHz. The document Releases (Release 3.0) gives the figures of the
+release run of each.
 
 .. table:: Targets of release 3.0 beside release 2.1
 
@@ -646,7 +647,7 @@ SPEF of release 3.1 are its own. Its constraints are release 3.0's
 (``constraints/aqe_rev3_func.sdc`` and ``constraints/aqe_shift.sdc``), and
 ``make lp-handoff`` copies them into the hand-off. Time the macro with the
 views of release 3.1, and budget its power at release 3.1's workload figure,
-which the README gives beside release 3.0's.
+which the document Releases (Release 3.1) gives beside release 3.0's.
 
 ===========  ===================  ======================  ==============  ==================================
 Release      Target               Built into              Committed in    Built from
@@ -740,8 +741,8 @@ them with their rebuild in ``aqe_rev4``. Deliver them only from the layout
 that passed that sign-off: the SHA-256 of ``build/rev4/handoff/aqe.gds``
 must equal the digest of ``6_final.gds`` among the inputs of
 ``build/signoff/aqe_rev4/report.json``. Time the macro with these views and
-budget its power at release 4.0's workload figure, which the README gives
-beside release 3.1's.
+budget its power at release 4.0's workload figure, which the README
+(Targets and results) gives beside release 3.1's.
 
 Software sees no change. ``ID`` still reads ``0x4151_4502``, and no
 register of ``aqe`` shows the outline. The targets of release 3.1 stand for

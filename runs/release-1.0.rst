@@ -57,7 +57,8 @@ SS, TT and FF timing views (committed in ``views/``, equal to the rebuilt
 ones), the final netlist with scan, one SPEF for each corner and the SDC of
 each mode (``doc/integration.rst``).
 
-What is still open is listed in the README under Known limits: the clock
+What is still open is listed in the document Releases (Limits of releases
+1.0 to 3.0) and in the README (Known limits): the clock
 skew over all sinks (64.6 ps at SS against an aim of 50 ps), the placed
 timing before repair (-55.5 ps against an aim of -35 ps), the cell count
 against the plan's estimate, the flip-flops without a gated clock, the four

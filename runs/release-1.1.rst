@@ -77,7 +77,8 @@ in ``views/eco1/`` and equal to the rebuilt ones), the final netlist with
 scan, one SPEF for each corner and the SDC of each mode. Release 1.0's
 views in ``views/`` were rebuilt equal as well.
 
-What stays open is listed in the README under Known limits. For release
+What stays open is listed in the document Releases (Limits of releases 1.0
+to 3.0) and in the README (Known limits). For release
 1.1 it adds that sign-off's draw of mutants has none in the new rounding
 logic (the bench caught 18 made by hand, ``runs/bench-eco1.rst``) and that
 the ECO's reroute fallback for a pin without access has not met a real

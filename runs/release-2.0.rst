@@ -104,4 +104,5 @@ What stays open for release 2.0:
 * The skew over all ``clk`` sinks is 73.3 ps at SS, under the 75 ps limit
   but over the 50 ps aim; the derate between early and late arrivals takes
   about 43 ps of it.
-* The README's Known limits apply as for release 1.1.
+* The limits of release 1.1 apply, as the document Releases (Limits of
+  releases 1.0 to 3.0) and the README (Known limits) give them.
