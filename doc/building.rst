@@ -154,7 +154,7 @@ Release 1.1
    * - ``make eco1-source``, ``eco1-synth``, ``eco1-sim``
      - The patched copy of release 1.1 in ``build/eco1/``, its synthesis and its bench runs
    * - ``make eco1-compare``, ``eco1-cone``, ``eco1-patch``, ``eco1-route``, ``eco1-final``
-     - The ECO's stages on the routed release 1.0 layout, into ``build/eco1/flow/`` (``doc/eco.rst``)
+     - The ECO's stages on the routed release 1.0 layout, into ``build/eco1/flow/`` (Release 1.1 ECO)
    * - ``make eco1-equiv-final``
      - Equivalence of the ECO's routed netlist with the patched RTL
    * - ``make eco1-checks``
@@ -174,7 +174,7 @@ Release 2.0
    * - Target
      - What it does
    * - ``make rev2-final``
-     - Release 2.0's layout stages into ``build/rev2/flow/`` (``doc/floorplan.rst``, Release 2.0)
+     - Release 2.0's layout stages into ``build/rev2/flow/`` (Floorplan and power grid, Release 2.0)
    * - ``make rev2-route-margin``
      - Global route of release 2.0 again with every layer 5 points narrower; fails on overflow
    * - ``make rev2-checks``
@@ -196,7 +196,7 @@ Release 2.1
    * - ``make eco2-source``, ``eco2-synth``, ``eco2-sim``
      - The patched copy of release 2.1 in ``build/eco2/``, its synthesis and its bench runs
    * - ``make eco2-spares``, ``eco2-patch``, ``eco2-route``, ``eco2-final``
-     - The spare list checked against the patch, then the change on the routed release 2.0 layout into ``build/eco2/flow/`` (``doc/eco.rst``, Release 2.1)
+     - The spare list checked against the patch, then the change on the routed release 2.0 layout into ``build/eco2/flow/`` (Release 1.1 ECO, section Release 2.1)
    * - ``make eco2-slack-check``, ``eco2-equiv-final``, ``eco2-spare-report``
      - Slack of the routed change, its equivalence with the release 2.1 RTL, the spare report against the patch's list
    * - ``make eco2-checks``
@@ -218,7 +218,7 @@ Release 3.0
    * - ``make rev3-source``, ``rev3-synth``, ``rev3-sim``
      - Release 3.0's copy of the 2.1 sources in ``build/rev3/``, its synthesis for 666 ps and its bench runs at 666 ps
    * - ``make rev3-final``, ``rev3-route-margin``, ``rev3-picture``
-     - Release 3.0's layout stages into ``build/rev3/flow/`` (``doc/floorplan.rst``, Release 3.0), its route with 5 points less capacity, and ``doc/images/rev3_routed.png``
+     - Release 3.0's layout stages into ``build/rev3/flow/`` (Floorplan and power grid, Release 3.0), its route with 5 points less capacity, and ``doc/images/rev3_routed.png``
    * - ``make rev3-checks``
      - On the release 3.0 layout: the checks of release 2.0, the clock report with no pending row, the route margin and the LEF against release 2.1's
    * - ``make rev3-handoff``, ``rev3-views``, ``rev3-equiv-final``
@@ -240,7 +240,7 @@ Release 3.1
    * - ``make lp-gate-check``
      - Two wrong SRAM gate enables (``tests/cases/lp_wrong_enable/``), each of whose bench runs must fail on the wrapper assertion
    * - ``make lp-final``, ``lp-route-margin``, ``lp-picture``
-     - Release 3.1's layout stages into ``build/lp/flow/`` (``doc/floorplan.rst``, Release 3.1), its route with 5 points less capacity, and ``doc/images/lp_routed.png``
+     - Release 3.1's layout stages into ``build/lp/flow/`` (Floorplan and power grid, Release 3.1), its route with 5 points less capacity, and ``doc/images/lp_routed.png``
    * - ``make lp-power-table``
      - Power by group and each SRAM's clock and chip-enable activity from a sign-off run (``POWER_TABLE_CONFIG=aqe_lp`` or ``aqe_rev3``)
    * - ``make lp-sram-clocks``
@@ -262,7 +262,7 @@ Release 4.0
    * - Target
      - What it does
    * - ``make rev4-final``, ``rev4-groute``, ``rev4-route-margin``, ``rev4-picture``
-     - Release 4.0's layout stages into ``build/rev4/flow/`` (``doc/floorplan.rst``, Release 4.0), the global route alone for trials, the route with 5 points less capacity, and ``doc/images/rev4_routed.png``
+     - Release 4.0's layout stages into ``build/rev4/flow/`` (Floorplan and power grid, Release 4.0), the global route alone for trials, the route with 5 points less capacity, and ``doc/images/rev4_routed.png``
    * - ``make rev4-power-sources``
      - ``signoff/aqe_rev4.power.toml`` from release 4.0's legs and the chip's bumps
    * - ``make rev4-outline``, ``rev4-clock-levels``, ``rev4-lef-ports``

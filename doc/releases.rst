@@ -6,30 +6,30 @@ configuration in ``signoff/`` and its own hand-off views in ``views/``. A
 chip takes release 4.0 for the smaller slot and release 3.1 if it keeps the
 present floorplan. The README gives those two against their targets.
 Releases 1.0 to 2.1 are clocked at 1.41 GHz (709 ps at SS, 0.63 V, 100 C),
-and releases 3.0, 3.1 and 4.0 at 1.5 GHz (666 ps). This
-document keeps the record of every release, newest first. Each figure names
-the run record in ``runs/`` and the commit that it was measured at.
+and releases 3.0, 3.1 and 4.0 at 1.5 GHz (666 ps). This document keeps the
+record of every release, newest first. Each figure names the run record in
+``runs/`` and the commit that it was measured at.
 
 Release 1.0's RTL and testbench stay frozen in ``rtl/`` and ``tb/``. Release
 1.1's changes are patches in ``eco/eco1/`` that make applies to a copy, and
 its layout is the routed release 1.0 database with the new fan-in of
 ``u_readout.off_steps`` put in, placed and routed incrementally
-(``doc/eco.rst``). Release 2.0 is a new layout of 1.1's netlist by its own
+(described in Release 1.1 ECO). Release 2.0 is a new layout of 1.1's netlist by its own
 flow (``flow/rev2.mk``). Release 2.1's changes are patches in ``eco/eco2/`` on
 top of 1.1's, and its layout is the routed release 2.0 database with a
 gate-level patch on spare cells (``eco/eco2/patch.txt``) and only the 42 nets
-whose pins changed routed again (``doc/eco.rst``, Release 2.1). Release 3.0
+whose pins changed routed again (described in Release 1.1 ECO, section Release 2.1). Release 3.0
 is release 2.1's sources synthesized again for 666 ps with their own design
 description (``eco/rev3/design.json``) and constraints
 (``constraints/aqe_rev3_func.sdc``), laid out by its own flow
-(``flow/rev3.mk``, ``doc/floorplan.rst``, Release 3.0). Release 3.1 is release
+(``flow/rev3.mk``, described in Floorplan and power grid, Release 3.0). Release 3.1 is release
 2.1's sources with the patch of ``eco/lp/`` on top (the SRAM gates and the
 gates of the pixel port's prepared set), synthesized for 666 ps with its
 own design description (``eco/lp/design.json``) and release 3.0's
 constraints, and laid out by its own flow (``flow/lp.mk``,
-``doc/floorplan.rst``, Release 3.1). Release 4.0 lays out release 3.1's
+described in Floorplan and power grid, Release 3.1). Release 4.0 lays out release 3.1's
 netlist on a smaller L by its own flow (``flow/rev4.mk``,
-``doc/floorplan.rst``, Release 4.0), with its own design description
+described in Floorplan and power grid, Release 4.0), with its own design description
 (``eco/rev4/design.json``) and power sources (``signoff/aqe_rev4.power.toml``).
 ``make signoff`` builds all seven from a clean checkout and signs off each
 with its own configuration. The hand-off views of each release are
@@ -793,7 +793,7 @@ These limits belong to releases 1.0 to 3.0 alone.
   flow repairs setup after the clock tree, and the routed layout meets it.
 * 558 of the 7,002 flip-flops have no gated clock: synchronizers, valid
   bits, counters, free-running registers and 202 bits that load through
-  enables (``doc/specification.rst``, Clocks, resets and test).
+  enables (Bauru-AQE specification, Clocks, resets and test).
 * Sign-off's draw of mutants has none in release 1.1's new rounding logic.
   18 mutants of it made by hand were each caught by the ``arith`` or
   ``vectors`` run (``runs/bench-eco1.rst``), which the sign-off command does not
@@ -808,7 +808,7 @@ These limits belong to releases 1.0 to 3.0 alone.
   closes it with a driver beside each far SRAM's pin; the row stays in
   ``tb/pending`` for releases 2.0 and 2.1.
 * Release 3.0's clock skew is 54.6 ps at SS against the aim of 50 ps,
-  which would need about 140 ps of insertion (``doc/design_review.rst``, F2).
+  which would need about 140 ps of insertion (Design review, finding F2).
 * Release 3.0's global route goes by congestion alone; routed by slack, the
   route with 5 points less capacity overflowed by one track at the inner
   corner on every placement tried (``runs/rev3-1.rst``). Its trials were

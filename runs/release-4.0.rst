@@ -185,5 +185,7 @@ control draw, the same as in release 3.1's sign-off. Mutant 21 resets
 ``col_valid`` in the block stage, which are the changes of release 1.0's
 mutants 20 and 105 (``runs/mutants-1.rst``). Mutants 7 and 32 change the
 block stage's half prediction for the weight map's clock gates
-(``wm_next_half``). They were not analyzed, so no record shows whether a
-test can catch them or why none can.
+(``wm_next_half``). ``runs/mutants-2.rst`` shows through the RTL that no
+legal frame reaches the term that 7 and 32 change. It also says that the
+reasoning of ``runs/mutants-1.rst`` for 20 and 105 was not worked through
+again on release 3.1's RTL, so 21 and 107 stay without a shown reason.

@@ -104,11 +104,11 @@ These stay open, and `tb/pending` lists the first two with their figures:
 * Four of release 1.0's drawn mutants survive. Each changes no output port
   for any legal input, as `runs/mutants-1.rst` shows through the RTL, but
   sign-off's own proof does not settle them. Releases 3.1 and 4.0 draw
-  other mutants, and four of them survive. Mutants 21 and 107 make the
-  changes of release 1.0's mutants 20 and 105. Mutants 7 and 32 break the
-  block stage's half prediction for the weight map's clock gates
-  (`wm_next_half`), and have neither a test nor a shown reason yet
-  (`runs/release-4.0.rst`).
+  other mutants, and four of them survive. Mutants 7 and 32 change the
+  weight map's half prediction only for a frame of 1 or 6,145 blocks, which
+  no legal frame size gives. Mutants 21 and 107 make the changes of release
+  1.0's mutants 20 and 105, whose reasoning was not redone on release 3.1's
+  RTL (`runs/mutants-2.rst`).
 * The bench since release 2.1 does not show the frames-read-out count's
   wrap, which needs 65,536 frames, and it cannot tell a restart that counts
   its own cycle's errors from a correct restart one cycle earlier
