@@ -191,14 +191,22 @@ targets beside release 3.1's (``runs/release-4.0.rst``).
      - ``make rev4-lef-ports``
 
 
-Closed in release 4.0: the L at 89.8% of release 3.1's with the notch
-kept; power under release 3.1's; setup at SS at +10.0 ps and hold at FF at
-+10.4 ps; every clock pin under 60 ps and every SRAM inside the registers'
-span; the tree held to its planned 9 levels; no pending row for the flow's
-own slack, with the estimate corrected against sign-off's extraction
-(``runs/rev4-1.rst``). Open: the route with 5 points less capacity keeps 16
-edges over capacity (``tb/pending``); the skew aim of 50 ps (69.9 ps); and
-the estimate's residual gap on release 4.0's own layout.
+Release 4.0 closes these items:
+
+* the L at 89.8% of release 3.1's, with the notch kept,
+* power under release 3.1's,
+* setup at SS at +10.0 ps and hold at FF at +10.4 ps,
+* every clock pin under 60 ps and every SRAM inside the registers' span,
+* the tree held to its planned 9 levels,
+* no pending row for the flow's own slack, with the estimate corrected
+  against sign-off's extraction (``runs/rev4-1.rst``).
+
+It leaves these open:
+
+* the route with 5 points less capacity, which keeps 16 edges over
+  capacity (``tb/pending``),
+* the skew aim of 50 ps (69.9 ps),
+* the estimate's residual gap on release 4.0's own layout.
 
 Release 3.1
 -----------
@@ -211,7 +219,7 @@ passing and the layouts of 1.0, 2.0, 2.1 and 3.0 equal to their digests
 (122 minutes, one sign-off at a time). In that clone ``signoff run
 signoff/aqe_lp.toml --release`` gave ``SIGNOFF PASS`` (31, record 18 of 18)
 and ``signoff lock`` passed (``runs/release-3.1.rst``). Release 3.1's layout
-and views are those of commit 11957f5; the later commits up to b4ac2f9
+and views are those of commit 11957f5. The later commits up to b4ac2f9
 change only the build of an empty folder, the sign-off target and the
 records. The table gives release 3.1's targets beside release 3.0's, from
 the release runs of both.
@@ -346,18 +354,26 @@ the release runs of both.
      - signoff coverage, mutants
 
 
-Closed in release 3.1: workload power of 77.82 mW against the goal of
-88.0 mW and the aim of 84 mW, with every SRAM behind its own gate and an
-assertion in each SRAM wrapper that fails on a closed gate (seen to fail on
-two wrong enables, ``make lp-gate-check``); the pixel port's prepared set off
-the free clock; fewer hold cells (1,422) and SLVT cells (3.79%) than
-release 3.0; every clock pin under 60 ps; setup at SS above +10 ps and hold
-at FF above +5 ps. Open: the skew aim of 50 ps (68.8 ps, above release 3.0's
-54.6 ps); the global route with 5 points less capacity keeps one M2 edge
-over capacity below the inner corner, and the routed slack on the router's
-estimate reads -2.2 ps at ``g_wm[3]``'s address (sign-off +14.9 ps), both in
-``tb/pending``; and the power recovery by sizing down, which changed no
-cell in the flow (``runs/lp-1.rst``).
+Release 3.1 closes these items:
+
+* workload power of 77.82 mW against the goal of 88.0 mW and the aim of
+  84 mW, with every SRAM behind its own gate and an assertion in each SRAM
+  wrapper that fails on a closed gate (seen to fail on two wrong enables,
+  ``make lp-gate-check``),
+* the pixel port's prepared set off the free clock,
+* fewer hold cells (1,422) and SLVT cells (3.79%) than release 3.0,
+* every clock pin under 60 ps,
+* setup at SS above +10 ps and hold at FF above +5 ps.
+
+It leaves these open:
+
+* the skew aim of 50 ps (68.8 ps, above release 3.0's 54.6 ps),
+* the global route with 5 points less capacity, which keeps one M2 edge
+  over capacity below the inner corner (``tb/pending``),
+* the routed slack on the router's estimate, which reads -2.2 ps at
+  ``g_wm[3]``'s address where sign-off gives +14.9 ps (``tb/pending``),
+* the power recovery by sizing down, which changed no cell in the flow
+  (``runs/lp-1.rst``).
 
 .. image:: images/lp_routed.png
    :width: 320
@@ -540,15 +556,20 @@ Power in the workload is 109.2 mW at the typical corner for release 3.0
 it the SRAMs' estimated figures. Figures that rest on the SRAMs'
 typical-only timing views are estimates.
 
-Closed with release 3.0: 666 ps at SS on a new base layout with release
-2.1's outline, pins, order and LEF; every clock pin of the tree under 60 ps
-at TT, the ten SRAMs' included, with no pending row; skew and insertion
-below release 2.1's (an SLVT tree); the drop under 2.85% on both rails
-with finer straps over CA0 and CA1; a global route without overflow also at
-5 points less capacity; hold at FF above 5 ps and setup at SS above 10 ps,
-with no change to the RTL. Open: the skew aim of 50 ps (54.6 ps), and
-the items of release 2.1 that the RTL carries (Limits of releases 1.0 to
-3.0 below, and the README's Known limits).
+Release 3.0 closes these items, with no change to the RTL:
+
+* 666 ps at SS on a new base layout with release 2.1's outline, pins,
+  order and LEF,
+* every clock pin of the tree under 60 ps at TT, the ten SRAMs' included,
+  with no pending row,
+* skew and insertion below release 2.1's (an SLVT tree),
+* the drop under 2.85% on both rails with finer straps over CA0 and CA1,
+* a global route without overflow, also at 5 points less capacity,
+* hold at FF above 5 ps and setup at SS above 10 ps.
+
+It leaves open the skew aim of 50 ps (54.6 ps), and the items of release
+2.1 that the RTL carries (Limits of releases 1.0 to 3.0 below, and the
+README's Known limits).
 
 The routed layout of release 3.0 is ``doc/images/rev3_routed.png`` (``make
 rev3-picture``, on the layout of ``runs/release-3.0.rst``).
@@ -559,7 +580,7 @@ Releases 2.1 and 2.0
 Release 2.1 (916fd4b) was signed off from a fresh clone with
 ``make signoff SIGNOFF_ARGS=--record``, which gave ``SIGNOFF PASS`` for
 ``aqe``, ``aqe_eco1``, ``aqe_rev2`` and ``aqe_eco2``, and with its release run
-(``runs/release-2.1.rst``); release 2.0 (34a01c9) likewise
+(``runs/release-2.1.rst``). Release 2.0 (34a01c9) was signed off likewise
 (``runs/release-2.0.rst``). Every ``make signoff`` rebuilds and signs off both
 again, and holds their layouts to committed digests.
 
@@ -710,9 +731,9 @@ every ``make signoff`` rebuilds and signs them off again.
      - signoff size
 
 
-Closed with release 2.0: spare clusters within 15 um of every cell, chains
+Release 2.0 closed spare clusters within 15 um of every cell, chains
 ordered by clock leaf, hold cells halved, and release 1.0's layout held to
-its digests. Closed with release 1.0: the outline's area goal, a clock tree
+its digests. Release 1.0 closed the outline's area goal, a clock tree
 built to a plan with the SRAM clock pins on the register tree, a global
 route without overflow, clock gates on the register path's sets, tests or
 shown equivalence for every surviving mutant, the scan chains' ends at
@@ -730,15 +751,15 @@ The README (Known limits) gives these in short. Here they stand in full, as
 they were written at each release.
 
 * The design has 40,851 synthesized cells at C = 4 (40,414 for release
-  1.1), about half of the 80,000 that the plan estimated. C = 4 is the largest legal value, so it
-  stays (``runs/synthesis.rst``).
+  1.1), about half of the 80,000 that the plan estimated. C = 4 is the
+  largest legal value, so it stays (``runs/synthesis.rst``).
 * Four of the drawn mutants survive. Each changes no output port for any
   legal input, as ``runs/mutants-1.rst`` shows through the RTL, but sign-off's
   own proof does not settle them.
 * The SRAMs have typical-only timing views, so their paths, the power and
   the drop are estimates.
 * The kit's LEFs hold no antenna rules, so the antenna checks pass without
-  testing anything; release 2.1's route script has a remedy for a listed
+  testing anything. Release 2.1's route script has a remedy for a listed
   net that breaks a rule, tried only on made-up rules.
 * Release 2.1's bench does not show the frames-read-out count's wrap, which
   needs 65,536 frames, and it cannot tell a restart that counts its own
@@ -754,16 +775,16 @@ they were written at each release.
   trials 10 to 15), so it stands in ``tb/pending`` (``route_overflow``).
 * Release 3.1's routed slack on the router's estimate reads -2.2 ps at the
   address pins of weight-map SRAM ``g_wm[3]``, where sign-off on the
-  extracted wires gives +14.9 ps at worst; it stands in ``tb/pending``
+  extracted wires gives +14.9 ps at worst. It stands in ``tb/pending``
   (``flow_setup_slack``). Both rows are release 3.1's, and the checks of
   releases 1.0 to 3.0 pass without them.
 * Release 3.1's power saving rests on the SRAM views' clock-pin energy,
-  which has no condition on the chip enable; a memory whose unselected
+  which has no condition on the chip enable, so a memory whose unselected
   cycles cost less would save less. The layout tool's power recovery by
   slack changed no cell inside the flow, so sizing down was not used.
 * Release 4.0's global route with every layer 5 points narrower keeps 16
   edges over capacity, 8 at the inner corner, 7 in the north band and 1 in
-  the corridor; the flow's own route has none. Three different attempts and
+  the corridor. The flow's own route has none. Three different attempts and
   two more missed (``runs/rev4-1.rst``), so it stands in ``tb/pending``
   (``route_overflow``).
 * Release 4.0's layer values are fitted to the extraction of release 3.1's
@@ -786,10 +807,11 @@ Limits of releases 1.0 to 3.0
 These limits belong to releases 1.0 to 3.0 alone.
 
 * The clock tree's skew over all ``clk`` sinks is 64.6 ps at SS (64.4 ps for
-  release 1.1, 73.3 ps for release 2.0), against an aim of 50 ps. The derate between early and late arrivals alone takes
-  about 40 ps of it (``runs/clock-1.rst``).
+  release 1.1, 73.3 ps for release 2.0), against an aim of 50 ps. The
+  derate between early and late arrivals alone takes about 40 ps of it
+  (``runs/clock-1.rst``).
 * Placed timing before any repair reads -55.5 ps, against an aim of
-  -35 ps. The pixel ports' ready path leads it (``runs/route-5.rst``); the
+  -35 ps. The pixel ports' ready path leads it (``runs/route-5.rst``). The
   flow repairs setup after the clock tree, and the routed layout meets it.
 * 558 of the 7,002 flip-flops have no gated clock: synchronizers, valid
   bits, counters, free-running registers and 202 bits that load through
@@ -799,29 +821,29 @@ These limits belong to releases 1.0 to 3.0 alone.
   ``vectors`` run (``runs/bench-eco1.rst``), which the sign-off command does not
   judge.
 * Releases 2.0 and 2.1: the clock pin of SRAM ``u_line_buffer.lb3`` reads
-  74.4 ps of slew at TT against the plan's 60 ps (listed in ``tb/pending``;
-  sign-off's own check judges register clock pins only). A buffer beside
+  74.4 ps of slew at TT against the plan's 60 ps (listed in ``tb/pending``,
+  since sign-off's own check judges register clock pins only). A buffer beside
   the pin fixed the slew in trials but moved the repair after global route
   enough to break hold or the route margin (``runs/rev2-1.rst``). Release 2.1
-  keeps the clock tree frozen: the only spare buffer, BUFx2, would make
+  keeps the clock tree frozen, and the only spare buffer, BUFx2, would make
   the slew worse (88.7 ps into 23 fF at TT by its Liberty). Release 3.0
-  closes it with a driver beside each far SRAM's pin; the row stays in
+  closes it with a driver beside each far SRAM's pin, and the row stays in
   ``tb/pending`` for releases 2.0 and 2.1.
 * Release 3.0's clock skew is 54.6 ps at SS against the aim of 50 ps,
   which would need about 140 ps of insertion (Design review, finding F2).
-* Release 3.0's global route goes by congestion alone; routed by slack, the
+* Release 3.0's global route goes by congestion alone. Routed by slack, the
   route with 5 points less capacity overflowed by one track at the inner
   corner on every placement tried (``runs/rev3-1.rst``). Its trials were
   single draws of placement.
 * Release 3.0's hold repair at global route allows 30 ps more at the
   weight map's write data, whose estimated wire delay to the far macro was
-  30 ps above the routed one; the margin rests on that one measured loss.
+  30 ps above the routed one, and the margin rests on that one measured loss.
 * The SLVT share rose to 9.4% in release 3.0, about 500 cells of it the
   ``clk`` tree's buffers.
 * Release 2.1's count term leaves 37.2 ps of setup at SS, 9 ps above its
-  goal: the spare clusters stand 6 to 27 um from the adder
+  goal, because the spare clusters stand 6 to 27 um from the adder
   (``runs/eco2-1.rst``), so a later change on the same count has little room.
-* Release 2.0's route margin and skew sit close to their limits: small
+* Release 2.0's route margin and skew sit close to their limits. Small
   changes near the SRAM clocks moved the margin route's tightest edge and
   the skew by several ps between trials. Release 3.0's trials moved the
   tightest edge between the inner corner, the statistics array and CA0.
