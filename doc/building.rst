@@ -65,7 +65,8 @@ the routed slack on its own estimate with no pending row, the route
 margin, equivalence with the release 3.1 RTL, the outline, the tree's
 depth against its plan, scan rule, spare report and hold-cell count. Each
 lane ends with a count of passed and failed steps, and its output is shown
-whole when it ends.
+whole when it ends. The table gives the latest dry runs. The commits
+after 5e3b2e1 change only documents and records.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,10 @@ whole when it ends.
      - Steps
      - Time
      - Record
+   * - 5e3b2e1, these documents
+     - 66 of 66
+     - 18 min 13 s, the lanes summing 1,092 s and 916 s
+     - this guide
    * - f81f69f, release 4.0's documents
      - 66 of 66
      - 27 min 58 s, beside a sign-off of ``aqe_rev4``

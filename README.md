@@ -131,7 +131,8 @@ of releases 1.0 to 3.0 alone.
 
 The test command, which `.ci/run` calls in a clean checkout, is `make ci`.
 It builds and checks every release through detailed routing in two lanes,
-and a dry run of f81f69f in a clean clone took 27 minutes 58 seconds. `make signoff` rebuilds all seven
+and a dry run of 5e3b2e1 in a clean clone with an empty `HOME` passed
+all 66 steps in 18 minutes 13 seconds. `make signoff` rebuilds all seven
 releases from a clean checkout to GDS, views and equivalence proofs, and
 then signs off each and runs its checks. From a fresh clone of c635c28 it
 took 171 minutes. Make `build/` a link to a folder on a large disk first.
