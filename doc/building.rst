@@ -106,9 +106,9 @@ synthesis folders. It then runs ``signoff run`` on each configuration in
 ``signoff/`` and the project's checks of that release after it, one at a
 time by default (``SIGNOFF_JOBS``). ``SIGNOFF_ARGS=--record`` writes each
 run's figures to ``runs/signoff.csv``, so that ``git diff`` shows any figure
-that moved. From a fresh clone of
-c635c28 with an empty ``build/`` it took 171 minutes and gave ``SIGNOFF
-PASS`` for all seven configurations (``runs/release-4.0.rst``). Three
+that moved. From a fresh clone of c635c28 with an empty ``build/`` it took
+171 minutes and gave ``SIGNOFF PASS`` for all seven configurations
+(``runs/release-4.0.rst``). Three
 sign-offs at a time beside another sign-off ran out of the machine's 47 GB
 of memory (``runs/release-3.1.rst``).
 

@@ -29,9 +29,8 @@ layout of `runs/rev4-1.rst` that release 4.0 signed off).
 | 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; the release for chips that keep the present floorplan | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
 | 4.0 | commit c635c28: 3.1 on a smaller L of 37,679 um² (west leg 113.4 um, south leg 104.76 um, notch 118.26 um), with 3.1's ports and pin order on each edge; the release for chips that take the smaller slot | `signoff/aqe_rev4.toml` | `runs/release-4.0.rst`, `runs/rev4-1.rst` |
 
-Every release is signed off, and `make signoff` rebuilds and signs off all
-seven. The document Releases gives each one's record and figures, newest
-first, and the hand-off views of each are in `views/`.
+Every release is signed off. The document Releases gives each one's record
+and figures, newest first, and `views/` holds each one's hand-off views.
 
 ## Targets and results
 
@@ -122,10 +121,8 @@ These stay open, and `tb/pending` lists the first two with their figures:
 * The weight map's shared write data keep up to 27 ps of the estimate's
   hold gap at FF in release 4.0, where global route runs their trunks on M3
   and detailed routing on M7. The power recovery by sizing down is left out
-  of releases 3.1 and 4.0 (`runs/lp-1.rst`, `runs/rev4-1.rst`).
-
-The document Releases keeps the full text of these limits and the limits
-of releases 1.0 to 3.0 alone.
+  of releases 3.1 and 4.0 (`runs/lp-1.rst`, `runs/rev4-1.rst`). The
+  document Releases gives these limits in full, and those of 1.0 to 3.0.
 
 ## Building and testing
 
@@ -133,9 +130,9 @@ The test command, which `.ci/run` calls in a clean checkout, is `make ci`.
 It builds and checks every release through detailed routing in two lanes,
 and a dry run of 5e3b2e1 in a clean clone with an empty `HOME` passed
 all 66 steps in 18 minutes 13 seconds. `make signoff` rebuilds all seven
-releases from a clean checkout to GDS, views and equivalence proofs, and
-then signs off each and runs its checks. From a fresh clone of c635c28 it
-took 171 minutes. Make `build/` a link to a folder on a large disk first.
+releases from a clean checkout to GDS, views and proofs, and signs off and
+checks each (171 minutes from a fresh clone of c635c28). Make `build/` a
+link to a folder on a large disk first.
 You need the sign-off command `signoff`, which is the project's sign-off
 (only `SIGNOFF PASS` signs the design off), the ASAP7 kit with
 OpenROAD-flow-scripts, and synthesis, the router, the simulator and the
@@ -158,6 +155,6 @@ document Building and signing off gives the CI lanes and every make target.
 | `runs/` | The table of runs and a record of each run that decided something |
 | `tools/` | Everything that names a particular tool, with versions |
 
-Start with the Bauru-AQE specification, the Bauru-AQE interface and the
-Integration notes in `doc/`. The design is one flat level, so flat timing
-across a hierarchy does not apply.
+Start with the Bauru-AQE specification, interface and Integration notes.
+The design is one flat level, so flat timing across a hierarchy does not
+apply.
