@@ -24,39 +24,63 @@ Both ports hold a beat         The two form a group, taken on the next edge at `
 One port holds a beat          It waits, and the port's buffer fills. At two beats
                                ``tready`` of that port goes low.
 No register set yet            Both ``tready`` stay low
-Waiting for a frame start      Beats without ``tuser`` are dropped, one error each, per port.
-                               A beat with ``tuser`` waits for one with ``tuser`` on the
-                               other port.
+Waiting for a frame start      A beat with ``tuser`` on either port starts the frame.
+                               Beats without ``tuser`` on both ports are dropped, one
+                               error each (see below).
 Hold-off (see below)           Both ``tready`` stay low until the rules allow the start
 ============================  ==========================================================
 
 At ``C = 4`` the core takes one group per cycle. At ``C = 2`` or 1 it takes
-one group every 2 or 4 cycles.
+one group every 2 or 4 cycles, and each port's ``tready`` stays low for 1
+or 3 cycles after each transfer.
 
 Disagreeing ports
 ~~~~~~~~~~~~~~~~~
 
 The core checks ``tuser`` and ``tlast`` of each port against its own
-counters. The ports never resynchronize inside a frame.
+counters, and a frame always takes ``W x H`` groups. The table gives the
+outcome of one fault on one port in releases 3.2 and 4.1, with frames back
+to back, in the terms of the specification (section Frames). A lone beat
+is a beat with ``tuser`` while the other port's beat has none. Group ``k``
+lies in stripe ``s``.
 
-==================================================  =====================================================
-Case                                                Outcome
-==================================================  =====================================================
-``tuser`` on one port only, while waiting           The beat without ``tuser`` is dropped (one error).
-                                                    The ``tuser`` beat waits for its partner.
-``tuser`` on both, while waiting                    Group 0 of a new frame
-``tuser`` on one port inside a frame                One error for the pair. The ``tuser`` beat is used
-                                                    as data but stays at the head of its port; only the
-                                                    other port's beat is consumed.
-``tuser`` on both ports inside a frame              One error for the pair. Both are consumed as data.
-``tlast`` missing, extra, or on one port only       One error for the pair. The pair is data.
-A beat lost on one port inside a frame              The ports stay one beat apart to the end of the
-                                                    frame (its offsets are wrong, errors count). The
-                                                    port that ran ahead holds the next frame's first
-                                                    beat, so the next frame is exact, also back to back.
-==================================================  =====================================================
+=================================================  ===========================================  ==================================
+Case                                               Outcome                                      Errors
+=================================================  ===========================================  ==================================
+Beats without ``tuser`` on both ports, waiting     Both dropped                                 1 per beat
+Lone beat while waiting, the other port's beat     The other beat is dropped, and the lone      1 per dropped beat
+carries ``tlast`` or its port is behind            beat waits
+Lone beat while waiting, otherwise                 The two beats form group 0                   1 for the pair
+``tuser`` on both, waiting                         Group 0 of a new frame                       0
+``tlast`` missing, extra, or on one port only      The pair is data                             1
+Lone beat in the first stripe                      Both consumed as data, its port is behind    1
+Lone beat later in the frame                       Held at its port's head as data to the end   1 per held pair
+                                                   of the frame, then starts the next frame
+``tuser`` on both ports inside a frame             Both consumed as data                        1
+A beat lost in group ``k`` inside a frame          The ports stay one beat apart, the lone      2 per stripe from ``s`` on, 1 less
+                                                   beat is held in the last group, and the      if ``k`` is a stripe's last group
+                                                   next frame is exact
+The first beat of a frame lost                     The frame starts on the second beat, as      1 more than for a beat lost in
+                                                   above, and the next frame is exact           group 1
+The first beat of a frame without ``tuser``        The frame is exact                           1
+A frame cut short after ``n`` groups, ``n >= W``   The lone beat is held to the end of the      ``W x H - n``
+                                                   frame, and the next frame is exact
+A copy of group ``k``'s beat added before it       Its port ends behind, the left-over beat     As for a beat lost in group ``k``
+                                                   is dropped, and the next frame is exact
+A ``tuser`` beat sent twice                        The second is a lone beat in the first       1 more than for a beat lost in
+                                                   stripe, and the next frame is exact          group 1
+A stray ``tuser`` in stripe 1 or later             Its beat starts the next frame, whose rest   Many, in both frames
+                                                   of that port is dropped after it. The third
+                                                   frame is exact.
+=================================================  ===========================================  ==================================
 
-A pair with several wrong flags counts one error. In releases 2.1 and 3.0
+Two faults that take a frame's first beat together with the last beats of
+the frame before, or a frame cut short inside its first stripe, can shift
+the ports by a whole frame until a core reset. Releases 1.0 to 4.0 keep
+earlier rules, in which a lost first beat or a stray ``tuser`` shifts the
+ports for good (see the Releases document).
+
+A pair with several wrong flags counts one error. In releases 2.1 to 4.1
 the count stops at 65,535 and restarts at 0 when the core takes a register
 set, which wins over errors in that cycle. Releases 1.0 to 2.0 count errors
 modulo 2^16 (specification, Error count).

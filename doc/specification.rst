@@ -111,29 +111,75 @@ the legal range, and the width with its lowest bit cleared:
 A frame holds ``W x H`` groups. The group in stripe ``s`` (0 to ``H-1``) and
 column ``g`` (0 to ``W-1``) arrives as group number ``s*W + g``.
 
-A frame starts only on a beat that carries ``tuser`` on both ports. Every
-frame then takes exactly ``W x H`` groups, counted by the core, whatever
-``tuser`` and ``tlast`` say later. The core expects ``tuser`` on group 0 only
-and ``tlast`` on every group with ``g = W-1``. These rules apply:
+A frame starts on a beat that carries ``tuser`` on at least one port.
+Every frame then takes exactly ``W x H`` groups, counted by the core,
+whatever ``tuser`` and ``tlast`` say later. The core expects ``tuser`` on
+group 0 only and ``tlast`` on every group with ``g = W-1``. These rules
+apply in releases 3.2 and 4.1:
 
 1. While the core waits for a frame start and the hold-off below allows a
-   start, each port accepts beats. A beat without ``tuser`` is dropped and
-   counted as one error. A beat with ``tuser`` waits in its port until the
-   other port also presents a beat with ``tuser``. The two form group 0.
-2. Inside a frame a group is a pair of beats, one from each port. A pair in
-   which any of the four flags (``tuser`` and ``tlast`` of each port) differs
-   from its expected value counts as one error. The pair is used as data.
-3. Inside a frame, when one port presents a beat with ``tuser`` and the
-   other a beat without, the ``tuser`` beat has run ahead of a lost beat.
-   It is used as that pair's data but stays at the head of its port, and
-   only the other port's beat is consumed. The pair counts one error, as in
-   rule 2. When both present ``tuser``, both are consumed.
-4. After group ``W x H - 1`` the core waits for the next frame start.
+   start, each port accepts beats, and the core looks at the beat at the
+   head of each port.
 
-A beat lost on one port therefore costs the rest of that frame: the frame
-ends on count, the port that ran ahead still holds the next frame's first
-beat, and the next frame is exact again, also when frames come back to back.
-A beat added on one port is dropped at the next frame start by rule 1.
+   * Two beats with ``tuser`` form group 0.
+   * A beat without ``tuser`` is dropped and counted as one error when the
+     other port holds no beat or a beat without ``tuser``, when it carries
+     ``tlast``, or when its port is behind (rule 4).
+   * Otherwise the beat without ``tuser`` forms group 0 with the other
+     port's ``tuser`` beat. It is taken as a first beat whose ``tuser`` was
+     lost, or as the beat that follows a lost first beat.
+
+2. A group is a pair of beats, one from each port. A pair in which any of
+   the four flags (``tuser`` and ``tlast`` of each port) differs from its
+   expected value counts as one error. The pair is used as data. Group 0 is
+   checked like every other pair, so ``tlast`` on it counts one error.
+3. Inside a frame, when one port presents a beat with ``tuser`` and the
+   other a beat without, the ``tuser`` beat has either run ahead of lost
+   beats or carries a stray flag.
+
+   * In the first stripe the flag is taken as stray. The same holds before
+     column 2 of the last stripe in a frame whose group 0 used a beat that
+     this rule held at the end of the frame before. Both beats are
+     consumed, and the port with the stray flag is behind (rule 4).
+   * Elsewhere the ``tuser`` beat is used as the pair's data but stays at
+     the head of its port, and only the other port's beat is consumed.
+
+   The pair counts one error, as in rule 2. When both present ``tuser``,
+   both are consumed.
+4. After group ``W x H - 1`` the core waits for the next frame start. A
+   port is behind until that start when rule 3 took a flag of it as stray
+   in the frame, or when its beat in the frame's last group lacked
+   ``tlast`` and was consumed.
+
+One fault on one port therefore costs at most the frame in which it falls
+and the next one. After that the ports are in step again and every frame is
+exact, also when frames come back to back:
+
+* A beat lost inside a frame, or a frame cut short after its first stripe,
+  costs that frame. The frame ends on count, and the port that ran ahead
+  holds the next frame's first beat at its head (rule 3).
+* A lost first beat costs that frame, which starts on the second beat
+  (rule 1). A first beat without ``tuser`` starts the frame in its place,
+  so the frame is exact with one error.
+* A beat added inside a frame leaves its port one beat behind. Its beat in
+  the last group lacks ``tlast``, so the left-over beat is dropped before
+  the next start (rules 1 and 4). The same holds for a ``tuser`` beat sent
+  twice.
+* A stray ``tuser`` in the first stripe costs one error. Later in the frame
+  it cannot be told from lost beats, so its beat is held to the end of the
+  frame and starts the next one. Rule 3 then takes that port's real first
+  beat as stray, and the rest of the port's frame is dropped before the
+  start after it, so the two frames are lost and the third is exact.
+* A wrong ``tlast`` costs one error.
+
+Two faults can shift the ports by a whole frame until a core reset, which
+no flag can show. Two cases are known: a frame cut short inside its first
+stripe on one port, and a loss that takes a frame's first beat together
+with the last beats of the frame before.
+
+Releases 1.0 to 4.0 start a frame only on ``tuser`` at both ports and hold
+every lone ``tuser`` beat inside a frame. In them a lost first beat or a
+stray ``tuser`` shifts the ports for good (see the Releases document).
 
 The frame number starts at 0 after a core reset and counts frame starts
 modulo 2048. The frame's registers are taken from the core's shadow set at
@@ -420,9 +466,8 @@ Error count
 
 The pixel port error count, ``STATUS[31:16]``, adds the errors of each
 cycle: one for each port that drops a beat by rule 1, and one for a pair
-with wrong flags by rules 2 and 3. A dropped beat needs a core that waits
-for a frame start and a wrong pair needs one inside a frame, so a cycle adds
-at most 2.
+with wrong flags by rules 2 and 3, group 0 included. A cycle either drops
+beats or takes a pair, so it adds at most 2.
 
 In releases 2.1 and 3.0 the count stops at 65,535. The next count is
 ``min(count + errors, 65535)``, so 65,533 plus 2 gives 65,535, 65,534 plus
