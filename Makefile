@@ -245,10 +245,10 @@ rev2-layout-unchanged: $(REV2_LAYOUT_STAMP)
 	$(PYTHON) scripts/layout_digest.py --def $(REV2_LAYOUT_RESULTS)/6_final.def --gds $(REV2_LAYOUT_RESULTS)/6_final.gds \
 	  --digests signoff/aqe_rev2.layout.digests
 
-# Negative slack of the routed release 2.0 layout must stand in the pending list
+# Any negative slack of the routed release 2.0 layout fails
 rev2-slack-check: $(REV2_FLOW)/stamps/route
 	$(MAKE) $(REV2_AS_FINAL) slack-report SLACK_STAGE=5_route
-	$(PYTHON) scripts/slack_check.py $(REV2_LAYOUT_DIR)/slack_5_route.txt
+	$(PYTHON) scripts/slack_check.py $(REV2_LAYOUT_DIR)/slack_5_route.txt --pending /dev/null
 
 # Equivalence of the routed release 2.0 netlist with the release 1.1 RTL
 rev2-equiv-final: $(REV2_LAYOUT_STAMP) eco1-synth
@@ -507,10 +507,10 @@ rev3-equiv-final: $(REV3_LAYOUT_STAMP) rev3-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(REV3_LAYOUT_RESULTS)/6_final.v EQUIV_DIR=$(REV3_DIR)/equiv-final \
 	  $(REV3_SYNTH_ARGS)
 
-# Negative slack of the routed release 3.0 layout must stand in the pending list
+# Any negative slack of the routed release 3.0 layout fails
 rev3-slack-check: $(REV3_FLOW)/stamps/route
 	$(MAKE) $(REV3_AS_FINAL) slack-report SLACK_STAGE=5_route
-	$(PYTHON) scripts/slack_check.py $(REV3_LAYOUT_DIR)/slack_5_route.txt
+	$(PYTHON) scripts/slack_check.py $(REV3_LAYOUT_DIR)/slack_5_route.txt --pending /dev/null
 
 # Floorplan targets held against the placed release 3.0 layout
 rev3-floorplan-check: $(REV3_FLOW)/stamps/place
@@ -691,10 +691,11 @@ lp-equiv-final: $(LP_LAYOUT_STAMP) lp-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(LP_LAYOUT_RESULTS)/6_final.v EQUIV_DIR=$(LP_DIR)/equiv-final \
 	  $(LP_SYNTH_ARGS)
 
-# Negative slack of the routed release 3.1 layout must stand in the pending list
+# Negative slack of the routed release 3.1 layout must be within its pending row
 lp-slack-check: $(LP_FLOW)/stamps/route
 	$(MAKE) $(LP_AS_FINAL) slack-report SLACK_STAGE=5_route
-	$(PYTHON) scripts/slack_check.py $(LP_LAYOUT_DIR)/slack_5_route.txt
+	$(PYTHON) scripts/slack_check.py $(LP_LAYOUT_DIR)/slack_5_route.txt \
+	  --release $(LP_RELEASE) --check $(LP_TARGETS)-slack-check
 
 # Floorplan targets held against the placed release 3.1 layout
 lp-floorplan-check: $(LP_FLOW)/stamps/place
@@ -943,10 +944,10 @@ flow-ci: route
 early-placed: place
 	signoff run signoff/aqe.toml --early $(FLOW_RESULTS)/3_place.def --out build/signoff-early
 
-# Negative slack of the routed layout must stand in the pending list
+# Any negative slack of the routed layout fails
 slack-check: route
 	$(MAKE) --no-print-directory slack-report SLACK_STAGE=5_route
-	$(PYTHON) scripts/slack_check.py $(FLOW_BUILD)/slack_5_route.txt
+	$(PYTHON) scripts/slack_check.py $(FLOW_BUILD)/slack_5_route.txt --pending /dev/null
 
 # Slice registers within one row of their sites after detailed placement
 SLICE_DEF ?= $(FLOW_RESULTS)/3_place.def

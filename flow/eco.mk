@@ -54,7 +54,7 @@ $(ECO1_FLOW)/stamps/patch: $(ECO1_FLOW)/stamps/patch.digest $(ECO1_FLOW)/stamps/
 	ECO_PATCH_TCL=$(ECO1_FLOW)/eco_patch_cells.tcl $(ECO1_FLOW_MAKE) --always-make run \
 	  RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_patch.tcl RUN_LOG_NAME_STEM=eco_patch
 	@grep "^eco:" $(ECO1_LOGS)/eco_patch.log
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(ECO1_LOGS)/eco_patch.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(ECO1_LOGS)/eco_patch.log --pending /dev/null
 	python3 $(FLOW_PROJECT)/scripts/eco_frozen.py --removed $(ECO1_RESULTS)/eco_removed.txt \
 	  --register 'u_readout.off_steps*' --out $(FLOW_PROJECT)/signoff/aqe_eco1.frozen.toml --check
 	cp $< $@
@@ -76,12 +76,12 @@ $(ECO1_FLOW)/stamps/final: $(ECO1_FLOW)/stamps/final.digest $(ECO1_FLOW)/stamps/
 	cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_RESULTS)/slice_sites.txt $(ECO1_RESULTS)/
 	cp $< $@
 
-# Negative slack of the routed ECO must stand in the pending list
+# Any negative slack of the routed ECO fails
 eco1-slack-check: eco1-route
 	@rm -f $(ECO1_FLOW)/slack_eco_5_droute.txt
 	SLACK_STAGE=eco_5_droute SLACK_SUMMARY=$(ECO1_FLOW)/slack_eco_5_droute.txt \
 	  $(ECO1_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_eco_5_droute
-	$(PYTHON) $(FLOW_PROJECT)/scripts/slack_check.py $(ECO1_FLOW)/slack_eco_5_droute.txt
+	$(PYTHON) $(FLOW_PROJECT)/scripts/slack_check.py $(ECO1_FLOW)/slack_eco_5_droute.txt --pending /dev/null
 
 # The ECO's new cells in the routed layout, for the run record
 ECO1_PICTURE ?= $(FLOW_PROJECT)/doc/images/eco1_cells.png

@@ -85,7 +85,7 @@ $(ECO2_FLOW)/stamps/route: $(ECO2_FLOW)/stamps/route.digest $(ECO2_FLOW)/stamps/
 	  $(LAYOUT_RUN) $(ECO2_SCRIPTS)/route_listed.tcl > $(ECO2_ROUTE_DIR)/eco_route.log 2>&1 \
 	  || { tail -20 $(ECO2_ROUTE_DIR)/eco_route.log; exit 1; }
 	@grep "^eco_route:" $(ECO2_ROUTE_DIR)/eco_route.log
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(ECO2_ROUTE_DIR)/eco_route.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(ECO2_ROUTE_DIR)/eco_route.log --pending /dev/null
 	python3 $(FLOW_PROJECT)/scripts/route_drc.py $(ECO2_ROUTE_DIR)/eco_route_drc.rpt --pending $(FLOW_PROJECT)/tb/pending
 	python3 $(FLOW_PROJECT)/scripts/eco_nets.py splice --eco $(ECO2_RESULTS)/eco_2_patch.def --routed $(ECO2_ROUTE_DIR)/routed.def \
 	  --nets $(ECO2_NETS) --lef $(firstword $(FLOW_LEFS)) --out $(ECO2_RESULTS)/eco_3_route.def
@@ -107,13 +107,13 @@ $(ECO2_FLOW)/stamps/final: $(ECO2_FLOW)/stamps/final.digest $(ECO2_FLOW)/stamps/
 	cp $(REV2_RESULTS)/scan_chains.txt $(REV2_RESULTS)/slice_sites.txt $(ECO2_RESULTS)/
 	cp $< $@
 
-# Negative slack of the routed release 2.1 layout must stand in the pending list
+# Any negative slack of the routed release 2.1 layout fails
 .PHONY: eco2-slack-check
 eco2-slack-check: $(ECO2_FLOW)/stamps/final
 	@rm -f $(ECO2_FLOW)/slack_6_final.txt
 	SLACK_SUMMARY=$(ECO2_FLOW)/slack_6_final.txt \
 	  $(ECO2_FLOW_MAKE) --always-make run RUN_SCRIPT=$(ECO2_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_6_final
-	python3 $(FLOW_PROJECT)/scripts/slack_check.py $(ECO2_FLOW)/slack_6_final.txt
+	python3 $(FLOW_PROJECT)/scripts/slack_check.py $(ECO2_FLOW)/slack_6_final.txt --pending /dev/null
 
 # The spares that release 2.1 uses, drawn over its routed layout
 ECO2_PICTURE ?= $(FLOW_PROJECT)/doc/images/eco2_spares.png

@@ -106,7 +106,7 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/stamps/route.digest $(FLOW_BUILD)/stam
 	@echo "flow: routing"
 	$(FLOW_MAKE) do-route
 	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(FLOW_BUILD)/logs/asap7/aqe/base/5_1_grt.log \
-	  --pending $(FLOW_PROJECT)/tb/pending
+	  --pending /dev/null
 	cp $< $@
 
 final: $(FLOW_BUILD)/stamps/final

@@ -89,14 +89,14 @@ $(LP_FLOW)/stamps/cts: $(LP_FLOW)/stamps/cts.digest $(LP_FLOW)/stamps/place
 lp-groute: $(LP_FLOW)/stamps/cts
 	@echo "lp: global route"
 	$(LP_FLOW_MAKE) do-5_1_grt
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/5_1_grt.log --pending /dev/null
 
 lp-route: $(LP_FLOW)/stamps/route
 $(LP_FLOW)/stamps/route: $(LP_FLOW)/stamps/route.digest $(LP_FLOW)/stamps/cts
 	@echo "lp: routing"
 	rm -f $(LP_REPORTS)/congestion*.rpt
 	$(LP_FLOW_MAKE) do-route
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/5_1_grt.log --pending /dev/null
 	cp $< $@
 
 lp-final: $(LP_FLOW)/stamps/final
@@ -116,7 +116,8 @@ lp-route-margin: $(LP_FLOW)/stamps/route
 	ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 ROUTE_MARGIN_REPORT=$(LP_ROUTE_MARGIN_DIR)/congestion.rpt \
 	  $(LP_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/rev2/route_margin.tcl RUN_LOG_NAME_STEM=route_margin \
 	  > $(LP_ROUTE_MARGIN_DIR)/make.log 2>&1 || { tail -20 $(LP_ROUTE_MARGIN_DIR)/make.log; exit 1; }
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(LP_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending \
+	  --release $(LP_RELEASE) --check $(LP_TARGETS)-route-margin
 
 # Picture of the routed release 3.1 layout, for the README
 LP_PICTURE ?= $(FLOW_PROJECT)/doc/images/lp_routed.png

@@ -81,7 +81,7 @@ $(REV2_FLOW)/stamps/route: $(REV2_FLOW)/stamps/route.digest $(REV2_FLOW)/stamps/
 	@echo "rev2: routing"
 	rm -f $(REV2_REPORTS)/congestion*.rpt
 	$(REV2_FLOW_MAKE) do-route
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/5_1_grt.log --pending /dev/null
 	cp $< $@
 
 rev2-final: $(REV2_FLOW)/stamps/final
@@ -101,7 +101,7 @@ rev2-route-margin: $(REV2_FLOW)/stamps/route
 	ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 ROUTE_MARGIN_REPORT=$(REV2_ROUTE_MARGIN_DIR)/congestion.rpt \
 	  $(REV2_FLOW_MAKE) --always-make run RUN_SCRIPT=$(REV2_SCRIPTS)/route_margin.tcl RUN_LOG_NAME_STEM=route_margin \
 	  > $(REV2_ROUTE_MARGIN_DIR)/make.log 2>&1 || { tail -20 $(REV2_ROUTE_MARGIN_DIR)/make.log; exit 1; }
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV2_LOGS)/route_margin.log --pending /dev/null
 
 # Spare clusters drawn over the routed release 2.0 layout
 REV2_SPARE_PICTURE ?= $(FLOW_PROJECT)/doc/images/rev2_spares.png

@@ -88,14 +88,14 @@ $(REV3_FLOW)/stamps/cts: $(REV3_FLOW)/stamps/cts.digest $(REV3_FLOW)/stamps/plac
 rev3-groute: $(REV3_FLOW)/stamps/cts
 	@echo "rev3: global route"
 	$(REV3_FLOW_MAKE) do-5_1_grt
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/5_1_grt.log --pending /dev/null
 
 rev3-route: $(REV3_FLOW)/stamps/route
 $(REV3_FLOW)/stamps/route: $(REV3_FLOW)/stamps/route.digest $(REV3_FLOW)/stamps/cts
 	@echo "rev3: routing"
 	rm -f $(REV3_REPORTS)/congestion*.rpt
 	$(REV3_FLOW_MAKE) do-route
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/5_1_grt.log --pending /dev/null
 	cp $< $@
 
 rev3-final: $(REV3_FLOW)/stamps/final
@@ -115,7 +115,7 @@ rev3-route-margin: $(REV3_FLOW)/stamps/route
 	ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 ROUTE_MARGIN_REPORT=$(REV3_ROUTE_MARGIN_DIR)/congestion.rpt \
 	  $(REV3_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/rev2/route_margin.tcl RUN_LOG_NAME_STEM=route_margin \
 	  > $(REV3_ROUTE_MARGIN_DIR)/make.log 2>&1 || { tail -20 $(REV3_ROUTE_MARGIN_DIR)/make.log; exit 1; }
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV3_LOGS)/route_margin.log --pending /dev/null
 
 # Picture of the routed release 3.0 layout, for the README
 REV3_PICTURE ?= $(FLOW_PROJECT)/doc/images/rev3_routed.png

@@ -117,7 +117,7 @@ $(REV4_FLOW)/stamps/cts: $(REV4_FLOW)/stamps/cts.digest $(REV4_FLOW)/stamps/plac
 rev4-groute: $(REV4_FLOW)/stamps/cts
 	@echo "rev4: global route"
 	$(REV4_FLOW_MAKE) do-5_1_grt
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/5_1_grt.log --pending /dev/null
 
 # The flow's own route must have no overflow, whatever the pending list holds
 rev4-route: $(REV4_FLOW)/stamps/route
@@ -148,7 +148,8 @@ rev4-route-margin: $(REV4_MARGIN_AFTER)
 	ROUTE_ADJUSTMENT=0.25 ROUTE_MARGIN=0.05 ROUTE_MARGIN_REPORT=$(REV4_ROUTE_MARGIN_DIR)/congestion.rpt \
 	  $(REV4_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/rev2/route_margin.tcl RUN_LOG_NAME_STEM=route_margin \
 	  > $(REV4_ROUTE_MARGIN_DIR)/make.log 2>&1 || { tail -20 $(REV4_ROUTE_MARGIN_DIR)/make.log; exit 1; }
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/route_margin.log --pending $(FLOW_PROJECT)/tb/pending \
+	  --release $(REV4_RELEASE) --check $(REV4_TARGETS)-route-margin
 
 # Picture of the routed release 4.0 layout, for the README
 REV4_PICTURE ?= $(FLOW_PROJECT)/doc/images/rev4_routed.png

@@ -226,3 +226,115 @@ def test_lef_pin_order_fails_swapped_pins():
     assert result.returncode == 1
     assert "the order along the west edge differs" in result.stdout
     assert result.stdout.rstrip().endswith("lef_pin_order: FAIL, 7 signal pins")
+
+
+def route_overflow(log, *arguments):
+    return run([sys.executable, "scripts/route_overflow.py", str(log), *arguments])
+
+
+# Write a route margin's log and congestion report with EDGES one-track
+# overflows on M2, from the one-edge case's log
+def margin_of(tmp_path, edges):
+    report = tmp_path / f"congestion_{edges}.rpt"
+    entries = []
+    for index in range(edges):
+        x = 100.0 + 0.54 * index
+        entries += ["violation type: Horizontal congestion",
+                    f"\tsrcs: net:_{index:05d}_ net:_{index + 20000:05d}_",
+                    "\tcomment: capacity:19 usage:20 congestion:1",
+                    f"\tbbox = ({x:.4f}, 110.0000) - ({x + 0.54:.4f}, 110.2700) on Layer -"]
+    report.write_text("\n".join(entries) + "\n")
+    log = (CASES / "route_overflow" / "route_margin_1.log").read_text()
+    log = log.replace("tests/cases/checks/route_overflow/congestion_1.rpt", str(report))
+    log = log.replace("1 /  0 / 1\n", f"1 /  0 / {edges}\n")
+    path = tmp_path / f"route_margin_{edges}.log"
+    path.write_text(log)
+    return path
+
+
+def test_route_overflow_fails_412_edges_in_release_3_1_margin(tmp_path):
+    result = route_overflow(margin_of(tmp_path, 412), "--release", "3.1", "--check", "lp-route-margin")
+    assert result.returncode == 1
+    assert "congestion table 1 totals 412" in result.stdout
+    assert "congestion_412.rpt lists 412 overflowing edges" in result.stdout
+    assert "clause 'release 3.1 (make lp-route-margin):', figure 'one M2 edge over capacity', 1 edges" in result.stdout
+    assert result.stdout.rstrip().endswith("route_overflow: FAIL, 412 overflowing edges, more than the row's 1")
+
+
+def test_route_overflow_fails_412_edges_in_release_4_0_margin(tmp_path):
+    result = route_overflow(margin_of(tmp_path, 412), "--release", "4.0", "--check", "rev4-route-margin")
+    assert result.returncode == 1
+    assert "clause 'Release 4.0 (make rev4-route-margin):', figure '16 edges over capacity', 16 edges" in result.stdout
+    assert result.stdout.rstrip().endswith("route_overflow: FAIL, 412 overflowing edges, more than the row's 16")
+
+
+def test_route_overflow_fails_412_edges_in_the_flow_route(tmp_path):
+    result = route_overflow(margin_of(tmp_path, 412))
+    assert result.returncode == 1
+    assert "412 overflowing edges, and no release and check given to find a pending row" in result.stdout
+    assert "route_overflow: PASS" not in result.stdout
+
+
+def test_route_overflow_passes_one_edge_in_release_3_1_margin():
+    result = route_overflow(CASES / "route_overflow" / "route_margin_1.log", "--release", "3.1", "--check", "lp-route-margin")
+    assert result.returncode == 0
+    assert "1 overflowing edges, within the row's 1" in result.stdout
+    assert result.stdout.rstrip().endswith("route_overflow: PASS")
+
+
+def test_route_overflow_fails_one_edge_in_another_step():
+    # The row's release 3.1 clause must not excuse release 3.0's margin or release 3.1's own route
+    for arguments in (["--release", "3.0", "--check", "rev3-route-margin"], ["--release", "3.1", "--check", "lp-route"],
+                      ["--release", "3.1", "--check", "lp-route-margin", "--pending", "/dev/null"]):
+        result = route_overflow(CASES / "route_overflow" / "route_margin_1.log", *arguments)
+        assert result.returncode == 1
+        assert "the route_overflow row has no clause" in result.stdout
+
+
+def test_route_overflow_fails_on_unreadable_figure():
+    pending = str(CASES / "route_overflow" / "pending_unreadable")
+    result = route_overflow(CASES / "route_overflow" / "route_margin_1.log", "--release", "3.1", "--check", "lp-route-margin", "--pending", pending)
+    assert result.returncode == 1
+    assert "cannot read 'few' as a count" in result.stdout
+    assert "route_overflow: PASS" not in result.stdout
+
+
+def slack_check(summary, *arguments):
+    return run([sys.executable, "scripts/slack_check.py", str(CASES / "slack" / summary), *arguments])
+
+
+def test_slack_check_fails_150_ps_in_release_3_1():
+    result = slack_check("setup_150.txt", "--release", "3.1", "--check", "lp-slack-check")
+    assert result.returncode == 1
+    assert "clause 'release 3.1 (make lp-slack-check):', figure 'reads -2.2 ps', -2.2 ps" in result.stdout
+    assert "negative, below the -2.2 ps of flow_setup_slack" in result.stdout
+    assert result.stdout.rstrip().endswith("slack_check: FAIL")
+
+
+def test_slack_check_fails_150_ps_in_other_steps():
+    for arguments in ([], ["--pending", "/dev/null"], ["--release", "3.0", "--check", "rev3-slack-check"]):
+        result = slack_check("setup_150.txt", *arguments)
+        assert result.returncode == 1
+        assert "negative and not listed (flow_setup_slack)" in result.stdout
+        assert result.stdout.rstrip().endswith("slack_check: FAIL")
+
+
+def test_slack_check_passes_release_3_1_figure():
+    result = slack_check("setup_2_2.txt", "--release", "3.1", "--check", "lp-slack-check")
+    assert result.returncode == 0
+    assert "negative, within the -2.2 ps of flow_setup_slack" in result.stdout
+    assert result.stdout.rstrip().endswith("slack_check: PASS")
+
+
+def test_slack_check_fails_release_3_1_figure_elsewhere():
+    result = slack_check("setup_2_2.txt", "--release", "3.2", "--check", "lp-slack-check")
+    assert result.returncode == 1
+    assert "the flow_setup_slack row has no clause 'release 3.2 (make lp-slack-check)'" in result.stdout
+
+
+def test_slack_check_fails_on_unreadable_figure():
+    pending = str(CASES / "route_overflow" / "pending_unreadable")
+    result = slack_check("setup_2_2.txt", "--release", "3.1", "--check", "lp-slack-check", "--pending", pending)
+    assert result.returncode == 1
+    assert "the clause gives 0 figures of slack, not one" in result.stdout
+    assert result.stdout.rstrip().endswith("slack_check: FAIL")

@@ -31,11 +31,11 @@ def write_case(tmp_path, total, edges, report_exists=True):
     return log
 
 
-def run(log, pending=None):
+def run(log, pending=None, *arguments):
     pending = pending or log.parent / "pending"
     if not pending.exists():
         pending.write_text("# Open items\n")
-    return subprocess.run([sys.executable, str(SCRIPT), str(log), "--pending", str(pending)],
+    return subprocess.run([sys.executable, str(SCRIPT), str(log), "--pending", str(pending), *arguments],
                           capture_output=True, text=True)
 
 
@@ -77,9 +77,23 @@ def test_log_without_table_fails(tmp_path):
     assert "no congestion table" in result.stdout
 
 
-def test_listed_overflow_passes(tmp_path):
+def test_key_alone_does_not_excuse_overflow(tmp_path):
     pending = tmp_path / "pending"
     pending.write_text("route_overflow  3 tracks over on 2 edges\n")
     result = run(write_case(tmp_path, 3, 2), pending)
+    assert result.returncode == 1
+    assert "no release and check given to find a pending row" in result.stdout
+
+
+def test_clause_of_the_step_excuses_its_edges(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("route_overflow  release 2.9 (make trial-route): keeps 2 edges over capacity\n")
+    result = run(write_case(tmp_path, 3, 2), pending, "--release", "2.9", "--check", "trial-route")
     assert result.returncode == 0, result.stdout
-    assert "listed as route_overflow" in result.stdout
+    assert "2 overflowing edges, within the row's 2" in result.stdout
+
+
+def test_release_without_check_fails(tmp_path):
+    result = run(write_case(tmp_path, 0, 0), None, "--release", "2.9")
+    assert result.returncode == 1
+    assert "give both --release and --check" in result.stdout
