@@ -85,8 +85,9 @@ Target                     Stage
 
 The layout stages save their databases, logs and reports in
 ``build/eco1/flow/`` and never write to ``build/flow/``, so release 1.0's
-layout, views and sign-off stay as they are. The checks of the stages let a
-failure pass only where the list of open items (``tb/pending``) names it.
+layout, views and sign-off stay as they are. The route's overflow and the
+slack check fail on any miss, and the router's violations pass only where
+the list of open items (``tb/pending``) names them.
 
 Synthesis
 ~~~~~~~~~
@@ -380,7 +381,7 @@ spare must be wired as listed and every other spare tied.
 
 ``make eco2-slack-check`` times the routed layout on wires that the flow
 extracts, since the database comes from the spliced DEF and holds no global
-route, and fails on negative slack that ``tb/pending`` does not list. ``make
+route, and fails on any negative slack. ``make
 eco2-equiv-final`` proves the final netlist equal to the release 2.1 RTL,
 and ``make eco2-picture`` draws the used spares over the layout
 (``doc/images/eco2_spares.png``). CI signs off the release 2.1 sources and

@@ -31,8 +31,8 @@ Hold-off (see below)           Both ``tready`` stay low until the rules allow th
 ============================  ==========================================================
 
 At ``C = 4`` the core takes one group per cycle. At ``C = 2`` or 1 it takes
-one group every 2 or 4 cycles, and each port's ``tready`` stays low for 1
-or 3 cycles after each transfer.
+one group every 2 or 4 cycles, and in releases 3.2 and 4.1 each port's
+``tready`` stays low for 1 or 3 cycles after each transfer.
 
 Disagreeing ports
 ~~~~~~~~~~~~~~~~~
@@ -98,7 +98,7 @@ at the earliest one cycle after they allow it. Two consequences matter to you:
 
 * With ``qp_tready`` low, the pixel ports stop at the second frame after
   the one being read out. No weight is overwritten before it is read.
-* With ``qp_tready`` high, every frame meets the turnaround of 25 cycles,
+* With ``qp_tready`` high, every frame meets the turnaround below,
   including a small frame after a large one.
 
 Offset port
@@ -111,8 +111,9 @@ order, ``NB`` words per frame, with ``qp_tlast`` on the last. The frame
 field of each word is the frame number.
 
 The turnaround, from the edge that accepts a frame's last group to the first
-cycle with ``qp_tvalid`` high for that frame, is at most 25 cycles when
-``qp_tready`` is high and no earlier frame is still being read out. With
+cycle with ``qp_tvalid`` high for that frame, is at most 24 cycles at
+``C = 4`` when ``qp_tready`` is high and no earlier frame is still being
+read out (specification, Throughput and latency, for ``C = 2`` and 1). With
 ``qp_tready`` high from then on, the frame's words come one per cycle.
 
 Offsets by release
@@ -150,12 +151,15 @@ published                                it.
 Commit and a frame start close together  The frame uses either the old or the new set, whole (see
                                          below).
 Read of ``STATUS``                       The last copy that reached the ring domain. It can lag the
-                                         core's counts by one transfer.
-Read of ``STATUS``, then a commit        Releases 2.1 and 3.0: the error count restarts at 0 when
+                                         core's counts by up to two transfers, 8 cycles of
+                                         ``ring_clk`` and 16 of ``clk``.
+Read of ``STATUS``, then a commit        Releases 2.1 to 4.1: the error count restarts at 0 when
                                          the core takes the set, and the next copy shows the errors
                                          after that cycle only.
-Packet shorter than seven bytes          No effect at the target. Forwarded as it came.
-Unknown command                          No effect. Forwarded unchanged.
+Packet shorter than seven bytes          No effect at the target. Up to the cut, its bytes leave as
+                                         those of a whole packet would.
+Unknown command                          No effect. The hop byte leaves by the hop rules and the
+                                         other bytes unchanged.
 Read of an unlisted address              The data bytes return as 0.
 =======================================  =============================================================
 
@@ -163,7 +167,9 @@ Commit against a frame start
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core copies its shadow set into a frame's registers when it accepts the
-frame's first group. A commit reaches the shadow set within 4 cycles of
+frame's first group. A frame's first group is accepted at the edge at which
+the core joins its two beats, which can come later than the edges at which
+the ports took them. A commit reaches the shadow set within 4 cycles of
 ``ring_clk`` plus 8 of ``clk`` (22 ns with ``clk`` at 709 ps, 21 ns at
 666 ps) after the edge that takes the commit packet's byte 6, when no
 transfer is running, and within twice that when one is.
@@ -208,8 +214,8 @@ Packet against a ring reset
   packet is skipped. Its bytes are forwarded with ``ring_out_frame`` low, so
   the next node does not take them for a packet either. The node takes the next
   packet whose frame rises after a low cycle.
-* A packet may begin in the first cycle after the reset ends, if the frame
-  was low in the cycle before.
+* A packet may start at E3 after ``ring_rst_n`` rises, if ``ring_in_frame``
+  was low at E2.
 * A commit that the core had not yet acknowledged is dropped, and the core
   keeps its set.
 

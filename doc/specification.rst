@@ -11,8 +11,8 @@ one GDS.
 
 The block is one flat macro, ``aqe``, on ASAP7. The core clock ``clk`` runs
 at 1.41 GHz (709 ps at SS, 0.63 V, 100 C) in releases 1.0 to 2.1, and at
-1.5 GHz (666 ps) in release 3.0, a faster speed grade of the same block (see
-`Speed grades`_). A register ring on its own clock ``ring_clk`` (250 MHz,
+1.5 GHz (666 ps) in releases 3.0 to 4.1, a faster speed grade of the same
+block (see `Speed grades`_). A register ring on its own clock ``ring_clk`` (250 MHz,
 asynchronous to ``clk``) configures it. The design holds ten SRAMs and about
 80,000 cells.
 
@@ -49,7 +49,7 @@ Ports
 =====================  =====  ============  ==========================================================
 Port                   Dir    Clock         Use
 =====================  =====  ============  ==========================================================
-``clk``                in                   Core clock, 709 ps (666 ps in release 3.0)
+``clk``                in                   Core clock, 709 ps (666 ps in releases 3.0 to 4.1)
 ``rst_n``              in     async         Core reset, active low
 ``ring_clk``           in                   Ring clock, 4.0 ns
 ``ring_rst_n``         in     async         Ring reset, active low
@@ -72,9 +72,13 @@ Port                   Dir    Clock         Use
 ``scan_out[15:0]``     out                  Scan chain outputs, tied low in the RTL until insertion
 =====================  =====  ============  ==========================================================
 
+Either clock may run slower than its rated period, in any ratio to the
+other, and every cycle count holds.
+
 The top-level parameter ``C`` (1, 2 or 4, default 4) sets the columns of a
 group that the statistics array takes per cycle. Below 4 a group takes 4/C
-cycles, and the pixel ports accept at most one group every 4/C cycles.
+cycles, and in releases 3.2 and 4.1 the pixel ports accept at most one group
+every 4/C cycles.
 
 Pixel format
 ~~~~~~~~~~~~
@@ -181,10 +185,10 @@ Releases 1.0 to 4.0 start a frame only on ``tuser`` at both ports and hold
 every lone ``tuser`` beat inside a frame. In them a lost first beat or a
 stray ``tuser`` shifts the ports for good (see the Releases document).
 
-The frame number starts at 0 after a core reset and counts frame starts
-modulo 2048. The frame's registers are taken from the core's shadow set at
-the frame start (see `Register transfer`_) and hold for the whole frame,
-through its readout.
+The frame number counts frame starts modulo 2048, and the first frame after
+a core reset is frame 0. The frame's registers are taken from the core's
+shadow set at the frame start (see `Register transfer`_) and hold for the
+whole frame, through its readout.
 
 Hold-off
 ~~~~~~~~
@@ -432,7 +436,7 @@ Bits outside the fields read as 0 and are ignored on write. Reads of an
 address that isn't listed return 0, and writes to it, to ``ID`` or to
 ``STATUS`` do nothing. The reset values describe a 3840x2160 frame.
 
-``ID`` reads ``0x4151_4502`` in releases 2.1 and 3.0 and ``0x4151_4501`` in
+``ID`` reads ``0x4151_4502`` in releases 2.1 to 4.1 and ``0x4151_4501`` in
 releases 1.0 to 2.0, so that software can tell a part whose error count
 stops and restarts (below) from one whose count wraps.
 
@@ -452,8 +456,8 @@ acknowledge arrives, from the staging set as it is then. The last commit
 therefore wins, as a whole set, and a frame never sees a mix of two sets.
 
 The core asks for a transfer by itself while it holds no set. That is the
-case after every core reset. The request is a level, so a transfer cut off
-by a reset of either domain is simply started again once both halves of the
+case after every core reset. The core's request is a level, so its fetch,
+cut off by a reset of either domain, starts again once both halves of the
 crossing are out of reset.
 
 Status (frames read out and pixel port errors) returns the same way: the
@@ -469,7 +473,7 @@ cycle: one for each port that drops a beat by rule 1, and one for a pair
 with wrong flags by rules 2 and 3, group 0 included. A cycle either drops
 beats or takes a pair, so it adds at most 2.
 
-In releases 2.1 and 3.0 the count stops at 65,535. The next count is
+In releases 2.1 to 4.1 the count stops at 65,535. The next count is
 ``min(count + errors, 65535)``, so 65,533 plus 2 gives 65,535, 65,534 plus
 1 or 2 gives 65,535, and 65,535 stays. The count restarts at 0 in the cycle
 in which the core takes a register set, that is, copies the published set
@@ -500,8 +504,9 @@ clock edge. For ``rst_n`` falling before rising edge E1 of ``clk``:
 * transfers on the pixel and offset ports can still complete at E1 and E2,
 * from E3 on none completes, and the logic behind the ports is in reset.
 
-Release is the same, two edges after the rise. ``ring_rst_n`` acts on the
-ring ports in the same way with ``ring_clk``.
+After the rise the logic is still in reset at E1 and E2, and the first
+transfer can complete at E3. ``ring_rst_n`` acts on the ring ports in the
+same way with ``ring_clk``.
 
 Each reset must be held low for at least **6 rising edges of** ``clk``
 **and 6 rising edges of** ``ring_clk``. That covers the two-flip-flop
@@ -523,9 +528,9 @@ both                  Both of the above.
 After a reset the ring node takes a packet start only where ``ring_in_frame``
 was low in the cycle before, so a reset released in mid-packet skips the
 rest of that packet. It forwards those bytes with ``ring_out_frame`` low, so
-that the next node skips them too. A packet may start in the first cycle after the
-reset ends. A ring reset drops any commit that the crossing had not yet
-acknowledged.
+that the next node skips them too. A packet may start at E3 after
+``ring_rst_n`` rises. A ring reset drops any commit that the crossing had
+not yet acknowledged.
 
 Throughput and latency
 ----------------------
@@ -537,7 +542,10 @@ At ``C = 4`` the core takes one group (16 pixel pairs) per cycle. A
 
 The turnaround is counted from the rising edge that accepts a frame's last
 group to the first cycle in which ``qp_tvalid`` is high with the frame's
-first block, with ``qp_tready`` high. It is at most 25 cycles. The budget:
+first block, with ``qp_tready`` high. It is at most 24 cycles at ``C = 4``,
+and in releases 3.2 and 4.1 at most 25 at ``C = 2`` and 27 at ``C = 1``. The
+requirements allow 25 cycles, which ``C = 1`` misses, so the block is built
+with ``C = 4``. The budget:
 
 =============================================  ======
 Step                                           Cycles
