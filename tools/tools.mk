@@ -59,9 +59,10 @@ define run_lint
 	$(SYNTH_EXE) lint --top $(TOP) --rules chip $(addprefix --ours ,$(MODEL_FILES)) $(RTL_FILES)
 endef
 
-# One bench run: $(1) plusargs, $(2) log
+# One bench run: $(1) plusargs, $(2) log, $(3) the bench's parameters
+# (NAME=VALUE), which the bench passes to the DUT only with BENCH_PARAMETERS
 define run_bench
-	$(SIM_EXE) sim $(addprefix -f ,$(BENCH_LIST)) --top $(BENCH_TOP) --seed $(SEED) --threads 4 $(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1; \
+	$(SIM_EXE) sim $(addprefix -f ,$(BENCH_LIST)) --top $(BENCH_TOP) $(if $(3),-D BENCH_PARAMETERS $(addprefix -G ,$(3))) --seed $(SEED) --threads 4 $(1) +period_ns=$(CORE_PERIOD_NS) > $(2) 2>&1; \
 	status=$$?; tail -3 $(2); [ $$status -eq 0 ] && tail -1 $(2) | grep -q "BENCH PASS"
 endef
 
