@@ -63,13 +63,19 @@ $(BENCH_LIST): design.json FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(RTL_FILES) $(MODEL_FILES) $(BENCH_FILES) > $@
 
+# Runs of the pixel ports' pace for each of BENCH_COLUMNS, at that C
+BENCH_COLUMNS ?=
 sim: $(BENCH_LIST)
 	@$(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SIM_DIR)runs.txt
 	@failed=0; while read -r args; do \
 	  name=$$(echo "$$args" | tr -c 'A-Za-z0-9=_\n' '_'); \
 	  echo "sim: $(BENCH_TOP) $$args"; \
 	  if $(call run_bench,$$args,$(SIM_DIR)$$name.log); then echo "sim: pass"; else echo "sim: FAIL"; failed=1; fi; \
-	done < $(SIM_DIR)runs.txt; exit $$failed
+	done < $(SIM_DIR)runs.txt; \
+	for columns in $(BENCH_COLUMNS); do \
+	  echo "sim: $(BENCH_TOP) C=$$columns +test=pace"; \
+	  if $(call run_bench,+test=pace,$(SIM_DIR)pace_c$$columns.log,C=$$columns); then echo "sim: pass"; else echo "sim: FAIL"; failed=1; fi; \
+	done; exit $$failed
 
 # Synthesis
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -101,9 +107,9 @@ early: $(EARLY_INPUT)
 equiv-final: final synth
 	$(MAKE) equiv NETLIST=$(FINAL_NETLIST) EQUIV_DIR=build/equiv-final
 
-# Full sign-off of releases 1.0 to 4.0 from their final layouts. The
+# Full sign-off of releases 1.0 to 4.1 from their final layouts. The
 # layouts, views and equivalence proofs are built one at a time, since
-# several releases read the same synthesis folders; the seven sign-offs and
+# several releases read the same synthesis folders; the nine sign-offs and
 # the checks after each then run SIGNOFF_JOBS at a time (default one).
 # Three at a time, beside another sign-off, ran out of the machine's 47 GB
 # of memory.
@@ -112,9 +118,10 @@ SIGNOFF_JOBS ?= 1
 SIGNOFF_LAYOUTS := synth final layout-unchanged own-checks handoff equiv-final eco1-final eco1-handoff eco1-equiv-final \
   rev2-final rev2-layout-unchanged rev2-handoff rev2-equiv-final eco2-final eco2-layout-unchanged eco2-handoff \
   eco2-equiv-final rev3-final rev3-layout-unchanged rev3-handoff rev3-equiv-final lp-final lp-layout-unchanged \
-  lp-handoff lp-equiv-final rev4-final rev4-handoff rev4-equiv-final
+  lp-handoff lp-equiv-final rev4-final rev4-handoff rev4-equiv-final lp2-final lp2-layout-unchanged lp2-handoff \
+  lp2-equiv-final rev41-final rev41-handoff rev41-equiv-final
 SIGNOFF_CONFIGS := aqe:clock-report aqe_eco1:eco1-checks aqe_rev2:rev2-checks aqe_eco2:eco2-checks \
-  aqe_rev3:rev3-checks aqe_lp:lp-checks aqe_rev4:rev4-checks
+  aqe_rev3:rev3-checks aqe_lp:lp-checks aqe_rev4:rev4-checks aqe_lp2:lp2-checks aqe_rev41:rev41-checks
 .PHONY: signoff signoff-layouts $(foreach entry,$(SIGNOFF_CONFIGS),signoff-$(firstword $(subst :, ,$(entry))))
 signoff:
 	$(MAKE) -j1 signoff-layouts
@@ -590,6 +597,7 @@ LP_RELEASE := 3.1
 LP_CONFIG := aqe_lp
 LP_VIEWS := views/lp
 LP_TARGETS := lp
+LP_BENCH_COLUMNS :=
 LP_RTL := $(addprefix $(LP_DIR)/,$(RTL_FILES))
 LP_SYNTH := $(LP_DIR)/synth/$(TOP).v
 LP_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print([c for c in json.load(open("$(LP_DESIGN)"))["clocks"] if c["port"] == "clk"][0]["period_ns"])')
@@ -619,7 +627,7 @@ lp-synth: $(LP_DIR)/source
 # Bench runs on the release 3.1 sources at the description's period
 lp-sim: $(LP_DIR)/source
 	$(MAKE) --no-print-directory sim RTL_FILES="$(LP_RTL)" BENCH_FILES="$(addprefix $(LP_DIR)/,$(BENCH_FILES))" \
-	  BENCH_LIST=$(LP_DIR)/sim/bench.f CORE_PERIOD_NS=$(LP_PERIOD_NS)
+	  BENCH_LIST=$(LP_DIR)/sim/bench.f CORE_PERIOD_NS=$(LP_PERIOD_NS) BENCH_COLUMNS="$(LP_BENCH_COLUMNS)"
 
 # The synthesized release 3.1 netlist against its RTL
 lp-equiv-synth: lp-synth
@@ -640,7 +648,7 @@ lp-signoff-front: $(LP_DIR)/source
 .PHONY: bench-expect-fail
 bench-expect-fail: $(BENCH_LIST)
 	@echo "bench-expect-fail: $(BENCH_TOP) $(BENCH_ARGS), expecting '$(BENCH_EXPECT)'"
-	@if $(call run_bench,$(BENCH_ARGS),$(SIM_DIR)expect_fail.log); then \
+	@if $(call run_bench,$(BENCH_ARGS),$(SIM_DIR)expect_fail.log,$(BENCH_PARAMETERS)); then \
 	  echo "bench-expect-fail: FAIL, the run passed"; exit 1; fi; \
 	grep -m3 "$(BENCH_EXPECT)" $(SIM_DIR)expect_fail.log \
 	  || { echo "bench-expect-fail: FAIL, the run failed without the expected message"; exit 1; }; \
@@ -917,14 +925,43 @@ lp-layout-unchanged: $(LP_LAYOUT_STAMP)
 # target of the same name on the folders, configuration and views below.
 LP2_MAKE = $(MAKE) --no-print-directory LP_DIR=build/lp2 LP_DESIGN=eco/lp2/design.json \
   LP_PATCHES="$(LP_PATCHES) $(sort $(wildcard eco/lp2/*.patch))" LP_RELEASE=3.2 LP_CONFIG=aqe_lp2 \
-  LP_VIEWS=views/lp2 LP_TARGETS=lp2 LP_FLOW=$(CURDIR)/build/lp2/flow LP_NETLIST=$(CURDIR)/build/lp2/synth/aqe.v
+  LP_VIEWS=views/lp2 LP_TARGETS=lp2 LP_FLOW=$(CURDIR)/build/lp2/flow LP_NETLIST=$(CURDIR)/build/lp2/synth/aqe.v \
+  LP_PICTURE=$(CURDIR)/doc/images/lp2_routed.png LP_BENCH_COLUMNS="2 1"
+REV41_FLOW ?= $(CURDIR)/build/rev41/flow
 REV41_MAKE = $(LP2_MAKE) REV4_DIR=build/rev41 REV4_RELEASE=4.1 REV4_CONFIG=aqe_rev41 REV4_VIEWS=views/rev41 \
-  REV4_TARGETS=rev41 REV4_FLOW=$(CURDIR)/build/rev41/flow REV4_NETLIST=$(CURDIR)/build/rev41/synth/aqe.v
+  REV4_TARGETS=rev41 REV4_FLOW=$(REV41_FLOW) REV4_NETLIST=$(CURDIR)/build/rev41/synth/aqe.v \
+  REV4_PICTURE=$(CURDIR)/doc/images/rev41_routed.png
 lp2-%: FORCE
 	+$(LP2_MAKE) lp-$*
 
 rev41-%: FORCE
 	+$(REV41_MAKE) rev4-$*
+
+# Release 3.2's tests of the frame rules and the ports' pace on release
+# 3.1's RTL, where each must fail: a lost or flagless first beat on a wrong
+# word, a stray or doubled tuser on a word out of any frame, and the pace at
+# C = 2 and C = 1 on a port that takes beats too fast
+LP2_BEFORE_DIR := build/lp2/before
+LP2_BEFORE_FAULTS := src_first_lost flt_first_lost src_first_without_tuser flt_first_without_tuser \
+  src_tuser_289 flt_tuser_300 src_tuser_last flt_tuser_last src_tuser_first_stripe flt_tuser_first_stripe \
+  src_tuser_twice flt_tuser_twice
+LP2_BEFORE_EXPECT = $(if $(findstring first,$(1)),expected,with no frame pending)
+LP2_BEFORE_ARGS = RTL_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(RTL_FILES))" \
+  BENCH_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(BENCH_FILES))" BENCH_LIST=$(LP2_BEFORE_DIR)/sim/bench.f \
+  CORE_PERIOD_NS=$(LP_PERIOD_NS)
+.PHONY: lp2-before-check
+lp2-before-check: $(LP_DIR)/source
+	+$(LP2_MAKE) lp-source
+	rm -rf $(LP2_BEFORE_DIR) && mkdir -p $(LP2_BEFORE_DIR) && cp -r $(LP_DIR)/rtl build/lp2/tb $(LP2_BEFORE_DIR)/
+	@failed=""; \
+	$(foreach fault,$(LP2_BEFORE_FAULTS),echo "lp2-before-check: +fault=$(fault) on release 3.1's RTL"; \
+	  $(MAKE) --no-print-directory bench-expect-fail $(LP2_BEFORE_ARGS) BENCH_ARGS="+test=errors +fault=$(fault)" \
+	    BENCH_EXPECT="$(call LP2_BEFORE_EXPECT,$(fault))" || failed="$$failed $(fault)";) \
+	$(foreach columns,2 1,echo "lp2-before-check: +test=pace at C = $(columns) on release 3.1's RTL"; \
+	  $(MAKE) --no-print-directory bench-expect-fail $(LP2_BEFORE_ARGS) BENCH_ARGS=+test=pace \
+	    BENCH_PARAMETERS=C=$(columns) BENCH_EXPECT="cycles after its last one" || failed="$$failed pace_c$(columns)";) \
+	if [ -n "$$failed" ]; then echo "lp2-before-check: FAIL, passed on release 3.1:$$failed"; exit 1; fi; \
+	echo "lp2-before-check: PASS, $(words $(LP2_BEFORE_FAULTS)) frame faults and 2 pace runs fail on release 3.1"
 
 # Release 3.0 likewise, since its layout stays signed off beside release 3.1
 .PHONY: rev3-layout-unchanged
@@ -1049,8 +1086,8 @@ hold-loss:
 # The project's own checks on the final layout
 own-checks: scan-check vt-check slice-check floorplan-check xcheck
 
-# CI in two lanes side by side, the releases up to 2.1 and releases 3.0 and
-# 3.1, so that at most two flows run at once, each at its own thread count.
+# CI in two lanes side by side, the releases up to 2.1 and releases 3.0 to
+# 4.1, so that at most two flows run at once, each at its own thread count.
 # Each lane's output is shown whole when it ends.
 .PHONY: ci-lane-earlier ci-lane-rev3
 ci:

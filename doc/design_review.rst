@@ -85,9 +85,16 @@ First review
    * - R9
      - A beat lost on one port misaligns every later frame.
      - moderate
-     - A frame starts only on ``tuser`` at both ports. Earlier beats are
-       dropped and counted.
-     - Bench run ``test=errors``
+     - Releases 1.0 to 4.0 start a frame only on ``tuser`` at both ports,
+       which still shifts the ports for good after a lost first beat or a
+       stray ``tuser``. Releases 3.2 and 4.1 start on ``tuser`` at either
+       port, take a lone ``tuser`` in the first stripe as stray, and drop
+       the rest of a port that ended a frame behind (specification, Frames),
+       so one fault costs at most two frames.
+     - Bench run ``test=errors`` of release 3.2, whose twelve single faults
+       (``+fault=``) are each followed by exact frames back to back, and
+       ``make lp2-before-check``, in which each of them fails on release
+       3.1's RTL
    * - R10
      - Gated registers miss a synchronous reset.
      - moderate

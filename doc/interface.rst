@@ -69,9 +69,12 @@ A copy of group ``k``'s beat added before it       Its port ends behind, the lef
                                                    is dropped, and the next frame is exact
 A ``tuser`` beat sent twice                        The second is a lone beat in the first       1 more than for a beat lost in
                                                    stripe, and the next frame is exact          group 1
-A stray ``tuser`` in stripe 1 or later             Its beat starts the next frame, whose rest   Many, in both frames
-                                                   of that port is dropped after it. The third
-                                                   frame is exact.
+A beat without flags added before a frame's        It forms group 0 with the other port's       2 more than for a beat lost in
+first beat on one port, with the other port's      first beat, its port ends behind, and the    group 1
+first beat at its head                             next frame is exact
+A stray ``tuser`` in stripe 1 or later             Its beat starts the next frame, whose rest   1 for each pair with wrong flags
+                                                   of that port is dropped after it. The third  and each dropped beat, in both
+                                                   frame is exact.                              frames (rules 1 to 4)
 =================================================  ===========================================  ==================================
 
 Two faults that take a frame's first beat together with the last beats of

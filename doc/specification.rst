@@ -122,8 +122,10 @@ group 0 only and ``tlast`` on every group with ``g = W-1``. These rules
 apply in releases 3.2 and 4.1:
 
 1. While the core waits for a frame start and the hold-off below allows a
-   start, each port accepts beats, and the core looks at the beat at the
-   head of each port.
+   start, each port accepts beats, and in each cycle the core looks at the
+   beat at the head of each port, among the beats that the ports took at
+   earlier edges. Drops go on in every cycle, and group 0 waits for the
+   pace of ``4/C`` cycles below ``C = 4``, as every group does.
 
    * Two beats with ``tuser`` form group 0.
    * A beat without ``tuser`` is dropped and counted as one error when the
@@ -141,10 +143,11 @@ apply in releases 3.2 and 4.1:
    other a beat without, the ``tuser`` beat has either run ahead of lost
    beats or carries a stray flag.
 
-   * In the first stripe the flag is taken as stray. The same holds before
-     column 2 of the last stripe in a frame whose group 0 used a beat that
-     this rule held at the end of the frame before. Both beats are
-     consumed, and the port with the stray flag is behind (rule 4).
+   * In the first stripe the flag is taken as stray. In a frame whose
+     group 0 used a beat that this rule held at the end of the frame
+     before, it is taken as stray everywhere except from column 2 of the
+     last stripe on. Both beats are consumed, and the port with the stray
+     flag is behind (rule 4).
    * Elsewhere the ``tuser`` beat is used as the pair's data but stays at
      the head of its port, and only the other port's beat is consumed.
 
