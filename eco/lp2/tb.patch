@@ -470,7 +470,7 @@
        if (src_hs) begin
          src_on = 1'b0;
          src_accepted++;
-@@ -2036,6 +2111,183 @@
+@@ -2036,6 +2111,192 @@
               (alts[0].tallies[0].restart_to_ps - commit_ps) / clk_period_ps);
    endtask
  
@@ -509,7 +509,7 @@
 +    "src_first_lost", "flt_first_lost", "src_first_without_tuser", "flt_first_without_tuser",
 +    "src_tuser_289", "flt_tuser_300", "src_tuser_last", "flt_tuser_last", "src_tuser_first_stripe",
 +    "flt_tuser_first_stripe", "src_tuser_twice", "flt_tuser_twice", "src_cut_after_stripe",
-+    "flt_cut_after_stripe"
++    "flt_cut_after_stripe", "src_tuser_stripe_start"
 +  };
 +
 +  // Send one case, then check the frames read out exact, the error count and
@@ -577,6 +577,15 @@
 +        flt_queue[2 * n - 1].tuser = 1'b1;
 +        exact_more = 3;
 +        errors_more = late_tuser_errors(w, h, n - 1);
++      end
++      // Group 64 starts stripe 2, so the held beat leaves the source port a
++      // whole number of stripes behind, its tlast in step, and only the
++      // stray flag marks it behind for the next start
++      "src_tuser_stripe_start": begin
++        queue_frames(r, 5);
++        src_queue[2 * w].tuser = 1'b1;
++        exact_more = 3;
++        errors_more = late_tuser_errors(w, h, 2 * w);
 +      end
 +      "src_tuser_first_stripe": begin
 +        queue_frames(r, 2);
@@ -654,7 +663,7 @@
    // Run: pixel port errors
    task automatic run_errors();
      regset_t r = random_regs(24, 6);
-@@ -2044,7 +2296,14 @@
+@@ -2044,7 +2305,14 @@
      int wh;
      int exact;
      int count;
@@ -669,7 +678,7 @@
      set_regs(r);
      wh = frame_w(r) * frame_h(r);
  
-@@ -2136,6 +2395,10 @@
+@@ -2136,6 +2404,10 @@
      wait_idle(r, 20000);
      check_status("after a lost beat made up");
  
@@ -680,7 +689,7 @@
      // Full scale from each kind of error, and held there
      fill_errors(r, 65532);
      error_step(r, STEP_FLAG, 65533);
-@@ -3363,6 +3626,61 @@
+@@ -3363,6 +3635,61 @@
      check_status("after the stalls");
    endtask
  
@@ -742,7 +751,7 @@
    // Watchdog
    longint watchdog_ns = 300_000;
  
-@@ -3381,6 +3699,10 @@
+@@ -3381,6 +3708,10 @@
    // Test sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -753,7 +762,7 @@
      void'($value$plusargs("period_ns=%f", clk_period));
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -3408,6 +3730,7 @@
+@@ -3408,6 +3739,7 @@
        "ring_reset":  run_ring_reset();
        "both_resets": run_both_resets();
        "stall":       run_stall();
