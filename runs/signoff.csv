@@ -60,6 +60,22 @@ aqe_lp,setup_slack_ns,0.014888
 aqe_lp,synth_cells,40563
 aqe_lp,timed_endpoints,29504
 aqe_lp,wire_length_um,387006
+aqe_lp2,bench_pixels_per_cycle,16
+aqe_lp2,bench_turnaround_cycles,24
+aqe_lp2,cell_area_um2,7323.04
+aqe_lp2,core_area_um2,53916.8
+aqe_lp2,die_area_um2,55941.7
+aqe_lp2,excepted_endpoints,544
+aqe_lp2,exceptions,14
+aqe_lp2,hold_slack_ns,0.009431
+aqe_lp2,max_delays_ns,7.665
+aqe_lp2,period_ns,0.666
+aqe_lp2,pixels_per_ns,24.024
+aqe_lp2,power_mw,76.8341
+aqe_lp2,setup_slack_ns,0.022404
+aqe_lp2,synth_cells,40343
+aqe_lp2,timed_endpoints,29520
+aqe_lp2,wire_length_um,385428
 aqe_rev2,bench_pixels_per_cycle,16
 aqe_rev2,bench_turnaround_cycles,24
 aqe_rev2,cell_area_um2,7199.52
