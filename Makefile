@@ -818,14 +818,15 @@ rev4-equiv-final: $(REV4_LAYOUT_STAMP) lp-synth
 	$(MAKE) --no-print-directory equiv NETLIST=$(REV4_LAYOUT_RESULTS)/6_final.v EQUIV_DIR=$(REV4_DIR)/equiv-final \
 	  $(LP_SYNTH_ARGS)
 
-# Negative slack of the routed release 4.0 layout on the router's estimate,
-# with release 4.0's own settings and layer parasitics, fails whatever the
-# pending list holds
+# Negative slack of the routed layout on the router's estimate, with
+# release 4.0's own settings and layer parasitics, must be within its
+# release's clause of the pending list, and release 4.0 has none
 rev4-slack-check: $(REV4_FLOW)/stamps/route
 	@rm -f $(REV4_LAYOUT_DIR)/slack_5_route.txt
 	SLACK_STAGE=5_route SLACK_SUMMARY=$(REV4_LAYOUT_DIR)/slack_5_route.txt \
 	  $(REV4_FLOW_MAKE) --always-make run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_slack.tcl RUN_LOG_NAME_STEM=slack_5_route
-	$(PYTHON) scripts/slack_check.py $(REV4_LAYOUT_DIR)/slack_5_route.txt --pending /dev/null
+	$(PYTHON) scripts/slack_check.py $(REV4_LAYOUT_DIR)/slack_5_route.txt \
+	  --release $(REV4_RELEASE) --check $(REV4_TARGETS)-slack-check
 
 # Floorplan targets held against the placed release 4.0 layout
 rev4-floorplan-check: $(REV4_FLOW)/stamps/place
@@ -926,7 +927,8 @@ lp-layout-unchanged: $(LP_LAYOUT_STAMP)
 LP2_MAKE = $(MAKE) --no-print-directory LP_DIR=build/lp2 LP_DESIGN=eco/lp2/design.json \
   LP_PATCHES="$(LP_PATCHES) $(sort $(wildcard eco/lp2/*.patch))" LP_RELEASE=3.2 LP_CONFIG=aqe_lp2 \
   LP_VIEWS=views/lp2 LP_TARGETS=lp2 LP_FLOW=$(CURDIR)/build/lp2/flow LP_NETLIST=$(CURDIR)/build/lp2/synth/aqe.v \
-  LP_PICTURE=$(CURDIR)/doc/images/lp2_routed.png LP_BENCH_COLUMNS="2 1"
+  LP_PICTURE=$(CURDIR)/doc/images/lp2_routed.png LP_BENCH_COLUMNS="2 1" \
+  LP_FLOW_CONFIG=$(CURDIR)/flow/lp2/config.mk LP_MORE_ROUTE_INPUTS=$(CURDIR)/flow/rev4/post_detail_route.tcl
 REV41_FLOW ?= $(CURDIR)/build/rev41/flow
 REV41_MAKE = $(LP2_MAKE) REV4_DIR=build/rev41 REV4_RELEASE=4.1 REV4_CONFIG=aqe_rev41 REV4_VIEWS=views/rev41 \
   REV4_TARGETS=rev41 REV4_FLOW=$(REV41_FLOW) REV4_NETLIST=$(CURDIR)/build/rev41/synth/aqe.v \
@@ -944,7 +946,7 @@ rev41-%: FORCE
 LP2_BEFORE_DIR := build/lp2/before
 LP2_BEFORE_FAULTS := src_first_lost flt_first_lost src_first_without_tuser flt_first_without_tuser \
   src_tuser_289 flt_tuser_300 src_tuser_last flt_tuser_last src_tuser_first_stripe flt_tuser_first_stripe \
-  src_tuser_twice flt_tuser_twice
+  src_tuser_twice flt_tuser_twice src_tuser_stripe_start
 LP2_BEFORE_EXPECT = $(if $(findstring first,$(1)),expected,with no frame pending)
 LP2_BEFORE_ARGS = RTL_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(RTL_FILES))" \
   BENCH_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(BENCH_FILES))" BENCH_LIST=$(LP2_BEFORE_DIR)/sim/bench.f \

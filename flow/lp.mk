@@ -9,17 +9,20 @@ LP_REPORTS = $(LP_FLOW)/reports/asap7/aqe/base
 LP_NETLIST ?= $(FLOW_PROJECT)/build/lp/synth/aqe.v
 LP_SDC ?= $(FLOW_PROJECT)/constraints/aqe_rev3_func.sdc
 LP_SCRIPTS = $(FLOW_SCRIPTS)/lp
+LP_FLOW_CONFIG ?= $(LP_SCRIPTS)/config.mk
+LP_MORE_ROUTE_INPUTS ?=
 LP_POWER_TOML = $(LP_FLOW)/aqe.power.toml
 LP_THREADS = 6
 LP_SETTINGS = WORK_HOME=$(LP_FLOW) SYNTH_NETLIST_FILES=$(LP_NETLIST) SDC_FILE=$(LP_SDC) \
   NUM_CORES=$(LP_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $(LP_TOOL_VARS)
 LP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LP_SCRIPTS)/config.mk $(LP_SETTINGS)
+  DESIGN_CONFIG=$(LP_FLOW_CONFIG) $(LP_SETTINGS)
 
 # Every hook that the release 3.1 settings name, from the release 1.0, 2.0,
 # 3.0 and 3.1 folders, enters each stage's digest
 REV3_SCRIPTS_OF_LP = $(FLOW_SCRIPTS)/rev3
 LP_COMMON = $(FLOW_COMMON) $(FLOW_SCRIPTS)/rev2/config.mk $(REV3_SCRIPTS_OF_LP)/config.mk $(LP_SCRIPTS)/config.mk \
+  $(filter-out $(LP_SCRIPTS)/config.mk,$(LP_FLOW_CONFIG)) \
   $(FLOW_PROJECT)/tools/rev2_tools.mk $(FLOW_PROJECT)/tools/rev3_tools.mk $(FLOW_PROJECT)/tools/lp_tools.mk
 LP_FLOORPLAN_INPUTS = $(LP_NETLIST) $(LP_SDC) $(LP_COMMON) $(LP_FLOW)/floorplan.tcl \
   $(addprefix $(FLOW_SCRIPTS)/,post_floorplan.tcl pins.tcl macro_place.tcl tapcell.tcl scan_swap.tcl) \
@@ -30,7 +33,7 @@ LP_PLACE_INPUTS = $(LP_FLOW)/stamps/floorplan $(LP_COMMON) $(FLOW_SCRIPTS)/repor
 LP_CTS_INPUTS = $(LP_FLOW)/stamps/place $(LP_COMMON) $(CTS_BALANCE_TCL) \
   $(FLOW_SCRIPTS)/slvt_budget.tcl $(FLOW_SCRIPTS)/rev2/scan_order.tcl \
   $(addprefix $(LP_SCRIPTS)/,pre_cts.tcl post_cts.tcl cts_sram_clocks.tcl)
-LP_ROUTE_INPUTS = $(LP_FLOW)/stamps/cts $(LP_COMMON) $(REV3_SCRIPTS_OF_LP)/post_global_route.tcl
+LP_ROUTE_INPUTS = $(LP_FLOW)/stamps/cts $(LP_COMMON) $(REV3_SCRIPTS_OF_LP)/post_global_route.tcl $(LP_MORE_ROUTE_INPUTS)
 LP_FINAL_INPUTS = $(LP_FLOW)/stamps/route $(LP_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 
 # Stage digests, as for release 1.0

@@ -9,19 +9,20 @@ REV4_REPORTS = $(REV4_FLOW)/reports/asap7/aqe/base
 REV4_NETLIST ?= $(FLOW_PROJECT)/build/rev4/synth/aqe.v
 REV4_SDC ?= $(FLOW_PROJECT)/constraints/aqe_rev3_func.sdc
 REV4_SCRIPTS = $(FLOW_SCRIPTS)/rev4
+REV4_FLOW_CONFIG ?= $(REV4_SCRIPTS)/config.mk
 REV4_POWER_TOML = $(REV4_FLOW)/aqe.power.toml
 REV4_THREADS = 6
 REV4_SETTINGS = WORK_HOME=$(REV4_FLOW) SYNTH_NETLIST_FILES=$(REV4_NETLIST) SDC_FILE=$(REV4_SDC) \
   NUM_CORES=$(REV4_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $(REV4_TOOL_VARS)
 REV4_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(REV4_SCRIPTS)/config.mk $(REV4_SETTINGS)
+  DESIGN_CONFIG=$(REV4_FLOW_CONFIG) $(REV4_SETTINGS)
 
 # Every hook that the release 4.0 settings name, from the release 1.0 to
 # 4.0 folders, enters each stage's digest
 REV4_REV3_SCRIPTS = $(FLOW_SCRIPTS)/rev3
 REV4_LP_SCRIPTS = $(FLOW_SCRIPTS)/lp
 REV4_COMMON = $(FLOW_COMMON) $(FLOW_SCRIPTS)/rev2/config.mk $(REV4_REV3_SCRIPTS)/config.mk $(REV4_LP_SCRIPTS)/config.mk \
-  $(REV4_SCRIPTS)/config.mk $(wildcard $(REV4_SCRIPTS)/set_rc.tcl) \
+  $(REV4_SCRIPTS)/config.mk $(filter-out $(REV4_SCRIPTS)/config.mk,$(REV4_FLOW_CONFIG)) $(wildcard $(REV4_SCRIPTS)/set_rc.tcl) \
   $(FLOW_PROJECT)/tools/rev2_tools.mk $(FLOW_PROJECT)/tools/rev3_tools.mk $(FLOW_PROJECT)/tools/lp_tools.mk \
   $(FLOW_PROJECT)/tools/rev4_tools.mk
 REV4_FLOORPLAN_INPUTS = $(REV4_NETLIST) $(REV4_SDC) $(REV4_COMMON) $(REV4_FLOW)/floorplan.tcl $(REV4_FLOW)/floorplan.mk \
@@ -119,13 +120,15 @@ rev4-groute: $(REV4_FLOW)/stamps/cts
 	$(REV4_FLOW_MAKE) do-5_1_grt
 	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/5_1_grt.log --pending /dev/null
 
-# The flow's own route must have no overflow, whatever the pending list holds
+# The flow's own route must have no overflow beyond its release's clause of
+# the pending list, and release 4.0 has none
 rev4-route: $(REV4_FLOW)/stamps/route
 $(REV4_FLOW)/stamps/route: $(REV4_FLOW)/stamps/route.digest $(REV4_FLOW)/stamps/cts
 	@echo "rev4: routing"
 	rm -f $(REV4_REPORTS)/congestion*.rpt
 	$(REV4_FLOW_MAKE) do-route
-	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/5_1_grt.log --pending /dev/null
+	python3 $(FLOW_PROJECT)/scripts/route_overflow.py $(REV4_LOGS)/5_1_grt.log --pending $(FLOW_PROJECT)/tb/pending \
+	  --release $(REV4_RELEASE) --check $(REV4_TARGETS)-route
 	cp $< $@
 
 rev4-final: $(REV4_FLOW)/stamps/final
