@@ -36,7 +36,7 @@ check scripts' tests, lint, sign-off of the sources, bench, coverage and
 mutants, the four-state reset check, synthesis and its equivalence with the
 RTL, the layout flow to the final layout (the route stage fails on
 global-route overflow), the floorplan and scan check, early sign-off of the
-placed layout, the routed slack against ``tb/pending``, the slice
+placed layout, the routed slack (any negative slack fails), the slice
 displacement, and the equivalence of the routed netlist with the RTL. For
 release 1.1 it then signs off the patched sources and bench, builds the ECO
 through detailed route (failing on overflow or a router violation), checks
@@ -54,19 +54,22 @@ patch's list, and checks release 2.1's layout digests.
 For release 3.0, in a second lane that runs beside the first under one
 ``make -j2``, it signs off the sources and bench at 666 ps, synthesizes
 them, builds the layout through detailed route, and runs its floorplan
-check, slack check against ``tb/pending``, route margin, equivalence with
+check, slack check (any negative slack fails), route margin, equivalence with
 the RTL, scan rule, spare report and hold-cell count, and checks release
 3.0's layout digests. Release 3.1 follows in the same lane: sign-off of its
 sources and bench, the gate assertion's wrong-enable runs, synthesis, the
 layout through detailed route, and the same checks as release 3.0, and
-checks release 3.1's layout digests. Release 4.0 follows: sign-off of its
-sources and bench, its layout through detailed route, its floorplan check,
-the routed slack on its own estimate with no pending row, the route
-margin, equivalence with the release 3.1 RTL, the outline, the tree's
-depth against its plan, scan rule, spare report and hold-cell count. Each
-lane ends with a count of passed and failed steps, and its output is shown
-whole when it ends. The table gives the latest dry runs. The commits
-after 5e3b2e1 change only documents and records.
+checks release 3.1's layout digests. Its slack check and route margin read
+only the clause of ``tb/pending`` that names release 3.1 and the step, and
+fail on a figure worse than the clause's. Release 4.0 follows: sign-off of
+its sources and bench, its layout through detailed route, its floorplan
+check, the routed slack on its own estimate with no pending row, the route
+margin against its own clause, equivalence with the release 3.1 RTL, the
+outline, the tree's depth against its plan, scan rule, spare report and
+hold-cell count. Releases 3.2 and 4.1 follow in the same lane with the
+steps of releases 3.1 and 4.0, and release 3.2's layout digests. Each lane
+ends with a count of passed and failed steps, and its output is shown whole
+when it ends. The table gives the latest dry runs.
 
 .. list-table::
    :header-rows: 1
@@ -276,6 +279,34 @@ Release 4.0
      - On the release 4.0 layout: the checks of release 3.1 with the LEF held to 3.1's pin order, the outline, the tree's depth, the power table, the wrong-enable runs and the SRAM gates
    * - ``make rev4-handoff``, ``rev4-views``, ``rev4-equiv-final``, ``rev4-slack-check``
      - The release 4.0 views, their LEF and Liberty into ``views/rev4/``, the routed netlist's equivalence with the 3.1 RTL, and the routed slack on release 4.0's own estimate
+
+Releases 3.2 and 4.1
+~~~~~~~~~~~~~~~~~~~~
+
+Every ``lp2-`` target is the ``lp-`` target of the same name on release
+3.2's folders, and every ``rev41-`` target the ``rev4-`` target on release
+4.1's. Release 3.2's sources are release 3.1's with the patches of
+``eco/lp2/`` on top, in ``build/lp2/``, and release 4.1 lays out release
+3.2's netlist in ``build/rev41/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it does
+   * - ``make lp2-source``, ``lp2-synth``, ``lp2-sim``
+     - Release 3.2's sources in ``build/lp2/``, its synthesis for 666 ps and its bench runs
+   * - ``make lp2-final``, ``lp2-route-margin``, ``lp2-picture``
+     - Release 3.2's layout on release 3.1's flow into ``build/lp2/flow/``, its route with 5 points less capacity, and ``doc/images/lp2_routed.png``
+   * - ``make lp2-checks``, ``lp2-handoff``, ``lp2-views``, ``lp2-equiv-final``
+     - Release 3.1's checks on the release 3.2 layout, its views into ``views/lp2/``, and the routed netlist's equivalence with the RTL
+   * - ``make lp2-layout-unchanged``
+     - Release 3.2's final DEF and GDS against ``signoff/aqe_lp2.layout.digests``
+   * - ``make rev41-final``, ``rev41-route-margin``, ``rev41-picture``
+     - Release 4.1's layout on release 4.0's flow into ``build/rev41/flow/``, its route with 5 points less capacity, and ``doc/images/rev41_routed.png``
+   * - ``make rev41-checks``, ``rev41-handoff``, ``rev41-views``, ``rev41-equiv-final``, ``rev41-slack-check``
+     - Release 4.0's checks on the release 4.1 layout, its views into ``views/rev41/``, the routed netlist's equivalence with the release 3.2 RTL, and the routed slack
 
 Analysis across releases
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -67,11 +67,11 @@ aqe_lp2,core_area_um2,53916.8
 aqe_lp2,die_area_um2,55941.7
 aqe_lp2,excepted_endpoints,544
 aqe_lp2,exceptions,14
-aqe_lp2,hold_slack_ns,0.009431
+aqe_lp2,hold_slack_ns,0.009507
 aqe_lp2,max_delays_ns,7.665
 aqe_lp2,period_ns,0.666
 aqe_lp2,pixels_per_ns,24.024
-aqe_lp2,power_mw,76.8341
+aqe_lp2,power_mw,76.8316
 aqe_lp2,setup_slack_ns,0.022404
 aqe_lp2,synth_cells,40343
 aqe_lp2,timed_endpoints,29520
@@ -123,3 +123,19 @@ aqe_rev4,setup_slack_ns,0.01
 aqe_rev4,synth_cells,40563
 aqe_rev4,timed_endpoints,29504
 aqe_rev4,wire_length_um,391440
+aqe_rev41,bench_pixels_per_cycle,16
+aqe_rev41,bench_turnaround_cycles,24
+aqe_rev41,cell_area_um2,7599.55
+aqe_rev41,core_area_um2,49719.3
+aqe_rev41,die_area_um2,51664.8
+aqe_rev41,excepted_endpoints,544
+aqe_rev41,exceptions,14
+aqe_rev41,hold_slack_ns,0.009738
+aqe_rev41,max_delays_ns,7.665
+aqe_rev41,period_ns,0.666
+aqe_rev41,pixels_per_ns,24.024
+aqe_rev41,power_mw,78.4978
+aqe_rev41,setup_slack_ns,0.010663
+aqe_rev41,synth_cells,40343
+aqe_rev41,timed_endpoints,29520
+aqe_rev41,wire_length_um,403680

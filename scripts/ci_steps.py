@@ -9,8 +9,8 @@ import time
 
 # Each step is a make target; later steps still run after a failure, so one
 # run shows every broken stage. The releases up to 2.1 form one lane, since
-# each reads the one before, and releases 3.0, 3.1 and 4.0 the other, one
-# after the other, so that no more than two flows run at once.
+# each reads the one before, and releases 3.0 to 4.1 the other, one after
+# the other, so that no more than two flows run at once.
 EARLIER_STEPS = [
     ("script tests", ["make", "test-scripts"]),
     ("lint", ["make", "lint"]),
@@ -81,6 +81,28 @@ REV3_STEPS = [
     ("release 4.0: scan rule", ["make", "rev4-scan-rule"]),
     ("release 4.0: spare cells", ["make", "rev4-spare-report"]),
     ("release 4.0: hold cells", ["make", "rev4-hold-cells"]),
+    ("release 3.2: sign-off of sources and bench", ["make", "lp2-signoff-ci"]),
+    ("release 3.2: synthesis", ["make", "lp2-synth"]),
+    ("release 3.2: layout through detailed route", ["make", "lp2-route"]),
+    ("release 3.2: floorplan targets", ["make", "lp2-floorplan-check"]),
+    ("release 3.2: slack against the pending list", ["make", "lp2-slack-check"]),
+    ("release 3.2: route margin", ["make", "lp2-route-margin"]),
+    ("release 3.2: equivalence of the routed netlist", ["make", "lp2-equiv-final"]),
+    ("release 3.2: scan rule", ["make", "lp2-scan-rule"]),
+    ("release 3.2: spare cells", ["make", "lp2-spare-report"]),
+    ("release 3.2: hold cells", ["make", "lp2-hold-cells"]),
+    ("release 3.2: layout unchanged", ["make", "lp2-layout-unchanged"]),
+    ("release 4.1: sign-off of sources and bench", ["make", "rev41-signoff-ci"]),
+    ("release 4.1: layout through detailed route", ["make", "rev41-route"]),
+    ("release 4.1: floorplan targets", ["make", "rev41-floorplan-check"]),
+    ("release 4.1: slack of the routed layout", ["make", "rev41-slack-check"]),
+    ("release 4.1: route margin", ["make", "rev41-route-margin"]),
+    ("release 4.1: equivalence of the routed netlist", ["make", "rev41-equiv-final"]),
+    ("release 4.1: outline", ["make", "rev41-outline"]),
+    ("release 4.1: clock tree levels", ["make", "rev41-clock-levels"]),
+    ("release 4.1: scan rule", ["make", "rev41-scan-rule"]),
+    ("release 4.1: spare cells", ["make", "rev41-spare-report"]),
+    ("release 4.1: hold cells", ["make", "rev41-hold-cells"]),
 ]
 
 LANES = {"earlier": EARLIER_STEPS, "rev3": REV3_STEPS}
