@@ -932,7 +932,8 @@ LP2_MAKE = $(MAKE) --no-print-directory LP_DIR=build/lp2 LP_DESIGN=eco/lp2/desig
 REV41_FLOW ?= $(CURDIR)/build/rev41/flow
 REV41_MAKE = $(LP2_MAKE) REV4_DIR=build/rev41 REV4_RELEASE=4.1 REV4_CONFIG=aqe_rev41 REV4_VIEWS=views/rev41 \
   REV4_TARGETS=rev41 REV4_FLOW=$(REV41_FLOW) REV4_NETLIST=$(CURDIR)/build/rev41/synth/aqe.v \
-  REV4_PICTURE=$(CURDIR)/doc/images/rev41_routed.png
+  REV4_PICTURE=$(CURDIR)/doc/images/rev41_routed.png REV4_FLOW_CONFIG=$(CURDIR)/flow/rev41/config.mk \
+  REV4_MORE_ROUTE_INPUTS=$(CURDIR)/flow/rev41/post_detail_route.tcl
 lp2-%: FORCE
 	+$(LP2_MAKE) lp-$*
 

@@ -10,6 +10,7 @@ REV4_NETLIST ?= $(FLOW_PROJECT)/build/rev4/synth/aqe.v
 REV4_SDC ?= $(FLOW_PROJECT)/constraints/aqe_rev3_func.sdc
 REV4_SCRIPTS = $(FLOW_SCRIPTS)/rev4
 REV4_FLOW_CONFIG ?= $(REV4_SCRIPTS)/config.mk
+REV4_MORE_ROUTE_INPUTS ?=
 REV4_POWER_TOML = $(REV4_FLOW)/aqe.power.toml
 REV4_THREADS = 6
 REV4_SETTINGS = WORK_HOME=$(REV4_FLOW) SYNTH_NETLIST_FILES=$(REV4_NETLIST) SDC_FILE=$(REV4_SDC) \
@@ -35,7 +36,7 @@ REV4_CTS_INPUTS = $(REV4_FLOW)/stamps/place $(REV4_COMMON) $(CTS_BALANCE_TCL) \
   $(FLOW_SCRIPTS)/slvt_budget.tcl $(FLOW_SCRIPTS)/rev2/scan_order.tcl \
   $(addprefix $(REV4_LP_SCRIPTS)/,pre_cts.tcl post_cts.tcl cts_sram_clocks.tcl)
 REV4_ROUTE_INPUTS = $(REV4_FLOW)/stamps/cts $(REV4_COMMON) $(REV4_REV3_SCRIPTS)/post_global_route.tcl \
-  $(REV4_SCRIPTS)/post_detail_route.tcl
+  $(REV4_SCRIPTS)/post_detail_route.tcl $(REV4_MORE_ROUTE_INPUTS)
 REV4_FINAL_INPUTS = $(REV4_FLOW)/stamps/route $(REV4_COMMON) $(FLOW_SCRIPTS)/pre_final.tcl
 
 # Stage digests, as for release 1.0

@@ -130,12 +130,12 @@ aqe_rev41,core_area_um2,49719.3
 aqe_rev41,die_area_um2,51664.8
 aqe_rev41,excepted_endpoints,544
 aqe_rev41,exceptions,14
-aqe_rev41,hold_slack_ns,0.009738
+aqe_rev41,hold_slack_ns,0.007595
 aqe_rev41,max_delays_ns,7.665
 aqe_rev41,period_ns,0.666
 aqe_rev41,pixels_per_ns,24.024
-aqe_rev41,power_mw,78.4978
-aqe_rev41,setup_slack_ns,0.010663
+aqe_rev41,power_mw,78.5492
+aqe_rev41,setup_slack_ns,0.006741
 aqe_rev41,synth_cells,40343
 aqe_rev41,timed_endpoints,29520
 aqe_rev41,wire_length_um,403680
