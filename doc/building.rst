@@ -78,7 +78,11 @@ when it ends. The table gives the latest dry runs.
      - Steps
      - Time
      - Record
-   * - 5e3b2e1, these documents
+   * - 4a8d0f8, releases 3.2 and 4.1
+     - 88 of 88
+     - 30 min 21 s, the lanes summing 1,263 s and 1,822 s
+     - ``runs/release-3.2.rst``
+   * - 5e3b2e1, the hand-off documents
      - 66 of 66
      - 18 min 13 s, the lanes summing 1,092 s and 916 s
      - this guide
@@ -101,17 +105,19 @@ Signing off
    * - Target
      - What it does
    * - ``make signoff``
-     - All seven releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks
+     - All nine releases from a clean checkout to GDS, then the whole sign-off of each and the project's checks
 
 ``make signoff`` builds the layouts, views and equivalence proofs of the
-seven releases one at a time, since several releases read the same
+nine releases one at a time, since several releases read the same
 synthesis folders. It then runs ``signoff run`` on each configuration in
 ``signoff/`` and the project's checks of that release after it, one at a
 time by default (``SIGNOFF_JOBS``). ``SIGNOFF_ARGS=--record`` writes each
 run's figures to ``runs/signoff.csv``, so that ``git diff`` shows any figure
 that moved. From a fresh clone of c635c28 with an empty ``build/`` it took
-171 minutes and gave ``SIGNOFF PASS`` for all seven configurations
-(``runs/release-4.0.rst``). Three
+171 minutes and gave ``SIGNOFF PASS`` for the seven configurations of
+releases 1.0 to 4.0 (``runs/release-4.0.rst``). The whole run of all nine
+has not been timed, and each of releases 3.2 and 4.1 adds a layout of
+about 8 minutes and a sign-off of about 15 (``runs/release-3.2.rst``). Three
 sign-offs at a time beside another sign-off ran out of the machine's 47 GB
 of memory (``runs/release-3.1.rst``).
 
@@ -296,7 +302,9 @@ Every ``lp2-`` target is the ``lp-`` target of the same name on release
    * - Target
      - What it does
    * - ``make lp2-source``, ``lp2-synth``, ``lp2-sim``
-     - Release 3.2's sources in ``build/lp2/``, its synthesis for 666 ps and its bench runs
+     - Release 3.2's sources in ``build/lp2/``, its synthesis for 666 ps and its bench runs, the pace runs at C = 2 and C = 1 included
+   * - ``make lp2-before-check``
+     - Release 3.2's frame-fault cases and pace runs on release 3.1's RTL, each of which must fail
    * - ``make lp2-final``, ``lp2-route-margin``, ``lp2-picture``
      - Release 3.2's layout on release 3.1's flow into ``build/lp2/flow/``, its route with 5 points less capacity, and ``doc/images/lp2_routed.png``
    * - ``make lp2-checks``, ``lp2-handoff``, ``lp2-views``, ``lp2-equiv-final``

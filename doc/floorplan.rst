@@ -895,7 +895,8 @@ on the same placement, so the builder's own clusters stay.
 Target                            Does
 ================================  ====================================================================
 ``rev4-floorplan`` to             The stages into ``build/rev4/flow/``; the route stage fails on any
-``rev4-final``                    global-route overflow, whatever the pending list holds.
+``rev4-final``                    global-route overflow beyond its release's clause of ``tb/pending``,
+                                  and release 4.0 has none.
 ``rev4-groute``                   Global route of the current tree stage, for trials.
 ``rev4-route-margin``             Global route of the routed placement again with every layer 5 points
                                   narrower.
@@ -905,3 +906,33 @@ Target                            Does
 ``rev4-clock-levels``             The tree's depth against the plan of 9 levels.
 ``rev4-picture``                  ``doc/images/rev4_routed.png``, the routed layout.
 ================================  ====================================================================
+
+Releases 3.2 and 4.1
+--------------------
+
+Release 3.2 takes release 3.1's floorplan, power grid, placement and tree
+settings, and release 4.1 release 4.0's. Each adds a step after detailed
+routing that changes only cell thresholds within a footprint, so every
+wire stays where routing put it.
+
+* **Release 3.2** (``flow/lp2/config.mk``) runs release 4.0's SRAM step.
+  Its first routed layout put weight-map SRAM ``g_wm[1]``'s clock 7.1 ps
+  before the earliest register at SS, and the step gave the clock feeds of
+  ``g_wm[1]``, ``g_wm[0]`` and ``lb1`` a slower threshold.
+* **Release 4.1** (``flow/rev41/config.mk``) runs the SRAM step, then
+  steps the clock tree's late branches. Its first routed layout read
+  84.6 ps of skew over all ``clk`` sinks at SS against 75. The latest sinks,
+  behind LVT buffers of the ``clk`` leaves near the inner corner and of the
+  pixel ports' slot gates, lay up to 317.0 ps late against the earliest
+  early arrival of 232.4 ps. For each register later than the earliest early
+  arrival by more than ``CLOCK_SKEW_TARGET`` (72 ps, 3 ps under the limit
+  for the step's extraction against sign-off's), the nearest buffer above it
+  that has a faster threshold takes it, in up to three passes.
+
+Release 4.1's own global route keeps 4 edges one track over the reserved
+capacity at the west leg's edge just north of the inner corner, where the
+repair's buffers land after the corner's blockage is taken off. Lower
+densities of that blockage cleared the edges on other placements but cost
+13 to 35 ps of setup (``runs/release-4.1.rst``), so release 4.0's blockage
+stays, and the edges stand in ``tb/pending``.
+

@@ -741,11 +741,36 @@ them with their rebuild in ``aqe_rev4``. Deliver them only from the layout
 that passed that sign-off: the SHA-256 of ``build/rev4/handoff/aqe.gds``
 must equal the digest of ``6_final.gds`` among the inputs of
 ``build/signoff/aqe_rev4/report.json``. Time the macro with these views and
-budget its power at release 4.0's workload figure, which the README
-(Targets and results) gives beside release 3.1's.
+budget its power at release 4.0's workload figure, which the document
+Releases (Release 4.0) gives beside release 3.1's.
 
 Software sees no change. ``ID`` still reads ``0x4151_4502``, and no
 register of ``aqe`` shows the outline. The targets of release 3.1 stand for
 release 4.0, with two more: the L must be at most 37,760 um² with the notch
 at least 118.26 um square (``make rev4-outline``), and the bounding box at
 most 51,746 um².
+
+Releases 3.2 and 4.1
+--------------------
+
+Releases 3.2 and 4.1 take the places of releases 3.1 and 4.0 unchanged:
+the same outlines, pins, pin order on each edge, bumps and feed points,
+and LEFs equal to those of 3.0 (3.2) and held to 3.1's ports and order
+(4.1). Only the pixel ports behave differently, as the specification
+(Frames) and the interface (Disagreeing ports) give: after one lost, added
+or wrongly flagged beat on one port the ports are in step again within two
+frames, where releases 1.0 to 4.0 stay a frame apart until a core reset.
+Take 3.2 or 4.1 in place of 3.1 or 4.0. Nothing in software changes, and
+``ID`` still reads ``0x4151_4502``.
+
+===========  ======================  =========================  ================  ==================================
+Release      Target                  Built into                 Committed in      Built from
+===========  ======================  =========================  ================  ==================================
+3.2          ``make lp2-handoff``    ``build/lp2/handoff/``     ``views/lp2/``    The routed layout of release 3.2
+4.1          ``make rev41-handoff``  ``build/rev41/handoff/``   ``views/rev41/``  The routed layout of release 4.1
+===========  ======================  =========================  ================  ==================================
+
+Deliver the views only from the layout that passed its sign-off
+(``aqe_lp2`` or ``aqe_rev41``), as for release 4.0, and budget power at
+the release's workload figure in the README (Targets and results). The
+targets of releases 3.1 and 4.0 stand for 3.2 and 4.1.

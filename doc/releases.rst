@@ -1,12 +1,12 @@
 Releases
 ========
 
-Seven releases of ``aqe`` have been signed off, each with its own sign-off
+Nine releases of ``aqe`` have been signed off, each with its own sign-off
 configuration in ``signoff/`` and its own hand-off views in ``views/``. A
-chip takes release 4.0 for the smaller slot and release 3.1 if it keeps the
+chip takes release 4.1 for the smaller slot and release 3.2 if it keeps the
 present floorplan. The README gives those two against their targets.
 Releases 1.0 to 2.1 are clocked at 1.41 GHz (709 ps at SS, 0.63 V, 100 C),
-and releases 3.0, 3.1 and 4.0 at 1.5 GHz (666 ps). This document keeps the
+and releases 3.0 to 4.1 at 1.5 GHz (666 ps). This document keeps the
 record of every release, newest first. Each figure names the run record in
 ``runs/`` and the commit that it was measured at.
 
@@ -31,10 +31,100 @@ described in Floorplan and power grid, Release 3.1). Release 4.0 lays out releas
 netlist on a smaller L by its own flow (``flow/rev4.mk``,
 described in Floorplan and power grid, Release 4.0), with its own design description
 (``eco/rev4/design.json``) and power sources (``signoff/aqe_rev4.power.toml``).
-``make signoff`` builds all seven from a clean checkout and signs off each
-with its own configuration. The hand-off views of each release are
-committed in ``views/``, ``views/eco1/``, ``views/rev2/``, ``views/eco2/``,
-``views/rev3/``, ``views/lp/`` and ``views/rev4/``.
+Release 3.2 is release 3.1's sources with the patches of ``eco/lp2/`` on
+top, synthesized for 666 ps and laid out by release 3.1's flow with the
+settings of ``flow/lp2/``, and release 4.1 lays out release 3.2's netlist by
+release 4.0's flow and settings. ``make signoff`` builds all nine from a
+clean checkout and signs off each with its own configuration. The hand-off
+views of each release are committed in ``views/``, ``views/eco1/``,
+``views/rev2/``, ``views/eco2/``, ``views/rev3/``, ``views/lp/``,
+``views/rev4/``, ``views/lp2/`` and ``views/rev41/``.
+
+Releases 4.1 and 3.2
+--------------------
+
+Releases 3.2 and 4.1 are releases 3.1 and 4.0 with the pixel ports
+mended. They have the same ports, registers, outlines, pins and pin order
+as 3.1 and 4.0, and a chip takes them in the same places. Three faults
+are closed:
+
+* **Frames out of step for good.** In releases 1.0 to 4.0 a frame starts
+  only on ``tuser`` at both ports, and every lone ``tuser`` beat inside a
+  frame is held at its port's head to the end of the frame. A lost first
+  beat, a first beat without ``tuser``, a ``tuser`` on a data beat or a
+  ``tuser`` beat sent twice on one port therefore joins every later source
+  frame with the prefiltered frame before or after it, with every flag
+  agreeing, until a core reset. Releases 3.2 and 4.1 follow the rules of
+  the specification (Frames): one fault on one port costs at most the frame
+  in which it falls and the next one.
+* **Ports too fast below C = 4.** In releases 1.0 to 4.0 a port opens
+  ``tready`` whenever its buffer has room, so below C = 4 it takes groups
+  faster than the join, and the turnaround is 27 cycles at C = 2 and 33 at
+  C = 1. Releases 3.2 and 4.1 hold ``tready`` low for 4/C - 1 cycles after
+  each transfer, which gives 25 and 27 cycles. Every release is built at
+  C = 4, where nothing changes.
+* **Pending rows that passed any figure.** The route-overflow and slack
+  checks of every release now read only the clause of ``tb/pending`` that
+  names their own release and make target, and fail on a worse figure.
+  This changes checks, not layouts, so every release's layout stays as it
+  was signed off.
+
+Releases 1.0 to 4.0 keep the first two faults. The bench runs that show
+them, each a case of ``+test=errors`` with ``+fault=`` and the pace runs
+at C = 2 and C = 1, fail on release 3.1's RTL (``make lp2-before-check``)
+and pass on release 3.2's.
+
+Release 3.2's layout and release 4.1's layout are new runs of their
+releases' flows. Release 3.2 adds release 4.0's step after detailed
+routing, which gave the clock feeds of SRAMs ``g_wm[1]``, ``g_wm[0]`` and
+``lb1`` a slower threshold, since the first routed layout put ``g_wm[1]``'s
+clock 7.1 ps before the earliest register at SS. Release 4.1 runs release
+4.0's settings and adds a step after routing that took 30 late LVT buffers
+of the clock tree to SLVT, since its first routed layout read 84.6 ps of
+skew over all ``clk`` sinks at SS against 75 (``runs/release-4.1.rst``,
+Floorplan and power grid, section Releases 3.2 and 4.1).
+
+Release 3.2's layout, views and digests are those of commit 74d1e45, and
+release 4.1's layout, views and record rows those of commit 4a8d0f8. In
+the working checkout, ``signoff run signoff/aqe_lp2.toml --record`` and
+``signoff run signoff/aqe_rev41.toml --record`` gave ``SIGNOFF PASS`` (30),
+``make lp2-checks`` passed all 16 checks and ``make rev41-checks`` all 18,
+and the release runs of both gave ``SIGNOFF PASS`` (31, record 18 of 18),
+each followed by a passing ``signoff lock``. The README gives both releases
+against their targets, and ``runs/release-3.2.rst`` and
+``runs/release-4.1.rst`` hold the runs.
+
+Limits of releases 3.2 and 4.1
+------------------------------
+
+* Two faults on one port can shift the ports by a whole frame until a core
+  reset: a frame cut short inside its first stripe, or a loss that takes a
+  frame's first beat together with the last beats of the frame before. A
+  stray ``tuser`` after the first stripe costs the next frame too, since it
+  cannot be told from a frame cut short.
+* Release 4.1's own global route keeps 4 edges over the router's reserved
+  capacity, one track each, at the west leg's edge 0 to 2.8 um north of
+  the inner corner, where the router reports free tracks on each, and
+  detailed routing leaves no violation. With 5 points less capacity it
+  keeps 15 edges, 9 at the inner corner, 4 in the corridor and 2 in the
+  north band. Both stand in ``tb/pending`` (``route_overflow``).
+* Release 4.1's routed slack on the router's estimate reads -18.2 ps at
+  one address pin of weight-map SRAM ``g_wm[1]``, and -25.8 ps over four
+  ends, where sign-off gives every end at least +6.7 ps. It stands in
+  ``tb/pending`` (``flow_setup_slack``).
+* Release 4.1 meets setup at SS by +6.7 ps, under the aim of +10 ps. The
+  step that brought its skew from 84.6 to 70.5 ps took 4.0 ps of setup, and
+  its skew stays above the aim of 50 ps.
+* Release 4.1's power is 78.55 mW, under the limit of 88.0 mW and 0.75 mW
+  over release 4.0's aim of 77.8 mW.
+* Mutants 7, 21, 32 and 111 survive in releases 3.2 and 4.1, as 7, 21, 32
+  and 107 do in 3.1 and 4.0. Mutant 90, which took the stray flag's mark
+  off a port, survived a first bench and is now caught
+  (``+fault=src_tuser_stripe_start``).
+* No whole ``make signoff`` of the nine releases ran from a fresh clone.
+  The sign-offs of releases 3.2 and 4.1 ran in the working checkout, and a
+  CI dry run in a clean clone rebuilt both layouts
+  (``runs/release-3.2.rst``).
 
 Release 4.0
 -----------

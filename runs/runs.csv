@@ -57,3 +57,9 @@ rev4-G,2026-12-27,e517c97,sign-off timing,8.2,0,10.1,9,0,7510.2,52534,"release 4
 rev4-J,2026-12-27,e517c97,sign-off timing,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 trial J: B, swelling at 0.7, fitted layers, hold uncertainty 36 ps at the weight map; 9-level tree; power 77.14 mW; IR 1.31%; lb2 2.0 ps before the registers' span"
 rev4-1,2026-12-27,b455eb4,sign-off,10.0,0,10.4,16,0,7219.8,50009,"release 4.0 adopted: trial J with the SRAM arrival step after routing (lb2, g_ca[1] feeds on RVT); 30 passed, record not yet written; rev4-checks 18 of 18; power 77.14 mW; IR VDD 1.21% VSS 1.31%; skew 69.9 ps; 1532 hold cells; SLVT 6.40%; route margin 16 edges over"
 release-4.0,2026-12-27,c635c28,sign-off,10.0,0,10.4,16,0,7219.8,50009,"release 4.0: make signoff SIGNOFF_ARGS=--record from a fresh clone of c635c28 with an empty build folder: SIGNOFF PASS for aqe, aqe_eco1, aqe_rev2, aqe_eco2, aqe_rev3, aqe_lp and aqe_rev4, every check passing, layouts of 1.0 to 3.1 equal to their digests, 171 min one sign-off at a time; aqe_rev4 --release SIGNOFF PASS (31, record 18 of 18) and lock pass in the working checkout at c635c28"
+lp2-1,2026-12-28,c159fe3,sign-off timing,22.4,0,9.4,0,0,7323.0,49764,"release 3.2 first layout: release 3.1's flow on the release 3.2 netlist; power 76.83 mW; IR 1.24%; flow estimate +6.0 ps; route margin 0 edges; lp2-checks failed the SRAM clocks (g_wm[1] 7.1 ps before the registers' span)"
+lp2-2,2026-12-28,74d1e45,sign-off,22.4,0,9.5,0,0,7323.0,49764,"release 3.2 adopted: release 4.0's SRAM step after routing (g_wm[1], g_wm[0], lb1 feeds on RVT); SIGNOFF PASS (30); lp2-checks 16 of 16; skew 65.3 ps; 970 hold cells; SLVT 4.82%; release run SIGNOFF PASS (31, record 18 of 18), lock pass"
+rev41-1,2026-12-28,c159fe3,sign-off,10.7,0,9.7,4,0,7599.5,53094,"release 4.1 first layout: release 4.0's settings on the release 3.2 netlist; flow global route 4 edges at the inner corner; estimate -13.6 ps at g_wm[1] addr; SIGNOFF PASS (30); rev41-checks failed the clock report, skew 84.6 ps"
+rev41-T3,2026-12-28,c159fe3,sign-off timing,-7.2,-50.7,,0,,,,"release 4.1 trial: corner blockage at 5%; global route 0 edges; estimate -12.8 ps routed; sign-off setup at SS -7.2 ps on 22 ends; not kept"
+rev41-2,2026-12-28,4a8d0f8,sign-off,6.7,0,7.6,4,0,7599.5,53094,"release 4.1 adopted: clock step after routing, 30 LVT buffers to SLVT; skew 70.5 ps; estimate -18.2 ps; SIGNOFF PASS (30); rev41-checks 18 of 18; power 78.55 mW; IR 1.41%; SLVT 3.23%; route margin 15 edges; release run SIGNOFF PASS (31, record 18 of 18), lock pass"
+ci-4a8d0f8,2026-12-28,4a8d0f8,CI,,,,,,,,"dry run in a clean clone with an empty HOME: 88 of 88 steps in 1821 s, lanes 1263 s and 1822 s"
