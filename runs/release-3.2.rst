@@ -23,9 +23,10 @@ added at each position with each of the four flag values, ``tuser`` or
 ``tlast`` flipped on each beat, and the first beat sent twice, in the
 first, second and third frame. Every case is in step again by the second
 frame after the fault, with every beat taken. The tests also cut a 24 x 6
-frame short after each group from the first stripe's end, run the issue's
-two cases of 32 x 16 groups, and show release 3.1's rules leaving the ports
-a frame apart on them. With the rule for a frame that starts on a held beat
+frame short after each group from the first stripe's end, run a lost
+first source beat and a stray source ``tuser`` on group 289 in frames of
+32 x 16 groups, and show release 3.1's rules leaving the ports a frame
+apart on both. With the rule for a frame that starts on a held beat
 taken out of the model, 13 of its 16 tests fail.
 
 Before the RTL, the model compared candidate rules on the same cases. One
