@@ -53,8 +53,10 @@ carries ``tlast`` or its port is behind            beat waits
 Lone beat while waiting, otherwise                 The two beats form group 0                   1 for the pair
 ``tuser`` on both, waiting                         Group 0 of a new frame                       0
 ``tlast`` missing, extra, or on one port only      The pair is data                             1
-Lone beat in the first stripe                      Both consumed as data, its port is behind    1
-Lone beat later in the frame                       Held at its port's head as data to the end   1 per held pair
+Lone beat in the first stripe, or anywhere up to   Both consumed as data, its port is behind    1
+column 1 of the last stripe in a frame that
+started on a held beat
+Any other lone beat inside a frame                 Held at its port's head as data to the end   1 per held pair
                                                    of the frame, then starts the next frame
 ``tuser`` on both ports inside a frame             Both consumed as data                        1
 A beat lost in group ``k`` inside a frame          The ports stay one beat apart, the lone      2 per stripe from ``s`` on, 1 less
