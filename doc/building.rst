@@ -67,7 +67,9 @@ check, the routed slack on its own estimate with no pending row, the route
 margin against its own clause, equivalence with the release 3.1 RTL, the
 outline, the tree's depth against its plan, scan rule, spare report and
 hold-cell count. Releases 3.2 and 4.1 follow in the same lane with the
-steps of releases 3.1 and 4.0, and release 3.2's layout digests. Each lane
+steps of releases 3.1 and 4.0 and release 3.2's layout digests, after
+release 3.2's bench runs with the pace runs at C = 2 and C = 1, and its
+frame and pace tests on release 3.1's RTL, each of which must fail. Each lane
 ends with a count of passed and failed steps, and its output is shown whole
 when it ends. The table gives the latest dry runs.
 
