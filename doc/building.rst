@@ -80,6 +80,10 @@ when it ends. The table gives the latest dry runs.
      - Steps
      - Time
      - Record
+   * - a874da7, with release 3.2's bench and its tests on 3.1's RTL
+     - 90 of 90
+     - 22 min 59 s, the lanes summing 938 s and 1,375 s
+     - ``runs/release-3.2.rst``
    * - 4a8d0f8, releases 3.2 and 4.1
      - 88 of 88
      - 30 min 21 s, the lanes summing 1,263 s and 1,822 s

@@ -146,5 +146,9 @@ releases 1.0 to 2.1 summed 1,263 s and that of releases 3.0 to 4.1
 1,822 s, of which release 3.2's eleven steps took 327 s (its layout
 through detailed route 169 s, equal to its committed digests) and release
 4.1's eleven steps 283 s (its layout 137 s). The model's tests, among them
-those of the frame rules, ran in the first step. The commits after
-4a8d0f8 change only documents and records.
+those of the frame rules, ran in the first step. Commit a874da7 adds to
+the second lane release 3.2's bench runs with the pace runs at C = 2 and
+C = 1 and ``make lp2-before-check``, and a dry run of it passed 90 of 90
+steps in 22 minutes 59 seconds (lanes 938 s and 1,375 s), the two new
+steps taking 10 s and 6 s. The commits after a874da7 change only
+documents and records.
