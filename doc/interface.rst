@@ -115,10 +115,11 @@ transfer. Words come in frame order, and within a frame in raster block
 order, ``NB`` words per frame, with ``qp_tlast`` on the last. The frame
 field of each word is the frame number.
 
-The turnaround, from the edge that accepts a frame's last group to the first
-cycle with ``qp_tvalid`` high for that frame, is at most 24 cycles at
-``C = 4`` when ``qp_tready`` is high and no earlier frame is still being
-read out (specification, Throughput and latency, for ``C = 2`` and 1). With
+The turnaround of a frame in which no error is counted, from the edge that
+accepts the frame's last group to the first cycle with ``qp_tvalid`` high
+for that frame, is at most 24 cycles at ``C = 4`` when ``qp_tready`` is
+high and no earlier frame is still being read out (specification,
+Throughput and latency, for ``C = 2`` and 1). With
 ``qp_tready`` high from then on, the frame's words come one per cycle.
 
 Offsets by release

@@ -72,8 +72,9 @@ Port                   Dir    Clock         Use
 ``scan_out[15:0]``     out                  Scan chain outputs, tied low in the RTL until insertion
 =====================  =====  ============  ==========================================================
 
-Either clock may run slower than its rated period, in any ratio to the
-other, and every cycle count holds.
+Either clock may run slower than its rated period, and every cycle count
+holds, provided that ``clk`` stays faster than ``ring_clk``. The rule in
+`Resets`_ for a commit that a ring reset interrupts relies on that limit.
 
 The top-level parameter ``C`` (1, 2 or 4, default 4) sets the columns of a
 group that the statistics array takes per cycle. Below 4 a group takes 4/C
@@ -543,12 +544,13 @@ At ``C = 4`` the core takes one group (16 pixel pairs) per cycle. A
 4Kp60 takes less than 3 ms of a 16.7 ms frame time at either speed grade.
 `Speed grades`_ gives the pixel rate and the frame time of each.
 
-The turnaround is counted from the rising edge that accepts a frame's last
-group to the first cycle in which ``qp_tvalid`` is high with the frame's
-first block, with ``qp_tready`` high. It is at most 24 cycles at ``C = 4``,
-and in releases 3.2 and 4.1 at most 25 at ``C = 2`` and 27 at ``C = 1``. The
-requirements allow 25 cycles, which ``C = 1`` misses, so the block is built
-with ``C = 4``. The budget:
+The turnaround is counted, for a frame in which no error is counted, from
+the rising edge that accepts the frame's last group to the first cycle in
+which ``qp_tvalid`` is high with the frame's first block, with
+``qp_tready`` high. It is at most 24 cycles at ``C = 4``, and in releases
+3.2 and 4.1 at most 25 at ``C = 2`` and 27 at ``C = 1``. The requirements
+allow 25 cycles, which ``C = 1`` misses, so the block is built with
+``C = 4``. The budget:
 
 =============================================  ======
 Step                                           Cycles
