@@ -924,8 +924,9 @@ lp-layout-unchanged: $(LP_LAYOUT_STAMP)
 # rules and pace mended by the patches of eco/lp2/, each laid out again by
 # its own release's flow. Every lp2- and rev41- target is the lp- or rev4-
 # target of the same name on the folders, configuration and views below.
+LP2_PATCHES := eco/lp2/rtl.patch eco/lp2/pace.patch eco/lp2/tb.patch
 LP2_MAKE = $(MAKE) --no-print-directory LP_DIR=build/lp2 LP_DESIGN=eco/lp2/design.json \
-  LP_PATCHES="$(LP_PATCHES) $(sort $(wildcard eco/lp2/*.patch))" LP_RELEASE=3.2 LP_CONFIG=aqe_lp2 \
+  LP_PATCHES="$(LP_PATCHES) $(LP2_PATCHES)" LP_RELEASE=3.2 LP_CONFIG=aqe_lp2 \
   LP_VIEWS=views/lp2 LP_TARGETS=lp2 LP_FLOW=$(CURDIR)/build/lp2/flow LP_NETLIST=$(CURDIR)/build/lp2/synth/aqe.v \
   LP_PICTURE=$(CURDIR)/doc/images/lp2_routed.png LP_BENCH_COLUMNS="2 1" \
   LP_FLOW_CONFIG=$(CURDIR)/flow/lp2/config.mk LP_MORE_ROUTE_INPUTS=$(CURDIR)/flow/rev4/post_detail_route.tcl
@@ -943,28 +944,39 @@ rev41-%: FORCE
 # Release 3.2's tests of the frame rules and the ports' pace on release
 # 3.1's RTL, where each must fail: a lost or flagless first beat on a wrong
 # word, a stray or doubled tuser on a word out of any frame, and the pace at
-# C = 2 and C = 1 on a port that takes beats too fast
+# C = 2 and C = 1 on a port that takes beats too fast. The pace runs must
+# also fail on release 3.2's RTL without eco/lp2/pace.patch, where a beat
+# that waited once keeps its port's later beats waiting.
 LP2_BEFORE_DIR := build/lp2/before
 LP2_BEFORE_FAULTS := src_first_lost flt_first_lost src_first_without_tuser flt_first_without_tuser \
   src_tuser_289 flt_tuser_300 src_tuser_last flt_tuser_last src_tuser_first_stripe flt_tuser_first_stripe \
   src_tuser_twice flt_tuser_twice src_tuser_stripe_start
 LP2_BEFORE_EXPECT = $(if $(findstring first,$(1)),expected,with no frame pending)
-LP2_BEFORE_ARGS = RTL_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(RTL_FILES))" \
-  BENCH_FILES="$(addprefix $(LP2_BEFORE_DIR)/,$(BENCH_FILES))" BENCH_LIST=$(LP2_BEFORE_DIR)/sim/bench.f \
+LP2_BEFORE_ARGS = RTL_FILES="$(addprefix $(1)/,$(RTL_FILES))" \
+  BENCH_FILES="$(addprefix $(1)/,$(BENCH_FILES))" BENCH_LIST=$(1)/sim/bench.f \
   CORE_PERIOD_NS=$(LP_PERIOD_NS)
+LP2_UNPATCHED_DIR := build/lp2/before-pace
+LP2_UNPATCHED_EXPECT := cycles, over
 .PHONY: lp2-before-check
 lp2-before-check: $(LP_DIR)/source
 	+$(LP2_MAKE) lp-source
 	rm -rf $(LP2_BEFORE_DIR) && mkdir -p $(LP2_BEFORE_DIR) && cp -r $(LP_DIR)/rtl build/lp2/tb $(LP2_BEFORE_DIR)/
+	rm -rf $(LP2_UNPATCHED_DIR) && mkdir -p $(LP2_UNPATCHED_DIR) && cp -r build/lp2/rtl build/lp2/tb $(LP2_UNPATCHED_DIR)/
+	patch -d $(LP2_UNPATCHED_DIR) -R -p1 --no-backup-if-mismatch --quiet < eco/lp2/pace.patch
 	@failed=""; \
 	$(foreach fault,$(LP2_BEFORE_FAULTS),echo "lp2-before-check: +fault=$(fault) on release 3.1's RTL"; \
-	  $(MAKE) --no-print-directory bench-expect-fail $(LP2_BEFORE_ARGS) BENCH_ARGS="+test=errors +fault=$(fault)" \
-	    BENCH_EXPECT="$(call LP2_BEFORE_EXPECT,$(fault))" || failed="$$failed $(fault)";) \
+	  $(MAKE) --no-print-directory bench-expect-fail $(call LP2_BEFORE_ARGS,$(LP2_BEFORE_DIR)) \
+	    BENCH_ARGS="+test=errors +fault=$(fault)" BENCH_EXPECT="$(call LP2_BEFORE_EXPECT,$(fault))" \
+	    || failed="$$failed $(fault)";) \
 	$(foreach columns,2 1,echo "lp2-before-check: +test=pace at C = $(columns) on release 3.1's RTL"; \
-	  $(MAKE) --no-print-directory bench-expect-fail $(LP2_BEFORE_ARGS) BENCH_ARGS=+test=pace \
+	  $(MAKE) --no-print-directory bench-expect-fail $(call LP2_BEFORE_ARGS,$(LP2_BEFORE_DIR)) BENCH_ARGS=+test=pace \
 	    BENCH_PARAMETERS=C=$(columns) BENCH_EXPECT="cycles after its last one" || failed="$$failed pace_c$(columns)";) \
-	if [ -n "$$failed" ]; then echo "lp2-before-check: FAIL, passed on release 3.1:$$failed"; exit 1; fi; \
-	echo "lp2-before-check: PASS, $(words $(LP2_BEFORE_FAULTS)) frame faults and 2 pace runs fail on release 3.1"
+	$(foreach columns,2 1,echo "lp2-before-check: +test=pace at C = $(columns) without eco/lp2/pace.patch"; \
+	  $(MAKE) --no-print-directory bench-expect-fail $(call LP2_BEFORE_ARGS,$(LP2_UNPATCHED_DIR)) BENCH_ARGS=+test=pace \
+	    BENCH_PARAMETERS=C=$(columns) BENCH_EXPECT="$(LP2_UNPATCHED_EXPECT)" || failed="$$failed unpatched_pace_c$(columns)";) \
+	if [ -n "$$failed" ]; then echo "lp2-before-check: FAIL, passed where it must fail:$$failed"; exit 1; fi; \
+	echo "lp2-before-check: PASS, $(words $(LP2_BEFORE_FAULTS)) frame faults and 2 pace runs fail on release 3.1," \
+	  "and 2 pace runs without eco/lp2/pace.patch"
 
 # Release 3.0 likewise, since its layout stays signed off beside release 3.1
 .PHONY: rev3-layout-unchanged

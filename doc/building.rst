@@ -310,7 +310,7 @@ Every ``lp2-`` target is the ``lp-`` target of the same name on release
    * - ``make lp2-source``, ``lp2-synth``, ``lp2-sim``
      - Release 3.2's sources in ``build/lp2/``, its synthesis for 666 ps and its bench runs, the pace runs at C = 2 and C = 1 included
    * - ``make lp2-before-check``
-     - Release 3.2's frame-fault cases and pace runs on release 3.1's RTL, each of which must fail
+     - Release 3.2's frame-fault cases and pace runs on release 3.1's RTL, and its pace runs on release 3.2's RTL without ``eco/lp2/pace.patch``, each of which must fail
    * - ``make lp2-final``, ``lp2-route-margin``, ``lp2-picture``
      - Release 3.2's layout on release 3.1's flow into ``build/lp2/flow/``, its route with 5 points less capacity, and ``doc/images/lp2_routed.png``
    * - ``make lp2-checks``, ``lp2-handoff``, ``lp2-views``, ``lp2-equiv-final``

@@ -31,8 +31,11 @@ Hold-off (see below)           Both ``tready`` stay low until the rules allow th
 ============================  ==========================================================
 
 At ``C = 4`` the core takes one group per cycle. At ``C = 2`` or 1 it takes
-one group every 2 or 4 cycles, and in releases 3.2 and 4.1 each port's
-``tready`` stays low for 1 or 3 cycles after each transfer.
+one group every 2 or 4 cycles. In releases 3.2 and 4.1 each port then holds
+at most one beat, and its ``tready`` stays low for at least 1 or 3 cycles
+after each transfer and until the core has taken that beat. It rises only
+where a beat taken at the next edge can join in the cycle after, so a beat
+waits longer only for the other port's beat or for a frame start.
 
 Disagreeing ports
 ~~~~~~~~~~~~~~~~~

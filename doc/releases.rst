@@ -60,9 +60,10 @@ are closed:
 * **Ports too fast below C = 4.** In releases 1.0 to 4.0 a port opens
   ``tready`` whenever its buffer has room, so below C = 4 it takes groups
   faster than the join, and the turnaround is 27 cycles at C = 2 and 33 at
-  C = 1. Releases 3.2 and 4.1 hold ``tready`` low for 4/C - 1 cycles after
-  each transfer, which gives 25 and 27 cycles. Every release is built at
-  C = 4, where nothing changes.
+  C = 1. Releases 3.2 and 4.1 let a port take a beat only 4/C cycles after
+  its last one, into an empty buffer and in time for the join's next slot,
+  which gives 25 and 27 cycles, also after a beat has had to wait. Every
+  release is built at C = 4, where nothing changes.
 * **Pending rows that passed any figure.** The route-overflow and slack
   checks of every release now read only the clause of ``tb/pending`` that
   names their own release and make target, and fail on a worse figure.
@@ -72,7 +73,9 @@ are closed:
 Releases 1.0 to 4.0 keep the first two faults. The bench runs that show
 them, each a case of ``+test=errors`` with ``+fault=`` and the pace runs
 at C = 2 and C = 1, fail on release 3.1's RTL (``make lp2-before-check``)
-and pass on release 3.2's.
+and pass on release 3.2's. The pace runs also fail on release 3.2's RTL
+without ``eco/lp2/pace.patch``, where a beat that waited once keeps its
+port's later beats waiting a cycle longer.
 
 Release 3.2's layout and release 4.1's layout are new runs of their
 releases' flows. Release 3.2 adds release 4.0's step after detailed

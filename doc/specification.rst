@@ -78,8 +78,10 @@ holds, provided that ``clk`` stays faster than ``ring_clk``. The rule in
 
 The top-level parameter ``C`` (1, 2 or 4, default 4) sets the columns of a
 group that the statistics array takes per cycle. Below 4 a group takes 4/C
-cycles, and in releases 3.2 and 4.1 the pixel ports accept at most one group
-every 4/C cycles.
+cycles. In releases 3.2 and 4.1 each pixel port then accepts at most one
+group every 4/C cycles, and only into an empty buffer in time for the
+join's next slot, so a beat joins in the cycle after its transfer unless it
+waits for the other port or for a frame start.
 
 Pixel format
 ~~~~~~~~~~~~

@@ -83,7 +83,7 @@ REV3_STEPS = [
     ("release 4.0: hold cells", ["make", "rev4-hold-cells"]),
     ("release 3.2: sign-off of sources and bench", ["make", "lp2-signoff-ci"]),
     ("release 3.2: bench runs and pace at C = 2 and C = 1", ["make", "lp2-sim"]),
-    ("release 3.2: frame and pace tests failing on release 3.1's RTL", ["make", "lp2-before-check"]),
+    ("release 3.2: frame and pace tests failing on release 3.1's RTL, and pace tests without eco/lp2/pace.patch", ["make", "lp2-before-check"]),
     ("release 3.2: synthesis", ["make", "lp2-synth"]),
     ("release 3.2: layout through detailed route", ["make", "lp2-route"]),
     ("release 3.2: floorplan targets", ["make", "lp2-floorplan-check"]),

@@ -50,14 +50,17 @@
  ``arith``        Probe frames that put blocks on offset ties, and the log2 table, the window
                   reciprocals, the rounding of P, every bit of ``SR`` and every mantissa bit of
                   small terms on rounding edges (see below).
-@@ -92,10 +105,15 @@
+@@ -92,10 +105,18 @@
                   36 groups is offered behind 32 to 38 unread blocks, and must stream in
                   exactly when its group count is at least the unread count. Last, random
                   stalls with frames queued.
 +``pace``         For ``C`` of 2 and 1. Eight 16x2 frames back to back with ``tvalid`` held
 +                 high must take exactly one group every 4/C cycles at each port and read out
-+                 exact, each with its turnaround measured. Then frames of other sizes with
-+                 bubbles and random ``qp_tready``.
++                 exact, each with its turnaround measured. Then six more, in which
++                 ``pix_src`` holds ``tvalid`` low for 4/C cycles before group 1 of the first
++                 frame and loses that frame's last beat. The first frame counts one error,
++                 and the five after it must read out exact, each with its turnaround
++                 measured. Then frames of other sizes with bubbles and random ``qp_tready``.
  ===============  ==============================================================================
  
  Every run that ends a frame with ``qp_tready`` high prints
@@ -67,7 +70,7 @@
  
  ``ID`` is read in ``core_reset``, ``ring_reset`` (also in the first cycle
  after a ring reset) and ``both_resets``.
-@@ -140,10 +158,14 @@
+@@ -140,10 +161,14 @@
  --------------------------
  
  The scoreboard follows the accepted beats of each port and joins them by the
@@ -86,7 +89,7 @@
  Every error adds one to the count up to 65,535, where it stays. A frame
  counts as exact when both ports gave it the beats of one frame in order, and
  the ``errors`` run checks how many exact frames were read out.
-@@ -185,7 +207,9 @@
+@@ -185,7 +210,9 @@
    evaluated one cycle ahead and a start comes at the earliest one cycle
    after they allow it,
  * ``qp_tdata`` and ``qp_tlast`` hold while ``qp_tvalid`` waits for
@@ -115,7 +118,15 @@
    } beat_t;
  
    // Register set that the core may hold from a time on
-@@ -344,6 +346,11 @@
+@@ -324,6 +326,7 @@
+     bit          measurable;
+     bit          vector;
+     bit          exact;
++    int          errors;
+     logic [31:0] words[$];
+     logic [31:0] vector_words[$];
+     longint      dvs[$];
+@@ -344,6 +347,12 @@
      int       flt_holds[$];
      int       src_last;
      int       flt_last;
@@ -124,10 +135,19 @@
 +    bit       held_at_end;
 +    bit       start_held;
 +    int       next_pair_cycle;
++    int       frame_errors;
      int       frame_number;
      tally_t   tallies[$];
      int       frames_read;
-@@ -373,6 +380,11 @@
+@@ -357,6 +366,7 @@
+     int       last_join_cycle;
+     int       worst_turnaround;
+     int       measured;
++    int       clean_turnarounds[$];
+     int       starts;
+     bit       dead;
+     string    reason;
+@@ -373,6 +383,12 @@
        flt_start = 0;
        src_last = -1;
        flt_last = -1;
@@ -136,10 +156,11 @@
 +      held_at_end = 0;
 +      start_held = 0;
 +      next_pair_cycle = 0;
++      frame_errors = 0;
        frame_number = 0;
        tallies.push_back('{next_takeover: 0, count: 0, restart_from_ps: -1, restart_to_ps: -1});
        frames_read = 0;
-@@ -406,6 +418,11 @@
+@@ -406,6 +422,12 @@
        other.flt_holds = flt_holds;
        other.src_last = src_last;
        other.flt_last = flt_last;
@@ -148,9 +169,18 @@
 +      other.held_at_end = held_at_end;
 +      other.start_held = start_held;
 +      other.next_pair_cycle = next_pair_cycle;
++      other.frame_errors = frame_errors;
        other.frame_number = frame_number;
        other.tallies = tallies;
        other.frames_read = frames_read;
+@@ -419,6 +441,7 @@
+       other.last_join_cycle = last_join_cycle;
+       other.worst_turnaround = worst_turnaround;
+       other.measured = measured;
++      other.clean_turnarounds = clean_turnarounds;
+       other.starts = starts;
+       other.dead = dead;
+       other.reason = reason;
 --- a/tb/aqe_tb.sv
 +++ b/tb/aqe_tb.sv
 @@ -1,16 +1,23 @@
@@ -195,7 +225,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .ring_clk       (ring_clk),
-@@ -409,6 +424,10 @@
+@@ -409,6 +424,11 @@
      a.flt_start = a.flt_pos;
      a.src_holds.delete();
      a.flt_holds.delete();
@@ -203,10 +233,11 @@
 +    a.flt_behind = 1'b0;
 +    a.start_held = a.held_at_end;
 +    a.held_at_end = 1'b0;
++    a.frame_errors = 0;
      a.starts++;
    endfunction
  
-@@ -435,85 +454,133 @@
+@@ -435,85 +455,136 @@
      return at_cycle <= a.last_join_cycle + 1 && position == last_position + 1;
    endfunction
  
@@ -222,8 +253,10 @@
 +    bit flt_held = 1'b0;
 +    bit stray;
 +    if ((sb.tuser != (a.group == 0)) || (fb.tuser != (a.group == 0))
-+        || (sb.tlast != (g == w - 1)) || (fb.tlast != (g == w - 1)))
++        || (sb.tlast != (g == w - 1)) || (fb.tlast != (g == w - 1))) begin
 +      a.add_error();
++      a.frame_errors++;
++    end
 +    a.src_last = a.src_pos;
 +    a.flt_last = a.flt_pos;
 +
@@ -258,6 +291,7 @@
 +      a.last_join_cycle = (sb.cycle > fb.cycle) ? sb.cycle : fb.cycle;
 +      f = compute_frame(a, a.last_join_cycle);
 +      f.measurable = (a.readq.size() == 0);
++      f.errors = a.frame_errors;
 +      a.readq.push_back(f);
 +      a.in_frame = 1'b0;
 +      a.frame_number = (a.frame_number + 1) % 2048;
@@ -360,7 +394,7 @@
 +      if (a.dead || !(src_here || flt_here)) begin
 +        out.push_back(a);
 +        continue;
-       end
++      end
 +      if (a.in_frame) begin
 +        if (src_here && flt_here && ev.cycle >= a.next_pair_cycle)
 +          take_pair(a, ev);
@@ -399,7 +433,7 @@
 +        kill(a, $sformatf("cycle %0d: a frame started while the core held no register set", ev.cycle));
 +        out.push_back(a);
 +        continue;
-+      end
+       end
 +      if (list.size() > 1)
 +        forks++;
 +      for (int i = 1; i < list.size(); i++) begin
@@ -413,7 +447,7 @@
        out.push_back(a);
      end
    endfunction
-@@ -674,6 +741,11 @@
+@@ -674,6 +745,11 @@
      foreach (alts[i])
        restart_tallies(alts[i], ev.time_ps);
  
@@ -425,7 +459,7 @@
      // Hold-off while waiting for a frame start
      foreach (alts[i]) begin
        a = alts[i];
-@@ -691,16 +763,11 @@
+@@ -691,16 +767,11 @@
        a.older_blocks_read = a.blocks_read;
      end
  
@@ -443,7 +477,39 @@
  
      // Turnaround of a frame's first block
      if (!ev.qp_ready)
-@@ -932,17 +999,25 @@
+@@ -713,6 +784,8 @@
+           if (a.readq[0].measurable && last_qp_low_cycle < a.readq[0].last_cycle) begin
+             int turnaround = ev.cycle - a.readq[0].last_cycle;
+             a.measured++;
++            if (a.readq[0].errors == 0)
++              a.clean_turnarounds.push_back(turnaround);
+             if (turnaround > a.worst_turnaround)
+               a.worst_turnaround = turnaround;
+             if (turnaround > TURNAROUND_LIMIT)
+@@ -796,14 +869,19 @@
+   bit    flt_on = 1'b0;
+   int    src_bubble = 0;
+   int    flt_bubble = 0;
++  int    src_pause = 0;
+   bit    pixel_hold = 1'b0;
+   int    qp_stall = 0;
+   int    qp_mode = 0;
+ 
+   always @(negedge clk) begin
+-    if (!src_on && src_queue.size() > 0 && !pixel_hold && !chance(src_bubble)) begin
+-      src_cur = src_queue.pop_front();
+-      src_on = 1'b1;
++    if (!src_on && src_queue.size() > 0 && !pixel_hold) begin
++      if (src_pause > 0)
++        src_pause--;
++      else if (!chance(src_bubble)) begin
++        src_cur = src_queue.pop_front();
++        src_on = 1'b1;
++      end
+     end
+     pix_src_tvalid <= src_on;
+     pix_src_tdata <= src_on ? beat_data(src_cur, 1'b0) : {5{random32()}};
+@@ -932,17 +1010,25 @@
        ev.time_ps = now_ps();
        ev.src_hs = src_hs;
        ev.src_beat = src_cur;
@@ -470,7 +536,7 @@
        if (src_hs) begin
          src_on = 1'b0;
          src_accepted++;
-@@ -2036,6 +2111,192 @@
+@@ -2036,6 +2122,192 @@
               (alts[0].tallies[0].restart_to_ps - commit_ps) / clk_period_ps);
    endtask
  
@@ -663,7 +729,7 @@
    // Run: pixel port errors
    task automatic run_errors();
      regset_t r = random_regs(24, 6);
-@@ -2044,7 +2305,14 @@
+@@ -2044,7 +2316,14 @@
      int wh;
      int exact;
      int count;
@@ -678,7 +744,7 @@
      set_regs(r);
      wh = frame_w(r) * frame_h(r);
  
-@@ -2136,6 +2404,10 @@
+@@ -2136,6 +2415,10 @@
      wait_idle(r, 20000);
      check_status("after a lost beat made up");
  
@@ -689,10 +755,54 @@
      // Full scale from each kind of error, and held there
      fill_errors(r, 65532);
      error_step(r, STEP_FLAG, 65533);
-@@ -3363,6 +3635,61 @@
+@@ -3363,6 +3646,108 @@
      check_status("after the stalls");
    endtask
  
++  // Frames back to back after pix_src pauses for one group before group 1 of
++  // the first and loses that frame's last beat. Rule 3 holds the next
++  // frame's first source beat as the last group's data, so the first frame
++  // counts one error and each frame after it must be exact and keep the
++  // turnaround, which the scoreboard checks as each one is read out.
++  task automatic pace_lost_last_beat(regset_t r, int frames);
++    int w = frame_w(r);
++    int h = frame_h(r);
++    int exact = exact_frames();
++    int errors = error_count();
++    int src_start = src_accepted;
++    string seen = "";
++    src_bubble = 0;
++    flt_bubble = 0;
++    foreach (alts[i])
++      alts[i].clean_turnarounds.delete();
++    queue_frames(r, frames);
++    src_queue.delete(w * h - 1);
++    $display("[%0.1f ns] %s: %0d frames back to back, the first with a pause of %0d cycles and a lost last beat on pix_src",
++             $realtime, test_name, frames, GROUP_CYCLES);
++
++    // Hold pix_src's tvalid low for one group after group 0. The wait ends at
++    // the edge that took group 0, ahead of the driver's next falling edge.
++    wait (src_accepted == src_start + 1);
++    src_pause = GROUP_CYCLES;
++
++    // Check the frames, the error count and that no beat is left waiting
++    wait_idle(r, 20000);
++    check_exact(exact + frames - 1, "after a paused port lost a last beat");
++    check_errors(errors + lost_beat_errors(w, h, w * h - 1), "after a paused port lost a last beat");
++    foreach (alts[i]) begin
++      if (alts[i].src_pos != src_base + src_hist.size() || alts[i].flt_pos != flt_base + flt_hist.size())
++        fail($sformatf("after a lost last beat, %0d pix_src and %0d pix_flt beats left waiting",
++                       src_base + src_hist.size() - alts[i].src_pos, flt_base + flt_hist.size() - alts[i].flt_pos));
++      if (alts[i].clean_turnarounds.size() < frames - 1)
++        fail($sformatf("after a lost last beat, %0d turnarounds measured of %0d frames without errors",
++                       alts[i].clean_turnarounds.size(), frames - 1));
++    end
++    foreach (alts[0].clean_turnarounds[k])
++      seen = {seen, $sformatf(" %0d", alts[0].clean_turnarounds[k])};
++    $display("[%0.1f ns] %s: turnarounds of the frames without errors after the lost beat:%s cycles",
++             $realtime, test_name, seen);
++  endtask
++
 +  // Run: pixel port pace below C = 4
 +  task automatic run_pace();
 +    regset_t r = REGS_RESET;
@@ -733,6 +843,9 @@
 +        fail($sformatf("%0d turnarounds measured of %0d frames", alts[i].measured, frames));
 +    end
 +
++    // A paused port that loses a last beat, then frames back to back
++    pace_lost_last_beat(r, 6);
++
 +    // Bubbles on each port and a stalling offset port, with other sizes
 +    src_bubble = 20;
 +    flt_bubble = 20;
@@ -751,7 +864,7 @@
    // Watchdog
    longint watchdog_ns = 300_000;
  
-@@ -3381,6 +3708,10 @@
+@@ -3381,6 +3766,10 @@
    // Test sequence
    initial begin
      void'($value$plusargs("test=%s", test_name));
@@ -762,7 +875,7 @@
      void'($value$plusargs("period_ns=%f", clk_period));
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
-@@ -3408,6 +3739,7 @@
+@@ -3408,6 +3797,7 @@
        "ring_reset":  run_ring_reset();
        "both_resets": run_both_resets();
        "stall":       run_stall();

@@ -82,8 +82,9 @@ Releases 4.1 and 3.2 close the pixel ports' three faults. One lost beat
 (the first included), one added beat, or one wrong `tuser` or `tlast` on
 one port costs at most the frame it falls in and the next, and every frame
 after is exact, also back to back. Below C = 4 each port takes at most one
-group every 4/C cycles, so the turnaround is 25 cycles at C = 2 and 27 at
-C = 1. The flow's route and slack checks read only the pending clause that
+group every 4/C cycles, and only in time for the join's next slot, so the
+turnaround is 25 cycles at C = 2 and 27 at C = 1, also after a beat has had
+to wait. The flow's route and slack checks read only the pending clause that
 names their own release and step, and fail on a worse figure. Release 3.2
 meets every target and aim but the skew aim. Release 4.1 meets every
 target but the global route's overflow, with the flow's capacity and with
