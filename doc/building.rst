@@ -80,6 +80,10 @@ when it ends. The table gives the latest dry runs.
      - Steps
      - Time
      - Record
+   * - cde4a71, the pace after a wait in releases 3.2 and 4.1
+     - 90 of 90
+     - 41 min 56 s, beside sign-offs of ``aqe_lp2`` and ``aqe_rev41``, the lanes summing 1,572 s and 2,515 s
+     - ``runs/release-3.2.rst``
    * - a874da7, with release 3.2's bench and its tests on 3.1's RTL
      - 90 of 90
      - 22 min 59 s, the lanes summing 938 s and 1,375 s

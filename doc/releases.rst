@@ -88,12 +88,14 @@ skew over all ``clk`` sinks at SS against 75 (``runs/release-4.1.rst``,
 Floorplan and power grid, section Releases 3.2 and 4.1).
 
 Release 3.2's layout, views and digests are those of commit 74d1e45, and
-release 4.1's layout, views and record rows those of commit 4a8d0f8. In
-the working checkout, ``signoff run signoff/aqe_lp2.toml --record`` and
-``signoff run signoff/aqe_rev41.toml --record`` gave ``SIGNOFF PASS`` (30),
+release 4.1's layout, views and record rows those of commit 4a8d0f8. The
+sources of both are those of commit cde4a71, whose netlist at C = 4 is the
+one laid out. In the working checkout at commit cde4a71, ``signoff run
+signoff/aqe_lp2.toml --record`` and ``signoff run
+signoff/aqe_rev41.toml --record`` gave ``SIGNOFF PASS`` (30),
 ``make lp2-checks`` passed all 16 checks and ``make rev41-checks`` all 18,
 and the release runs of both gave ``SIGNOFF PASS`` (31, record 18 of 18),
-each followed by a passing ``signoff lock``. The README gives both releases
+after which ``signoff lock`` passed. The README gives both releases
 against their targets, and ``runs/release-3.2.rst`` and
 ``runs/release-4.1.rst`` hold the runs.
 

@@ -3,13 +3,17 @@ Release 3.2
 
 Release 3.2 of ``aqe`` is release 3.1 with the pixel ports mended: the
 frame rules of the specification (Frames) and one transfer every 4/C
-cycles at each port below C = 4 (``eco/lp2/rtl.patch``), with the bench's
+cycles at each port below C = 4 (``eco/lp2/rtl.patch``), taken only in
+time for the join's next slot (``eco/lp2/pace.patch``), with the bench's
 new cases (``eco/lp2/tb.patch``). It keeps release 3.1's outline, pins, pin
 order and LEF, and it is laid out again by release 3.1's flow with the
 settings of ``flow/lp2/``. Release 3.2's layout, views and digests are
 those of commit 74d1e45, and its rows of ``runs/signoff.csv`` those of
-commit 14c0226. The sign-off runs below ran in the working checkout at
-those commits, whose later changes touch only release 4.1 and documents.
+commit 14c0226. The sources are those of commit cde4a71, which adds
+``eco/lp2/pace.patch`` and leaves the netlist at C = 4 unchanged (Pace
+after a wait, below). The sign-off runs of the layout, Layout and Sign-off
+below, ran in the working checkout at commits 74d1e45 and 14c0226, and
+those of Pace after a wait at commit cde4a71.
 
 The frame rules
 ---------------
@@ -65,6 +69,74 @@ Sign-off's first run of ``aqe_lp2`` left control mutant 90 alive
 group of stripe 2, where only that mark makes the port drop its rest, and a
 copy of the RTL with the mutant fails it on an offset word with no frame
 pending.
+
+Pace after a wait
+-----------------
+
+The pace rule of ``eco/lp2/rtl.patch`` alone let a port take a beat every
+4/C cycles, which is also the join's pace. Once a beat had waited past the
+skid buffer's cycle, every later beat of that port waited as long while
+the DMA streamed at full rate. The pace runs did not show it, since their
+ports start from idle. With ``pix_src`` pausing for 4/C cycles before
+group 1 of a 16 x 2 frame and losing that frame's last beat, rule 3 holds
+the next frame's first source beat as the last group's data. After its
+join slot, each prefiltered beat waits two cycles for its join instead of
+one, in every frame after, and those frames read 26 cycles at C = 2 and 28
+at C = 1. A start that comes later than the beats it joins does the same.
+
+``eco/lp2/pace.patch`` lets a port take a beat below C = 4 only into an
+empty buffer, 4/C cycles after its last one, and when the pace of the next
+cycle is at most 1. A beat taken at the next edge then joins in the cycle
+after, unless it waits for the other port or for a frame start. The terms
+sit in the generate for C < 4, and at C = 4 the new pace term drives
+nothing.
+
+The pace run gains that case: six 16 x 2 frames back to back, the first
+with the pause and the lost last beat on ``pix_src``. The first frame must
+count one error, the five after it must read out exact with no beat left
+waiting, and each of them must have its turnaround measured, which the
+scoreboard holds to 25 cycles at C = 2 and 27 at C = 1.
+
+==========================================  ==========================  ======================
+Run at commit cde4a71                       Without ``pace.patch``      Release 3.2
+==========================================  ==========================  ======================
+Pace, C = 2, frames after the lost beat     26 cycles, BENCH FAIL       25 25 25 25 25
+Pace, C = 1, frames after the lost beat     28 cycles, BENCH FAIL       27 27 27 27 27
+``make lp2-sim``                                                        14 of 14 pass
+==========================================  ==========================  ======================
+
+``make lp2-before-check`` now also runs both pace runs on release 3.2's
+RTL with ``eco/lp2/pace.patch`` reversed, and each fails on the
+scoreboard's limit::
+
+    BENCH FAIL pace: frame 9 turnaround 26 cycles, over 25 (time 616.051 ns)
+    BENCH FAIL pace: frame 9 turnaround 28 cycles, over 27 (time 1042.291 ns)
+    lp2-before-check: PASS, 13 frame faults and 2 pace runs fail on release 3.1, and 2 pace runs without eco/lp2/pace.patch
+
+At C = 4, ``make lp2-synth`` on the mended sources gave a netlist byte for
+byte equal to the one that release 3.2 and release 4.1 were laid out from,
+so no stage of either layout ran again, and ``make lp2-layout-unchanged``
+passed. ``make lp2-equiv-final`` and ``make rev41-equiv-final`` proved both
+routed netlists equal to the mended RTL (``Verdict: EQUIVALENT (exit
+0)``).
+
+Sign-off ran again on the mended sources. ``signoff run
+signoff/aqe_lp2.toml --record`` gave ``SIGNOFF PASS`` (30) with every
+figure as before, so the row of ``runs/signoff.csv`` stayed as it was, and
+``make lp2-checks`` passed its 16 checks. The release run (``--release``,
+its own output folder) gave::
+
+    PASS  bench        16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_pixels_per_cycle=16 bench_turnaround_cycles=24 synth_cells=40343 die_area_um2=55942
+      power_mw=76.832 period_ns=0.666 setup_slack_ns=0.022404 hold_slack_ns=0.009507 ...
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS aqe_lp2: 31 passed; not applicable: antenna, levels, faults
+
+The case covers a pause on ``pix_src`` only. A start later than the beats
+it joins, and the same pause and loss on ``pix_flt``, have no case of their
+own. The scoreboard holds every measurable frame to the limit, those that
+count errors too, which is stricter than the specification.
 
 Layout
 ------
@@ -150,5 +222,9 @@ those of the frame rules, ran in the first step. Commit a874da7 adds to
 the second lane release 3.2's bench runs with the pace runs at C = 2 and
 C = 1 and ``make lp2-before-check``, and a dry run of it passed 90 of 90
 steps in 22 minutes 59 seconds (lanes 938 s and 1,375 s), the two new
-steps taking 10 s and 6 s. The commits after a874da7 change only
-documents and records.
+steps taking 10 s and 6 s. Commit cde4a71 adds the pace case to
+``make lp2-sim`` and two runs to ``make lp2-before-check``. A dry run of it
+passed 90 of 90 steps in 41 minutes 56 seconds, while the sign-off runs of
+releases 3.2 and 4.1 ran beside it (lanes 1,572 s and 2,515 s). Release
+3.2's layout through detailed route took 365 s and equalled its committed
+digests, and the two changed steps took 15 s and 11 s.

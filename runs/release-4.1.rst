@@ -5,9 +5,11 @@ Release 4.1 of ``aqe`` is release 3.2's netlist on release 4.0's L: the
 same outline, pins, pin order and LEF as release 4.0, laid out again by
 release 4.0's flow and settings (``flow/rev4.mk``, ``flow/rev4/``) in
 ``build/rev41/``, with a step of its own after detailed routing
-(``flow/rev41/``, Clock skew below). Release 4.1 is commit 4a8d0f8, at
-which its layout, views and record rows were built and signed off in the
-working checkout.
+(``flow/rev41/``, Clock skew below). Its layout, views and record rows
+are those of commit 4a8d0f8, at which they were built and signed off in
+the working checkout. Release 4.1 is commit cde4a71, whose sources add
+``eco/lp2/pace.patch`` and leave the netlist at C = 4 byte for byte
+unchanged (Pace after a wait, below).
 
 Layout
 ------
@@ -155,6 +157,31 @@ nothing open, and ``signoff lock`` passed::
     SIGNOFF PASS aqe_rev41: 31 passed; not applicable: antenna, levels, faults
     pass files: 0 of 36 locked files are missing or changed
     pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+
+Pace after a wait
+-----------------
+
+Release 4.1 takes release 3.2's sources, so it takes ``eco/lp2/pace.patch``
+too (the release 3.2 record, Pace after a wait). Its netlist at C = 4 is
+release 3.2's, byte for byte equal to the one laid out, so no stage of the
+layout ran again. ``make rev41-equiv-final`` proved the routed netlist
+equal to the mended RTL (``Verdict: EQUIVALENT (exit 0)``).
+
+Sign-off ran again on the mended sources. ``signoff run signoff/aqe_rev41.toml
+--record`` gave ``SIGNOFF PASS`` (30) with every figure as before, so the
+row of ``runs/signoff.csv`` stayed as it was, and ``make rev41-checks``
+passed its 18 checks. The release run (``--release``, its own output
+folder) and ``signoff lock`` gave::
+
+    PASS  bench        16 of 16 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: bench_pixels_per_cycle=16 bench_turnaround_cycles=24 synth_cells=40343 die_area_um2=51665
+      power_mw=78.549 period_ns=0.666 setup_slack_ns=0.006741 hold_slack_ns=0.007595 ...
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS aqe_rev41: 31 passed; not applicable: antenna, levels, faults
+    pass files: 0 of 36 locked files are missing or changed
     LOCK PASS
 
 No whole ``make signoff`` of the nine releases ran from a fresh clone.

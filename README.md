@@ -31,8 +31,8 @@ layout that release 4.1 signed off, `runs/release-4.1.rst`).
 | 3.0 | commit 9047372: the 1.5 GHz speed grade of 2.1, closed at 666 ps on a new base layout with the same outline, pins and LEF, every SRAM clock pin under 60 ps | `signoff/aqe_rev3.toml` | `runs/release-3.0.rst`, `runs/rev3-1.rst` |
 | 3.1 | commit b4ac2f9 (layout of 11957f5): the low-power stepping of 3.0, each SRAM clocked through its own gate, 77.8 mW against 109.2, on a new base layout with 3.0's outline, pins and LEF; keeps the pixel ports' faults | `signoff/aqe_lp.toml` | `runs/release-3.1.rst`, `runs/lp-1.rst` |
 | 4.0 | commit c635c28: 3.1 on a smaller L of 37,679 um² (west leg 113.4 um, south leg 104.76 um, notch 118.26 um), with 3.1's ports and pin order on each edge; keeps the pixel ports' faults | `signoff/aqe_rev4.toml` | `runs/release-4.0.rst`, `runs/rev4-1.rst` |
-| 3.2 | commit 74d1e45: 3.1 with the pixel ports mended (frames in step again after one lost, added or wrongly flagged beat, and one transfer every 4/C cycles below C = 4), on a new layout with 3.1's outline, pins and LEF; the release for chips that keep the present floorplan | `signoff/aqe_lp2.toml` | `runs/release-3.2.rst` |
-| 4.1 | commit 4a8d0f8: 3.2 on release 4.0's L, pins and LEF, laid out again by 4.0's flow with a step after routing that speeds the clock tree's late branches; the release for chips that take the smaller slot | `signoff/aqe_rev41.toml` | `runs/release-4.1.rst` |
+| 3.2 | commit cde4a71 (layout of 74d1e45): 3.1 with the pixel ports mended (frames in step again after one lost, added or wrongly flagged beat, and one transfer every 4/C cycles below C = 4, in time for the join's next slot), on a new layout with 3.1's outline, pins and LEF; the release for chips that keep the present floorplan | `signoff/aqe_lp2.toml` | `runs/release-3.2.rst` |
+| 4.1 | commit cde4a71 (layout of 4a8d0f8): 3.2 on release 4.0's L, pins and LEF, laid out again by 4.0's flow with a step after routing that speeds the clock tree's late branches; the release for chips that take the smaller slot | `signoff/aqe_rev41.toml` | `runs/release-4.1.rst` |
 
 Every release is signed off. The document Releases gives each one's record
 and figures, newest first, and `views/` holds each one's hand-off views.
@@ -135,7 +135,10 @@ These stay open. `tb/pending` lists the first four with their figures:
   wrap, which needs 65,536 frames, and it cannot tell a restart that counts
   its own cycle's errors from a correct restart one cycle earlier
   (`tb/README.rst`). Its pace runs below C = 4 check the transfers and the
-  turnaround, not the pace of drops while the core waits for a start.
+  turnaround, not the pace of drops while the core waits for a start. The
+  only wait in them is a source-port pause before a lost last beat. A
+  start that comes later than the beats it joins, and the same pause and
+  loss on the prefiltered port, have no case of their own.
 * Release 3.1's power saving rests on the SRAM views' clock-pin energy,
   which has no condition on the chip enable, so a memory whose unselected
   cycles cost less would save less.
