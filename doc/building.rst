@@ -80,6 +80,10 @@ when it ends. The table gives the latest dry runs.
      - Steps
      - Time
      - Record
+   * - 218a6f9, the records of the pace after a wait
+     - 90 of 90
+     - 28 min 1 s, the lanes summing 1,153 s and 1,681 s
+     - ``runs/release-3.2.rst``
    * - cde4a71, the pace after a wait in releases 3.2 and 4.1
      - 90 of 90
      - 41 min 56 s, beside sign-offs of ``aqe_lp2`` and ``aqe_rev41``, the lanes summing 1,572 s and 2,515 s

@@ -227,4 +227,6 @@ steps taking 10 s and 6 s. Commit cde4a71 adds the pace case to
 passed 90 of 90 steps in 41 minutes 56 seconds, while the sign-off runs of
 releases 3.2 and 4.1 ran beside it (lanes 1,572 s and 2,515 s). Release
 3.2's layout through detailed route took 365 s and equalled its committed
-digests, and the two changed steps took 15 s and 11 s.
+digests, and the two changed steps took 15 s and 11 s. A dry run of
+218a6f9, which adds only records to cde4a71, passed 90 of 90 steps in 28
+minutes 1 second with nothing beside it (lanes 1,153 s and 1,681 s).

@@ -158,8 +158,8 @@ These stay open. `tb/pending` lists the first four with their figures:
 
 The test command, which `.ci/run` calls in a clean checkout, is `make ci`.
 It builds and checks every release through detailed routing in two lanes,
-and a dry run of a874da7 in a clean clone with an empty `HOME` passed
-all 90 steps in 22 minutes 59 seconds. `make signoff` rebuilds all nine
+and a dry run of 218a6f9 in a clean clone with an empty `HOME` passed
+all 90 steps in 28 minutes 1 second. `make signoff` rebuilds all nine
 releases from a clean checkout to GDS, views and proofs, and signs off and
 checks each (171 minutes for releases 1.0 to 4.0 from a fresh clone of
 c635c28; the nine together have not been timed). Make `build/` a link to a
